@@ -1,0 +1,18 @@
+// Two-flop synchronizer for a level into the clk domain.
+module psc_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] async_in,
+  output logic [WIDTH-1:0] sync_out
+);
+
+  // No reset, so that a reset of the receiving domain never forges an edge
+  logic [WIDTH-1:0] stage1;
+
+  always_ff @(posedge clk) begin
+    stage1 <= async_in;
+    sync_out <= stage1;
+  end
+
+endmodule
