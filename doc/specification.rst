@@ -1,0 +1,801 @@
+Nikawiy-PSC specification
+=========================
+
+Nikawiy-PSC converts polar radar spokes into a persistent 1024 x 1024 plan-position
+image held in external frame-buffer memory. It works one 32 x 32 tile at a time.
+Samples are binned by the tile they fall in, and each closed bin is merged into its
+tile by one of four tile engines, which load the tile, decay it by the scans that
+have passed since its last visit, max-merge the bin's entries and write it back.
+The design is built in sky130 (sky130_fd_sc_hd cells and the kit's OpenRAM macros)
+for 80 MHz at the slow corner (ss, 1.60 V, 100 C).
+
+This document is the plan. The ports and registers seen by software and by the
+integration team are in "Nikawiy-PSC interface", with every ordering rule.
+
+Image and memory layout
+-----------------------
+
+Pixels are 8-bit intensities. The image is 1024 x 1024 pixels, split into 32 x 32
+tiles of 32 x 32 pixels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - encoding
+   * - tile number (10 bits)
+     - ``{y[9:5], x[9:5]}``
+   * - pixel offset in a tile (10 bits)
+     - ``{y[4:0], x[4:0]}``
+   * - pixel word in a tile (8 bits, 4 pixels)
+     - ``{y[4:0], x[4:2]}``, pixel ``x[1:0]`` in bits ``8*x[1:0]+7 : 8*x[1:0]``
+   * - frame-buffer beat in a tile (7 bits, 8 pixels)
+     - ``{y[4:0], x[4:3]}``, word ``{y, x[4:3], 0}`` in bits 31:0 and word ``{y, x[4:3], 1}`` in bits 63:32
+   * - 8 x 8 block in a tile (4 bits)
+     - ``{y[4:3], x[4:3]}``; block ``b`` holds beats ``{b[3:2], r[2:0], b[1:0]}`` for ``r`` = 0 to 7
+   * - frame-buffer beat address ``fb_req_addr[31:3]``
+     - ``{FB_BASE[31:20], tile[9:0], beat[6:0]}``
+
+The image therefore occupies 1 MiB at a 1 MiB aligned base, tile after tile, and a
+tile is 128 consecutive beats.
+
+Each pixel SRAM holds two tile buffers: buffer ``b`` word ``w`` is at address
+``{b, w[7:0]}``.
+
+Spokes and scans
+----------------
+
+A spoke is a header beat (``spoke_first`` = 1, azimuth in ``spoke_data[11:0]``,
+bits 15:12 ignored) followed by sample beats. The last beat of a spoke has
+``spoke_last`` = 1. A header with ``spoke_last`` = 1 is a spoke without samples.
+Sample beat ``k`` of a spoke carries samples ``n = 2k`` in ``spoke_data[7:0]`` and
+``n = 2k + 1`` in ``spoke_data[15:8]``. Sample ``n`` is range cell ``n``, one pixel
+of range per cell. Samples with ``n`` above 2047 are dropped. A sample beat that
+arrives without a header (after a core reset, or a beat after ``spoke_last``) is
+dropped, and so is every beat up to the next header.
+
+Azimuth 0 is north (up in the image) and azimuth rises clockwise, 4096 counts to
+the turn.
+
+Scan counting
+~~~~~~~~~~~~~
+
+The scan number ``scan`` is 8 bits and wraps. It is 0 after a core reset. For each
+accepted header with azimuth ``a`` and the previous header's azimuth ``p``:
+
+* the first header after a core reset only sets ``p``;
+* if ``p - a > 2048`` (a fall of more than half a turn) and the rise flag is clear,
+  ``scan`` increments and the header's spoke belongs to the new scan;
+* if ``p - a > 2048`` and the rise flag is set, the flag is cleared and no scan is
+  counted;
+* if ``a - p > 2048`` (a rise of more than half a turn, a step back across north),
+  the rise flag is set.
+
+So jitter at any azimuth, north included, counts no extra scan. The sequence
+1000, 1002, 1001, 1003 counts none, and 4094, 4095, 0, 4095, 0, 1 counts exactly
+one. The rise flag is cleared by a core reset.
+
+Coordinates
+~~~~~~~~~~~
+
+The step vector ``(sx, sy)`` is computed from the azimuth by a 16-iteration
+rotation-mode CORDIC in exact integer arithmetic (signed values, ``>>>`` is an
+arithmetic shift):
+
+* ``q = a[11:10]``, ``z = {a[9:0], 8'b0}`` (angle within the quadrant, in units of
+  a quarter turn / 2\ :sup:`18`), ``x = 39797``, ``y = 0``.
+* For ``i`` = 0 to 15: if ``z >= 0`` then ``x, y, z = x - (y >>> i), y + (x >>> i),
+  z - ATAN[i]``, else ``x, y, z = x + (y >>> i), y - (x >>> i), z + ATAN[i]``.
+* ``ATAN`` = 131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304, 652, 326, 163, 81,
+  41, 20, 10, 5.
+* Then ``c = x`` and ``s = y`` approximate 65536 cos and 65536 sin of the angle
+  within the quadrant (error under 9 counts), and by quadrant:
+
+  ===  ======  ======
+  q    sx      sy
+  ===  ======  ======
+  0    s       -c
+  1    c       s
+  2    -s      c
+  3    -c      -s
+  ===  ======  ======
+
+Twenty bits are enough for ``x``, ``y`` and ``z`` at every step. Sample ``n`` lies at
+``X = 512*65536 + 32768 + n*sx`` and ``Y = 512*65536 + 32768 + n*sy``, and its pixel is
+``x = X >>> 16``, ``y = Y >>> 16``. A sample with ``x`` or ``y`` outside 0 to 1023 is
+outside the image: it makes no entry and touches no tile.
+
+The widening span is ``w = min(3, n >> 8)``. An entry paints the pixels from
+``x - w`` to ``x + w`` that lie in the sample's own pixel word, that is byte lanes
+``max(x[1:0] - w, 0)`` to ``min(x[1:0] + w, 3)``. Extending to both sides means that a
+pixel between two spokes always shares a word with a painted neighbour.
+
+Entries and bins
+~~~~~~~~~~~~~~~~
+
+A sample in the image touches its tile. If its value is at or above the video
+threshold it also makes an entry:
+
+============  ========================================
+bits          field
+============  ========================================
+9:0           pixel offset ``{y[4:0], x[4:0]}``
+17:10         intensity (the sample value)
+19:18         span ``w``
+31:20         zero
+============  ========================================
+
+Entries are gathered in bins, one open bin per touched tile, at most ``NUM_BINS``
+(48) open. Every bin belongs to exactly one scan: a sample of a later scan that
+touches a tile whose open bin belongs to an earlier scan closes that bin (as
+passed) and opens a new one. This keeps the image independent of when bins close.
+
+A bin holds its entries in two halves: sample 0 of every beat goes to bin SRAM 0
+and sample 1 to bin SRAM 1, so each bin SRAM takes at most one write a cycle. Each
+half is a chain of 16-entry chunks (32 chunks in each SRAM, address
+``{chunk[4:0], index[3:0]}``), taken from a free list only when the half has an
+entry for it. A bin also keeps a 16-bit mask of the blocks its entries touch, its
+tile, its scan and a count of spokes since it was last touched.
+
+A bin is closed:
+
+* as full, when a half has 8 chunks (128 entries) and needs another;
+* as full, when a free list holds fewer than 4 chunks: the bin with the most
+  entries in that SRAM goes first, one bin a cycle until the list is above the mark;
+* as passed, when ``PASS_SPOKES`` headers have been accepted without a sample that
+  touches its tile;
+* as passed, when a sample of a later scan touches its tile;
+* as passed, when a sample touches a tile with no open bin and no slot is free:
+  the bin with the most spokes since it was last touched (the lowest slot among
+  equals) is closed and its slot taken at once.
+
+Two samples of one beat in one tile share one bin and write one entry to each SRAM.
+Two samples of one beat in two new tiles open two bins in the same cycle. An entry
+is written to its bin SRAM before the closed bin can be seen by the scheduler.
+
+Visits
+~~~~~~
+
+The scheduler takes closed bins in the order they closed. For each it reads the
+tile's age ``last`` (the scan of its last visit) from the tile-age SRAM and computes
+``elapsed = bin_scan - last`` (8 bits, wrapping). An elapsed count of 128 or more
+means the bin is older than the last visit and is taken as 0.
+
+=========================  ===========================================================
+case                       visit
+=========================  ===========================================================
+elapsed > 0                full: load all 128 beats, decay by ``elapsed * DECAY_STEP``,
+                           merge, store all 128 beats; the age becomes ``bin_scan``
+elapsed = 0, entries       partial: load, merge and store the 8 beats of each block in
+                           the mask, no decay
+elapsed = 0, no entries    no visit; the bin's chunks (none) and slot are freed
+=========================  ===========================================================
+
+A background walk reads every tile's age in turn. A tile with
+``scan - last >= 128`` gets a decay-only full visit with ``elapsed = scan - last``,
+and its age becomes ``scan``, so ages never wrap.
+
+Age lookups and updates are made one at a time, in order, and a lookup of a tile
+whose update is still in flight sees the new age. A walk visit and a bin's visit of
+one tile therefore never decay the same scans twice.
+
+A tile is never dispatched while an earlier visit of the same tile is in an engine
+or its write-back is still in the frame-buffer arbiter. Because the memory
+completes requests in order, a load always sees the previous visit's write-back.
+
+Decay of a pixel ``p`` by ``d = elapsed * DECAY_STEP`` (a 16-bit product) is
+``max(p - d, 0)``. Merging an entry sets each painted pixel to the larger of its value
+and the entry's intensity. Decay composes (decaying by ``d1`` and then ``d2`` equals
+decaying by ``d1 + d2``), and merges commute, so the image after a set of spokes is
+fully determined by the spokes, the configuration and the scan in which each tile
+was touched.
+
+Reference result
+~~~~~~~~~~~~~~~~
+
+The reference model (``tb/psc_model.sv``) computes the image as follows, and the
+testbench compares every frame-buffer beat with it once the design is idle:
+
+* For each tile keep ``last`` (0 after a core reset) and its 1024 pixels (the
+  frame-buffer contents when the model starts or after a core reset).
+* Process spokes in order. For each sample in the image, when the tile is first
+  touched in scan ``s`` with ``s != last``, decay the tile by ``(s - last) *
+  DECAY_STEP`` and set ``last = s``. Then, if the sample makes an entry, merge it.
+* At the end, decay every tile with ``scan - last >= 128`` by ``(scan - last) *
+  DECAY_STEP`` (the background walk).
+
+The model ignores bin boundaries because, by the rules above, they do not change
+the result.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+   * - clocks and resets
+     - ``clk``, ``rst_n``, ``hclk``, ``hresetn``
+     -
+   * - spoke stream (valid/ready)
+     - ``spoke_valid``, ``spoke_ready`` (out), ``spoke_first``, ``spoke_last``, ``spoke_data[15:0]``
+     - ``clk``
+   * - frame-buffer requests (valid/ready)
+     - ``fb_req_valid`` (out), ``fb_req_ready``, ``fb_req_write`` (out), ``fb_req_addr[31:3]`` (out),
+       ``fb_req_wdata[63:0]`` (out)
+     - ``clk``
+   * - frame-buffer read responses (valid/ready)
+     - ``fb_rsp_valid``, ``fb_rsp_ready`` (out), ``fb_rsp_rdata[63:0]``
+     - ``clk``
+   * - AHB-Lite slave
+     - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``,
+       ``ahb_hwdata[31:0]``, ``ahb_hready``, ``ahb_hreadyout`` (out), ``ahb_hresp`` (out),
+       ``ahb_hrdata[31:0]`` (out)
+     - ``hclk``
+   * - interrupt
+     - ``irq`` (out)
+     - ``hclk``
+   * - test
+     - ``scan_en``, ``test_mode``, ``scan_in[20:0]``, ``scan_out[20:0]`` (out)
+     -
+
+Frame-buffer requests are single 64-bit beats with no write response. Read data
+returns in request order, and the memory completes requests in the order it accepted
+them. The memory side is in the core reset domain: when ``rst_n`` is asserted it
+discards every request it has accepted and every response not yet delivered.
+
+Top-level units
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - role
+   * - ``psc_spoke_in``
+     - skid buffer and 32-beat FIFO, header decode, scan counting, dropping of beats
+       without a header
+   * - ``psc_coord``
+     - iterative CORDIC (16 cycles a header, overlapped with the previous spoke's
+       samples), two positions a cycle, clipping, tile split, span, threshold
+   * - ``psc_binner``
+     - open-bin table, two lookups a cycle, chunk allocation and link tables, closing
+       rules, bin SRAM writes
+   * - ``psc_scheduler``
+     - closed-bin queue, tile-age lookup, update, clear and walk, descriptors, engine
+       selection, bin SRAM reads and entry streams
+   * - ``psc_fb_arbiter``
+     - port registers, round robin over the engines' requests, write packing, read
+       credits, response routing
+   * - ``psc_ahb_regs``
+     - AHB-Lite slave, registers, configuration transfer to the core, interrupt
+   * - wrappers
+     - ``psc_sram_512x32``, ``psc_sram_1024x8``, ``psc_clock_gate``, ``psc_sync``,
+       ``psc_reset_sync``
+
+Binner to scheduler
+~~~~~~~~~~~~~~~~~~~
+
+=====================  ====  ===================================================
+signal                 dir   meaning
+=====================  ====  ===================================================
+``close_valid``        out   a closed bin is offered
+``close_ready``        in    the scheduler takes it
+``close_tile[9:0]``    out   tile
+``close_scan[7:0]``    out   scan of the bin
+``close_mask[15:0]``   out   blocks touched by entries
+``close_head0[4:0]``   out   first chunk of half 0
+``close_count0[7:0]``  out   entries in half 0 (0 to 128)
+``close_head1[4:0]``   out   first chunk of half 1
+``close_count1[7:0]``  out   entries in half 1
+``link_chunk0[4:0]``   in    chunk whose successor is asked for in SRAM 0
+``link_next0[4:0]``    out   its successor (combinational read)
+``link_chunk1[4:0]``   in    the same for SRAM 1
+``link_next1[4:0]``    out
+``free0_valid``        in    a chunk of SRAM 0 is read out and returns to the free list
+``free0_chunk[4:0]``   in
+``free1_valid``        in    the same for SRAM 1
+``free1_chunk[4:0]``   in
+=====================  ====  ===================================================
+
+The binner owns port 0 (write) of both bin SRAMs and the scheduler owns port 1
+(read). ``psc_spoke_in`` gives ``scan[7:0]`` to the binner and the scheduler.
+
+Configuration in the core
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``psc_ahb_regs`` gives the core ``cfg_valid`` (the core holds a configuration),
+``cfg_fb_base[11:0]``, ``cfg_threshold[7:0]``, ``cfg_decay_step[7:0]``,
+``cfg_alarm_level[7:0]`` and ``cfg_pass_spokes[7:0]``, all in the ``clk`` domain and
+constant between transfers. ``spoke_ready`` is low while ``cfg_valid`` is low.
+
+Tile engine partition
+---------------------
+
+``psc_engine`` has no parameters. Its ports, in pin groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ports (direction seen from the partition)
+   * - clock, reset, test
+     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[3:0]``, ``scan_out[3:0]``
+   * - ``desc_`` (in, valid/ready)
+     - ``desc_valid``, ``desc_ready`` (out), ``desc_tile[9:0]``, ``desc_buffer``,
+       ``desc_full``, ``desc_mask[15:0]``, ``desc_elapsed[7:0]``, ``desc_step[7:0]``,
+       ``desc_count0[7:0]``, ``desc_count1[7:0]``, ``desc_alarm_level[7:0]``
+   * - ``entry_`` (in)
+     - ``entry_valid``, ``entry_data[31:0]``, ``entry_ready`` (out)
+   * - ``done_`` (out)
+     - ``done_valid``, ``done_buffer``, ``done_tile[9:0]``
+   * - ``fb_`` requests (out, valid/ready)
+     - ``fb_req_valid``, ``fb_req_ready`` (in), ``fb_req_write``, ``fb_req_buffer``,
+       ``fb_req_word``, ``fb_req_beat[6:0]``, ``fb_req_wdata[31:0]``
+   * - ``fb_`` responses (in) and credits (out)
+     - ``fb_rsp_valid``, ``fb_rsp_rdata[31:0]``, ``fb_rsp_credit`` (out)
+   * - ``pix_`` (out, and ``pix_dout1`` in)
+     - ``pix_csb0``, ``pix_web0``, ``pix_wmask0[3:0]``, ``pix_addr0[8:0]``,
+       ``pix_din0[31:0]``, ``pix_csb1``, ``pix_addr1[8:0]``, ``pix_dout1[31:0]``
+
+Descriptors
+~~~~~~~~~~~
+
+A descriptor is taken when ``desc_valid`` and ``desc_ready`` are both high.
+``desc_ready`` is high while the engine has a free tile buffer. The scheduler
+chooses the buffer (it alternates for each engine) and keeps the tile of each
+engine's two buffers until the visit's ``done_`` pulse. ``desc_full`` selects a full
+visit (128 beats, decayed) or a partial one (blocks in ``desc_mask``).
+``desc_count0 + desc_count1`` entries follow on ``entry_``. ``desc_alarm_level`` is
+the guard-zone alarm level and is not read by the frozen design.
+
+Visits run in the order their descriptors were taken. For each: load, then merge
+(skipped with no entries), then store. Load writes and store reads of two visits can
+run together, since they use different ports and buffers. A merging engine uses
+both pixel ports every cycle, so it issues no load read while merging.
+
+Entries
+~~~~~~~
+
+``entry_ready`` rises when a visit with entries is fully loaded and falls in the
+cycle after its last entry arrives. From then on it is low for at least one cycle
+before the next visit's entries may be sent. While it is high the engine takes one
+entry in every cycle that ``entry_valid`` is high, so the top may send without
+waiting for a handshake. The scheduler starts a visit's entries only after it has
+seen ``entry_ready`` rise for that visit, and sends exactly the visit's count.
+
+Merge pipeline
+~~~~~~~~~~~~~~
+
+========  ================================================================
+edge      step
+========  ================================================================
+0         bin SRAM read address captured (scheduler)
+1         bin SRAM read data captured by the scheduler
+2         stream register (top)
+3         pipeline register near the far engines (top, every engine)
+4         partition input register
+5         pixel read address captured on port 1
+6         pixel read data captured in the first flop after the boundary
+7         merge result registered (write stage)
+8         pixel write captured on port 0
+========  ================================================================
+
+The read for an entry at edge 5 misses the writes of the three entries ahead of it
+(captured at edges 6, 7 and 8 of their own, the last at the same edge as the read,
+which the SRAM leaves undefined). The merge stage therefore compares the entry's
+word with the write stage and two history registers holding the last three
+entries' words and results, and takes the youngest match as the old value.
+The word compares are registered one cycle early, so only the select, the byte-wise
+max and the loop back to the write stage lie in the merge stage, and entries to one
+word retire every cycle.
+
+Frame-buffer side of the engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Requests carry 32-bit words. A read is one request per beat (``fb_req_word`` = 0).
+A write is two requests for one beat, word 0 then word 1, with the same beat index
+and buffer. The arbiter adds the tile of (engine, ``fb_req_buffer``) to the beat
+index. Read data returns, in request order, as two words on ``fb_rsp_`` (word 0
+first). The engine has a response buffer of 8 beats, and the arbiter grants a read
+only against one of its 8 credits; each ``fb_rsp_credit`` pulse returns one.
+``done_valid`` pulses when the last store word has been accepted. The scheduler
+counts the tile as busy until the arbiter holds no more of that engine's writes.
+
+Decay
+~~~~~
+
+``psc_engine_decay`` computes ``max(p - elapsed * step, 0)`` on the 4 pixels of each
+loaded word of a full visit. The decision to decay lies only in this unit. The late
+change adds a floor: a pixel at or above ``desc_alarm_level`` ends at no less than
+that level.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - use
+   * - ``u_bin_sram0``, ``u_bin_sram1``
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - bin entries; port 0 written by the binner, port 1 read by the scheduler
+   * - ``u_age_sram``
+     - sky130_sram_1kbyte_1rw1r_8x1024_8
+     - last visited scan of each tile; port 0 written (clear, update), port 1 read
+       (lookup, walk) by the scheduler
+   * - ``u_pix_sram0`` to ``u_pix_sram3``
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - two tile buffers of engine ``k``; port 0 written, port 1 read by it
+
+Read data is valid only after the falling edge and is captured by the next rising
+edge. After a core reset the scheduler writes 0 to all 1,024 ages (1,024 cycles,
+``spoke_ready`` low meanwhile), and the free lists are rebuilt in registers. Nothing
+depends on the contents of any SRAM at power-up.
+
+Throughput
+----------
+
+The spoke port takes one beat (two samples) in every cycle while both bin SRAMs
+have a free chunk. The engines together retire up to two entries a cycle, one from
+each bin SRAM read port, when at least three of them are loaded. The frame-buffer
+port carries one request beat a cycle, reads and writes together. The sustained
+rate is bounded by the bin storage and the frame-buffer port together, as follows.
+
+* A spoke that reaches the image edge touches 16 tiles along an axis and up to 32
+  near a diagonal, 23 on average over a turn, and 575 of its samples lie in the
+  image on average (counted from the coordinate rules above over all 4,096
+  azimuths).
+* The open bins of the tiles under the current spokes share 1,024 entries of bin
+  storage, so bins close at about 1,024 / 16 = 64 entries. With 23 tiles open and
+  part-filled chunks they close nearer 45 entries.
+* A full visit moves 256 beats whatever its entry count. Every tile in the image
+  gets one full visit per scan, its first visit in the scan or a walk visit.
+* A partial visit moves 16 beats per touched block. A spoke crosses 4.7 of a
+  tile's 16 blocks on average (weighted by samples) and the next spokes cross nearly
+  the same ones, so a bin's partial visit moves about 5 blocks, 80 beats. That is
+  1.25 beats an entry for 64-entry bins and 1.78 for 45-entry bins.
+
+For the derivation a scan is 4,096 spokes of 724 samples (out to the image
+corners), 363 cycles a spoke at two samples a cycle. We count every entry at the
+partial cost, which slightly overstates the load because the first bin of a tile in
+a scan rides on its full visit.
+
+==================================================  ============  ============
+figure (4,096 spokes of 724 samples per scan)       64-entry bin  45-entry bin
+==================================================  ============  ============
+cycles per scan at two samples a cycle              1,486,848     1,486,848
+full visits per scan (1,024 x 256 beats)            262,144       262,144
+samples in the image per scan (4,096 x 575)         2,355,200     2,355,200
+share at or above the threshold, two samples/cycle  42%           29%
+full density: port beats per scan                   3,206,144     4,449,166
+full density: samples accepted per cycle            0.93          0.67
+full density: entries retired per cycle             0.73          0.53
+==================================================  ============  ============
+
+With 2,048 spokes per scan the full visits take 35% of the port instead of 18%,
+and the share falls to 33% (64-entry bins) and 23% (45-entry bins). Full density
+then sustains 0.86 and 0.63 samples a cycle. Had every visit been full, full
+density would sustain only 64 / 256 = 0.25 entries a cycle.
+
+So two samples a cycle hold at full range while a quarter to two fifths of the
+samples in the image are at or above the threshold, depending on the bin size and
+the spokes per scan, and full density sustains 0.6 to 0.9 samples a cycle. A scene
+with at most 20% of its samples in the image at or above the threshold is within the
+bound in every case above.
+
+The engines are never the bound. A full visit holds an engine for about E + 256
+cycles for E entries, because loads and stores of two visits overlap and loads stop
+while it merges. Four engines therefore finish a 64-entry full visit every 80 cycles
+against the port's one per 256 cycles. A 5-block partial visit holds an engine for
+about E + 80 cycles, which gives 1.8 entries a cycle from four engines against the
+port's 0.8.
+
+The testbench's workload run is a stated scene within this bound, long enough to
+cycle the bin storage many times. It prints ``FIGURE samples_per_cycle`` (samples
+accepted per cycle in which a sample beat was offered) and
+``FIGURE entries_per_cycle`` (entries retired per cycle over the windows in which at
+least three engines hold entries).
+
+Latency
+-------
+
+A bin entry reaches its pixel word 8 cycles (100 ns) after its bin SRAM read
+address is captured, without contention. The stages are those of the merge
+pipeline table above. The register at edge 3 is placed near the far engines. From
+the scheduler in the inner corner the partitions' pins are about 1.3 mm (engine 1)
+to 2.5 mm (engine 3) away, and a buffered wire costs about 0.5 ns per mm at the slow
+corner. With contention an entry also waits for its engine's ``entry_ready`` and for
+a free bin SRAM read port.
+
+Clocks, resets and modes
+------------------------
+
+=========  ==========  ===========================================================
+clock      period      domain
+=========  ==========  ===========================================================
+``clk``    12.5 ns     everything but the AHB slave
+``hclk``   20 ns       AHB slave, registers, interrupt; asynchronous to ``clk``
+=========  ==========  ===========================================================
+
+In ``shift`` mode both clocks run at 40 ns with ``scan_en`` and ``test_mode`` at 1.
+Setup uncertainty is 0.35 ns and hold uncertainty 50 ps in both modes, with 5% OCV.
+
+``rst_n`` is asserted asynchronously and released through ``psc_reset_sync``. Each
+partition gets it through one more register placed near it. ``hresetn`` resets the
+AHB slave directly and is timed as an input on ``hclk``. Every asynchronous reset is
+forced inactive by ``test_mode`` at its point of use, after any register that scan
+can load.
+
+A core reset alone drops ``spoke_ready`` and ``fb_rsp_ready``, discards bins, visits
+and beats in flight, clears the tile-age SRAM and the scan count, and asks for the
+configuration again. The AHB registers keep their values. A fabric reset alone
+returns the registers to their defaults, starts no transfer, and leaves the core's
+configuration as it was. "Nikawiy-PSC interface", section "Resets", states both
+exactly.
+
+Configuration crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The fabric side keeps a held copy of the configuration in registers without reset,
+a request flag and an acknowledge synchronizer without reset. A transfer becomes
+pending when a configuration register (``FB_BASE``, ``THRESHOLD``, ``DECAY_STEP``,
+``ALARM_LEVEL``, ``PASS_SPOKES``) is written or when the core asks (after its own
+reset). A pending transfer starts only when the synchronized acknowledge is low. It
+loads the held copy and raises the request. The core captures the held copy when it
+sees the synchronized request high with its own acknowledge low, and raises the
+acknowledge. The fabric drops the request on seeing it, and the core drops the
+acknowledge on seeing the request low. The held copy changes only while request and
+acknowledge are both low, so the core captures either the old or the new complete
+copy, whatever reset falls in between.
+
+The core's acknowledge resets high. A request still raised at a core reset is
+therefore answered without a capture, and the core takes the next transfer, which
+its request for a configuration starts.
+
+A fabric reset clears the request flag and the pending state, so it starts no
+transfer. A request cut by the reset can still be captured by the core up to three
+``clk`` edges later. The fabric side therefore loads the held copy no earlier than
+the second ``hclk`` edge after ``hresetn`` rises, which is at least 40 ns after the
+reset was asserted.
+
+Registers
+~~~~~~~~~
+
+The register map and the slave's responses are in "Nikawiy-PSC interface", section
+"Registers".
+
+Partition budgets
+-----------------
+
+Each pin group of ``psc_engine`` has a budget in the partition's constraints,
+relative to ``clk`` at the partition's pin. A signal between a top register and a
+partition register gets 40% of the period on each side and 20% for top wire and
+skew, so its input or output delay is 7.5 ns and the partition keeps 5.0 ns. The
+longest such wire, from engine 0 to the frame-buffer arbiter, is about 3.1 mm, or
+about 1.6 ns of the 2.5 ns share.
+
+``pix_dout1`` is a half-cycle path. The SRAM drives it 6.25 ns after the rising
+edge plus 0.53 ns clock to data at the pin's 27.6 fF capacitance limit (0.58 ns with
+the 10% derate of the typical-only model), and the top wire adds about 1.2 ns, so it
+arrives about 8.0 ns after the edge. That leaves about 3.7 ns inside the partition
+after the uncertainty and the capture flop's setup, and the input buffer and the
+first flop must sit at the pin. The model launches read data at the falling edge,
+so timing against it never checks hold at the rising edge, when the data can change
+as the SRAM starts its next cycle. A separate hold check from the rising edge at
+each SRAM's clock pin to its capture flop, at ss and ff, covers this, and delay is
+added where it fails.
+
+The ``pix_`` outputs go straight to the SRAM's registered inputs, so the top side
+has only wire (2.5 ns with skew) and the SRAM's setup (0.10 ns, 0.11 ns derated,
+taken as 0.15 ns). ``din0`` and ``wmask0`` lie on the SRAM's far edge and travel
+about 1.2 mm around the macro (0.6 ns), and still have a full cycle.
+
+=================================================  =====  =============  =============  ============
+pins                                               dir    max delay ns   min delay ns   inside ns
+=================================================  =====  =============  =============  ============
+``desc_valid`` and the descriptor fields           in     7.5            0              5.0
+``desc_ready``                                     out    7.5            0              5.0
+``entry_valid``, ``entry_data``                    in     7.5            0              5.0
+``entry_ready``                                    out    7.5            0              5.0
+``done_valid``, ``done_buffer``, ``done_tile``     out    7.5            0              5.0
+``fb_req_valid`` and the request fields            out    7.5            0              5.0
+``fb_req_ready``                                   in     7.5            0              5.0
+``fb_rsp_valid``, ``fb_rsp_rdata``                 in     7.5            0              5.0
+``fb_rsp_credit``                                  out    7.5            0              5.0
+``rst_n``                                          in     7.5            0              5.0
+``pix_dout1``                                      in     8.0            6.55           3.7
+``pix_csb0``, ``pix_web0``, ``pix_addr0``          out    2.65           0              9.85
+``pix_csb1``, ``pix_addr1``                        out    2.65           0              9.85
+``pix_din0``, ``pix_wmask0``                       out    2.65           0              9.85
+=================================================  =====  =============  =============  ============
+
+The delays of ``pix_dout1`` are given from the rising edge, 1.75 ns and 0.30 ns
+after the falling edge. The inside figures are before the 0.35 ns setup
+uncertainty, except for ``pix_dout1``.
+
+``scan_en`` and ``test_mode`` are constant in each mode (0 in ``func``, 1 in
+``shift``), and ``scan_in`` and ``scan_out`` are budgeted in ``shift`` by the same
+40/20/40 rule on the 40 ns period (24 ns each way).
+
+The top's clock tree takes each partition's ``clk`` pin as a sink with the
+partition's insertion delay, so the pixel SRAM's clock pins and the partition's
+registers are clocked together and the budgets above hold at the pins.
+
+Floorplan
+---------
+
+The outline is an L: a 2:1 rectangle of height H with its north-east quarter
+notched out for the display controller. The inner corner is at (H, H/2). The west
+arm is the H x H square on the left and the south arm the H x H/2 rectangle east of
+it.
+
+Partition and macros
+~~~~~~~~~~~~~~~~~~~~
+
+=======================  ===================  ==========================================
+object                   size (um)            derivation
+=======================  ===================  ==========================================
+``psc_engine``           664 x 443            14,000 cells x 10.5 um2 at 50% utilization
+                                              is 294,000 um2, at 1.5:1
+32 x 512 SRAM            683.1 x 416.5        macro (six: four pixel, two bin)
+8 x 1024 SRAM            455.3 x 446.5        macro (tile age)
+=======================  ===================  ==========================================
+
+The partition carries its 89 ``pix_`` pins on its north edge and the other 206 pins
+on its south edge (3.2 um pitch over 664 um).
+
+Engines come in mirrored couples. In each couple the left partition is N with its
+pixel SRAM FS directly north of it, and the right partition is FN with its pixel
+SRAM S (R180). Either way ``dout1`` faces the partition in the same bit order,
+``addr1[6:2]`` and ``csb1`` face the couple's shared channel, and port 0's address
+and controls face outward. ``din0``, ``wmask0``, ``addr0[1:0]`` and ``addr1[8:7]`` are
+on the SRAM's far edge.
+
+Channels
+~~~~~~~~
+
+We size channels from their wire counts at about half of the routing tracks, which
+leaves the rest to repeaters, power and the logic around them. Horizontal tracks
+(met1, met3, met5) give 4.7 per um, so about 2.4 usable. Vertical tracks (met2,
+met4) give 3.3 per um, so about 1.6 usable.
+
+=============================  =====  ======  ==================================================
+channel                        nets   width   derivation
+=============================  =====  ======  ==================================================
+pixel SRAM outer side          47     30 um   ``din0``, ``wmask0``, ``addr0``, ``csb0`` and
+                                              ``web0``, at 1.6 per um
+pixel SRAM far edge            40     30 um   ``din0``, ``wmask0``, ``addr0[1:0]`` and
+                                              ``addr1[8:7]`` (17 um at 2.4 per um), kept at
+                                              30 um for the macro's ring and margin
+SRAM to partition              55     40 um   ``dout1`` runs straight across, and about 55 nets
+                                              of the side channels turn along it (23 um at
+                                              2.4 per um)
+between the couple             16     40 um   both SRAMs' ``addr1[8:2]`` and ``csb1``, and the
+                                              plain channel between the two partitions
+bus strip under engine 2       360    150 um  engine 3's south-edge nets and most of engine
+                                              2's own, at 2.4 per um
+spine                          400    250 um  engines 0 and 1's ``fb_`` nets (156) south to the
+                                              arbiter, engines 2 and 3's ``desc_``, ``entry_``
+                                              and ``done_`` nets (232) south from the
+                                              scheduler, at 1.6 per um
+=============================  =====  ======  ==================================================
+
+Plain channels between partitions are at most 40 um wide.
+
+Placement
+~~~~~~~~~
+
+* Engines 0 and 1 fill the north end of the west arm, engine 0 to the west. Their
+  SRAMs sit at the north edge and the partitions south of them.
+* Engines 2 and 3 sit at the east end of the south arm, over the bus strip along
+  the south edge that carries both engines' buses west to the spine.
+* The spine runs north along x = H from the south edge to the inner corner, on the
+  south arm's side. The frame-buffer arbiter and the port registers sit at its south
+  end under the frame-buffer pins, and the scheduler at its north end in the inner
+  corner.
+* The bin SRAMs are stacked just west of the spine in N orientation, with a 40 um
+  channel between them. Their write ports face the binner and their read ports the
+  scheduler.
+* The tile-age SRAM and the AHB block sit in the west arm east of engine 1. The AHB
+  pins, ``hclk``, ``hresetn`` and ``irq`` are on the notch's inner vertical edge.
+* The spoke port, the coordinate generator and the binner run from the west edge
+  eastward to the bin SRAMs, in the west arm south of engines 0 and 1.
+* ``clk``, ``rst_n`` and the frame-buffer pins are on the south edge, centred on
+  x = H, and the test pins on the south edge west of them.
+
+Die size
+~~~~~~~~
+
+The south arm sets H. From the notch's edge down it holds a 10 um margin, the
+30 um far-edge channel, the 416.5 um SRAM, the 40 um channel, the 443 um partition
+and the 150 um strip: 1,089.5 um, so H/2 is about 1,100 um and H = 2.2 mm. The die
+is 4.4 x 2.2 mm with its north-east quarter notched, 7.26 mm2.
+
+The same stack from the north edge puts engines 0 and 1 between y = 1,260 um and
+the top, which leaves 1,260 um below them for the input path and the bin SRAMs. A
+couple is 1,466 um wide (two 683.1 um SRAMs, the 40 um shared channel and two 30 um
+outer channels), which leaves about 720 um east of engine 1 in the west arm and
+about 470 um between the spine and engine 2 in the south arm.
+
+The macros and partitions take 3.1 mm2, and the top's own 17,000 cells about
+0.18 mm2, so the die is set by the south arm's stack and not by area. H is set
+again at RTL freeze from the synthesized partition's area and the strip's
+congestion in the first global route.
+
+Power grid
+----------
+
+=============  ====================================================  =====================
+level          grid                                                  static IR drop share
+=============  ====================================================  =====================
+partition      met1 rails and met4 straps, supply pins on met4;      1% per rail
+               signals on met1 to met4
+top            met4 straps over its own logic, met5 straps over the  2% per rail
+               whole die joining the partitions' met4 pins and the
+               SRAM rings; signals on met1 to met5
+=============  ====================================================  =====================
+
+The drop from the die's supply pins to a cell inside a partition is the top's drop
+to the partition's met4 pins plus the partition's own, so the 3% limit per rail is
+shared out as 2% at the top and 1% in the partition. The partition's share is small
+because its current enters through met4 pins spread over its whole area. Each
+active SRAM is taken at 5 mW (35 mW for all seven), an estimate, because the macros
+have only typical models. The logic's power will be taken from the workload run's activity.
+
+Clock trees
+-----------
+
+``clk`` enters at the south edge and is driven up the spine to a root at the inner
+corner. From there one tree reaches the four partitions' ``clk`` pins, the seven
+SRAMs' ``clk0`` and ``clk1`` pins and the top's registers. Each partition's ``clk``
+pin is a sink with the partition's insertion delay, taken from its timing view, so
+that the partition's registers are clocked with its pixel SRAM and with the top.
+``hclk`` has its own small tree in the AHB block next to its pin.
+
+Test
+----
+
+Full scan with muxed-D scan flops and clock gating through ``psc_clock_gate``
+(sky130_fd_sc_hd__sdlclkp, test enable ``scan_en | test_mode``). The top has
+``scan_in[20:0]`` and ``scan_out[20:0]``: bits 4k to 4k+3 are the chains of
+``u_engine``\ k, bits 16 to 19 the top's core chains, and bit 20 the fabric chain.
+``scan_out`` is tied low in the RTL and driven once the chains are stitched.
+
+* Scan flops are swapped in after the floorplan, and the chains are stitched by
+  location after global placement.
+* A chain never mixes clock domains and never ends on the first stage of a
+  synchronizer.
+* Each partition has four chains between its own ``scan_in`` and ``scan_out``
+  pins, and the top connects them straight to its ports.
+* ``scan_en`` is driven through a buffer tree at each level.
+* ``test_mode`` bypasses every asynchronous reset at its point of use and forces
+  every clock gate on.
+
+A scan shift simulation pushes a pattern through every chain, the partitions'
+included.
+
+Late change
+-----------
+
+The guard-zone change adds a floor in ``psc_engine_decay`` only. A pixel at or
+above ``desc_alarm_level`` must not decay below that level in one visit:
+
+* ``p < level``: the result is ``max(p - d, 0)`` as before;
+* ``p >= level``: the result is ``max(p - d, level)``.
+
+With ``ALARM_LEVEL`` at its reset value of 0 the floor changes nothing. For a
+fixed level the floored decay still composes, so the reference result holds as long
+as ``ALARM_LEVEL`` is not changed during a run. After the change the reference
+model applies the same floor at every decay.
+
+The top drives ``desc_alarm_level`` from the first RTL and the partition has the
+pins from the first floorplan, unread until the change. The decay logic is placed
+with free space around it, and the change is made as an ECO on the routed partition
+with its outline and pins unchanged. The frozen RTL and scripts stay as they are,
+the RTL change is a patch applied to a copy of them, and the ECO netlist must be
+equivalent to the patched RTL.
