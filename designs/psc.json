@@ -1,0 +1,102 @@
+{
+ "top": "psc",
+ "files": [
+  "rtl/psc.sv",
+  "rtl/psc_ahb_regs.sv",
+  "rtl/psc_binner.sv",
+  "rtl/psc_binner_best8.sv",
+  "rtl/psc_binner_chunks.sv",
+  "rtl/psc_binner_search.sv",
+  "rtl/psc_clock_gate.sv",
+  "rtl/psc_coord.sv",
+  "rtl/psc_engine.sv",
+  "rtl/psc_engine_ctrl.sv",
+  "rtl/psc_engine_decay.sv",
+  "rtl/psc_engine_load.sv",
+  "rtl/psc_engine_merge.sv",
+  "rtl/psc_engine_store.sv",
+  "rtl/psc_engine_walk.sv",
+  "rtl/psc_fb_arbiter.sv",
+  "rtl/psc_reset_sync.sv",
+  "rtl/psc_scheduler.sv",
+  "rtl/psc_scheduler_dispatch.sv",
+  "rtl/psc_scheduler_stream.sv",
+  "rtl/psc_spoke_in.sv",
+  "rtl/psc_sram_1024x8.sv",
+  "rtl/psc_sram_512x32.sv",
+  "rtl/psc_sync.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 12.5,
+   "target_ns": 12.5
+  },
+  {
+   "port": "hclk",
+   "period_ns": 20.0,
+   "target_ns": 20.0
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "hresetn",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "psc_tb",
+  "files": [
+   "tb/psc_tb_pkg.sv",
+   "tb/psc_model.sv",
+   "tb/psc_tb_memory.sv",
+   "tb/psc_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload",
+   "+test=density",
+   "+test=merge",
+   "+test=loadstall",
+   "+test=core_reset",
+   "+test=fabric_reset",
+   "+test=jitter",
+   "+test=quiet_sea",
+   "+test=decay128",
+   "+test=widening",
+   "+test=registers"
+  ],
+  "timescale": "1ns/1ps"
+ },
+ "spec": "doc/specification.rst",
+ "model": "tb/psc_model.sv",
+ "macros": [
+  "sky130_sram_2kbyte_1rw1r_32x512_8",
+  "sky130_sram_1kbyte_1rw1r_8x1024_8",
+  "psc_engine"
+ ],
+ "platform": "sky130hd",
+ "flow": {
+  "config": "flow/top/config",
+  "sdc": [
+   "constraints/psc.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_samples_per_cycle",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}
