@@ -1,0 +1,1 @@
+error "route: this stage is not written yet; the partition flow ends at detailed placement"

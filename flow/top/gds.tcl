@@ -1,0 +1,1 @@
+error "gds: this stage is not written yet; the top's flow ends at detailed placement"
