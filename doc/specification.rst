@@ -71,7 +71,11 @@ accepted header with azimuth ``a`` and the previous header's azimuth ``p``:
 * if ``a - p > 2048`` (a rise of more than half a turn, a step back across north),
   the rise flag is set.
 
-So jitter at any azimuth, north included, counts no extra scan. The sequence
+The differences are plain integers, not taken modulo a turn. The decision is made
+when the header is accepted at the port, and ``scan`` increments when that header
+leaves the input FIFO, so the coordinate generator and the binner see the new scan
+from that spoke's first sample on. So jitter at any azimuth, north included, counts
+no extra scan. The sequence
 1000, 1002, 1001, 1003 counts none, and 4094, 4095, 0, 4095, 0, 1 counts exactly
 one. The rise flag is cleared by a core reset.
 
@@ -140,18 +144,24 @@ tile, its scan and a count of spokes since it was last touched.
 A bin is closed:
 
 * as full, when a half has 8 chunks (128 entries) and needs another;
-* as full, when a free list holds fewer than 4 chunks: the bin with the most
-  entries in that SRAM goes first, one bin a cycle until the list is above the mark;
-* as passed, when ``PASS_SPOKES`` headers have been accepted without a sample that
-  touches its tile;
+* as full, when open bins hold more than 28 of an SRAM's 32 chunks (fewer than 4
+  left for them): the bin with the most entries in that SRAM goes first, one bin at
+  a time until the mark is met again. Chunks already closed and waiting for the
+  scheduler do not count, since they return on their own;
+* as passed, when ``max(PASS_SPOKES, 1)`` headers have been accepted without a
+  sample that touches its tile. Due bins close one at a time, oldest first, so one
+  can close a few cycles after it is due;
 * as passed, when a sample of a later scan touches its tile;
 * as passed, when a sample touches a tile with no open bin and no slot is free:
   the bin with the most spokes since it was last touched (the lowest slot among
   equals) is closed and its slot taken at once.
 
-Two samples of one beat in one tile share one bin and write one entry to each SRAM.
-Two samples of one beat in two new tiles open two bins in the same cycle. An entry
-is written to its bin SRAM before the closed bin can be seen by the scheduler.
+A bin closed as full, or as passed by a later scan, is reopened in place at once,
+keeping its slot and tile. Two samples of one beat in one tile share one bin and
+write one entry to each SRAM. Two samples of one beat in two new tiles open two bins
+in the same cycle. A beat whose two samples each need a bin closed first is split,
+sample 0 going a cycle ahead. The binner keeps a two-entry queue of closed bins in
+front of the scheduler. An entry is written to its bin SRAM before the closed bin can be seen by the scheduler.
 
 Visits
 ~~~~~~
@@ -173,14 +183,17 @@ elapsed = 0, no entries    no visit; the bin's chunks (none) and slot are freed
 
 A background walk reads every tile's age in turn. A tile with
 ``scan - last >= 128`` gets a decay-only full visit with ``elapsed = scan - last``,
-and its age becomes ``scan``, so ages never wrap.
+and its age becomes ``scan``, so ages never wrap. The walk skips a tile that is busy
+in an engine and comes back to it on its next round.
 
 Age lookups and updates are made one at a time, in order, and a lookup of a tile
 whose update is still in flight sees the new age. A walk visit and a bin's visit of
 one tile therefore never decay the same scans twice.
 
 A tile is never dispatched while an earlier visit of the same tile is in an engine
-or its write-back is still in the frame-buffer arbiter. Because the memory
+or its write-back is still in the frame-buffer arbiter. The arbiter reports pending
+writes for each engine and buffer, so a finished visit frees its tile even while the
+same engine stores its other buffer. Because the memory
 completes requests in order, a load always sees the previous visit's write-back.
 
 Decay of a pixel ``p`` by ``d = elapsed * DECAY_STEP`` (a 16-bit product) is
@@ -553,15 +566,16 @@ acknowledge on seeing the request low. The held copy changes only while request 
 acknowledge are both low, so the core captures either the old or the new complete
 copy, whatever reset falls in between.
 
-The core's acknowledge resets high. A request still raised at a core reset is
-therefore answered without a capture, and the core takes the next transfer, which
-its request for a configuration starts.
+The core captures only on a rising synchronized request. Its "request seen" flag
+resets high and its acknowledge resets low, so a request still in the synchronizer
+at a core reset is acknowledged without a capture, and the core takes the next
+transfer. The fabric starts that transfer because the synchronized ``cfg_valid`` is
+low, which is how the core asks.
 
 A fabric reset clears the request flag and the pending state, so it starts no
-transfer. A request cut by the reset can still be captured by the core up to three
-``clk`` edges later. The fabric side therefore loads the held copy no earlier than
-the second ``hclk`` edge after ``hresetn`` rises, which is at least 40 ns after the
-reset was asserted.
+transfer. A request cut by the reset can still be captured by the core for two of
+its cycles. The fabric side therefore loads the held copy no earlier than the third
+``hclk`` edge after ``hresetn`` rises.
 
 Registers
 ~~~~~~~~~
