@@ -115,8 +115,9 @@ proc place_couple {left right sram_left_x sram_top} {
 
     set centre [expr {($sram_left_x + $sram_width + $sram_right_x) / 2}]
     set partition_y [snap_down [expr {$sram_y - $::sram_channel - [height $left]}] 0.01]
-    put $left [snap_down [expr {$centre - $::partition_gap / 2 - [width $left]}] 0.46] $partition_y R0
-    put $right [snap_up [expr {$centre + $::partition_gap / 2}] 0.46] $partition_y MY
+    # Round both partitions toward the centre, so the gap stays within its limit
+    put $left [snap_up [expr {$centre - $::partition_gap / 2 - [width $left]}] 0.46] $partition_y R0
+    put $right [snap_down [expr {$centre + $::partition_gap / 2}] 0.46] $partition_y MY
     lappend ::couples [list $left $right $left_sram $right_sram]
 }
 

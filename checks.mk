@@ -1,0 +1,183 @@
+# OWN CHECKS
+# Scan shift, reset, entry latency and floorplan targets, which the sign-off
+# command does not check. They read the placed databases as they are and
+# never rebuild them; a missing one fails the check. Every check has a
+# twin, <check>-fault, that plants one fault in a copy under build/checks
+# and passes only when the check fails on it with the expected message.
+
+CHECKS := $(BUILD)/checks
+CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+CELL_SIM := $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v
+CELL_DEFINES := FUNCTIONAL UNIT_DELAY=
+SRAM_SIM := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/verilog/$(macro).v)
+RTL_SIM := $(ENGINE_RTL) $(WRAPPERS) $(TOP_RTL)
+# Latch model of the clock gate for RTL runs; netlists take the kit's cell.
+CLOCK_GATE_SIM := tb/cells/sky130_fd_sc_hd__sdlclkp_1.sv
+
+# check_stamp: the sha256 of files read as they are, with the rule's own
+# prerequisites; a missing file stops the check.
+define check_stamp
+	@mkdir -p $(@D)
+	@for file in $(1); do test -f $$file || { echo "$@: no $$file; build it first"; exit 1; }; done
+	@{ echo '$(TOOL_VERSIONS)'; sha256sum $(1) $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# require: files that a check reads as they are
+define require
+	@for file in $(1); do test -f $$file || { echo "$@: no $$file; build it first"; exit 1; }; done
+endef
+
+# passed: log, line that a pass prints; a run passes only on exit 0 with it
+define passed
+	@if [ "$$(cat $(1).status)" != 0 ] || ! grep -q '$(2)' $(1); then \
+	  grep -v $(CHECK_SIM_NOISE) $(1) | tail -25; echo "$@: failed, log $(1)"; exit 1; fi
+	@grep -v $(CHECK_SIM_NOISE) $(1) | grep -e '$(2)' -e '^ok' -e 'passes' | tail -25
+endef
+
+# refuted: log, line that the failure must print
+define refuted
+	@if [ "$$(cat $(1).status)" = 0 ]; then echo "$@: the check passed on a planted fault, log $(1)"; exit 1; fi
+	@grep -q '$(2)' $(1) || { tail -25 $(1); echo "$@: the check failed without '$(2)', log $(1)"; exit 1; }
+	@grep -v $(CHECK_SIM_NOISE) $(1) | grep -e '$(2)' | head -5
+	@echo "$@: the check failed on the planted fault, as it must"
+endef
+
+# SCAN NETLISTS
+# Written from the placed database, with the chain lengths that the
+# stitching reported.
+$(CHECKS)/%/scan_netlist.v: FLOW_ENV = DB_IN=$(BUILD)/$*/6_place_detail.odb NETLIST_OUT=$@
+$(CHECKS)/%/scan_netlist.v: $(STAMPS)/check-netlist-%
+	@mkdir -p $(@D)
+	$(FLOW_ENV) $(call check_layout,scripts/scan_netlist.tcl,$(CHECKS)/$*/scan_netlist.log) > /dev/null 2>&1 \
+	  || { tail -20 $(CHECKS)/$*/scan_netlist.log; exit 1; }
+	@test -s $@ || { echo "no netlist in $@"; exit 1; }
+
+$(STAMPS)/check-netlist-%: scripts/scan_netlist.tcl FORCE
+	$(call check_stamp,$(BUILD)/$*/6_place_detail.odb)
+
+$(CHECKS)/psc_engine/scan_lengths.args: scripts/scan_lengths.py FORCE
+	@mkdir -p $(@D)
+	python3 scripts/scan_lengths.py $(ENGINE)/logs/4_place_global.log --bits 4 -o $@
+
+$(CHECKS)/psc/scan_lengths.args: scripts/scan_lengths.py FORCE
+	@mkdir -p $(@D)
+	python3 scripts/scan_lengths.py $(TOP)/logs/4_place_global.log --bits 21 \
+	  --partition-log $(ENGINE)/logs/4_place_global.log --partitions 4 -o $@
+
+# SCAN SHIFT
+# Every chain shifts a pattern longer than the longest chain at the shift
+# period, with the resets held asserted. The top runs the partitions as
+# their placed netlists.
+ENGINE_SCAN_SIM := $(CELL_SIM) $(CHECKS)/psc_engine/scan_netlist.v tests/scan_shift_tb.sv
+TOP_SCAN_SIM := $(CELL_SIM) $(SRAM_SIM) $(CHECKS)/psc_engine/scan_netlist.v $(CHECKS)/psc/scan_netlist.v \
+  tests/scan_shift_tb.sv
+
+scan-check-engine: $(CHECKS)/psc_engine/scan_netlist.v $(CHECKS)/psc_engine/scan_lengths.args
+	$(call check_sim,scan_shift_tb,$(ENGINE_SCAN_SIM),$(CELL_DEFINES),$(CHECKS)/psc_engine/scan_lengths.args) \
+	  > $(CHECKS)/psc_engine/scan_shift.log 2>&1; echo $$? > $(CHECKS)/psc_engine/scan_shift.log.status
+	$(call passed,$(CHECKS)/psc_engine/scan_shift.log,^scan: all 4 chains pass)
+
+scan-check-top: $(CHECKS)/psc_engine/scan_netlist.v $(CHECKS)/psc/scan_netlist.v $(CHECKS)/psc/scan_lengths.args
+	$(call check_sim,scan_shift_tb,$(TOP_SCAN_SIM),$(CELL_DEFINES) SCAN_TOP,$(CHECKS)/psc/scan_lengths.args) \
+	  > $(CHECKS)/psc/scan_shift.log 2>&1; echo $$? > $(CHECKS)/psc/scan_shift.log.status
+	$(call passed,$(CHECKS)/psc/scan_shift.log,^scan: all 21 chains pass)
+
+FAULTS := $(CHECKS)/faults
+
+scan-check-engine-fault: $(CHECKS)/psc_engine/scan_netlist.v $(CHECKS)/psc_engine/scan_lengths.args
+	@mkdir -p $(FAULTS)/scan_engine
+	python3 scripts/plant_fault.py scan-link $< $(FAULTS)/scan_engine/scan_netlist.v
+	$(call check_sim,scan_shift_tb,$(subst $<,$(FAULTS)/scan_engine/scan_netlist.v,$(ENGINE_SCAN_SIM)),$(CELL_DEFINES),$(CHECKS)/psc_engine/scan_lengths.args) \
+	  > $(FAULTS)/scan_engine/scan_shift.log 2>&1; echo $$? > $(FAULTS)/scan_engine/scan_shift.log.status
+	$(call refuted,$(FAULTS)/scan_engine/scan_shift.log,^scan: chain [0-9]* FAILS)
+
+scan-check-top-fault: $(CHECKS)/psc/scan_netlist.v $(CHECKS)/psc_engine/scan_netlist.v $(CHECKS)/psc/scan_lengths.args
+	@mkdir -p $(FAULTS)/scan_top
+	python3 scripts/plant_fault.py scan-link $< $(FAULTS)/scan_top/scan_netlist.v
+	$(call check_sim,scan_shift_tb,$(subst $<,$(FAULTS)/scan_top/scan_netlist.v,$(TOP_SCAN_SIM)),$(CELL_DEFINES) SCAN_TOP,$(CHECKS)/psc/scan_lengths.args) \
+	  > $(FAULTS)/scan_top/scan_shift.log 2>&1; echo $$? > $(FAULTS)/scan_top/scan_shift.log.status
+	$(call refuted,$(FAULTS)/scan_top/scan_shift.log,^scan: chain [0-9]* FAILS)
+
+# RESET
+# The RTL top from X: both resets, then a short spoke stream.
+RESET_SIM = $(1) $(SRAM_SIM) $(CLOCK_GATE_SIM) tests/psc_check_harness.sv tests/reset_check_tb.sv
+
+reset-check:
+	@mkdir -p $(CHECKS)/reset
+	$(call check_sim,reset_check_tb,$(call RESET_SIM,$(RTL_SIM)),,) \
+	  > $(CHECKS)/reset/sim.log 2>&1; echo $$? > $(CHECKS)/reset/sim.log.status
+	$(call passed,$(CHECKS)/reset/sim.log,^reset check: passes)
+
+reset-check-fault:
+	@mkdir -p $(FAULTS)/reset
+	python3 scripts/plant_fault.py reset rtl $(FAULTS)/reset/rtl
+	$(call check_sim,reset_check_tb,$(call RESET_SIM,$(patsubst rtl/%,$(FAULTS)/reset/rtl/%,$(RTL_SIM))),,) \
+	  > $(FAULTS)/reset/sim.log 2>&1; echo $$? > $(FAULTS)/reset/sim.log.status
+	$(call refuted,$(FAULTS)/reset/sim.log,fb_rsp_ready is unknown)
+
+# ENTRY LATENCY
+# A dense scene through the RTL top; every entry's bin SRAM read is matched
+# with its pixel write.
+LATENCY_SIM = $(1) $(SRAM_SIM) $(CLOCK_GATE_SIM) tests/psc_check_harness.sv tests/latency_check_tb.sv
+
+latency-check:
+	@mkdir -p $(CHECKS)/latency
+	$(call check_sim,latency_check_tb,$(call LATENCY_SIM,$(RTL_SIM)),,) \
+	  > $(CHECKS)/latency/sim.log 2>&1; echo $$? > $(CHECKS)/latency/sim.log.status
+	$(call passed,$(CHECKS)/latency/sim.log,^latency check: passes)
+
+latency-check-fault:
+	@mkdir -p $(FAULTS)/latency
+	python3 scripts/plant_fault.py entry-register rtl $(FAULTS)/latency/rtl
+	$(call check_sim,latency_check_tb,$(call LATENCY_SIM,$(patsubst rtl/%,$(FAULTS)/latency/rtl/%,$(RTL_SIM))),,) \
+	  > $(FAULTS)/latency/sim.log 2>&1; echo $$? > $(FAULTS)/latency/sim.log.status
+	$(call refuted,$(FAULTS)/latency/sim.log,largest latency 9 cycles)
+
+# FLOORPLAN AND SCAN TARGETS
+# One session a level on the placed database, or on a DEF for the fault runs.
+ENGINE_FLOORPLAN_ENV = LEVEL=engine CONFIG=flow/engine/config SDC=constraints/psc_engine.sdc \
+  LIBS='$(LIB_SLOW) $(SRAM_LIBS)' SYNTH_NETLIST=$(ENGINE)/synth.v \
+  TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF)
+TOP_FLOORPLAN_ENV = LEVEL=top CONFIG=flow/top/config SDC=constraints/psc.sdc LIBS='$(TOP_LIBS_SLOW)' \
+  TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS='$(SRAM_LEFS) $(ENGINE_LEF)'
+
+# floorplan_run: environment, report, log
+define floorplan_run
+	@mkdir -p $(dir $(2))
+	@rm -f $(2)
+	$(1) REPORT=$(2) $(call check_layout,scripts/floorplan_check.tcl,$(3)) > /dev/null 2>&1; echo $$? > $(3).status
+	@grep -q '^floorplan check:' $(2) 2>/dev/null || { tail -20 $(3); echo "$@: no verdict in $(2)"; exit 1; }
+endef
+
+floorplan-check-engine: $(SRAM_LIBS)
+	$(call require,$(ENGINE_PLACED) $(ENGINE)/synth.v)
+	$(call floorplan_run,$(ENGINE_FLOORPLAN_ENV) DB_IN=$(ENGINE_PLACED),$(CHECKS)/floorplan/engine.txt,$(CHECKS)/floorplan/engine.log)
+	$(call passed,$(CHECKS)/floorplan/engine.log,^floorplan check: all)
+
+floorplan-check-top: $(SRAM_LIBS)
+	$(call require,$(TOP_PLACED) $(TOP_LIBS_SLOW) $(ENGINE_LEF))
+	$(call floorplan_run,$(TOP_FLOORPLAN_ENV) DB_IN=$(TOP_PLACED),$(CHECKS)/floorplan/top.txt,$(CHECKS)/floorplan/top.log)
+	$(call passed,$(CHECKS)/floorplan/top.log,^floorplan check: all)
+
+floorplan-check: floorplan-check-engine floorplan-check-top
+
+# The partition's DEF with one pixel pin on the west edge, the top's with
+# its first macro turned by 180 degrees.
+floorplan-check-fault: $(SRAM_LIBS)
+	$(call require,$(ENGINE)/6_place_detail.def $(TOP)/6_place_detail.def $(ENGINE)/synth.v $(TOP_LIBS_SLOW) $(ENGINE_LEF))
+	@mkdir -p $(FAULTS)/floorplan
+	python3 scripts/plant_fault.py pin-side --port pix_csb0 $(ENGINE)/6_place_detail.def $(FAULTS)/floorplan/engine.def
+	$(call floorplan_run,$(ENGINE_FLOORPLAN_ENV) DEF_IN=$(FAULTS)/floorplan/engine.def,$(FAULTS)/floorplan/engine.txt,$(FAULTS)/floorplan/engine.log)
+	$(call refuted,$(FAULTS)/floorplan/engine.log,^FAIL  pin sides)
+	python3 scripts/plant_fault.py macro-orientation $(TOP)/6_place_detail.def $(FAULTS)/floorplan/top.def
+	$(call floorplan_run,$(TOP_FLOORPLAN_ENV) DEF_IN=$(FAULTS)/floorplan/top.def,$(FAULTS)/floorplan/top.txt,$(FAULTS)/floorplan/top.log)
+	$(call refuted,$(FAULTS)/floorplan/top.log,^FAIL  macro orientations)
+
+# TARGETS
+checks: scan-check-engine scan-check-top reset-check latency-check floorplan-check
+checks-fault: scan-check-engine-fault scan-check-top-fault reset-check-fault latency-check-fault floorplan-check-fault
+
+.PHONY: checks checks-fault scan-check-engine scan-check-top reset-check latency-check floorplan-check \
+  floorplan-check-engine floorplan-check-top scan-check-engine-fault scan-check-top-fault reset-check-fault \
+  latency-check-fault floorplan-check-fault
