@@ -100,11 +100,11 @@ The image is 1 MiB at the 1 MiB-aligned base in ``FB_BASE``, stored tile by tile
 must read it in that order, and can see a tile between a visit's load and its
 write-back.
 
-The port issues at most one request a cycle. Each engine has at most 8 reads
+The port issues at most one request a cycle. Each engine has at most 16 reads
 outstanding and drains a beat in two cycles, so a loading engine keeps its full
-rate while the read latency, from acceptance to response, is at most 16 cycles
-(200 ns). A longer latency L lowers it to 8 beats per L cycles. Up to 32 reads can
-be outstanding in all.
+rate while the read latency, from acceptance to response, is at most about 20
+cycles (250 ns). A longer latency L lowers it to about 16 beats per L + 11 cycles.
+Up to 64 reads can be outstanding in all.
 
 AHB-Lite
 --------

@@ -412,8 +412,11 @@ Requests carry 32-bit words. A read is one request per beat (``fb_req_word`` = 0
 A write is two requests for one beat, word 0 then word 1, with the same beat index
 and buffer. The arbiter adds the tile of (engine, ``fb_req_buffer``) to the beat
 index. Read data returns, in request order, as two words on ``fb_rsp_`` (word 0
-first). The engine has a response buffer of 8 beats, and the arbiter grants a read
-only against one of its 8 credits; each ``fb_rsp_credit`` pulse returns one.
+first). The engine has a response buffer of 16 beats, and the arbiter grants a read
+only against one of its 16 credits; each ``fb_rsp_credit`` pulse returns one. An
+engine drains one word a cycle, half a beat, so 16 credits keep a load at full rate
+while the round trip of a read (memory latency plus about 11 cycles of registers in
+the arbiter, the top and the engine) is within 32 cycles.
 ``done_valid`` pulses when the last store word has been accepted. The scheduler
 counts the tile as busy until the arbiter holds no more of that engine's writes.
 
@@ -501,12 +504,20 @@ the spokes per scan, and full density sustains 0.6 to 0.9 samples a cycle. A sce
 with at most 20% of its samples in the image at or above the threshold is within the
 bound in every case above.
 
-The engines are never the bound. A full visit holds an engine for about E + 256
-cycles for E entries, because loads and stores of two visits overlap and loads stop
+The engines are never the bound while a load runs at full rate (see
+"Frame-buffer side of the engine"). A full visit then holds an engine for about
+E + 256 cycles for E entries, because loads and stores of two visits overlap and loads stop
 while it merges. Four engines therefore finish a 64-entry full visit every 80 cycles
 against the port's one per 256 cycles. A 5-block partial visit holds an engine for
 about E + 80 cycles, which gives 1.8 entries a cycle from four engines against the
 port's 0.8.
+
+The bound follows from the share of the port left for partial visits. A scene of S
+spokes of B sample beats per scan that touches T tiles in each scan spends
+256 T / (S (B + 1)) of the port on full visits, and the rest carries partial visits at
+1.25 to 1.78 beats an entry. A short scan therefore lowers the bound: 512 spokes of
+128 beats touching 200 tiles spend 78% of the port on full visits and sustain only 6
+to 9% of the samples at or above the threshold.
 
 The testbench's workload run is a stated scene within this bound, long enough to
 cycle the bin storage many times. It prints ``FIGURE samples_per_cycle`` (samples

@@ -33,7 +33,7 @@ module psc_engine_load (
 
   // READ REQUESTS
   logic       request_active;
-  logic [3:0] credits;         // free beats of the response buffer
+  logic [4:0] credits;         // free beats of the response buffer
 
   psc_engine_walk u_request_walk (
     .clk     (clk),
@@ -46,15 +46,15 @@ module psc_engine_load (
     .last    ()
   );
 
-  assign read_valid = request_active && (credits != 4'd0) && !merge_busy;
+  assign read_valid = request_active && (credits != 5'd0) && !merge_busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      credits <= 4'd8;
+      credits <= 5'd16;
     end else if (read_taken && !fb_rsp_credit) begin
-      credits <= credits - 4'd1;
+      credits <= credits - 5'd1;
     end else if (fb_rsp_credit && !read_taken) begin
-      credits <= credits + 4'd1;
+      credits <= credits + 5'd1;
     end
   end
 
@@ -75,17 +75,19 @@ module psc_engine_load (
   end
 
   // RESPONSE BUFFER
-  // Eight beats of two words, each word on its own gated clock.
-  logic [4:0]  write_pointer;
-  logic [4:0]  read_pointer;
-  logic [31:0] slot [16];
+  // Sixteen beats of two words, each word on its own gated clock. Sixteen
+  // credits cover the round trip of a read at 16 cycles of memory latency, so a
+  // load drains one word a cycle.
+  logic [5:0]  write_pointer;
+  logic [5:0]  read_pointer;
+  logic [31:0] slot [32];
 
-  for (genvar k = 0; k < 16; k++) begin : g_slot
+  for (genvar k = 0; k < 32; k++) begin : g_slot
     logic gated_clk;
 
     psc_clock_gate u_slot_gate (
       .clk       (clk),
-      .enable    (response_valid && (write_pointer[3:0] == 4'(k))),
+      .enable    (response_valid && (write_pointer[4:0] == 5'(k))),
       .scan_en   (scan_en),
       .test_mode (test_mode),
       .clk_gated (gated_clk)
@@ -102,9 +104,9 @@ module psc_engine_load (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_pointer <= 5'd0;
+      write_pointer <= 6'd0;
     end else if (response_valid) begin
-      write_pointer <= write_pointer + 5'd1;
+      write_pointer <= write_pointer + 6'd1;
     end
   end
 
@@ -136,13 +138,13 @@ module psc_engine_load (
     .take_elapsed (take_elapsed),
     .take_step    (take_step),
     .buffer       (buffer),
-    .pixels_in    (slot[read_pointer[3:0]]),
+    .pixels_in    (slot[read_pointer[4:0]]),
     .pixels_out   (decayed)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_pointer <= 5'd0;
+      read_pointer <= 6'd0;
       drain_word <= 1'b0;
       write_valid <= 1'b0;
       fb_rsp_credit <= 1'b0;
@@ -153,7 +155,7 @@ module psc_engine_load (
       done <= drain && drain_word && drain_last;
       if (drain) begin
         drain_word <= !drain_word;
-        read_pointer <= read_pointer + 5'd1;
+        read_pointer <= read_pointer + 6'd1;
       end
     end
   end

@@ -44,7 +44,7 @@ module psc_fb_arbiter (
   logic [3:0]       pack_valid;
   logic [3:0]       pack_buffer;
   logic [3:0][31:0] pack_wdata;      // word 0 of a write beat
-  logic [3:0][3:0]  credit;
+  logic [3:0][4:0]  credit;
   logic [3:0]       to_pack;
   logic [3:0]       candidate;
   logic [3:0]       grant;
@@ -53,7 +53,7 @@ module psc_fb_arbiter (
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       to_pack[k] = hold_valid[k] & hold_write[k] & !hold_word[k] & !pack_valid[k];
-      candidate[k] = hold_valid[k] & (hold_write[k] ? (hold_word[k] & pack_valid[k]) : (credit[k] != 4'd0));
+      candidate[k] = hold_valid[k] & (hold_write[k] ? (hold_word[k] & pack_valid[k]) : (credit[k] != 5'd0));
       advance[k] = to_pack[k] | grant[k];
       engine_req_ready[k] = !hold_valid[k] | advance[k];
       write_pending[k][0] = (hold_valid[k] & hold_write[k] & !hold_buffer[k]) | (pack_valid[k] & !pack_buffer[k]);
@@ -100,14 +100,14 @@ module psc_fb_arbiter (
   always_ff @(posedge clk or negedge rst_eff_n) begin
     if (!rst_eff_n) begin
       for (int k = 0; k < 4; k++) begin
-        credit[k] <= 4'd8;
+        credit[k] <= 5'd16;
       end
     end else begin
       for (int k = 0; k < 4; k++) begin
         if ((grant[k] & !hold_write[k]) & !engine_rsp_credit[k]) begin
-          credit[k] <= credit[k] - 4'd1;
+          credit[k] <= credit[k] - 5'd1;
         end else if (!(grant[k] & !hold_write[k]) & engine_rsp_credit[k]) begin
-          credit[k] <= credit[k] + 4'd1;
+          credit[k] <= credit[k] + 5'd1;
         end
       end
     end
@@ -201,10 +201,10 @@ module psc_fb_arbiter (
 
   // READ ORDER FIFO
 
-  // At most 32 reads are outstanding, 8 credits for each engine
-  logic [31:0][1:0] order;
-  logic [4:0]       order_write;
-  logic [4:0]       order_read;
+  // At most 64 reads are outstanding, 16 credits for each engine
+  logic [63:0][1:0] order;
+  logic [5:0]       order_write;
+  logic [5:0]       order_read;
   logic [1:0]       response_engine;
   logic             dispatch;
 
@@ -212,14 +212,14 @@ module psc_fb_arbiter (
 
   always_ff @(posedge clk or negedge rst_eff_n) begin
     if (!rst_eff_n) begin
-      order_write <= 5'd0;
-      order_read <= 5'd0;
+      order_write <= 6'd0;
+      order_read <= 6'd0;
     end else begin
       if (granted & !beat_write) begin
-        order_write <= order_write + 5'd1;
+        order_write <= order_write + 6'd1;
       end
       if (dispatch) begin
-        order_read <= order_read + 5'd1;
+        order_read <= order_read + 6'd1;
       end
     end
   end
