@@ -1,6 +1,17 @@
 # LIBRARIES
-foreach lib $::env(LIBS) {
-    read_liberty $lib
+# LIBS_FAST adds a fast corner beside the slow one, for hold and its limits.
+if {[info exists ::env(LIBS_FAST)]} {
+    define_corners slow fast
+    foreach lib $::env(LIBS) {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(LIBS_FAST) {
+        read_liberty -corner fast $lib
+    }
+} else {
+    foreach lib $::env(LIBS) {
+        read_liberty $lib
+    }
 }
 
 # DESIGN
@@ -22,4 +33,12 @@ if {[info exists ::env(DB_IN)]} {
 source $::env(CONFIG)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE)
+# Behind the clock tree the port budgets count from the registers' mean
+# clock arrival, which the SDC finds once clock_tree_built is set.
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(SDC)
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+    set_propagated_clock [all_clocks]
+}

@@ -2,6 +2,7 @@ source flow/common/open.tcl
 source flow/common/scan.tcl
 
 set_placement_padding -masters $padded_cells -left 1 -right 1
+set_placement_padding -masters $spread_cells -left $spread_padding -right $spread_padding
 
 # FIRST PLACEMENT
 # A quick placement gives the flops their places for stitching.

@@ -2,11 +2,17 @@ source flow/common/open.tcl
 
 set report $::env(REPORT)
 set corner $::env(CORNER)
-estimate_parasitics -placement
+if {[info exists ::env(RC_RULES)]} {
+    extract_parasitics -for_timing -ext_model_file $::env(RC_RULES)
+    set state "routed, wires extracted, clocks propagated"
+} else {
+    estimate_parasitics -placement
+    set state "placed, wires estimated from placement, ideal clocks"
+}
 
 # SUMMARY
 set out [open $report w]
-puts $out "corner $corner, placed, wires estimated from placement, ideal clocks"
+puts $out "corner $corner, $state"
 close $out
 report_design_area >> $report
 report_worst_slack -max -digits 3 >> $report

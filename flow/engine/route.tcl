@@ -1,1 +1,0 @@
-error "route: this stage is not written yet; the partition flow ends at detailed placement"
