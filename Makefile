@@ -94,14 +94,22 @@ ENGINE_ENV = DESIGN=psc_engine CONFIG=flow/engine/config SDC=constraints/psc_eng
   PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
   DONT_USE='$(LAYOUT_DONT_USE)'
 
-$(ENGINE)/1_floorplan.odb: FLOW_ENV = $(ENGINE_ENV) LIBS='$(LIB_SLOW) $(SRAM_LIBS)' \
+# The pix_ pins follow the pins of the pixel SRAM north of the partition.
+PIXEL_SRAM_LEF := $(SRAM_DIR)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+
+$(ENGINE)/1_floorplan.odb: FLOW_ENV = $(ENGINE_ENV) LIBS='$(LIB_SLOW) $(SRAM_LIBS)' PIXEL_SRAM_LEF=$(PIXEL_SRAM_LEF) \
   NETLIST=$(ENGINE)/synth.v DB_OUT=$(ENGINE)/1_floorplan.odb DEF_OUT=$(ENGINE)/1_floorplan.def
-$(STAMPS)/engine-1_floorplan: $(ENGINE)/synth.v flow/engine/1_floorplan.tcl flow/common/open.tcl flow/common/save.tcl flow/engine/config FORCE
+$(STAMPS)/engine-1_floorplan: $(ENGINE)/synth.v $(PIXEL_SRAM_LEF) flow/engine/1_floorplan.tcl flow/common/open.tcl flow/common/save.tcl flow/engine/config FORCE
 	$(stamp)
 
+# Stages from the clock tree on load the fast corner too, and those behind
+# the tree read the SDC with the port budgets counted from the tree.
+ENGINE_TWO_CORNERS = LIBS_FAST='$(LIB_FAST)'
+ENGINE_TREE = $(ENGINE_TWO_CORNERS) CLOCK_TREE_BUILT=1
+
 define engine_stage
-$(ENGINE)/$(1).odb: FLOW_ENV = $$(ENGINE_ENV) LIBS='$$(LIB_SLOW) $$(SRAM_LIBS)' \
-  DB_IN=$(ENGINE)/$(2).odb DB_OUT=$(ENGINE)/$(1).odb DEF_OUT=$(ENGINE)/$(1).def
+$(ENGINE)/$(1).odb: FLOW_ENV = $$(ENGINE_ENV) LIBS='$$(LIB_SLOW) $$(SRAM_LIBS)' $(3) \
+  DB_IN=$(ENGINE)/$(2).odb DB_OUT=$(ENGINE)/$(1).odb DEF_OUT=$(ENGINE)/$(1).def REPORT_DIR=$(ENGINE)/reports
 $(STAMPS)/engine-$(1): $(ENGINE)/$(2).odb flow/engine/$(1).tcl flow/common/open.tcl flow/common/save.tcl flow/common/scan.tcl flow/engine/config constraints/psc_engine.sdc FORCE
 	$$(stamp)
 endef
@@ -110,16 +118,39 @@ $(eval $(call engine_stage,3_scan,2_power))
 $(eval $(call engine_stage,4_place_global,3_scan))
 $(eval $(call engine_stage,5_repair,4_place_global))
 $(eval $(call engine_stage,6_place_detail,5_repair))
+$(eval $(call engine_stage,7_cts,6_place_detail,$$(ENGINE_TWO_CORNERS)))
+$(eval $(call engine_stage,8_route_global,7_cts,$$(ENGINE_TREE)))
+$(eval $(call engine_stage,9_route_detail,8_route_global,$$(ENGINE_TREE)))
+$(eval $(call engine_stage,final,9_route_detail,$$(ENGINE_TREE) NETLIST_OUT=$(ENGINE)/final.v))
 
 $(ENGINE)/%.odb: $(STAMPS)/engine-%
+	@mkdir -p $(ENGINE)/reports
 	$(call run_layout,flow/engine/$*.tcl,$(ENGINE)/logs/$*.log)
+
+# GDS
+# The routed DEF streamed with the kit's cell layouts. Pin shapes are copied
+# from datatype 16 to 20, or the top's wires can stop short of them.
+CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+LAYOUT_TECH := $(PLATFORM_DIR)/sky130hd.lyt
+define stream_layout
+	@mkdir -p $(dir $(5))
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/common/gds.py -rd design=$(1) -rd def_in=$(2) \
+	  -rd lefs='$(TECH_LEF) $(CELL_LEF)' -rd cell_gds='$(3)' -rd tech=$(LAYOUT_TECH) -rd gds_out=$(4) \
+	  > $(5) 2>&1 || { tail -20 $(5); exit 1; }
+endef
+
+$(STAMPS)/engine-gds: $(ENGINE)/final.odb flow/common/gds.py $(CELL_GDS) $(LAYOUT_TECH) FORCE
+	$(stamp)
+$(ENGINE)/final.gds: $(STAMPS)/engine-gds
+	$(call stream_layout,psc_engine,$(ENGINE)/final.def,$(CELL_GDS),$@,$(ENGINE)/logs/gds.log)
 
 # REPORTS
 # Setup at the slow corner and hold at the fast one, each in its own session.
 ENGINE_PLACED := $(ENGINE)/6_place_detail.odb
 ENGINE_READS := $(ENGINE_PLACED) flow/common/open.tcl flow/engine/config constraints/psc_engine.sdc
 ENGINE_REPORTS := $(ENGINE)/reports/placed_ss.txt $(ENGINE)/reports/placed_ff.txt \
-  $(ENGINE)/reports/congestion.txt $(ENGINE)/reports/placed.png
+  $(ENGINE)/reports/congestion.txt $(ENGINE)/reports/placed.png \
+  $(ENGINE)/reports/routed_ss.txt $(ENGINE)/reports/routed_tt.txt $(ENGINE)/reports/routed_ff.txt
 
 $(STAMPS)/engine-report-%: $(ENGINE_READS) flow/engine/report.tcl FORCE
 	$(stamp)
@@ -127,6 +158,20 @@ $(ENGINE)/reports/placed_ss.txt: FLOW_ENV = $(ENGINE_ENV) LIBS='$(LIB_SLOW) $(SR
 $(ENGINE)/reports/placed_ff.txt: FLOW_ENV = $(ENGINE_ENV) LIBS='$(LIB_FAST)' CORNER=ff_n40C_1v95 DB_IN=$(ENGINE_PLACED) REPORT=$@
 $(ENGINE)/reports/placed_%.txt: $(STAMPS)/engine-report-%
 	$(call run_layout,flow/engine/report.tcl,$(ENGINE)/logs/report_$*.log)
+
+# The routed partition at each corner, with the kit's RC rules of that side.
+ENGINE_ROUTED_READS := $(ENGINE)/final.odb flow/common/open.tcl flow/engine/config constraints/psc_engine.sdc
+RC_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
+$(STAMPS)/engine-routed-%: $(ENGINE_ROUTED_READS) flow/engine/report.tcl FORCE
+	$(stamp)
+$(ENGINE)/reports/routed_ss.txt: FLOW_ENV = $(ENGINE_ENV) LIBS='$(LIB_SLOW)' CORNER=ss_100C_1v60 CLOCK_TREE_BUILT=1 \
+  RC_RULES=$(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre DB_IN=$(ENGINE)/final.odb REPORT=$@
+$(ENGINE)/reports/routed_tt.txt: FLOW_ENV = $(ENGINE_ENV) LIBS='$(LIB_TYPICAL)' CORNER=tt_025C_1v80 CLOCK_TREE_BUILT=1 \
+  RC_RULES=$(RC_RULES_DIR)/rules.openrcx.sky130A.nom.calibre DB_IN=$(ENGINE)/final.odb REPORT=$@
+$(ENGINE)/reports/routed_ff.txt: FLOW_ENV = $(ENGINE_ENV) LIBS='$(LIB_FAST)' CORNER=ff_n40C_1v95 CLOCK_TREE_BUILT=1 \
+  RC_RULES=$(RC_RULES_DIR)/rules.openrcx.sky130A.min.calibre DB_IN=$(ENGINE)/final.odb REPORT=$@
+$(ENGINE)/reports/routed_%.txt: $(STAMPS)/engine-routed-%
+	$(call run_layout,flow/engine/report.tcl,$(ENGINE)/logs/routed_$*.log)
 
 $(STAMPS)/engine-congestion: $(ENGINE_READS) flow/engine/congestion.tcl FORCE
 	$(stamp)
@@ -144,16 +189,23 @@ $(ENGINE)/reports/placed.png: $(STAMPS)/engine-picture
 	@test -s $@ || { echo 'no picture in $@'; exit 1; }
 
 # VIEWS FOR THE TOP
-# One session a corner, from the SDC without driving cells.
+# One session a corner, from the routed partition with extracted wires and
+# the SDC without driving cells. Each corner takes the kit's RC rules of its
+# own side: maximum at the slow corner, minimum at the fast one.
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+ENGINE_FINAL := $(ENGINE)/final.odb
 ENGINE_VIEWS := $(ENGINE)/views/psc_engine.lef $(foreach corner,$(VIEW_CORNERS),$(ENGINE)/views/psc_engine_$(corner).lib)
-$(ENGINE)/views/psc_engine.lef: FLOW_ENV = $(ENGINE_ENV) LIBS='$(LIB_SLOW)' DB_IN=$(ENGINE_PLACED) VIEW=$@
+$(ENGINE)/views/psc_engine.lef: FLOW_ENV = $(ENGINE_ENV) LIBS='$(LIB_SLOW)' CLOCK_TREE_BUILT=1 DB_IN=$(ENGINE_FINAL) VIEW=$@
 $(ENGINE)/views/psc_engine_ss_100C_1v60.lib: VIEW_LIB = $(LIB_SLOW)
+$(ENGINE)/views/psc_engine_ss_100C_1v60.lib: VIEW_RC = max
 $(ENGINE)/views/psc_engine_tt_025C_1v80.lib: VIEW_LIB = $(LIB_TYPICAL)
+$(ENGINE)/views/psc_engine_tt_025C_1v80.lib: VIEW_RC = nom
 $(ENGINE)/views/psc_engine_ff_n40C_1v95.lib: VIEW_LIB = $(LIB_FAST)
-$(ENGINE)/views/psc_engine_%.lib: FLOW_ENV = $(ENGINE_ENV) LIBS='$(VIEW_LIB)' SDC_NO_DRIVERS=1 \
-  CORNER=$(patsubst $(ENGINE)/views/psc_engine_%.lib,%,$@) DB_IN=$(ENGINE_PLACED) VIEW=$@
-$(STAMPS)/engine-view-%: $(ENGINE_READS) flow/engine/views.tcl FORCE
+$(ENGINE)/views/psc_engine_ff_n40C_1v95.lib: VIEW_RC = min
+$(ENGINE)/views/psc_engine_%.lib: FLOW_ENV = $(ENGINE_ENV) LIBS='$(VIEW_LIB)' SDC_NO_DRIVERS=1 CLOCK_TREE_BUILT=1 \
+  RC_RULES=$(RC_RULES_DIR)/rules.openrcx.sky130A.$(VIEW_RC).calibre \
+  CORNER=$(patsubst $(ENGINE)/views/psc_engine_%.lib,%,$@) DB_IN=$(ENGINE_FINAL) VIEW=$@
+$(STAMPS)/engine-view-%: $(ENGINE_FINAL) flow/common/open.tcl flow/engine/config constraints/psc_engine.sdc flow/engine/views.tcl FORCE
 	$(stamp)
 $(ENGINE)/views/%: $(STAMPS)/engine-view-%
 	@mkdir -p $(@D)
@@ -161,8 +213,19 @@ $(ENGINE)/views/%: $(STAMPS)/engine-view-%
 
 # TOP LAYOUT
 # The partitions enter as their abstract and one Liberty view per corner,
-# the SRAMs as the kit's LEF and the run-time Liberty copies.
-SRAM_LEFS := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+# the SRAMs as run-time copies of the kit's LEF and Liberty.
+# The SRAMs' LEF states no gate area on its inputs, so the antenna check
+# and repair would not see the wires that end there. Each input pin of the
+# copy gets the same 0.06 um2 as the partition's abstract.
+SRAM_GATE_AREA := 0.06
+SRAM_LEFS := $(foreach macro,$(SRAM_MACROS),$(KIT)/$(macro).lef)
+
+$(KIT)/%.lef: $(SRAM_DIR)/lef/%.lef
+	@mkdir -p $(@D)
+	awk '{ print } /DIRECTION INPUT *;/ { match($$0, /^ */); \
+	  printf "%sANTENNAGATEAREA $(SRAM_GATE_AREA) ;\n", substr($$0, 1, RLENGTH) }' $< > $@
+	@test $$(grep -c ANTENNAGATEAREA $@) -eq $$(grep -c 'DIRECTION INPUT' $<)
+
 ENGINE_LEF := $(ENGINE)/views/psc_engine.lef
 TOP_LIBS_SLOW := $(LIB_SLOW) $(SRAM_LIBS) $(ENGINE)/views/psc_engine_ss_100C_1v60.lib
 TOP_LIBS_FAST := $(LIB_FAST) $(SRAM_LIBS) $(ENGINE)/views/psc_engine_ff_n40C_1v95.lib
@@ -189,8 +252,39 @@ $(eval $(call top_stage,4_place_global,3_scan))
 $(eval $(call top_stage,5_repair,4_place_global))
 $(eval $(call top_stage,6_place_detail,5_repair))
 
+# From the clock tree on, the fast corner is loaded beside the slow one, and
+# behind the tree the SDC counts the port budgets from the tree.
+TOP_TWO_CORNERS = LIBS_FAST='$(TOP_LIBS_FAST)' REPORT_DIR=$(TOP)/reports
+TOP_TREE = $(TOP_TWO_CORNERS) CLOCK_TREE_BUILT=1
+
+define top_routed_stage
+$(TOP)/$(1).odb: FLOW_ENV = $$(TOP_ENV) LIBS='$$(TOP_LIBS_SLOW)' $(3) \
+  DB_IN=$(TOP)/$(2).odb DB_OUT=$(TOP)/$(1).odb DEF_OUT=$(TOP)/$(1).def
+$(STAMPS)/top-$(1): $(TOP)/$(2).odb flow/top/$(1).tcl $$(TOP_COMMON) $$(TOP_LIBS_SLOW) $$(TOP_LIBS_FAST) FORCE
+	$$(stamp)
+endef
+$(eval $(call top_routed_stage,7_cts,6_place_detail,$$(TOP_TWO_CORNERS)))
+$(eval $(call top_routed_stage,8_route_global,7_cts,$$(TOP_TREE)))
+$(eval $(call top_routed_stage,9_route_detail,8_route_global,$$(TOP_TREE)))
+$(eval $(call top_routed_stage,final,9_route_detail,$$(TOP_TREE) NETLIST_OUT=$(TOP)/final.v))
+
 $(TOP)/%.odb: $(STAMPS)/top-%
+	@mkdir -p $(TOP)/reports
 	$(call run_layout,flow/top/$*.tcl,$(TOP)/logs/$*.log)
+
+# TOP GDS
+# The routed DEF with the kit's cells and SRAMs, and the partition's own
+# GDS in place of its abstract.
+SRAM_GDS := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+ENGINE_GDS := $(ENGINE)/final.gds
+$(STAMPS)/top-gds: $(TOP)/final.odb flow/top/gds.py $(CELL_GDS) $(SRAM_GDS) $(ENGINE_GDS) $(SRAM_LEFS) $(ENGINE_LEF) $(LAYOUT_TECH) FORCE
+	$(stamp)
+$(TOP)/final.gds: $(STAMPS)/top-gds
+	@mkdir -p $(TOP)/logs
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/top/gds.py -rd design=psc -rd def_in=$(TOP)/final.def \
+	  -rd lefs='$(abspath $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(ENGINE_LEF))' \
+	  -rd cell_gds='$(CELL_GDS) $(SRAM_GDS)' -rd partition=psc_engine -rd partition_gds=$(ENGINE_GDS) \
+	  -rd tech=$(LAYOUT_TECH) -rd gds_out=$@ > $(TOP)/logs/gds.log 2>&1 || { tail -20 $(TOP)/logs/gds.log; exit 1; }
 
 # TOP REPORTS
 # As for the partition: setup at the slow corner and hold at the fast one,
@@ -235,27 +329,28 @@ $(TOP)/reports/placed.png: $(STAMPS)/top-picture
 	$(call draw_layout,flow/top/picture.tcl,$(TOP)/logs/picture.log)
 	@test -s $@ || { echo 'no picture in $@'; exit 1; }
 
-# LATER STAGES
-# Clock tree, routing and GDS are not written yet; their stages fail plainly.
-engine-cts engine-route engine-gds: engine-%: $(ENGINE_PLACED)
-	$(call run_layout,flow/engine/$*.tcl,$(ENGINE)/logs/$*.log)
-top-cts top-route top-gds: top-%: $(TOP_PLACED)
-	$(call run_layout,flow/top/$*.tcl,$(TOP)/logs/$*.log)
-
 # TARGETS
 engine-floorplan: $(ENGINE)/1_floorplan.odb
 engine-power: $(ENGINE)/2_power.odb
 engine-scan: $(ENGINE)/3_scan.odb
 engine-place: $(ENGINE_PLACED)
 engine-reports: $(ENGINE_REPORTS)
+engine-cts: $(ENGINE)/7_cts.odb
+engine-route: $(ENGINE)/9_route_detail.odb
+engine-final: $(ENGINE_FINAL)
+engine-gds: $(ENGINE)/final.gds
 engine-views: $(ENGINE_VIEWS)
-engine: engine-reports engine-views
+engine: engine-reports engine-gds engine-views
 top-floorplan: $(TOP)/1_floorplan.odb
 top-power: $(TOP)/2_power.odb
 top-scan: $(TOP)/3_scan.odb
 top-place: $(TOP_PLACED)
 top-reports: $(TOP_REPORTS)
-top: top-reports
+top-cts: $(TOP)/7_cts.odb
+top-route: $(TOP)/9_route_detail.odb
+top-final: $(TOP)/final.odb
+top-gds: $(TOP)/final.gds
+top: top-reports top-gds
 
 all: synth-engine engine synth-top top
 
@@ -267,6 +362,10 @@ clean-top:
 
 .DEFAULT_GOAL := all
 .PHONY: all kit synth-engine synth-top engine engine-floorplan engine-power engine-scan engine-place \
-  engine-reports engine-views engine-cts engine-route engine-gds clean-engine \
-  top top-floorplan top-power top-scan top-place top-reports top-cts top-route top-gds clean-top FORCE
+  engine-reports engine-views engine-cts engine-route engine-final engine-gds clean-engine \
+  top top-floorplan top-power top-scan top-place top-reports top-cts top-route top-final top-gds clean-top FORCE
 .SECONDARY:
+
+# CHECKS
+include ci.mk
+-include checks.mk
