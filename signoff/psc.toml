@@ -16,11 +16,15 @@ name = "shift"
 sdc = ["constraints/psc.sdc"]
 
 # MACROS
+# The layout reads run-time copies of the SRAMs' LEF that state a gate area
+# on each input pin, so that the antenna check sees the wires ending there.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef = "build/kit/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 
 [[macro]]
 name = "psc_engine"
@@ -29,17 +33,61 @@ gds = "build/psc_engine/final.gds"
 lib = { slow = "build/psc_engine/views/psc_engine_ss_100C_1v60.lib", typical = "build/psc_engine/views/psc_engine_tt_025C_1v80.lib", fast = "build/psc_engine/views/psc_engine_ff_n40C_1v95.lib" }
 
 # PORT BUDGETS
+# The locked entries give the interface budgets in the functional mode. These
+# add the ports that they leave out and the shift mode, where every delay keeps
+# its share of the 40 ns period.
 [[timing.port]]
-name = "clk"
-driver = "sky130_fd_sc_hd__clkbuf_8"
+name = "spoke_ready"
+modes = ["func"]
+output_ns = [0.0, 4.4]
 
 [[timing.port]]
-name = "hclk"
-driver = "sky130_fd_sc_hd__clkbuf_8"
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 9.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.125]
+output_ns = [0.0, 3.125]
+
+[[timing.port]]
+name = "spoke_*"
+modes = ["shift"]
+input_ns = [0.0, 14.08]
+output_ns = [0.0, 14.08]
+
+[[timing.port]]
+name = "fb_*"
+modes = ["shift"]
+input_ns = [0.0, 20.8]
+output_ns = [0.0, 20.8]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 18.0]
+output_ns = [0.0, 18.0]
+
+[[timing.port]]
+name = "hresetn"
+modes = ["shift"]
+input_ns = [0.0, 18.0]
+
+[[timing.port]]
+name = "irq"
+modes = ["shift"]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
 
 [[timing.port]]
 name = "*"
-modes = ["func"]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
 

@@ -11,6 +11,9 @@ global_placement -density $place_density -random_seed $place_seed
 # SCAN CHAINS
 stitch_scan_chains $scan_chains $scan_input $scan_output $scan_output_buffer $scan_not_last
 
+# Stitching adds the scan_out buffers, whose supply pins need the grid's nets
+global_connect
+
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -skip_initial_place -density $place_density -random_seed $place_seed
 

@@ -1,0 +1,60 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+# The thread count is pinned in the tool include; make ci passes it down.
+jobs=${THREADS:?run this through make ci}
+logs=build/ci
+mkdir -p "$logs"
+
+passed=0
+failed=0
+failures=()
+
+check() {
+  local name=$1
+  shift
+  local log=$logs/$name.log
+  local start=$SECONDS
+  echo "== $name: $*"
+  if "$@" < /dev/null > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "   FAILED in $((SECONDS - start)) s, the end of $log:"
+    tail -25 "$log" | sed 's/^/   | /'
+  fi
+}
+
+# FUNCTION
+check engine-function signoff run signoff/psc_engine.toml --only lock,design,bench \
+  --out build/signoff/ci-engine-function -j "$jobs"
+check top-function signoff run signoff/psc.toml --only lock,design,bench,mutants \
+  --out build/signoff/ci-top-function -j "$jobs"
+
+# PARTITION THROUGH GLOBAL PLACEMENT
+check engine-placed make engine-ci
+check engine-equivalence make engine-equivalence
+
+# EARLY SIGN-OFF
+# The partition is judged on its placed DEF, the top on its netlist.
+check engine-early signoff run signoff/psc_engine.toml --early build/psc_engine/4_place_global.def \
+  --out build/signoff/ci-engine-early -j "$jobs"
+check top-synthesis make synth-top
+check top-early signoff run signoff/psc.toml --early build/psc/synth.v \
+  --out build/signoff/ci-top-early -j "$jobs"
+
+# FLOORPLAN AND SCAN TARGETS
+# CI places the partition only through global placement, so its floorplan
+# check reads that database. The top's needs the routed partition and runs
+# outside CI.
+check engine-floorplan make floorplan-check-engine ENGINE_PLACED=build/psc_engine/4_place_global.odb
+
+echo
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+test "$failed" -eq 0
