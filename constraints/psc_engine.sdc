@@ -98,3 +98,9 @@ set_output_delay {*}$outside -min 0.0 $pixel_outputs
 # (8.0 ns after the rising edge at 80 MHz) and holds at least 0.3 ns.
 set_input_delay {*}$outside -clock_fall -max 1.75 $pixel_inputs
 set_input_delay {*}$outside -clock_fall -min 0.30 $pixel_inputs
+
+# The SRAM's output changes again shortly after its own rising edge, and the
+# top's tree may clock the SRAM up to 0.7 ns before this partition's registers.
+# Hold is therefore also checked against a change at that earlier rising edge,
+# which costs nothing at setup, where the read has about 4 ns to spare.
+set_input_delay {*}$outside -min -0.70 -add_delay $pixel_inputs
