@@ -1,0 +1,136 @@
+# FLAT TIMING
+# Both levels timed as one design: the top's routed netlist with each
+# partition linked from its own routed netlist, each level's parasitics
+# extracted here once a corner, the SRAMs by their Liberty and the top's SDC.
+# The runs read the final databases as they are and never rebuild them.
+FLAT := $(BUILD)/flat
+FLAT_MODES := func shift
+FLAT_CORNERS := ss_100C_1v60 ff_n40C_1v95
+FLAT_PARTITIONS := u_engine0 u_engine1 u_engine2 u_engine3
+
+# Slow corner with maximum RC, fast corner with minimum RC.
+flat_lib = $(if $(filter ss_%,$(1)),$(LIB_SLOW),$(LIB_FAST))
+flat_rc = $(RC_RULES_DIR)/rules.openrcx.sky130A.$(if $(filter ss_%,$(1)),max,min).calibre
+
+# PARASITICS
+# flat_extraction: level, database, corner
+define flat_extraction
+$(STAMPS)/flat-spef-$(1)-$(3): scripts/flat_extract.tcl FORCE
+	$$(call check_stamp,$(2) $(call flat_rc,$(3)))
+
+$(FLAT)/parasitics/$(1)_$(3).spef: $(STAMPS)/flat-spef-$(1)-$(3)
+	@mkdir -p $$(@D)
+	DB_IN=$(2) RC_RULES=$(call flat_rc,$(3)) SPEF_OUT=$$@ \
+	  $$(call check_layout,scripts/flat_extract.tcl,$(FLAT)/parasitics/$(1)_$(3).log) > /dev/null 2>&1 \
+	  || { tail -20 $(FLAT)/parasitics/$(1)_$(3).log; exit 1; }
+	@! grep '^\[ERROR' $(FLAT)/parasitics/$(1)_$(3).log
+	@test -s $$@ || { echo "$$@: no parasitics written"; exit 1; }
+endef
+$(foreach corner,$(FLAT_CORNERS),\
+  $(eval $(call flat_extraction,psc_engine,$(ENGINE)/final.odb,$(corner)))\
+  $(eval $(call flat_extraction,psc,$(TOP)/final.odb,$(corner))))
+
+# SESSIONS
+# One session a mode and corner. The functional sessions also take the SRAM
+# read hold check.
+# flat_run: mode, corner, folder, top netlist, SDC
+define flat_run
+	@mkdir -p $(3)
+	SIGNOFF_MODE=$(1) CORNER=$(2) OUT_DIR=$(3) PARTITIONS='$(FLAT_PARTITIONS)' \
+	  LIBS='$(call flat_lib,$(2)) $(SRAM_LIBS)' ENGINE_NETLIST=$(ENGINE)/final.v TOP_NETLIST=$(4) \
+	  ENGINE_SPEF=$(FLAT)/parasitics/psc_engine_$(2).spef TOP_SPEF=$(FLAT)/parasitics/psc_$(2).spef \
+	  SDC=$(5) $(if $(filter func,$(1)),SRAM_HOLD=1) \
+	  $(call check_layout,scripts/flat_timing.tcl,$(3)/session.log) > /dev/null 2>&1 \
+	  || { tail -20 $(3)/session.log; echo "$@: the flat session stopped, log $(3)/session.log"; exit 1; }
+	@! grep '^\[ERROR' $(3)/session.log
+	@test -s $(3)/summary.txt || { echo "$@: no verdict in $(3)/summary.txt"; exit 1; }
+endef
+
+# flat_session: mode, corner
+define flat_session
+$(STAMPS)/flat-$(1)-$(2): scripts/flat_timing.tcl scripts/sram_hold.tcl $(FLAT)/parasitics/psc_engine_$(2).spef \
+  $(FLAT)/parasitics/psc_$(2).spef $(SRAM_LIBS) constraints/psc.sdc FORCE
+	$$(call check_stamp,$(ENGINE)/final.v $(TOP)/final.v $(call flat_lib,$(2)))
+
+$(FLAT)/$(1)_$(2)/summary.txt: $(STAMPS)/flat-$(1)-$(2)
+	$$(call flat_run,$(1),$(2),$(FLAT)/$(1)_$(2),$(TOP)/final.v,constraints/psc.sdc)
+endef
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_session,$(mode),$(corner)))))
+
+# TARGETS
+FLAT_SUMMARIES := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(mode)_$(corner)/summary.txt))
+FLAT_SRAM_HOLD := $(foreach corner,$(FLAT_CORNERS),$(FLAT)/func_$(corner)/sram_hold.txt)
+
+flat-timing: $(FLAT_SUMMARIES)
+	@cat $(foreach corner,$(FLAT_CORNERS),$(FLAT)/func_$(corner)/latency.txt)
+	@grep -h '^drivers without parasitics' $^
+	@grep -h '^flat timing:' $^ | tee $(FLAT)/flat_timing.txt
+	@test $$(grep -c 'passes$$' $(FLAT)/flat_timing.txt) -eq $(words $^) \
+	  || { echo "flat-timing: failed, worst paths in $(FLAT)/<mode>_<corner>/paths.txt"; exit 1; }
+	@echo "flat-timing: passes"
+
+$(FLAT)/func_%/sram_hold.txt: $(FLAT)/func_%/summary.txt
+	@test -s $@ || { echo "$@: the session wrote no SRAM read hold report"; exit 1; }
+
+sram-hold: $(FLAT_SRAM_HOLD)
+	@grep -h '^fix:' $^ || true
+	@grep -h '^sram read hold:' $^ | tee $(FLAT)/sram_hold.txt
+	@test $$(grep -c 'passes$$' $(FLAT)/sram_hold.txt) -eq $(words $^) \
+	  || { echo "sram-hold: failed, tables in $(FLAT)/func_<corner>/sram_hold.txt"; exit 1; }
+	@echo "sram-hold: passes"
+
+# PLANTED FAULTS
+# The functional SDC with the core clock at 6 ns must fail setup. The top's
+# netlist with the pixel SRAM of engine 0 clocked straight from the clk port
+# must fail the read hold on that SRAM's outputs, the hazard of a tree that
+# clocks the SRAMs ahead of their readers.
+FLAT_FAULTS := $(FLAT)/faults
+FLAT_FAULT_CORNER := ss_100C_1v60
+FLAT_FAULT_READS := $(FLAT)/parasitics/psc_engine_$(FLAT_FAULT_CORNER).spef $(FLAT)/parasitics/psc_$(FLAT_FAULT_CORNER).spef $(SRAM_LIBS)
+
+flat-timing-fault: $(FLAT_FAULT_READS)
+	@mkdir -p $(FLAT_FAULTS)/timing
+	sed 's/^set core_period 12\.5$$/set core_period 6.0/' constraints/psc.sdc > $(FLAT_FAULTS)/timing/psc.sdc
+	@grep -q '^set core_period 6.0$$' $(FLAT_FAULTS)/timing/psc.sdc || { echo "$@: the period was not planted"; exit 1; }
+	$(call flat_run,func,$(FLAT_FAULT_CORNER),$(FLAT_FAULTS)/timing,$(TOP)/final.v,$(FLAT_FAULTS)/timing/psc.sdc)
+	@grep '^flat timing:' $(FLAT_FAULTS)/timing/summary.txt
+	@grep -q '^flat timing:.*setup wns *-.*FAILS$$' $(FLAT_FAULTS)/timing/summary.txt \
+	  || { echo "$@: the check passed on a planted fault"; exit 1; }
+	@echo "$@: the check failed on the planted fault, as it must"
+
+flat_fault_sram = u_pix_sram0.u_macro
+sram-hold-fault: $(FLAT_FAULT_READS)
+	@mkdir -p $(FLAT_FAULTS)/sram_hold
+	awk '/^ *sky130_sram_[^ ]+ \\$(flat_fault_sram) / { inside = 1 } \
+	  inside && /\.clk1\(/ { sub(/\.clk1\([^)]*\)/, ".clk1(clk)"); inside = 0 } { print }' \
+	  $(TOP)/final.v > $(FLAT_FAULTS)/sram_hold/psc.v
+	@test $$(grep -c '\.clk1(clk)' $(FLAT_FAULTS)/sram_hold/psc.v) -eq 1 || { echo "$@: the clock was not planted"; exit 1; }
+	$(call flat_run,func,$(FLAT_FAULT_CORNER),$(FLAT_FAULTS)/sram_hold,$(FLAT_FAULTS)/sram_hold/psc.v,constraints/psc.sdc)
+	@grep '^sram read hold:' $(FLAT_FAULTS)/sram_hold/sram_hold.txt
+	@grep -q '^sram read hold:.*FAILS$$' $(FLAT_FAULTS)/sram_hold/sram_hold.txt \
+	  && grep -q '^fix: $(flat_fault_sram)/dout1' $(FLAT_FAULTS)/sram_hold/sram_hold.txt \
+	  || { echo "$@: the check passed on a planted fault"; exit 1; }
+	@grep -c '^fix: $(flat_fault_sram)/dout1' $(FLAT_FAULTS)/sram_hold/sram_hold.txt | sed 's/$$/ outputs of $(flat_fault_sram) fail/'
+	@echo "$@: the check failed on the planted fault, as it must"
+
+# SIGN-OFF
+# Every level from its RTL to GDS, the partition and its views ahead of the
+# top, then sign-off of each level in full and the project's own checks. The
+# first step that fails stops the run.
+# signoff_step: name, command
+define signoff_step
+	@echo "== signoff: $(1)"
+	$(2) || { echo "signoff: stopped at '$(1)'; '$(2)' failed"; exit 1; }
+endef
+
+signoff:
+	$(call signoff_step,partition to GDS and views,$(MAKE) synth-engine engine)
+	$(call signoff_step,top to GDS,$(MAKE) synth-top top)
+	$(call signoff_step,sign-off of the partition,signoff run signoff/psc_engine.toml -j $(THREADS))
+	$(call signoff_step,sign-off of the top,signoff run signoff/psc.toml -j $(THREADS))
+	$(call signoff_step,own checks,$(MAKE) checks)
+	$(call signoff_step,flat timing,$(MAKE) flat-timing)
+	$(call signoff_step,SRAM read hold,$(MAKE) sram-hold)
+	@echo "signoff: every level built, signed off and checked"
+
+.PHONY: flat-timing sram-hold flat-timing-fault sram-hold-fault signoff
