@@ -8,9 +8,8 @@ faults shown by a failing case were kept. Rows 1 to 15 come from that review and
 rows 16 to 19 from a second reading of the plan. "Nikawiy-PSC specification"
 carries every fix.
 
-The last column names the testbench run or layout check that is to show each fix.
-No run has been made yet. Layout checks that do not exist yet are marked
-"planned".
+The last column names the testbench run or the project's own check that shows
+each fix (``make`` targets in parentheses). "runs/" records where each ran.
 
 .. list-table::
    :header-rows: 1
@@ -70,7 +69,8 @@ No run has been made yet. Layout checks that do not exist yet are marked
      - serious
      - ``test_mode`` bypasses every asynchronous reset at its point of use, after
        any register that scan can load.
-     - planned: scan shift simulation through every chain
+     - scan shift simulation through all 21 chains of the top and the four of each
+       partition (``scan-check-top``, ``scan-check-engine``)
    * - 7
      - The load unit cleared a fully decayed tile without reading it, so a pixel
        of 240 with alarm level 200, after 128 scans at step 2, ended at 0 instead
@@ -95,8 +95,8 @@ No run has been made yet. Layout checks that do not exist yet are marked
      - The engine's frame-buffer side narrowed to 32-bit words with a beat index,
        30 um channels on each pixel SRAM's far edge and outer side, the strip and
        spine sized from their wire counts, and H = 2.2 mm.
-     - planned: global-route congestion of the first placed top; planned:
-       floorplan check (channel widths, pin sides, orientations)
+     - global-route congestion of the placed top (runs T1 to T15); floorplan check
+       of channel widths, pin sides and orientations (``floorplan-check``)
    * - 10
      - With one bin SRAM read port per engine, a 256-entry bin on one port and a
        12-entry bin on the other left a port idle, 1.05 entries a cycle.
@@ -110,7 +110,7 @@ No run has been made yet. Layout checks that do not exist yet are marked
        path.
      - moderate
      - FN partitions get S (R180) SRAMs.
-     - planned: flat timing of ``pix_dout1`` for all four instances
+     - flat timing of both levels, all four instances (``flat-timing``)
    * - 12
      - Released through a two-flop synchronizer, the slave missed an address
        phase in the first cycle after ``hresetn`` rose and answered OKAY.
@@ -153,8 +153,9 @@ No run has been made yet. Layout checks that do not exist yet are marked
        not checked when the half-cycle read is timed from the falling edge.
      - serious
      - A separate hold check from the rising edge at each SRAM's clock pin to its
-       capture flop at ss and ff, with delay added where it fails.
-     - planned: flat timing script
+       capture flop at ss and ff. It failed on the pixel SRAMs by up to 0.12 ns,
+       and the partition's SDC now asks for 0.7 ns of hold margin on ``pix_dout1``.
+     - ``sram-hold``, in the flat timing session
    * - 19
      - An entry never crosses a pixel word, so widening was lost at every word
        edge and gaps appeared between spokes.

@@ -612,8 +612,10 @@ after the uncertainty and the capture flop's setup, and the input buffer and the
 first flop must sit at the pin. The model launches read data at the falling edge,
 so timing against it never checks hold at the rising edge, when the data can change
 as the SRAM starts its next cycle. A separate hold check from the rising edge at
-each SRAM's clock pin to its capture flop, at ss and ff, covers this, and delay is
-added where it fails.
+each SRAM's clock pin to its capture flop, at ss and ff, covers this. Its first run
+found the top's tree clocking a pixel SRAM 0.6 ns before its partition's capture
+flops, so the partition also checks ``pix_dout1`` hold against a change 0.7 ns
+before its own mean clock arrival, and its hold repair adds that delay inside.
 
 The ``pix_`` outputs go straight to the SRAM's registered inputs, so the top side
 has only wire (2.5 ns with skew) and the SRAM's setup (0.10 ns, 0.11 ns derated,
@@ -632,15 +634,18 @@ pins                                               dir    max delay ns   min del
 ``fb_req_ready``                                   in     7.5            0              5.0
 ``fb_rsp_valid``, ``fb_rsp_rdata``                 in     7.5            0              5.0
 ``fb_rsp_credit``                                  out    7.5            0              5.0
-``rst_n``                                          in     7.5            0              5.0
-``pix_dout1``                                      in     8.0            6.55           3.7
+``rst_n``                                          in     2.5            0              10.0
+``pix_dout1``                                      in     8.0            -0.70          3.7
 ``pix_csb0``, ``pix_web0``, ``pix_addr0``          out    2.65           0              9.85
 ``pix_csb1``, ``pix_addr1``                        out    2.65           0              9.85
 ``pix_din0``, ``pix_wmask0``                       out    2.65           0              9.85
 =================================================  =====  =============  =============  ============
 
-The delays of ``pix_dout1`` are given from the rising edge, 1.75 ns and 0.30 ns
-after the falling edge. The inside figures are before the 0.35 ns setup
+The delays of ``pix_dout1`` are given from the rising edge: the maximum is 1.75 ns
+after the falling edge, and the minimum is the earlier of 0.30 ns after the falling
+edge and 0.70 ns before the rising edge. ``rst_n`` comes from a register placed
+beside the partition with no logic after it, so it arrives by 20% of the period and
+leaves the rest to the reset tree and the recovery checks. The inside figures are before the 0.35 ns setup
 uncertainty, except for ``pix_dout1``.
 
 ``scan_en`` and ``test_mode`` are constant in each mode (0 in ``func``, 1 in
