@@ -91,6 +91,7 @@ package psc_model_pkg;
     longint      samples_in_image;
     longint      entries;
     longint      scan_starts;
+    longint      full_visits;            // first touches in a later scan than the tile's last
     int unsigned tile_entries [TILES];
     int unsigned tile_touches [TILES];
 
@@ -102,6 +103,7 @@ package psc_model_pkg;
       samples_in_image = 0;
       entries = 0;
       scan_starts = 0;
+      full_visits = 0;
       foreach (tile_entries[i]) begin
         tile_entries[i] = 0;
         tile_touches[i] = 0;
@@ -171,6 +173,7 @@ package psc_model_pkg;
         elapsed = scan - last[tile];
         decay_tile(tile, int'(elapsed) * int'(decay_step));
         last[tile] = scan;
+        full_visits++;
       end
     endfunction
 

@@ -5,6 +5,7 @@ module psc_tb;
   import psc_model_pkg::*;
 
   localparam int SPOKE_BACKLOG = 2048;   // beats queued ahead of the driver
+  localparam int LOAD_WINDOW = 64;       // spokes in a window of the scene's port load
 
   // CLOCKS AND RESETS
 
@@ -226,6 +227,11 @@ module psc_tb;
   longint offered_sample_cycles = 0;
   longint accepted_sample_beats = 0;
 
+  // Model counts at each measured header
+  longint spoke_full_visits [$];
+  longint spoke_entries [$];
+  longint spoke_samples [$];
+
   // Visit windows seen at the frame-buffer port
   bit          measure_visits = 1'b0;
   bit          loading [TILES] = '{default: 1'b0};
@@ -236,6 +242,9 @@ module psc_tb;
   longint      window_start [$];
   longint      window_end [$];
   int          window_entries [$];
+  int          window_tiles [$];
+  longint      request_cycles [$];       // read requests while measuring
+  int          request_tiles [$];
 
   always @(posedge clk) begin
     int tile;
@@ -247,9 +256,9 @@ module psc_tb;
     // Outputs and transfers while the logic is in reset
     if (!rst_n && cycle > 2 && (spoke_ready !== 1'b0 || fb_req_valid !== 1'b0 || fb_rsp_ready !== 1'b0))
       miss("spoke_ready, fb_req_valid or fb_rsp_ready not low during the core reset");
-    if (spoke_valid && spoke_ready === 1'b1 && (!rst_n || release_edges <= 1024))
+    if (cycle > 2 && spoke_valid && spoke_ready === 1'b1 && (!rst_n || release_edges <= 1024))
       miss($sformatf("spoke beat accepted %0d edges after the core reset", release_edges));
-    if (fb_rsp_valid && fb_rsp_ready === 1'b1 && (!rst_n || release_edges <= 2))
+    if (cycle > 2 && fb_rsp_valid && fb_rsp_ready === 1'b1 && (!rst_n || release_edges <= 2))
       miss($sformatf("response accepted %0d edges after the core reset", release_edges));
     if (rst_n && release_edges > 4 && $isunknown({spoke_ready, fb_req_valid, fb_rsp_ready}))
       miss("unknown control output after the core reset");
@@ -258,6 +267,11 @@ module psc_tb;
     if (rst_n && measure_samples && spoke_valid && !spoke_first) begin
       offered_sample_cycles++;
       if (spoke_ready === 1'b1) accepted_sample_beats++;
+    end
+    if (rst_n && measure_samples && spoke_valid && spoke_ready === 1'b1 && spoke_first) begin
+      spoke_full_visits.push_back(model.full_visits);
+      spoke_entries.push_back(model.entries);
+      spoke_samples.push_back(model.samples_in_image);
     end
     if (rst_n && spoke_valid && spoke_ready === 1'b1) begin
       model.beat(spoke_first, spoke_last, spoke_data);
@@ -274,6 +288,10 @@ module psc_tb;
         last_fb_cycle = cycle;
         if (!fb_req_write) begin
           read_tiles.push_back(tile);
+          if (measure_visits) begin
+            request_cycles.push_back(cycle);
+            request_tiles.push_back(tile);
+          end
           if (!loading[tile]) begin
             loading[tile] = 1'b1;
             visit_entries[tile] = model.tile_entries[tile] - attributed[tile];
@@ -285,6 +303,7 @@ module psc_tb;
             window_start.push_back(last_response[tile]);
             window_end.push_back(cycle);
             window_entries.push_back(int'(visit_entries[tile]));
+            window_tiles.push_back(tile);
           end
         end
       end
@@ -568,10 +587,10 @@ module psc_tb;
     hash = mix(azimuth, n, seed);
     clutter = cells / 16;
     if (n < clutter && int'(hash[15:8]) % clutter >= n) return 8'd96 + hash[21:16];
-    if (azimuth >= 1200 && azimuth < 1500 && n >= cells * 7 / 16 && n < cells * 11 / 16 && hash[31:29] != 3'd0)
+    if (azimuth >= 1200 && azimuth < 1500 && n >= cells * 7 / 16 && n < cells * 11 / 16 && hash[31:29] < 3'd3)
       return 8'h60 + hash[21:16];
-    if (azimuth >= 2800 && azimuth < 3100) begin
-      coast = cells * 3 / 4 + (azimuth - 2800) * (3100 - azimuth) * cells / 360000 + int'(hash[27:24]) % 4;
+    if (azimuth >= 400 && azimuth < 700) begin
+      coast = cells * 7 / 8 + (azimuth - 400) * (700 - azimuth) * cells / 360000 + int'(hash[27:24]) % 4;
       if (n >= coast) return 8'h58 + hash[21:16];
     end
     for (int target = 0; target < 16; target++) begin
@@ -671,36 +690,85 @@ module psc_tb;
 
   // RUNS
 
-  // A sea scene at a range of 256 cells and 512 spokes a turn, over two scan starts.
-  // The scene seldom keeps three engines merging, so the run ends with a burst of four
-  // dense tiles that close together.
+  // Port load of the scene as the sustained bound counts it: 256 beats for each full visit
+  // and 1.78 beats for each entry, over the spoke port's cycles at one beat a cycle.
+  function automatic real scene_load(input int first, input int spokes, input int beats_per_spoke,
+                                     output real entry_share);
+    longint full_visits;
+    longint entries;
+    longint samples;
+
+    full_visits = spoke_full_visits[first + spokes] - spoke_full_visits[first];
+    entries = spoke_entries[first + spokes] - spoke_entries[first];
+    samples = spoke_samples[first + spokes] - spoke_samples[first];
+    entry_share = samples == 0 ? 0.0 : 100.0 * entries / samples;
+    return (256.0 * full_visits + 1.78 * entries) / (real'(spokes) * beats_per_spoke);
+  endfunction
+
+  // Harbour radar at a short range: 2,048 spokes a turn over 128 cells, from 64 spokes
+  // before north into the next scan. Three engines seldom merge at once in such a scene,
+  // so the run ends with a burst of four dense tiles that close together.
   task automatic run_workload();
     logic [7:0] samples [$];
     int         spokes;
+    int         cells;
+    int         azimuth_step;
+    int         beats_per_spoke;
+    int         worst_first;
     longint     start;
     longint     scene_cycles;
     longint     scene_entries;
     longint     scene_samples;
+    longint     scene_full_visits;
     longint     cluster_cycles;
     int         clusters;
     real        rate;
+    real        load;
+    real        worst_load;
+    real        share;
+    real        worst_share;
 
-    if (!$value$plusargs("spokes=%d", spokes)) spokes = 768;
-    watchdog_cycles = 200000 + 200 * spokes;
+    if (!$value$plusargs("spokes=%d", spokes)) spokes = 1024;
+    if (!$value$plusargs("cells=%d", cells)) cells = 128;
+    if (!$value$plusargs("azimuth_step=%d", azimuth_step)) azimuth_step = 2;
+    beats_per_spoke = cells / 2 + 1;
+    watchdog_cycles = 60000 + 3 * beats_per_spoke * spokes;
     bring_up(0, 12'h1A4, 16, 100, 100);
     configure(12'h1A4, 8'h50, 8'd2, 8'd8, 8'd0);
 
     measure_samples = 1'b1;
     measure_visits = 1'b1;
     start = cycle;
-    for (int k = 0; k < spokes; k++) send_scene_spoke(12'(3584 + 8 * k), 256);
+    for (int k = 0; k < spokes; k++) send_scene_spoke(12'(4096 - LOAD_WINDOW * azimuth_step + azimuth_step * k), cells);
     wait_spokes_sent();
     measure_samples = 1'b0;
+    spoke_full_visits.push_back(model.full_visits);
+    spoke_entries.push_back(model.entries);
+    spoke_samples.push_back(model.samples_in_image);
     flush();
     scene_cycles = last_fb_cycle - start;
     scene_entries = model.entries;
     scene_samples = model.samples_in_image;
+    scene_full_visits = model.full_visits;
     check_image("workload scene");
+
+    // Scene against the sustained bound
+    worst_load = 0.0;
+    worst_share = 0.0;
+    worst_first = 0;
+    for (int first = 0; first + LOAD_WINDOW < spoke_entries.size(); first++) begin
+      load = scene_load(first, LOAD_WINDOW, beats_per_spoke, share);
+      if (load > worst_load) begin
+        worst_load = load;
+        worst_share = share;
+        worst_first = first;
+      end
+    end
+    load = scene_load(0, spoke_entries.size() - 1, beats_per_spoke, share);
+    $display("workload: %0d full visits, port load %0.2f over the scene, %0.2f in the worst window of %0d spokes (spoke %0d, %0.1f%% entries)",
+             scene_full_visits, load, worst_load, LOAD_WINDOW, worst_first, worst_share);
+    if (spoke_entries.size() != spokes + 1) miss("workload: the model did not see every header of the scene");
+    if (worst_load > 1.0) miss("workload: bench scene lies outside the sustained bound");
 
     for (int spoke = 0; spoke < 6; spoke++) begin
       samples.delete();
@@ -712,11 +780,14 @@ module psc_tb;
     check_image("workload burst");
 
     rate = entries_per_cycle(cluster_cycles, clusters);
-    $display("workload: %0d spokes, %0d samples in the image, %0d entries, %0d scans started",
-             spokes, scene_samples, scene_entries, model.scan_starts);
+    $display("workload: %0d spokes of %0d cells, %0d samples in the image, %0d entries, %0d scans started",
+             spokes, cells, scene_samples, scene_entries, model.scan_starts);
     $display("workload: %0d visits with entries, %0d clusters of three or more over %0d cycles",
              window_start.size(), clusters, cluster_cycles);
     if (offered_sample_cycles == 0 || clusters == 0) miss("workload: a figure has no cycles to measure");
+    if (model.scan_starts == 0) miss("workload: the scene never crosses a scan start");
+    $display("workload: %0d of %0d offered sample beats waited a cycle",
+             offered_sample_cycles - accepted_sample_beats, offered_sample_cycles);
     $display("FIGURE samples_per_cycle %0.3f", 2.0 * accepted_sample_beats / offered_sample_cycles);
     $display("FIGURE entries_per_cycle %0.3f", rate);
     $display("FIGURE entry_percent %0.2f", 100.0 * scene_entries / scene_samples);
@@ -830,6 +901,156 @@ module psc_tb;
     if (value !== expected) miss($sformatf("%s: pixel %0d,%0d is %h, expected %h", label, x, y, value, expected));
   endtask
 
+  // Tiles of a spoke in the order in which its samples first touch them.
+  function automatic void spoke_tiles(input logic [11:0] azimuth, input int cells, output int tiles [$],
+                                      output int first_sample [$]);
+    int step_x;
+    int step_y;
+    int x;
+    int y;
+    int tile;
+
+    tiles.delete();
+    first_sample.delete();
+    step_vector(azimuth, step_x, step_y);
+    for (int n = 0; n < cells; n++) begin
+      if (!sample_position(step_x, step_y, n, x, y)) continue;
+      tile = tile_of(x, y);
+      if (!contains(tiles, tile)) begin
+        tiles.push_back(tile);
+        first_sample.push_back(n);
+      end
+    end
+  endfunction
+
+  function automatic bit contains(input int values [$], input int value);
+    foreach (values[i]) if (values[i] == value) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Slots are taken lowest first, so tiles opened in a known order after a core reset sit
+  // in known slots. Twenty bins fill slots 0 to 19, with one entry each in tile 559 (slot
+  // 8, bin half 1) and tile 465 (slot 17, half 0), and the east tiles 529 to 533 take
+  // slots 20 to 24. Tile 529 then holds 7 chunks of bin SRAM 0 and the other four 5
+  // each, and the chunk that passes the mark of 28 goes to tile 533. It must close the
+  // largest bin, tile 529, and no other. All of it stays in scan 0.
+  task automatic check_bin_slots();
+    logic [7:0]  samples [$];
+    int          slots [int];
+    int          tiles [$];
+    int          first_sample [$];
+    int          azimuths [5];
+    int          retouch [3];
+    int          cells;
+    int          step_x;
+    int          step_y;
+    int          x;
+    int          y;
+    bit          placed [2];
+    bit          visited [int];
+    int          first_old;
+    int          first_young;
+
+    core_reset(4, 1'b0);
+    configure(12'h000, 8'h50, 8'd3, 8'd255, 8'd0);
+    azimuths = '{3584, 3072, 2560, 2048, 512};
+    placed = '{1'b0, 1'b0};
+    foreach (azimuths[k]) begin
+      spoke_tiles(12'(azimuths[k]), 128, tiles, first_sample);
+      cells = 128;
+      foreach (tiles[i]) begin
+        if (slots.exists(tiles[i])) continue;
+        if (slots.size() == 20) begin
+          cells = first_sample[i] & ~1;
+          break;
+        end
+        slots[tiles[i]] = slots.size();
+      end
+      step_vector(12'(azimuths[k]), step_x, step_y);
+      samples.delete();
+      for (int n = 0; n < cells; n++) begin
+        samples.push_back(8'd0);
+        if (!sample_position(step_x, step_y, n, x, y)) continue;
+        if (tile_of(x, y) == 559 && n % 2 == 1 && !placed[0]) begin
+          samples[n] = 8'hE0;
+          placed[0] = 1'b1;
+        end
+        if (tile_of(x, y) == 465 && n % 2 == 0 && !placed[1]) begin
+          samples[n] = 8'hF0;
+          placed[1] = 1'b1;
+        end
+      end
+      send_spoke(12'(azimuths[k]), samples);
+    end
+    spoke_tiles(12'd1024, 192, tiles, first_sample);
+    if (slots.size() != 20 || !slots.exists(559) || slots[559] != 8 || !slots.exists(465) || slots[465] != 17 ||
+        !placed[0] || !placed[1] || tiles.size() != 6 || tiles[1] != 529 || tiles[5] != 533 || slots.exists(529))
+      miss("merge: bench did not place twenty bins ahead of the east tiles");
+
+    // Chunk mark of bin SRAM 0
+    wait_idle();
+    request_tiles.delete();
+    request_cycles.delete();
+    measure_visits = 1'b1;
+    for (int spoke = 0; spoke < 8; spoke++) begin
+      samples.delete();
+      for (int n = 0; n < 192; n++) begin
+        if (spoke < 7 && n >= 32 && (n < 64 || spoke < 5)) samples.push_back(8'hA0);
+        else if (spoke == 7 && n == 160) samples.push_back(8'hA0);
+        else samples.push_back(8'd0);
+      end
+      send_spoke(12'd1024, samples);
+    end
+    wait_idle();
+    measure_visits = 1'b0;
+    foreach (request_tiles[i]) visited[request_tiles[i]] = 1'b1;
+    $display("merge: chunk mark passed, %0d tiles visited, tile 529 %s", visited.size(),
+             visited.exists(529) ? "among them" : "not among them");
+    if (visited.size() != 1 || !visited.exists(529))
+      miss($sformatf("merge: the chunk mark closed %0d bins, not the largest alone", visited.size()));
+
+    // Passed bins close oldest first. Slots 0 to 7 are touched again, so tile 559 in slot 8
+    // is due first and tile 465 in slot 17 two spokes later, both past 128 spokes.
+    ahb_write(REG_PASS_SPOKES, 32'd130);
+    wait_synced();
+    pass_spokes = 8'd130;
+    retouch = '{2048, 3072, 3584};
+    foreach (retouch[k]) begin
+      samples.delete();
+      for (int n = 0; n < 128; n++) samples.push_back(8'd0);
+      send_spoke(12'(retouch[k]), samples);
+    end
+    wait_idle();
+    request_tiles.delete();
+    request_cycles.delete();
+    measure_visits = 1'b1;
+    repeat (136) send_header(last_azimuth);
+    wait_idle();
+    measure_visits = 1'b0;
+    first_old = -1;
+    first_young = -1;
+    foreach (request_tiles[i]) begin
+      if (request_tiles[i] == 559 && first_old < 0) first_old = i;
+      if (request_tiles[i] == 465 && first_young < 0) first_young = i;
+    end
+    $display("merge: passed bins of tiles 559 and 465 visited from reads %0d and %0d", first_old, first_young);
+    if (first_old < 0 || first_young < 0 || first_old > first_young)
+      miss("merge: passed bins did not close oldest first");
+
+    // Every slot in use, then evictions, with entries in both halves
+    for (int spoke = 0; spoke < 32; spoke++) begin
+      samples.delete();
+      for (int n = 0; n < 256; n++) samples.push_back(random.percent(12) ? 8'h60 + random.below(160) : 8'd0);
+      send_spoke(12'(3520 - 110 * spoke), samples);
+    end
+    ahb_write(REG_PASS_SPOKES, 32'h04);
+    wait_synced();
+    pass_spokes = 8'd4;
+    flush();
+    if (model.scan != 0) miss("merge: bin slot scene left scan 0");
+    check_image("merge bin slots");
+  endtask
+
   task automatic run_merge();
     logic [7:0] samples [$];
     longint     cluster_cycles;
@@ -875,15 +1096,20 @@ module psc_tb;
              window_start.size(), clusters, cluster_cycles);
     $display("FIGURE merge_entries_per_cycle %0.3f", rate);
     if (clusters == 0) miss("merge: never three visits merging at once");
+
+    check_bin_slots();
   endtask
 
   task automatic run_loadstall();
     logic [7:0] samples [$];
+    int         long_window;
+    bit         loaded [int];
 
     watchdog_cycles = 40000;
     bring_up(0, 12'h3FF, 40, 60, 70);
     configure(12'h3FF, 8'h50, 8'd2, 8'd2, 8'd0);
     start_scan(12'd1024);
+    measure_visits = 1'b1;
 
     // A long bin in tile 16,16 while tiles 17 to 19 get decay-only visits
     for (int spoke = 0; spoke < 10; spoke++) begin
@@ -897,7 +1123,34 @@ module psc_tb;
       send_spoke(12'(1536 + 64 * spoke), samples);
     end
     flush();
+    measure_visits = 1'b0;
     check_image("loadstall");
+
+    // Other tiles load while the long bin merges
+    long_window = -1;
+    foreach (window_tiles[i]) if (window_tiles[i] == 528 && window_entries[i] >= 256 && long_window < 0) long_window = i;
+    loaded.delete();
+    if (long_window >= 0) begin
+      foreach (request_cycles[i])
+        if (request_cycles[i] > window_start[long_window] && request_cycles[i] < window_end[long_window] &&
+            request_tiles[i] != 528)
+          loaded[request_tiles[i]] = 1'b1;
+      $display("loadstall: long bin merges from cycle %0d to %0d while %0d other tiles load",
+               window_start[long_window], window_end[long_window], loaded.size());
+    end
+    if (long_window < 0) miss("loadstall: no visit of tile 528 with the long bin");
+    else if (loaded.size() < 3) miss("loadstall: fewer than three tiles loaded while the long bin merged");
+
+    // Three bins south of the centre fill every eight spokes while their last visits are
+    // still in the engines, so full bins wait in the binner's close queue. Three bins hold
+    // 24 chunks of each bin SRAM, under the mark.
+    for (int spoke = 0; spoke < 17; spoke++) begin
+      samples.delete();
+      for (int n = 0; n < 96; n++) samples.push_back(8'h60 + random.below(160));
+      send_spoke(12'd2048, samples);
+    end
+    flush();
+    check_image("loadstall full bins behind a busy tile");
   endtask
 
   task automatic run_core_reset();
@@ -997,6 +1250,7 @@ module psc_tb;
     int          found;
     int          k;
     int          held [3];
+    real         offsets [5];
 
     watchdog_cycles = 150000;
     bring_up(0, 12'h2B7, 16, 85, 90);
@@ -1050,6 +1304,38 @@ module psc_tb;
       probe_configuration(thresholds, steps, found);
       if (found != 0) miss($sformatf("fabric reset %0d hclk cycles into a transfer: the core misses the next one", step));
     end
+    // A second transfer that carries two changes, cut around its start. The decay step is
+    // written while the first transfer (threshold 0x60) is in flight, so the core never
+    // holds decay 5 with threshold 0x60. The second transfer starts about ten hclk cycles
+    // after the first address phase, and the reset falls at five points of each of two
+    // cycles there. The probe's samples of 0x50 tell the thresholds apart.
+    thresholds = '{8'h30, 8'h60, 8'h48};
+    steps = '{8'd3, 8'd3, 8'd5};
+    offsets = '{0.5, 4.3, 8.1, 11.9, 15.7};
+    held = '{0, 0, 0};
+    for (int step = 9; step < 11; step++) begin
+      foreach (offsets[k]) begin
+        configure(12'h2B7, 8'h30, 8'd3, 8'd4, 8'h11);
+        fork
+          begin
+            ahb_write(REG_THRESHOLD, 32'h60);
+            ahb_write(REG_DECAY_STEP, 32'h05);
+            ahb_write(REG_THRESHOLD, 32'h48);
+          end
+          begin
+            repeat (step + 1) @(posedge hclk);
+            #(offsets[k]);
+            hresetn = 1'b0;
+          end
+        join
+        fabric_reset_release(2);
+        probe_configuration(thresholds, steps, found);
+        if (found >= 0) held[found]++;
+      end
+    end
+    $display("fabric_reset, two transfers: old %0d, first %0d, second %0d", held[0], held[1], held[2]);
+    if (held[1] == 0 || held[2] == 0) miss("fabric_reset: the second sweep did not reach both transfers");
+
     configure(12'h2B7, 8'h30, 8'd3, 8'd4, 8'h11);
     flush();
     check_image("fabric_reset end");
@@ -1224,12 +1510,41 @@ module psc_tb;
     check_image("widening");
   endtask
 
+  // The core asks for a configuration while the fabric is in reset. The transfer may load
+  // the held copy at the third hclk edge after the release at the earliest, and the core
+  // sees it through two synchronizer stages, so spoke_ready cannot be high before the
+  // third clk edge after that hclk edge.
+  task automatic check_release_while_core_asks();
+    int clk_edges;
+
+    fabric_reset_assert();
+    core_reset(4, 1'b0);
+    while (release_edges < 1200) begin
+      @(posedge clk);
+      if (spoke_ready !== 1'b0) begin
+        miss("spoke_ready high while the fabric is in reset");
+        break;
+      end
+    end
+    fabric_reset_release(1);
+    clk_edges = 0;
+    forever begin
+      @(posedge clk);
+      if (fabric_edges >= 3) clk_edges++;
+      if (spoke_ready === 1'b1 || clk_edges > 100) break;
+    end
+    $display("registers: spoke_ready seen %0d clk edges after the third hclk edge of the fabric", clk_edges);
+    if (clk_edges < 3) miss("registers: configuration reached the core before the fabric had settled");
+    if (clk_edges > 100) miss("registers: the core never got a configuration after the fabric reset");
+  endtask
+
   task automatic run_registers();
     logic [31:0] data;
     bit          error;
 
     watchdog_cycles = 30000;
     bring_up(2, 12'h000, 8, 100, 100);
+    check_release_while_core_asks();
 
     // Reset values
     expect_register(REG_ID, ID_VALUE, "reset");
