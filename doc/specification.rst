@@ -130,7 +130,10 @@ bits          field
 ============  ========================================
 
 Entries are gathered in bins, one open bin per touched tile, at most ``NUM_BINS``
-(48) open. Every bin belongs to exactly one scan: a sample of a later scan that
+open. The parameter accepts 32 to 56 and is set to 32: the top synthesizes to 27,125
+cells at 32 open bins and 32,845 at 48 (binner alone 15,516 and 21,963), and 32 lies
+nearest the top's estimate of 17,000 cells. The top stays 60% over that estimate
+because the open-bin table, with two lookups a cycle over every slot, is most of it. Every bin belongs to exactly one scan: a sample of a later scan that
 touches a tile whose open bin belongs to an earlier scan closes that bin (as
 passed) and opens a new one. This keeps the image independent of when bins close.
 
