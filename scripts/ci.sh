@@ -31,7 +31,7 @@ check() {
 # FUNCTION
 check engine-function signoff run signoff/psc_engine.toml --only lock,design,bench \
   --out build/signoff/ci-engine-function -j "$jobs"
-check top-function signoff run signoff/psc.toml --only lock,design,bench,mutants \
+check top-function signoff run signoff/psc.toml --only lock,design,bench,mutants,coverage \
   --out build/signoff/ci-top-function -j "$jobs"
 
 # PARTITION THROUGH GLOBAL PLACEMENT
