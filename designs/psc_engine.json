@@ -51,7 +51,17 @@
   "inc": [],
   "instance": "dut.u_engine0",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=density",
+   "+test=merge",
+   "+test=loadstall",
+   "+test=core_reset",
+   "+test=fabric_reset",
+   "+test=jitter",
+   "+test=quiet_sea",
+   "+test=decay128",
+   "+test=widening",
+   "+test=registers"
   ],
   "timescale": "1ns/1ps"
  },
