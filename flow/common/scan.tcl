@@ -318,7 +318,7 @@ proc chain_ends {net} {
                 if {[string match scan_in* $pin]} {
                     lappend found [list block $term $inversions]
                 }
-            } elseif {[regexp {__(buf|clkbuf|bufinv|inv|clkinv|clkinvlp|dlygate\w+|dlymetal\w+|clkdlybuf\w+)_\d+$} $master -> kind]} {
+            } elseif {[regexp {__(buf|bufbuf|clkbuf|bufinv|inv|clkinv|clkinvlp|dlygate\w+|dlymetal\w+|clkdlybuf\w+)_\d+$} $master -> kind]} {
                 set inverting [string match *inv* $kind]
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
