@@ -350,7 +350,7 @@ top-cts: $(TOP)/7_cts.odb
 top-route: $(TOP)/9_route_detail.odb
 top-final: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
-top: top-reports top-gds
+top: top-gds top-reports
 
 all: synth-engine engine synth-top top
 
@@ -369,3 +369,4 @@ clean-top:
 # CHECKS
 include ci.mk
 -include checks.mk
+-include flat.mk

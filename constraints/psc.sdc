@@ -76,6 +76,12 @@ set_load 0.010 [all_outputs]
 # timer takes no limit on a pin, so it is set on the whole design.
 set_max_transition 0.5 [current_design]
 
+# PARTITION TIES
+# Each partition ties pix_web0 low, since port 0 of its pixel SRAM only
+# writes, so its timing view gives the pin no arc. Held at 0 here, the
+# SRAMs' web0 pins are constant rather than unconstrained endpoints.
+set_case_analysis 0 [get_pins u_engine*/pix_web0]
+
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]

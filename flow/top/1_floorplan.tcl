@@ -146,8 +146,9 @@ set bin_low_top [sram_top_under [expr {$bin_high_top - [height $bin_high] - $bin
 put $bin_low $bin_x [expr {$bin_low_top - [height $bin_low]}] R0
 
 # The tile-age SRAM sits north of them beyond the bus to engines 0 and 1,
-# flipped (FS) so that its read data faces the scheduler.
-set age_x [snap_down [expr {$H - $spine_channel - [width $age_sram]}] $gcell]
+# flipped (FS) so that its read data faces the scheduler. East of it the
+# wires between the AHB block and the core run down to the inner corner.
+set age_x [snap_down [expr {$H - $age_side_channel - [width $age_sram]}] $gcell]
 set age_top [sram_top_over [expr {$bin_high_top + $age_channel + [height $age_sram]}]]
 put $age_sram $age_x [expr {$age_top - [height $age_sram]}] MX
 
@@ -229,9 +230,11 @@ proc place_pin_row {ports edge centre} {
             west { place_pin -pin_name $name -layer $layer -location [list 0 $along] -force_to_die_boundary }
             south { place_pin -pin_name $name -layer $layer -location [list $along 0] -force_to_die_boundary }
             notch {
+                # The router takes the notch for a wide obstruction, so
+                # these pins keep the layer's wide spacing from its edge.
                 set depth 0.8
-                place_pin -pin_name $name -layer $layer -location [list [expr {$::H - $depth / 2}] $along] \
-                    -pin_size [list $depth 0.3]
+                set x [expr {$::H - $::notch_pin_inset - $depth / 2}]
+                place_pin -pin_name $name -layer $layer -location [list $x $along] -pin_size [list $depth 0.3]
             }
         }
         incr i

@@ -25,8 +25,10 @@ add_pdn_connect -grid core -layers {met4 met5}
 
 # MACRO GRIDS
 # The met5 straps cross each partition's met4 supply pins and each SRAM's
-# met4 ring, and vias join them there.
-define_pdn_grid -name partitions -macro -cells {^psc_engine$} -grid_over_boundary
+# met4 ring, and vias join them there. The core's met4 straps stop short of
+# a partition by its halo: at pdngen's own 0.32 um they broke the wide-metal
+# spacing to the partition's obstruction.
+define_pdn_grid -name partitions -macro -cells {^psc_engine$} -grid_over_boundary -halo $partition_grid_halo
 add_pdn_connect -grid partitions -layers {met4 met5}
 define_pdn_grid -name srams -macro -cells {^sky130_sram_} -grid_over_boundary
 add_pdn_connect -grid srams -layers {met4 met5}

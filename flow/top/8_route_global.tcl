@@ -1,0 +1,75 @@
+source flow/common/open.tcl
+
+set_placement_padding -global -left $cell_padding -right $cell_padding
+set_placement_padding -masters $padded_cells -left 1 -right 1
+
+# PARTITION INPUT DIODES
+# The router's antenna check reads the partitions' gate areas by layer
+# otherwise than sign-off does: it passed a met2 wire into
+# u_engine2/desc_mask[13] that sign-off found at 577 against 400. Each
+# partition input therefore gets a diode just outside its pin.
+set block [ord::get_db_block]
+set diode [[ord::get_db] findMaster $diode_cell]
+set dbu [$block getDbUnitsPerMicron]
+set offset [expr {round($diode_offset * $dbu)}]
+set diodes 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "psc_engine"} continue
+    set outline [$inst getBBox]
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {![$term isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set pin [$term getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        if {$y - [$outline yMin] < [$outline yMax] - $y} {
+            set y [expr {[$outline yMin] - $offset}]
+        } else {
+            set y [expr {[$outline yMax] + $offset}]
+        }
+        set cell [odb::dbInst_create $block $diode "pin_diode_$diodes"]
+        [$cell findITerm DIODE] connect $net
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        incr diodes
+    }
+}
+global_connect
+detailed_placement
+puts "route: $diodes diodes at the partitions' inputs"
+
+# GLOBAL ROUTE
+# The same shares of the tracks as the congestion check.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer share} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $share
+}
+global_route
+
+# REPAIR
+# Timing on the global routes, both corners loaded.
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+detailed_placement
+
+# An incremental update of the nets that repair touched ran many of them
+# over the SRAMs on met5, far over that layer's share, so every net is
+# routed again instead.
+global_route -congestion_report_file $::env(REPORT_DIR)/route_global.markers
+
+# ANTENNAS
+# The partitions' and SRAMs' inputs state a gate area, so wires that end
+# on them are counted too.
+repair_antennas $diode_cell -ratio_margin $antenna_ratio_margin
+check_antennas
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+source flow/common/save.tcl
