@@ -329,6 +329,18 @@ $(TOP)/reports/placed.png: $(STAMPS)/top-picture
 	$(call draw_layout,flow/top/picture.tcl,$(TOP)/logs/picture.log)
 	@test -s $@ || { echo 'no picture in $@'; exit 1; }
 
+# The routed top for the README, drawn small; runs/psc_layout.png is this
+# file, committed.
+$(STAMPS)/top-routed-picture: $(TOP)/final.odb $(ENGINE_LEF) flow/top/picture.tcl FORCE
+	$(stamp)
+$(TOP)/reports/routed.png: FLOW_ENV = $(TOP_ENV) DEF_IN=$(TOP)/final.def IMAGE=$@ IMAGE_WIDTH=800
+$(TOP)/reports/routed.png: $(STAMPS)/top-routed-picture
+	$(call draw_layout,flow/top/picture.tcl,$(TOP)/logs/routed_picture.log)
+	@test -s $@ || { echo 'no picture in $@'; exit 1; }
+
+runs/psc_layout.png: $(TOP)/reports/routed.png
+	cp $< $@
+
 # TARGETS
 engine-floorplan: $(ENGINE)/1_floorplan.odb
 engine-power: $(ENGINE)/2_power.odb
@@ -350,7 +362,7 @@ top-cts: $(TOP)/7_cts.odb
 top-route: $(TOP)/9_route_detail.odb
 top-final: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
-top: top-gds top-reports
+top: top-gds top-reports $(TOP)/reports/routed.png
 
 all: synth-engine engine synth-top top
 

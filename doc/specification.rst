@@ -756,9 +756,44 @@ outer channels), which leaves about 720 um east of engine 1 in the west arm and
 about 470 um between the spine and engine 2 in the south arm.
 
 The macros and partitions take 3.1 mm2, and the top's own 17,000 cells about
-0.18 mm2, so the die is set by the south arm's stack and not by area. H is set
-again at RTL freeze from the synthesized partition's area and the strip's
-congestion in the first global route.
+0.18 mm2, so the die is set by the macros' stacks and not by area.
+
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+At RTL freeze the partition synthesizes to 4,245 cells and is laid out at 50%
+starting utilization and 1.5:1 as 408.2 x 273.5 um (111,620 um2 of die), far below
+the 664 x 443 um planned from 14,000 cells. The outline is derived again from it,
+with the channels that the layout uses (``flow/top/config``):
+
+=============================================  ==========  ==================================
+stack                                          length      parts (um)
+=============================================  ==========  ==================================
+south arm, north to south (sets H/2)           930 um      10 margin, 30 far edge, 416.5
+                                                           SRAM, 50 SRAM to partition, 273.5
+                                                           partition, 150 strip
+west arm's lower half, bin stack (sets H/2)    1,018 um    10 margin, 416.5 bin SRAM 0, 104
+                                                           bin channel, 416.5 bin SRAM 1, 70
+                                                           corner passage
+west arm, west to east at engines 0 and 1      2,062 um    10 margin, 30 outer channel, 683.1
+(sets H)                                                   SRAM, 40 shared channel, 683.1
+                                                           SRAM, 30 outer channel, 455.3
+                                                           tile-age SRAM, 130 channel to the
+                                                           notch
+=============================================  ==========  ==================================
+
+The partition no longer sets the die: the couples' width is the pixel SRAMs'. The
+widest row is the west arm's at engines 0 and 1, 2,062 um, and the bin stack asks
+for H of at least 2,036 um. H stays 2.2 mm, which leaves a 138 um passage between
+engine 1's pixel SRAM and the tile-age SRAM for the wires between the AHB block,
+the scheduler and engines 0 and 1; that passage's own need was not measured apart.
+The die is the 4.4 x 2.2 mm rectangle less its 2.2 x 1.1 mm notch:
+
+* H = 2,200 um, W = 2H = 4,400 um, inner corner at (2,200, 1,100) um;
+* die area 1.5 H\ :sup:`2` = 7,260,000 um2 (7.26 mm2), core area inside the 10 um
+  margin 7,128,400 um2 (the floorplan of run T16).
+
+This outline is the goal on ``die_area_um2`` from RTL freeze on.
 
 Power grid
 ----------
@@ -811,6 +846,13 @@ Full scan with muxed-D scan flops and clock gating through ``psc_clock_gate``
 
 A scan shift simulation pushes a pattern through every chain, the partitions'
 included.
+
+RTL freeze
+----------
+
+The RTL is frozen from the first full pass of both levels (runs E5 and T16). From
+then on an RTL change needs a reason from a report, a review or a failing test,
+and its commit names that reason. The late change below is such a change.
 
 Late change
 -----------

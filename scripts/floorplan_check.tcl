@@ -255,6 +255,8 @@ if {$level eq "top"} {
     target "macro orientations" $orient_ok "[join $orients {, }], target left N over FS, right FN under S"
     target "partition channels" $gap_ok "[join $gaps {, }], target at most 40 um"
 
+    # The notch's pins stand up to 1 um inside its edge, which the router
+    # takes for wide metal and keeps its wide spacing from.
     set astray {}
     set counts {}
     foreach {pattern side} {spoke_* west fb_* south ahb_* notch irq notch hclk notch hresetn notch} {
@@ -264,7 +266,7 @@ if {$level eq "top"} {
             switch $side {
                 west { set on [near $x1 0] }
                 south { set on [near $y1 0] }
-                notch { set on [expr {[near $x2 $H] && $y1 >= $H / 2 && $y2 <= $H}] }
+                notch { set on [expr {[near $x2 $H 1.0] && $x2 <= $H && $y1 >= $H / 2 && $y2 <= $H}] }
             }
             if {$on} { incr count } else { lappend astray [$term getName] }
         }

@@ -6,4 +6,5 @@ foreach lef $::env(MACRO_LEFS) {
 read_def $::env(DEF_IN)
 
 # The met5 straps cover the whole die; without the supply nets the cells show.
-save_image -width 2400 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 2400}]
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
