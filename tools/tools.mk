@@ -31,10 +31,13 @@ define synthesize
 endef
 
 # LAYOUT
+# The layout scripts take the tool's own options from its hooks.
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+
 # run_layout: stage script, log; the settings reach the script as environment
 define run_layout
 	@mkdir -p $(dir $(2))
-	$(FLOW_ENV) $(PNR) -exit -no_init -threads $(THREADS) -log $(2) $(1) > /dev/null 2>&1 \
+	$(FLOW_ENV) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(PNR) -exit -no_init -threads $(THREADS) -log $(2) $(1) > /dev/null 2>&1 \
 	  || { tail -30 $(2); exit 1; }
 	@grep -q '^\[ERROR' $(2) && { grep '^\[ERROR' $(2); exit 1; } || true
 endef
