@@ -104,7 +104,7 @@ PIXEL_SRAM_LEF := $(SRAM_DIR)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
 $(ENGINE)/1_floorplan.odb: FLOW_ENV = $(ENGINE_ENV) LIBS='$(LIB_SLOW) $(SRAM_LIBS)' PIXEL_SRAM_LEF=$(PIXEL_SRAM_LEF) \
   NETLIST=$(ENGINE)/synth.v DB_OUT=$(ENGINE)/1_floorplan.odb DEF_OUT=$(ENGINE)/1_floorplan.def
-$(STAMPS)/engine-1_floorplan: $(ENGINE)/synth.v $(PIXEL_SRAM_LEF) flow/engine/1_floorplan.tcl flow/common/open.tcl flow/common/save.tcl flow/engine/config FORCE
+$(STAMPS)/engine-1_floorplan: $(ENGINE)/synth.v $(PIXEL_SRAM_LEF) flow/engine/1_floorplan.tcl flow/common/open.tcl $(LAYOUT_HOOKS) flow/common/save.tcl flow/engine/config FORCE
 	$(stamp)
 
 # Stages from the clock tree on load the fast corner too, and those behind
@@ -115,7 +115,7 @@ ENGINE_TREE = $(ENGINE_TWO_CORNERS) CLOCK_TREE_BUILT=1
 define engine_stage
 $(ENGINE)/$(1).odb: FLOW_ENV = $$(ENGINE_ENV) LIBS='$$(LIB_SLOW) $$(SRAM_LIBS)' $(3) \
   DB_IN=$(ENGINE)/$(2).odb DB_OUT=$(ENGINE)/$(1).odb DEF_OUT=$(ENGINE)/$(1).def REPORT_DIR=$(ENGINE)/reports
-$(STAMPS)/engine-$(1): $(ENGINE)/$(2).odb flow/engine/$(1).tcl flow/common/open.tcl flow/common/save.tcl flow/common/scan.tcl flow/engine/config constraints/psc_engine.sdc FORCE
+$(STAMPS)/engine-$(1): $(ENGINE)/$(2).odb flow/engine/$(1).tcl flow/common/open.tcl $(LAYOUT_HOOKS) flow/common/save.tcl flow/common/scan.tcl flow/engine/config constraints/psc_engine.sdc FORCE
 	$$(stamp)
 endef
 $(eval $(call engine_stage,2_power,1_floorplan))
@@ -152,7 +152,7 @@ $(ENGINE)/final.gds: $(STAMPS)/engine-gds
 # REPORTS
 # Setup at the slow corner and hold at the fast one, each in its own session.
 ENGINE_PLACED := $(ENGINE)/6_place_detail.odb
-ENGINE_READS := $(ENGINE_PLACED) flow/common/open.tcl flow/engine/config constraints/psc_engine.sdc
+ENGINE_READS := $(ENGINE_PLACED) flow/common/open.tcl $(LAYOUT_HOOKS) flow/engine/config constraints/psc_engine.sdc
 ENGINE_REPORTS := $(ENGINE)/reports/placed_ss.txt $(ENGINE)/reports/placed_ff.txt \
   $(ENGINE)/reports/congestion.txt $(ENGINE)/reports/placed.png \
   $(ENGINE)/reports/routed_ss.txt $(ENGINE)/reports/routed_tt.txt $(ENGINE)/reports/routed_ff.txt
@@ -165,7 +165,7 @@ $(ENGINE)/reports/placed_%.txt: $(STAMPS)/engine-report-%
 	$(call run_layout,flow/engine/report.tcl,$(ENGINE)/logs/report_$*.log)
 
 # The routed partition at each corner, with the kit's RC rules of that side.
-ENGINE_ROUTED_READS := $(ENGINE)/final.odb flow/common/open.tcl flow/engine/config constraints/psc_engine.sdc
+ENGINE_ROUTED_READS := $(ENGINE)/final.odb flow/common/open.tcl $(LAYOUT_HOOKS) flow/engine/config constraints/psc_engine.sdc
 RC_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
 $(STAMPS)/engine-routed-%: $(ENGINE_ROUTED_READS) flow/engine/report.tcl FORCE
 	$(stamp)
@@ -210,7 +210,7 @@ $(ENGINE)/views/psc_engine_ff_n40C_1v95.lib: VIEW_RC = min
 $(ENGINE)/views/psc_engine_%.lib: FLOW_ENV = $(ENGINE_ENV) LIBS='$(VIEW_LIB)' SDC_NO_DRIVERS=1 CLOCK_TREE_BUILT=1 \
   RC_RULES=$(RC_RULES_DIR)/rules.openrcx.sky130A.$(VIEW_RC).calibre \
   CORNER=$(patsubst $(ENGINE)/views/psc_engine_%.lib,%,$@) DB_IN=$(ENGINE_FINAL) VIEW=$@
-$(STAMPS)/engine-view-%: $(ENGINE_FINAL) flow/common/open.tcl flow/engine/config constraints/psc_engine.sdc flow/engine/views.tcl FORCE
+$(STAMPS)/engine-view-%: $(ENGINE_FINAL) flow/common/open.tcl $(LAYOUT_HOOKS) flow/engine/config constraints/psc_engine.sdc flow/engine/views.tcl FORCE
 	$(stamp)
 $(ENGINE)/views/%: $(STAMPS)/engine-view-%
 	@mkdir -p $(@D)
@@ -238,7 +238,7 @@ TOP_LIBS_FAST := $(LIB_FAST) $(SRAM_LIBS) $(ENGINE)/views/psc_engine_ff_n40C_1v9
 TOP_ENV = DESIGN=psc CONFIG=flow/top/config SDC=constraints/psc.sdc \
   PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
   MACRO_LEFS='$(SRAM_LEFS) $(ENGINE_LEF)' DONT_USE='$(LAYOUT_DONT_USE)'
-TOP_COMMON := flow/common/open.tcl flow/common/save.tcl flow/top/config constraints/psc.sdc
+TOP_COMMON := flow/common/open.tcl $(LAYOUT_HOOKS) flow/common/save.tcl flow/top/config constraints/psc.sdc
 
 $(TOP)/1_floorplan.odb: FLOW_ENV = $(TOP_ENV) LIBS='$(TOP_LIBS_SLOW)' \
   NETLIST=$(TOP)/synth.v DB_OUT=$(TOP)/1_floorplan.odb DEF_OUT=$(TOP)/1_floorplan.def
@@ -301,7 +301,7 @@ $(TOP)/final.gds: $(STAMPS)/top-gds
 # The congestion check counts every edge over the share of tracks left to
 # global routing, also those that the router still finds free tracks on.
 TOP_PLACED := $(TOP)/6_place_detail.odb
-TOP_READS := $(TOP_PLACED) flow/common/open.tcl flow/top/config constraints/psc.sdc
+TOP_READS := $(TOP_PLACED) flow/common/open.tcl $(LAYOUT_HOOKS) flow/top/config constraints/psc.sdc
 TOP_REPORTS := $(TOP)/reports/placed_ss.txt $(TOP)/reports/placed_ff.txt \
   $(TOP)/reports/congestion.txt $(TOP)/reports/placed.png
 

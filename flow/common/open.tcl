@@ -30,6 +30,8 @@ if {[info exists ::env(DB_IN)]} {
 }
 
 # SETTINGS
+# The layout tool's own options come from its hooks.
+source $::env(LAYOUT_HOOKS)
 source $::env(CONFIG)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE)

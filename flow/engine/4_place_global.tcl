@@ -6,7 +6,7 @@ set_placement_padding -masters $spread_cells -left $spread_padding -right $sprea
 
 # FIRST PLACEMENT
 # A quick placement gives the flops their places for stitching.
-global_placement -density $place_density -random_seed $place_seed
+global_placement -density $place_density {*}[layout_placement_options $place_seed]
 
 # SCAN CHAINS
 stitch_scan_chains $scan_chains $scan_input $scan_output $scan_output_buffer $scan_not_last
@@ -15,6 +15,6 @@ stitch_scan_chains $scan_chains $scan_input $scan_output $scan_output_buffer $sc
 global_connect
 
 # TIMING-DRIVEN PLACEMENT
-global_placement -timing_driven -skip_initial_place -density $place_density -random_seed $place_seed
+global_placement -timing_driven -skip_initial_place -density $place_density {*}[layout_placement_options $place_seed]
 
 source flow/common/save.tcl

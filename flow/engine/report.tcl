@@ -3,7 +3,9 @@ source flow/common/open.tcl
 set report $::env(REPORT)
 set corner $::env(CORNER)
 if {[info exists ::env(RC_RULES)]} {
-    extract_parasitics -for_timing -ext_model_file $::env(RC_RULES)
+    extract_parasitics -ext_model_file $::env(RC_RULES)
+    write_spef $report.spef
+    read_spef $report.spef
     set state "routed, wires extracted, clocks propagated"
 } else {
     estimate_parasitics -placement

@@ -37,6 +37,8 @@ if {[file extension $view] eq ".lef"} {
     file delete $view.raw
     puts "views: $added input pins without a gate got a gate area of $antenna_gate_area um2"
 } else {
-    extract_parasitics -for_timing -ext_model_file $::env(RC_RULES)
+    extract_parasitics -ext_model_file $::env(RC_RULES)
+    write_spef [file rootname $view].spef
+    read_spef [file rootname $view].spef
     write_timing_model -library_name psc_engine_$::env(CORNER) -cell_name psc_engine $view
 }

@@ -83,7 +83,7 @@ puts "place: [llength $dense] cells of $dense_units padded by $dense_padding sit
 
 # FIRST PLACEMENT
 # A quick placement gives the flops their places for stitching.
-global_placement -density $place_density -random_seed $place_seed
+global_placement -density $place_density {*}[layout_placement_options $place_seed]
 
 # SCAN CHAINS
 # Four chains on clk and one on hclk; a flop on neither clock, or on both,
@@ -104,7 +104,7 @@ stitch_chains $fabric_flops $fabric_chains $scan_input $scan_output $scan_output
 # TIMING-DRIVEN PLACEMENT
 # The region then goes: repair and legalization would keep every new
 # buffer out of it.
-global_placement -timing_driven -incremental -density $place_density -random_seed $place_seed
+global_placement -timing_driven -incremental -density $place_density {*}[layout_placement_options $place_seed]
 odb::dbGroup_destroy $group
 odb::dbRegion_destroy $region
 

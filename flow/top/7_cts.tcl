@@ -19,7 +19,7 @@ set_dont_touch $root
 # Each partition's clk pin is a sink with the insertion delay of its timing
 # view. Without a skew limit the tree builder spends skew on timing, and the
 # port budgets need the port registers close to the mean arrival.
-clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew
+clock_tree_synthesis {*}[layout_tree_options $clock_max_skew $clock_max_slew]
 report_clock_skew -digits 3
 
 # PORT BUDGETS
