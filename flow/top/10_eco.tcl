@@ -48,6 +48,22 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_worst_slack -max -digits 3
 puts "eco: slew, load and fanout misses before: [misses]"
 
+# CONSTANT NETS
+# The router's timer gives a tied net no slew, so repair would buffer it
+# blind; sign-off times it like any other. The ties' nets stay as routed.
+set tied 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tie_cell} continue
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {[$term isOutputSignal] && $net ne "NULL"} {
+            set_dont_touch [get_nets [$net getName]]
+            incr tied
+        }
+    }
+}
+puts "eco: $tied tied nets kept"
+
 # REPAIR
 # On the global routes, against the SDC's transition limit less the margin.
 set aim [expr {$slew_limit * (1.0 - $eco_slew_margin / 100.0)}]
