@@ -360,7 +360,9 @@ Descriptors
 ~~~~~~~~~~~
 
 A descriptor is taken when ``desc_valid`` and ``desc_ready`` are both high.
-``desc_ready`` is high while the engine has a free tile buffer. The scheduler
+``desc_ready`` is registered. It is high only while a free tile buffer is left
+after every descriptor already taken, so with one buffer free it is high at most
+every other cycle. The scheduler
 chooses the buffer (it alternates for each engine) and keeps the tile of each
 engine's two buffers until the visit's ``done_`` pulse. ``desc_full`` selects a full
 visit (128 beats, decayed) or a partial one (blocks in ``desc_mask``).

@@ -55,3 +55,47 @@ cell area after repair.
      - not run
      - 30% of the L's core
      - :doc:`top_placement`
+   * - E2 to E5
+     - psc_engine
+     - a1ada78 to 65ea87d
+     - GDS and full sign-off
+     - +1.640 to +0.238 (sign-off, ss)
+     - 0
+     - +0.086 to +0.092 (sign-off)
+     - 0
+     - 0 (router and KLayout)
+     - 70,998 to 73,691
+     - :doc:`engine_routed`
+   * - T16
+     - psc
+     - 48458ce
+     - GDS and full sign-off
+     - +0.962 (sign-off, ss)
+     - 0
+     - +0.106 (sign-off)
+     - 16 over the held-back share, 0 over the physical tracks
+     - 0 (router and KLayout)
+     - 487,928
+     - :doc:`top_routed`
+   * - T17
+     - psc
+     - 1bc6dd6
+     - ECO by the layout tool's own repair; sign-off stopped in drc
+     - +0.962 (sign-off, ss)
+     - 0
+     - +0.106 (sign-off)
+     - 16 over the held-back share, 0 over the physical tracks
+     - 0 (router)
+     - 487,928
+     - :doc:`top_routed`
+   * - T18
+     - psc
+     - 84b5ffa, b83f63d
+     - ECO in OpenROAD's commands, GDS and full sign-off
+     - +0.963 (sign-off, ss)
+     - 0
+     - +0.100 (sign-off)
+     - 16 over the held-back share, 0 over the physical tracks
+     - 0 (router and KLayout)
+     - 488,920
+     - :doc:`top_routed`

@@ -7,19 +7,19 @@ psc,bench_entries_per_cycle,1.778
 psc,bench_entry_percent,6.36
 psc,bench_merge_entries_per_cycle,1.778
 psc,bench_samples_per_cycle,2
-psc,cell_area_um2,487928
+psc,cell_area_um2,488920
 psc,core_area_um2,9.54205e+06
 psc,die_area_um2,9.68e+06
 psc,excepted_endpoints,198
 psc,exceptions,11
-psc,hold_slack_ns,0.106477
+psc,hold_slack_ns,0.099752
 psc,max_delays_ns,17.5
 psc,period_ns,12.5
-psc,power_mw,108.604
-psc,setup_slack_ns,0.962215
+psc,power_mw,108.614
+psc,setup_slack_ns,0.963411
 psc,synth_cells,27125
 psc,timed_endpoints,29811
-psc,wire_length_um,4.21492e+06
+psc,wire_length_um,4.21143e+06
 psc_engine,bench_cycles,68555
 psc_engine,bench_decay128_pixel,0
 psc_engine,bench_density_entries_per_cycle,0.783
