@@ -1051,6 +1051,46 @@ module psc_tb;
     check_image("merge bin slots");
   endtask
 
+  // A half closes its bin as full at its 129th entry, whatever the other half holds. Due
+  // east, the odd samples of cells 0 to 31 put 16 entries a spoke into half 1 of tile 528,
+  // and the even ones into half 0. PASS_SPOKES is raised so that no bin passes meanwhile.
+  task automatic check_full_halves();
+    logic [7:0] samples [$];
+    int         reads_before;
+
+    ahb_write(REG_PASS_SPOKES, 32'd200);
+    wait_synced();
+    pass_spokes = 8'd200;
+    for (int half = 1; half >= 0; half--) begin
+      request_tiles.delete();
+      request_cycles.delete();
+      measure_visits = 1'b1;
+      reads_before = 0;
+      for (int spoke = 0; spoke < 9; spoke++) begin
+        if (spoke == 8) begin
+          wait_idle();
+          reads_before = request_tiles.size();
+        end
+        samples.delete();
+        for (int n = 0; n < 32; n++) samples.push_back(n % 2 == half ? 8'h60 + random.below(160) : 8'd0);
+        send_spoke(12'd1024, samples);
+      end
+      wait_idle();
+      measure_visits = 1'b0;
+      $display("merge: half %0d of tile 528, %0d reads after 128 entries, %0d after 144", half, reads_before,
+               request_tiles.size());
+      if (reads_before != 0) miss($sformatf("merge: half %0d closed its bin before it held 128 entries", half));
+      if (!contains(request_tiles, 528))
+        miss($sformatf("merge: half %0d took a 129th entry without closing its bin as full", half));
+    end
+
+    ahb_write(REG_PASS_SPOKES, 32'd4);
+    wait_synced();
+    pass_spokes = 8'd4;
+    flush();
+    check_image("merge full halves");
+  endtask
+
   task automatic run_merge();
     logic [7:0] samples [$];
     longint     cluster_cycles;
@@ -1098,6 +1138,7 @@ module psc_tb;
     if (clusters == 0) miss("merge: never three visits merging at once");
 
     check_bin_slots();
+    check_full_halves();
   endtask
 
   task automatic run_loadstall();
