@@ -154,3 +154,19 @@ passage west of the bin stack. Four placements were tried on the same netlist
 Soft blockages under the partitions' south pins had given 67 in the session
 before. The aim stays open in ``signoff/pending``; ``make congestion-check-top``
 runs it and fails.
+
+Clean checkout
+--------------
+
+``make signoff`` was run in a fresh clone of commit b83f63d with an empty build
+folder. It rebuilt both levels from RTL to GDS, ran the sign-off command on each and
+then the own checks, and ended with ``signoff: every level built, signed off and
+checked`` after 66 minutes on 8 threads::
+
+    SIGNOFF PASS psc_engine: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+    SIGNOFF PASS psc: 31 passed; not applicable: frozen, rebuilt, faults
+
+The testbench change that followed (a bin half closed as full at its 129th entry,
+in the ``merge`` run) was checked with ``signoff run --only
+lock,design,bench,coverage,mutants,gatesim`` on the top, which passed all six, and
+not with a whole run of either level.
