@@ -169,4 +169,6 @@ checked`` after 66 minutes on 8 threads::
 The testbench change that followed (a bin half closed as full at its 129th entry,
 in the ``merge`` run) was checked with ``signoff run --only
 lock,design,bench,coverage,mutants,gatesim`` on the top, which passed all six, and
-not with a whole run of either level.
+with the same checks but lock on the partition, which passed all five. A whole run
+of either level was not repeated after it. The test command (``.ci/run`` in a fresh
+clone with an empty ``HOME``) then gave ``8 passed, 0 failed`` in 11 minutes.
