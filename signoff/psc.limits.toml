@@ -56,3 +56,11 @@ output_ns = [0.0, 8.0]
 [[goal]]
 figure = "bench_samples_per_cycle"   # binner acceptance on the workload run
 min = 2.0
+
+[[goal]]
+figure = "bench_merge_entries_per_cycle"   # engines' retirement while three or more hold loaded tiles with unread entries
+min = 2.0
+
+[[goal]]
+figure = "die_area_um2"        # bounding box of the L at H = 2.2 mm (4.4 x 2.2 mm); the L itself is 7.26 mm2
+max = 9680000

@@ -20,3 +20,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.35]
+
+[[goal]]
+figure = "die_area_um2"        # partition outline at RTL freeze, 408.2 x 273.5 um from 50% starting utilization
+max = 111700
