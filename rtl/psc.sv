@@ -1,6 +1,6 @@
 // Scan converter top: spoke path, binner, scheduler, frame-buffer port, registers and memories.
 module psc #(
-  parameter int NUM_BINS = 32
+  parameter int NUM_BINS = 48
 ) (
   input  logic        clk,
   input  logic        rst_n,
