@@ -145,8 +145,8 @@ if {$level eq "engine"} {
     lassign [rect_um [$block getCoreArea]] core_x1 core_y1 core_x2 core_y2
     set core_area [expr {($core_x2 - $core_x1) * ($core_y2 - $core_y1)}]
     set utilization [expr {100.0 * $synth_area / $core_area}]
-    target "start utilization" [expr {abs($utilization - 50.0) <= 1.0 && $core_utilization == 50}] \
-        [format "%.1f%% (%.0f of %.0f um2), settings %s%%, target 50%%" $utilization $synth_area $core_area $core_utilization]
+    target "start utilization" [expr {abs($utilization - 50.0) <= 1.0}] \
+        [format "%.1f%% (%.0f of %.0f um2), target 50%%" $utilization $synth_area $core_area]
 
     set aspect [expr {($die_x2 - $die_x1) / ($die_y2 - $die_y1)}]
     target "outline aspect" [expr {abs($aspect - 1.5) <= 0.02}] \

@@ -1,8 +1,9 @@
 source flow/common/open.tcl
 
 # OUTLINE
-initialize_floorplan -utilization $core_utilization -aspect_ratio $core_aspect_ratio \
-    -core_space $core_margin -site unithd
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]] \
+    -site unithd
 source $::env(PLATFORM_DIR)/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
