@@ -130,10 +130,11 @@ bits          field
 ============  ========================================
 
 Entries are gathered in bins, one open bin per touched tile, at most ``NUM_BINS``
-open. The parameter accepts 32 to 56 and is set to 32: the top synthesizes to 27,125
-cells at 32 open bins and 32,845 at 48 (binner alone 15,516 and 21,963), and 32 lies
-nearest the top's estimate of 17,000 cells. The top stays 60% over that estimate
-because the open-bin table, with two lookups a cycle over every slot, is most of it. Every bin belongs to exactly one scan: a sample of a later scan that
+open. The parameter accepts 32 to 56 and is set to 48. The block's size is about
+73,000 placed cells, four partitions and the top together. Placed, the top has
+47,012, 57,412 and 62,269 cells at 32, 48 and 56 bins and the partition 4,763, so 48
+comes nearest (76,464). The open-bin table, with two lookups a cycle over every
+slot, is most of the top. Every bin belongs to exactly one scan: a sample of a later scan that
 touches a tile whose open bin belongs to an earlier scan closes that bin (as
 passed) and opens a new one. This keeps the image independent of when bins close.
 
@@ -675,8 +676,9 @@ Partition and macros
 =======================  ===================  ==========================================
 object                   size (um)            derivation
 =======================  ===================  ==========================================
-``psc_engine``           664 x 443            14,000 cells x 10.5 um2 at 50% utilization
-                                              is 294,000 um2, at 1.5:1
+``psc_engine``           408.2 x 273.5        4,245 synthesized cells at 50% utilization,
+                                              at 1.5:1 (planned as 664 x 443 from an
+                                              estimate of 14,000 cells)
 32 x 512 SRAM            683.1 x 416.5        macro (six: four pixel, two bin)
 8 x 1024 SRAM            455.3 x 446.5        macro (tile age)
 =======================  ===================  ==========================================
@@ -757,15 +759,18 @@ couple is 1,466 um wide (two 683.1 um SRAMs, the 40 um shared channel and two 30
 outer channels), which leaves about 720 um east of engine 1 in the west arm and
 about 470 um between the spine and engine 2 in the south arm.
 
-The macros and partitions take 3.1 mm2, and the top's own 17,000 cells about
-0.18 mm2, so the die is set by the macros' stacks and not by area.
+The macros and partitions take 2.36 mm2, and the top's own cells at 48 bins about
+0.63 mm2 placed (57,412 cells, repeaters included, run B48), so the die is set by the macros'
+stacks and not by area.
 
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
 At RTL freeze the partition synthesizes to 4,245 cells and is laid out at 50%
 starting utilization and 1.5:1 as 408.2 x 273.5 um (111,620 um2 of die), far below
-the 664 x 443 um planned from 14,000 cells. The outline is derived again from it,
+the 664 x 443 um planned from 14,000 cells. This outline is fixed in the
+partition's settings (die 408.175 x 273.46 um, core 2 um inside), so that a later
+netlist keeps it. The top's outline is derived again from it,
 with the channels that the layout uses (``flow/top/config``):
 
 =============================================  ==========  ==================================
