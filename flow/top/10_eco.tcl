@@ -50,74 +50,104 @@ puts "eco: slew, load and fanout misses before: [misses]"
 
 # CONSTANT NETS
 # The router's timer gives a tied net no slew, so repair would buffer it
-# blind; sign-off times it like any other. The ties' nets stay as routed.
-set tied 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $tie_cell} continue
-    foreach term [$inst getITerms] {
-        set net [$term getNet]
-        if {[$term isOutputSignal] && $net ne "NULL"} {
-            set_dont_touch [get_nets [$net getName]]
-            incr tied
-        }
-    }
-}
-puts "eco: $tied tied nets kept"
-
-# REPAIR
-# On the global routes, against the SDC's transition limit less the margin.
-set aim [expr {$slew_limit * (1.0 - $eco_slew_margin / 100.0)}]
-set before [where $block]
-global_route -start_incremental
-estimate_parasitics -global_routing
-set_max_transition $aim [current_design]
-repair_design
-detailed_placement
-set_max_transition $slew_limit [current_design]
-
-# Nets on a new, resized or moved instance lose their wires.
-set after [where $block]
-set touched {}
-dict for {name place} $after {
-    if {![dict exists $before $name] || [dict get $before $name] ne $place} {
-        foreach term [[$block findInst $name] getITerms] {
+# blind; sign-off times it like any other. In the first round each load
+# gets a tie cell of its own beside it, since one tie cell drove a register
+# 0.54 ns slow at 48 bins (run T19), and the ties' nets then stay as they
+# are routed.
+proc tie_nets {block} {
+    set nets {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::tie_cell} continue
+        foreach term [$inst getITerms] {
             set net [$term getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-                dict set touched [$net getName] $net
+            if {[$term isOutputSignal] && $net ne "NULL"} {
+                lappend nets [$net getName]
             }
         }
     }
+    return $nets
 }
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+
+# REPAIR ROUNDS
+# Each round repairs slew and load on the extracted wires against the SDC's
+# limit less the margin, and setup where a repair cost it, routes again only
+# the nets whose pins changed or moved, and extracts the result. Repair on
+# the global routes' estimates left six misses at 48 bins (run T19) and put
+# five buffers in a row into a scheduler path, which then missed setup by
+# 0.575 ns.
+set aim [expr {$slew_limit * (1.0 - $eco_slew_margin / 100.0)}]
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    set before [where $block]
+    global_route -start_incremental
+    if {$round == 1} {
+        set old_ties [tie_nets $block]
+        repair_tie_fanout -separation 1 $tie_cell/HI
+        repair_tie_fanout -separation 1 $tie_cell/LO
+        foreach name $old_ties {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        set ties [tie_nets $block]
+        foreach name $ties {
+            set_dont_touch [get_nets $name]
+        }
+        puts "eco: [llength $old_ties] tied nets split into [llength $ties]"
+    }
+    set_max_transition $aim [current_design]
+    repair_design
+    repair_timing -setup -setup_margin 0.0
+    detailed_placement
+    set_max_transition $slew_limit [current_design]
+
+    # Nets on a new, resized or moved instance lose their wires.
+    set after [where $block]
+    set touched {}
+    dict for {name place} $after {
+        if {![dict exists $before $name] || [dict get $before $name] ne $place} {
+            foreach term [[$block findInst $name] getITerms] {
+                set net [$term getNet]
+                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                    dict set touched [$net getName] $net
+                }
+            }
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco: round $round, [dict size $touched] nets routed again"
+    global_route -end_incremental
+
+    # Antennas are repaired on the detailed wires, as many rounds as needed
+    # up to the limit.
+    detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -or_seed $route_seed -verbose 1
+    set antenna_round 0
+    while {[check_antennas] && $antenna_round < $eco_antenna_rounds} {
+        repair_antennas $diode_cell -ratio_margin $antenna_ratio_margin
+        detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -or_seed $route_seed -verbose 1
+        incr antenna_round
+    }
+
+    puts "eco: after round $round, against the SDC's own limit"
+    extracted round$round
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    report_worst_slack -max -digits 3
+    set left [misses]
+    set slack [sta::worst_slack -max]
+    puts "eco: slew, load and fanout misses after round $round: $left, setup slack [format %.3f $slack] ns"
+    if {[tcl::mathop::+ {*}$left] == 0 && $slack >= 0.0} {
+        break
     }
 }
-puts "eco: [dict size $touched] nets routed again"
-global_route -end_incremental
-
-# ROUTE
-# Antennas are repaired on the detailed wires, as many rounds as needed
-# up to the limit.
-detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -or_seed $route_seed -verbose 1
-set round 0
-while {[check_antennas] && $round < $eco_antenna_rounds} {
-    repair_antennas $diode_cell -ratio_margin $antenna_ratio_margin
-    detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -or_seed $route_seed -verbose 1
-    incr round
-}
 check_placement -verbose
-
-puts "eco: after, against the SDC's own limit"
-extracted after
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_worst_slack -max -digits 3
 report_tns -digits 3
-set left [misses]
-puts "eco: slew, load and fanout misses after: $left"
-if {[tcl::mathop::+ {*}$left] > 0} {
-    error "eco: limits still missed on the extracted wires: $left"
+if {[tcl::mathop::+ {*}$left] > 0 || $slack < 0.0} {
+    error "eco: limits or setup still missed on the extracted wires: $left, [format %.3f $slack] ns"
 }
 
 source flow/common/save.tcl
