@@ -397,3 +397,4 @@ clean-top:
 include ci.mk
 -include checks.mk
 -include flat.mk
+include handoff.mk
