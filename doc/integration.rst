@@ -1,86 +1,323 @@
 Nikawiy-PSC integration notes
 =============================
 
-Nikawiy-PSC is delivered as one hard block, ``psc``, with its four tile engines and
-seven SRAMs inside. Its outline is an L, 4.4 x 2.2 mm with the north-east quarter
-(2.2 x 1.1 mm) notched out for the display controller. These notes list what the
-chip must provide around it. The ports and their protocols are in "Nikawiy-PSC
-interface".
+Nikawiy-PSC is delivered as one hard block, ``psc``, with its four tile engines
+(``psc_engine`` partitions) and seven SRAMs inside. Its outline is an L, 4.4 x 2.2 mm
+with the north-east quarter (2.2 x 1.1 mm) notched out for the display controller.
+These notes give what the chip needs around the block and what we hand over. The
+ports and their protocols are in "Nikawiy-PSC interface", and the derivations of
+the budgets and the floorplan are in "Nikawiy-PSC specification".
 
-Placement and pins
-------------------
+Every figure below names the run that made it. The runs are those of the run table
+in "Runs". The partition's figures come from run E5, and the top's from run T18,
+which was built with 32 open bins. The top is being rebuilt at NUM_BINS = 48, and
+none of its figures are from that build yet. Figures that rest on the SRAMs'
+views are marked as estimates, because the SRAMs come with typical-corner timing
+only and their power is taken at 5 mW each.
 
-==============================================  ===================================
-pins                                            edge
-==============================================  ===================================
-``spoke_*``                                     west
-``fb_*``, ``clk``, ``rst_n``                    south, centred on x = 2.2 mm
-``scan_en``, ``test_mode``, ``scan_in``,        south, west of the frame-buffer
-``scan_out``                                    pins
-``ahb_*``, ``irq``, ``hclk``, ``hresetn``       the notch's inner vertical edge
-                                                (x = 2.2 mm, y = 1.1 to 2.2 mm)
-==============================================  ===================================
+Pins
+----
 
-The AHB pins face the notch so that the fabric bridge can sit there, next to the
-display controller. The block's routing uses met1 to met5, with met5 straps over the
-whole die, so nothing of the chip routes across it.
+The block's pins, from the DEF of T18 and its abstract. Every signal pin is
+0.14 x 0.49 um on met2 on the south edge, or 0.8 x 0.3 um on met3 on the west
+edge and the notch, at a pitch of 2.72 um or more.
+
+======================================================  =====  =====  ==========================================
+pins                                                    count  layer  place
+======================================================  =====  =====  ==========================================
+``spoke_*``                                             20     met3   west edge, y = 532.1 to 584.5 um
+``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``   44     met2   south edge, x = 1,827.4 to 1,946.0 um
+``fb_*``                                                162    met2   south edge, x = 1,977.8 to 2,422.1 um
+``clk``, ``rst_n``                                      2      met2   south edge, x = 2,451.1 and 2,453.9 um
+``ahb_*``                                               86     met3   notch's inner edge (x = 2,200 um),
+                                                                      y = 1,803.5 to 2,038.1 um
+``hclk``, ``hresetn``, ``irq``                          3      met3   notch's inner edge, y = 2,040.9 to
+                                                                      2,046.4 um
+``VPWR``, ``VGND``                                      2      met5   41 straps each, see "Power"
+======================================================  =====  =====  ==========================================
+
+The block routes on met1 to met5. Its abstract blocks every layer over the L and
+leaves the notch free. The abstract's ``SIZE`` is the 4.4 x 2.2 mm bounding box,
+since it states no other outline, so the chip's floorplan must let the display
+controller overlap that box in the notch.
+
+Each partition is 408.175 x 273.46 um. Its 89 ``pix_`` pins are on the north edge
+(met2, pitch 3.22 um or more), facing its pixel SRAM, and its other 206 signal pins
+on the south edge (met2, pitch 0.92 um or more). Its supply pins are 14 ``VPWR``
+and 15 ``VGND`` straps on met4 (E5).
 
 Clocks
 ------
 
-=========  =================  ================================================
-clock      functional         notes
-=========  =================  ================================================
-``clk``    80 MHz (12.5 ns)   50% duty cycle; enters at the south edge
-``hclk``   50 MHz (20 ns)     asynchronous to ``clk``; enters at the notch edge
-=========  =================  ================================================
+=========  ==============  ==============  ==============================================
+clock      ``func``        ``shift``       notes
+=========  ==============  ==============  ==============================================
+``clk``    12.5 ns         40 ns           50% duty cycle, enters at the south edge
+``hclk``   20 ns           40 ns           asynchronous to ``clk``, enters at the notch
+=========  ==============  ==============  ==============================================
 
-Both clocks run at 25 MHz (40 ns) in scan shift. The block is timed with 0.35 ns
-setup and 50 ps hold uncertainty, and the chip's jitter and the skew of its clock
-to the block's pins must fit in them. The SRAMs deliver read data after the falling
-edge of ``clk`` and the capturing flops take it at the next rising edge, so any
-distortion of the duty cycle comes straight off those half-cycle paths and must be
-counted in the uncertainty too.
+The block is timed with 0.35 ns setup and 50 ps hold uncertainty, and 5% on-chip
+variation on cells and wires (10% on the SRAMs). The chip's jitter and the skew of
+its clock to the block's pins must fit in the uncertainty. The SRAMs deliver read
+data after the falling edge of ``clk``, and the capturing flops take it at the next
+rising edge. Any distortion of the duty cycle therefore comes straight off those
+half-cycle paths and must be counted in the uncertainty too.
 
-Port timing
------------
+The port budgets below count from the block's own registers, that is from the
+register nearest the mean clock arrival of its tree, and not from the ``clk`` pin.
+The chip must balance its tree to the block's ``clk`` pin as a sink with the block's
+insertion delay, as the top does with each partition's ``clk`` pin. The Liberty
+views carry that delay:
 
-The block is closed with these external delays, relative to the clock at the
-block's pin. The chip's logic and wire on the other side must fit in them.
+==========================  ==============  ==============  ==============
+insertion delay (ns)        ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
+==========================  ==============  ==============  ==============
+``psc``, ``clk``            4.73 to 4.96    2.57 to 2.79    1.72 to 1.89
+``psc``, ``hclk``           0.75 to 1.05    0.43 to 0.66    0.30 to 0.48
+``psc_engine``, ``clk``     1.43 to 2.12    0.77 to 1.33    0.51 to 0.96
+==========================  ==============  ==============  ==============
 
-==========================  =========  ==========  ===========
-ports                       clock      input ns    output ns
-==========================  =========  ==========  ===========
-``spoke_*``                 ``clk``    4.4         4.4
-``fb_*``                    ``clk``    6.5         6.5
-``ahb_*``                   ``hclk``   9.0         9.0
-``irq``                     ``hclk``               8.0
-``hresetn``                 ``hclk``   9.0
-==========================  =========  ==========  ===========
+These are the views' largest clock-tree paths, from the T18 and E5 databases. In
+flat timing of T18 the mean ``clk`` arrival at ss was 4.587 ns at the partitions'
+registers, 4.742 ns at the SRAMs' clock pins and 4.798 ns at the top's registers.
+Sign-off measured a ``clk`` skew of 0.345 ns in the top (T18) and 0.203 ns in a
+partition (E5).
 
-``spoke_ready`` is the only spoke output, and it is budgeted like the inputs.
-``rst_n`` is asynchronous and has no timing at the pin.
+Resets and modes
+----------------
 
-Resets
-------
+``rst_n`` resets the core. It may be asserted and released at any time without a
+clock, reaches every synchronizer within 5 ns (``set_max_delay``, no hold check) and
+is released inside through ``psc_reset_sync`` two ``clk`` edges later. ``hresetn``
+resets the AHB slave directly. It must be released synchronously to ``hclk`` within
+its input budget, as AHB requires, and may be asserted asynchronously. The two
+resets are independent. After power-up the core asks for its configuration and
+takes it from the AHB registers, so we recommend this order:
 
-``rst_n`` resets the core and may be asserted and released at any time, without
-a clock. Inside it is released through a synchronizer two ``clk`` edges later.
-``hresetn`` resets the AHB slave directly, so it must be released synchronously to
-``hclk`` within the input budget above, as AHB requires. Its assertion may be
-asynchronous.
-
-The two resets are independent, and each may be applied alone in operation.
-After power-up the core asks for its configuration and takes it from the AHB
-registers, so we recommend this order:
-
-#. assert both resets, start both clocks;
-#. release ``hresetn`` and program the registers over AHB;
-#. release ``rst_n``.
+#. Assert both resets and start both clocks.
+#. Release ``hresetn`` and program the registers over AHB.
+#. Release ``rst_n``.
 
 The first configuration transfer then carries the programmed values, and
 ``spoke_ready`` rises about 1,024 ``clk`` cycles after ``rst_n``, once the tile ages
 are cleared. ``STATUS.CFG_SYNCED`` reads 1 from the end of that transfer.
+
+The block has two modes, which the SDC selects. In ``func`` both ``scan_en`` and
+``test_mode`` are 0, ``clk`` runs at 12.5 ns and ``hclk`` at 20 ns. In ``shift``
+both are 1 and both clocks run at 40 ns, and every port budget keeps its share of
+the period.
+
+``test_mode`` holds every asynchronous reset inactive and every clock gate open, so
+the frame-buffer memory must be kept in its own reset during test. The block has 21
+scan chains: bits 0 to 19 shift on ``clk`` (four in each partition, four core chains
+of 1,620 or 1,621 flops) and bit 20 on ``hclk`` (119 flops), from the scan check of
+T18.
+
+Port timing
+-----------
+
+The block was closed with these external delays, from the block's constraints and
+its locked limits. The chip's logic and wire on the other side must fit in them.
+Every minimum delay is 0. Each input is driven by a ``sky130_fd_sc_hd__buf_4`` and
+each output loaded with 10 fF, and every pin is held to a 0.5 ns transition.
+
+============================================  ========  ============  =============
+ports                                         clock     ``func`` ns   ``shift`` ns
+============================================  ========  ============  =============
+``spoke_*`` inputs and ``spoke_ready``        ``clk``   4.4           14.08
+``fb_*``                                      ``clk``   6.5           20.8
+``scan_in[19:0]``, ``scan_out[19:0]``         ``clk``   3.125         10.0
+``scan_en``, ``test_mode``                    ``clk``   3.125         10.0
+``ahb_*``, ``hresetn``                        ``hclk``  9.0           18.0
+``irq``                                       ``hclk``  8.0           16.0
+``scan_in[20]``, ``scan_out[20]``             ``hclk``  5.0           10.0
+``rst_n``, to the synchronizers               none      5.0           5.0
+============================================  ========  ============  =============
+
+``scan_en`` and ``test_mode`` are constant in each mode and held there by case
+analysis, so their delays matter only at a change of mode.
+
+Partition budgets
+-----------------
+
+Each partition is closed against the budgets below, relative to ``clk`` at its
+registers' mean arrival. A path between a top register and a partition register
+gives 40% of the period to each side and 20% to the top's wire and skew. The pixel
+pins carry the half-cycle read from the SRAM and the SRAM's setup, as
+"Nikawiy-PSC specification", section "Partition budgets", derives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - dir
+     - ``func`` ns
+     - ``shift`` ns
+     - driver or load
+   * - ``desc_valid`` and the descriptor fields, ``entry_valid``, ``entry_data``,
+       ``fb_req_ready``, ``fb_rsp_valid``, ``fb_rsp_rdata``, ``scan_in``
+     - in
+     - 7.5
+     - 24.0
+     - ``buf_2``
+   * - ``desc_ready``, ``entry_ready``, ``done_*``, ``fb_req_*``, ``fb_rsp_credit``,
+       ``scan_out``
+     - out
+     - 7.5
+     - 24.0
+     - 10 fF
+   * - ``rst_n``
+     - in
+     - 2.5
+     - 8.0
+     - ``buf_2``
+   * - ``pix_dout1``
+     - in
+     - 8.0 max, -0.70 min
+     - 21.75 max, -0.70 min
+     - ``buf_8``, at most 10 fF on the pin
+   * - ``pix_csb0``, ``pix_web0``, ``pix_addr0``, ``pix_din0``, ``pix_wmask0``,
+       ``pix_csb1``, ``pix_addr1``
+     - out
+     - 2.65
+     - 8.15
+     - 20 fF, 0.30 ns transition
+   * - ``clk``
+     - in
+     -
+     -
+     - ``clkbuf_8``
+
+The ``pix_dout1`` delays are given from the rising edge. The maximum is 1.75 ns after
+the falling edge, and the minimum is the earlier of 0.30 ns after the falling edge
+and 0.70 ns before the rising edge, which covers a pixel SRAM that the top's tree
+clocks ahead of the partition. ``scan_en`` and ``test_mode`` get 7.5 ns and 24 ns like
+the data inputs, under case analysis.
+
+Power
+-----
+
+The block has one supply (``VPWR``) and one ground (``VGND``), with its pins on the
+met5 straps, 3.2 um wide at a 54.4 um pitch, 41 of each. The chip connects its grid
+to every strap at the block's edges. Inside, met5 joins the partitions' met4 pins and
+the SRAMs' rings, and met4 straps (1.6 um at 54.4 um) serve the top's own logic. Each
+partition has met1 rails and met4 straps (1.6 um at 27.2 um), which are its supply
+pins.
+
+The static IR-drop limit is 3% per rail from the block's pins to every cell and
+macro, shared as 2% in the top's grid and 1% in each partition. The chip's own drop
+up to the pins comes on top of it. Sign-off holds every strap pin at the ideal
+supply, so the figures below hold only if the chip feeds every strap.
+
+==========  ===========  =======================================  =====================
+level       limit        worst static drop                        run
+==========  ===========  =======================================  =====================
+partition   1% per rail  0.0035% (0.063 mV) on ``VPWR``,          E5
+                         0.0031% (0.055 mV) on ``VGND``
+top         2% per rail  0.066% (1.19 mV) on ``VPWR`` at bin      T18, estimate (SRAM
+                         SRAM 0, 0.063% (1.13 mV) on ``VGND``     power)
+==========  ===========  =======================================  =====================
+
+Power with the workload's activity is 2.34 mW a partition (E5) and 108.6 mW for the
+block with its partitions and SRAMs (T18). The block's figure is an estimate, since
+each active SRAM is taken at 5 mW.
+
+Hand-off views
+--------------
+
+``make handoff-frozen`` writes the views of both levels of the frozen design, and
+``make handoff-eco`` those of the design after the late change, each into its own
+folder. ``make handoff`` does both. The views are made from each level's final
+database as the build left it, and a view is made again only when its inputs
+change. Each level's views are checked against its DEF, GDS, netlist and locked
+limits, and the result is written beside them as ``check.txt``.
+
+==================================  ================================
+folder                              level
+==================================  ================================
+``build/handoff/psc``               block, frozen
+``build/handoff/psc_engine``        partition, frozen
+``build/handoff/psc_eco``           block after the late change
+``build/handoff/psc_engine_eco``    partition after the late change
+==================================  ================================
+
+===================================  ===============================================================
+file                                 content
+===================================  ===============================================================
+``<design>.gds``                     the level's GDS. The block's has its partitions and SRAMs
+                                     merged in.
+``<design>.lef``                     abstract with pins, supply straps and obstructions. The
+                                     partition's is the one the top was built with.
+``<design>_<corner>.lib``            timing model at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95,
+                                     one session a corner, from that corner's extraction and the
+                                     constraints without driving cells
+``<design>.v``                       routed netlist, scan stitched, partitions and SRAMs as
+                                     instances in the block
+``<design>_<corner>.spef``           parasitics of the level, with the kit's maximum, nominal and
+                                     minimum RC rules at ss, tt and ff
+``<design>_<mode>.sdc``              constraints of ``func`` and ``shift`` as the timer holds them
+                                     after the tree, driving cells included
+===================================  ===============================================================
+
+Notes on the views:
+
+* The Liberty views are written with neither mode's case analysis, so they hold the
+  arcs of both modes. The constraints between ``clk`` and ``hclk`` act inside the
+  block only and do not appear in them.
+* The block's arcs that start or end at an SRAM are estimates, because the SRAMs'
+  timing is typical only, derated by 10%.
+* The SDC names its reference registers by their instance names in the netlist, so
+  it is read with the block's own netlist and SPEF, or with flat timing.
+* The frozen views were last made from the T18 and E5 databases and passed their
+  checks (32 of 32 for each level). The views after the late change have not been
+  made yet, because the ECO'd levels are not built.
+
+The checks of each level compare:
+
+* the GDS and netlist with the level's own, byte for byte;
+* the abstract's size, pins, directions and pin shapes with the DEF, and its
+  obstructions with the die's outline;
+* the Liberty views' names, corner, voltage and temperature, their pins with the
+  abstract's, and the clock-to-output of every output, which must be shorter at tt
+  than at ss and shorter again at ff;
+* the SPEF of each corner with the DEF's routed nets, every one of which it must
+  name, and the total capacitance, which must fall from ss to ff;
+* each SDC's clock periods with the locked limits, its case analysis on
+  ``scan_en`` and ``test_mode``, a delay on every port, and its reference registers
+  with the netlist.
+
+``make handoff-fault`` plants a fault in a copy of the partition's views (the slow
+Liberty under the fast corner's name, a pin left out of the abstract, a net renamed
+in a SPEF) and passes only when the check fails on each.
+
+Flat timing
+-----------
+
+Both levels were timed as one design, from the top's routed netlist with each
+partition linked from its own, each level's parasitics extracted per corner, and the
+top's constraints. The runs read the T18 and E5 databases. The worst setup and hold
+paths of these runs do not pass through an SRAM. Paths through the SRAMs, and the
+read hold check from each SRAM's rising clock edge, rest on their typical views and
+are estimates.
+
+=====================================  ==============================  ============================
+figure (ns)                            frozen                          after the late change
+=====================================  ==============================  ============================
+flat setup, ``func``, ss / ff          +1.033 / +4.000 (T18)           after the ECO: not yet run
+flat hold, ``func``, ss / ff           +0.397 / +0.075 (T18)           after the ECO: not yet run
+flat setup, ``shift``, ss / ff         +4.727 / +4.900 (T18)           after the ECO: not yet run
+flat hold, ``shift``, ss / ff          +0.519 / +0.075 (T18)           after the ECO: not yet run
+SRAM read hold, ss / ff                +0.370 / +0.046 (T18,           after the ECO: not yet run
+                                       estimate)
+partition sign-off, setup / hold       +0.238 / +0.092 (E5)            after the ECO: not yet run
+block sign-off, setup / hold           +0.963 / +0.100 (T18, SRAM      after the ECO: not yet run
+                                       paths estimated)
+=====================================  ==============================  ============================
+
+Sign-off's setup is at ss and its hold at ff. Flat hold at ff in ``func`` was
++0.102 ns before the top's ECO stage of T18, whose larger cells took 27 ps of it.
+Every figure of the table is at 32 open bins. The top at NUM_BINS = 48 has not been
+timed flat.
 
 Frame-buffer memory
 -------------------
@@ -90,7 +327,7 @@ The memory controller behind the ``fb_`` port must:
 * take single 64-bit beats with no byte enables, and send no write response;
 * complete requests in the order it accepted them, reads and writes together, and
   return read data in request order;
-* be in the core reset domain: when ``rst_n`` is asserted, discard every request
+* be in the core reset domain, so that an asserted ``rst_n`` discards every request
   it has accepted and every response it has not delivered;
 * hold a response while ``fb_rsp_ready`` is low.
 
@@ -114,47 +351,3 @@ decodes 12 address bits, so the chip's decoder gives it a 4 KiB window, and it h
 no ``HBURST``, ``HPROT`` or ``HMASTLOCK`` inputs. ``irq`` is an active-high level
 on ``hclk`` and goes to the chip's interrupt controller without further
 synchronization when that runs on ``hclk``.
-
-Scan
-----
-
-The block has 21 scan chains on ``scan_in[20:0]`` and ``scan_out[20:0]``. Bits 0 to
-19 shift on ``clk`` and bit 20 on ``hclk``. The chip's test controller drives
-``scan_en`` and ``test_mode``, which must both be 0 in functional use. In shift
-both are 1 and both clocks run at 25 MHz. The chain lengths come with the hand-off
-netlist. ``test_mode`` also holds the block's asynchronous resets inactive, so the
-frame-buffer memory must be kept in its own reset during test.
-
-Power
------
-
-The block has one supply and one ground, with its supply pins on the met5 straps
-that cross the whole die. The chip connects its grid to them at the block's edges.
-The block's static IR-drop limit is 3% per rail, from those pins to every cell and
-macro inside (2% in the top's grid and 1% in each engine), so the chip's own drop up
-to the pins comes on top. Each of the seven SRAMs is taken at 5 mW when active
-(35 mW in all), an estimate from typical-only models. The logic's power will come
-from the testbench's workload run.
-
-Hand-off views
---------------
-
-The Makefile builds these views of ``psc`` from the routed database, for the
-frozen design and again after the late change.
-
-=========  ============================================================================
-view       content
-=========  ============================================================================
-GDS        the block with its engines and SRAMs merged in, for DRC and LVS at the chip
-LEF        outline (the L), pins with their layers, and routing blockages met1 to met5
-Liberty    timing model at the slow (ss, 1.60 V, 100 C) and fast corners, port arcs
-           and constraints in both modes
-netlist    routed Verilog netlist with scan stitched, engines and SRAMs as instances
-SPEF       extracted parasitics of the top, for flat timing with the engines' SPEF
-SDC        the block's constraints by mode (``func`` and ``shift``)
-=========  ============================================================================
-
-Every figure that rests on the SRAMs' timing or power, the Liberty arcs through
-them included, is an estimate, because the macros come with typical-corner models
-only and are derated by 10% for the slow corner. The engine partition's own GDS and
-budgets are handed over with the block.
