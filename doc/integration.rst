@@ -264,12 +264,15 @@ Notes on the views:
 * The Liberty views are written with neither mode's case analysis, so they hold the
   arcs of both modes. The constraints between ``clk`` and ``hclk`` act inside the
   block only and do not appear in them.
+* Seven read-data bits of the block (``ahb_hrdata`` 10 to 13, 15, 18 and 19) are
+  constant and have no arcs, and neither has the partition's tied ``pix_web0``.
 * The block's arcs that start or end at an SRAM are estimates, because the SRAMs'
   timing is typical only, derated by 10%.
 * The SDC names its reference registers by their instance names in the netlist, so
   it is read with the block's own netlist and SPEF, or with flat timing.
 * The frozen views were last made from the T18 and E5 databases and passed their
-  checks (32 of 32 for each level). The views after the late change have not been
+  checks (32 of 32 for each level). Their abstracts and Liberty views read back
+  in OpenROAD without errors. The views after the late change have not been
   made yet, because the ECO'd levels are not built.
 
 The checks of each level compare:
