@@ -49,11 +49,29 @@ report_worst_slack -max -digits 3
 puts "eco: slew, load and fanout misses before: [misses]"
 
 # CONSTANT NETS
-# The router's timer gives a tied net no slew, so repair would buffer it
-# blind; sign-off times it like any other. In the first round each load
-# gets a tie cell of its own beside it, since one tie cell drove a register
-# 0.54 ns slow at 48 bins (run T19), and the ties' nets then stay as they
-# are routed.
+# The router's timer gives a tied net no slew, so repair buffers it blind;
+# sign-off times it like any other. In the first round the buffers behind
+# tie cells go, and each load gets a tie cell of its own beside it, since
+# one tie cell drove a register at 0.54 ns and a buffer behind another two
+# at 0.505 ns at 48 bins (run T19). The ties' nets then stay as routed.
+proc tie_buffers {block} {
+    set names {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::tie_cell} continue
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {![$term isOutputSignal] || $net eq "NULL"} continue
+            foreach load [$net getITerms] {
+                set master [[[$load getInst] getMaster] getName]
+                if {[$load isInputSignal] && [regexp {__(clk)?buf_\d+$} $master]} {
+                    lappend names [[$load getInst] getName]
+                }
+            }
+        }
+    }
+    return [lsort -unique $names]
+}
+
 proc tie_nets {block} {
     set nets {}
     foreach inst [$block getInsts] {
@@ -80,6 +98,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set before [where $block]
     global_route -start_incremental
     if {$round == 1} {
+        set removed 0
+        while {[llength [set buffers [tie_buffers $block]]]} {
+            set removed [expr {$removed + [llength $buffers]}]
+            remove_buffers {*}$buffers
+        }
+        puts "eco: $removed buffers behind tie cells removed"
         set old_ties [tie_nets $block]
         repair_tie_fanout -separation 1 $tie_cell/HI
         repair_tie_fanout -separation 1 $tie_cell/LO
