@@ -99,3 +99,25 @@ cell area after repair.
      - 0 (router and KLayout)
      - 488,920
      - :doc:`top_routed`
+   * - B32, B48, B56
+     - psc
+     - a6628f4 (``NUM_BINS`` 32, 48, 56)
+     - detailed placement, cells counted
+     - not recorded
+     - not recorded
+     - not recorded
+     - 16, 56 and 431 over the held-back share
+     - not run
+     - 47,012, 57,412 and 62,269 cells placed
+     - :doc:`bins`
+   * - T19
+     - psc
+     - 3e65d4c, 1dd0684 (48 bins)
+     - ECO on the extracted wires, GDS, sign-off slack and electrical
+     - +0.917 (sign-off, ss)
+     - 0
+     - +0.082 (sign-off)
+     - 56 over the held-back share, 0 over the physical tracks
+     - 0 (router)
+     - see :doc:`top_bins48`
+     - :doc:`top_bins48`
