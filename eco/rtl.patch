@@ -27,7 +27,7 @@ index 259488e..1672347 100644
      .read_valid    (load_read_valid),
      .read_beat     (load_read_beat),
 diff --git a/rtl/psc_engine_decay.sv b/rtl/psc_engine_decay.sv
-index 06be111..3f13caf 100644
+index 06be111..1b4ec74 100644
 --- a/rtl/psc_engine_decay.sv
 +++ b/rtl/psc_engine_decay.sv
 @@ -1,4 +1,4 @@
@@ -53,7 +53,7 @@ index 06be111..3f13caf 100644
  
    // DECAY PER VISIT
    // Only a full visit decays, and the decision is taken here alone.
-@@ -36,15 +39,30 @@ module psc_engine_decay (
+@@ -36,16 +39,34 @@ module psc_engine_decay (
      end
    end
  
@@ -64,28 +64,32 @@ index 06be111..3f13caf 100644
 +  end
 +
    // PIXELS
-+  // A pixel at or above the level ends at no less than the level.
++  // A pixel at or above the level ends at no less than the level. The
++  // floor is taken where the pixel lies below level + amount, which is
++  // known from the registers early, so only the final select follows the
++  // subtraction.
++  logic [9:0] ceiling;
 +  logic [7:0] decayed [4];
++  logic       floored [4];
 +
    assign amount_used = amount[buffer];
 +  assign level_used = level[buffer];
++  assign ceiling = {2'b00, level_used} + {1'b0, amount_used};
  
    always_comb begin
      for (int i = 0; i < 4; i++) begin
        if ({1'b0, pixels_in[8*i +: 8]} > amount_used) begin
 -        pixels_out[8*i +: 8] = pixels_in[8*i +: 8] - amount_used[7:0];
 +        decayed[i] = pixels_in[8*i +: 8] - amount_used[7:0];
-+      end else begin
-+        decayed[i] = 8'd0;
-+      end
-+      if (pixels_in[8*i +: 8] >= level_used && decayed[i] < level_used) begin
-+        pixels_out[8*i +: 8] = level_used;
        end else begin
 -        pixels_out[8*i +: 8] = 8'd0;
-+        pixels_out[8*i +: 8] = decayed[i];
++        decayed[i] = 8'd0;
        end
++      floored[i] = pixels_in[8*i +: 8] >= level_used && {2'b00, pixels_in[8*i +: 8]} < ceiling;
++      pixels_out[8*i +: 8] = floored[i] ? level_used : decayed[i];
      end
    end
+ 
 diff --git a/rtl/psc_engine_load.sv b/rtl/psc_engine_load.sv
 index b2eac4b..abe2116 100644
 --- a/rtl/psc_engine_load.sv
