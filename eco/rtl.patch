@@ -27,7 +27,7 @@ index 259488e..1672347 100644
      .read_valid    (load_read_valid),
      .read_beat     (load_read_beat),
 diff --git a/rtl/psc_engine_decay.sv b/rtl/psc_engine_decay.sv
-index 06be111..1b4ec74 100644
+index 06be111..1ff1ff2 100644
 --- a/rtl/psc_engine_decay.sv
 +++ b/rtl/psc_engine_decay.sv
 @@ -1,4 +1,4 @@
@@ -44,16 +44,18 @@ index 06be111..1b4ec74 100644
    input  logic        buffer,
    input  logic [31:0] pixels_in,
    output logic [31:0] pixels_out
-@@ -15,6 +16,8 @@ module psc_engine_decay (
+@@ -15,6 +16,10 @@ module psc_engine_decay (
    logic [8:0]  amount_next;
    logic [8:0]  amount [2];     // per tile buffer, 256 stands for any larger product
    logic [8:0]  amount_used;
 +  logic [7:0]  level [2];      // per tile buffer
 +  logic [7:0]  level_used;
++  logic [8:0]  ceiling [2];    // per tile buffer, level + amount
++  logic [8:0]  ceiling_used;
  
    // DECAY PER VISIT
    // Only a full visit decays, and the decision is taken here alone.
-@@ -36,16 +39,34 @@ module psc_engine_decay (
+@@ -36,16 +41,42 @@ module psc_engine_decay (
      end
    end
  
@@ -63,18 +65,26 @@ index 06be111..1b4ec74 100644
 +    end
 +  end
 +
++  // FLOOR
++  // The ceiling trails the level and amount by one cycle. A buffer's first
++  // pixel arrives many cycles after its descriptor, once its reads have gone
++  // round the frame buffer, so the lag is never seen.
++  always_ff @(posedge clk) begin
++    for (int b = 0; b < 2; b++) begin
++      ceiling[b] <= {1'b0, level[b]} + amount[b];
++    end
++  end
++
    // PIXELS
-+  // A pixel at or above the level ends at no less than the level. The
-+  // floor is taken where the pixel lies below level + amount, which is
-+  // known from the registers early, so only the final select follows the
-+  // subtraction.
-+  logic [9:0] ceiling;
++  // A pixel at or above the level that would decay below it takes the level,
++  // which is where it lies below level + amount. Both compares run beside the
++  // subtraction, so only the final select follows it.
 +  logic [7:0] decayed [4];
 +  logic       floored [4];
 +
    assign amount_used = amount[buffer];
 +  assign level_used = level[buffer];
-+  assign ceiling = {2'b00, level_used} + {1'b0, amount_used};
++  assign ceiling_used = ceiling[buffer];
  
    always_comb begin
      for (int i = 0; i < 4; i++) begin
@@ -85,7 +95,7 @@ index 06be111..1b4ec74 100644
 -        pixels_out[8*i +: 8] = 8'd0;
 +        decayed[i] = 8'd0;
        end
-+      floored[i] = pixels_in[8*i +: 8] >= level_used && {2'b00, pixels_in[8*i +: 8]} < ceiling;
++      floored[i] = pixels_in[8*i +: 8] >= level_used && {1'b0, pixels_in[8*i +: 8]} < ceiling_used;
 +      pixels_out[8*i +: 8] = floored[i] ? level_used : decayed[i];
      end
    end
