@@ -397,4 +397,5 @@ clean-top:
 include ci.mk
 -include checks.mk
 -include flat.mk
+include eco.mk
 include handoff.mk

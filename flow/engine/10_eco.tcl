@@ -1,0 +1,346 @@
+source flow/common/open.tcl
+source flow/engine/eco_config
+source flow/engine/eco_netlist.tcl
+
+# FUNCTIONAL ECO ON THE ROUTED PARTITION
+# No tool computes the patch, so the patched RTL is synthesized apart and
+# its new and changed registers are brought in with their fan-in cones.
+# Registers keep their names in both netlists; gates and nets do not, so
+# a cone stops wherever a routed net already carries the same function.
+# The rest of the partition keeps its cells, places and wires.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer share} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $share
+}
+set_placement_padding -masters $padded_cells -left 1 -right 1
+
+set block [ord::get_db_block]
+remove_fillers
+
+set frozen [dict create]
+foreach inst [$block getInsts] {
+    dict set frozen [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set wired [connections $block]
+
+# PAIRING
+expr {srand($eco_seed)}
+set pattern_mask [expr {(1 << $eco_patterns) - 1}]
+set held_inputs $eco_held_inputs
+set eco_paired 0
+set eco_names 0
+set eco_cells {}
+set eco_registers {}
+set register_clocks [dict create]
+read_patched_netlist $::env(PATCHED_NETLIST)
+
+set routed_by_pattern [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    dict lappend routed_by_pattern [routed_pattern $net] $net
+}
+foreach inst [$block getInsts] {
+    set routed_inst([plain [$inst getName]]) $inst
+}
+foreach port [$block getBTerms] {
+    set routed_port([plain [$port getName]]) $port
+}
+
+# REGISTERS
+# A register is new when the routed database lacks it, and changed when
+# the patterns on any pin that sets its next state differ.
+set new_registers [dict create]
+set changed {}
+foreach inst [lsort [array names patched_master]] {
+    set master $patched_master($inst)
+    if {![is_register $master]} continue
+    if {![info exists routed_inst($inst)]} {
+        dict set new_registers $inst 1
+        continue
+    }
+    set routed $routed_inst($inst)
+    foreach pin [data_pins $master] {
+        set routed_net [[$routed findITerm $pin] getNet]
+        set routed_value [expr {$routed_net eq "NULL" ? 0 : [routed_pattern $routed_net]}]
+        if {[patched_pattern [dict get $patched_pins($inst) $pin]] != $routed_value} {
+            lappend changed [list $inst $pin]
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    set name [plain [$inst getName]]
+    if {[is_register [[$inst getMaster] getName]] && ![info exists patched_master($name)]
+        && ![string match $eco_prefix* $name]} {
+        error "eco: register $name is gone from the patched netlist, which this stage does not handle"
+    }
+}
+
+# The ports must keep their functions; only registers change.
+foreach port [lsort [array names patched_port]] {
+    if {$patched_port($port) ne "output"} continue
+    set ignored 0
+    foreach pattern $eco_ports_ignored {
+        if {[string match $pattern $port]} {
+            set ignored 1
+        }
+    }
+    if {$ignored} continue
+    set routed_net [$routed_port($port) getNet]
+    if {[patched_pattern $port] != [routed_pattern $routed_net]} {
+        error "eco: output $port changes its function, which this stage does not handle"
+    }
+}
+puts "eco: [dict size $new_registers] new registers, [llength $changed] changed register pins"
+
+# CONES
+# The incremental session of the global router starts ahead of every edit.
+global_route -start_incremental
+foreach entry $changed {
+    lassign $entry inst pin
+    set term [$routed_inst($inst) findITerm $pin]
+    set old_net [$term getNet]
+    set new_net [routed_net_for [dict get $patched_pins($inst) $pin]]
+    if {$old_net ne "NULL"} {
+        $term disconnect
+    }
+    $term connect $new_net
+}
+dict for {inst -} $new_registers {
+    new_register $inst
+}
+puts "eco: [llength $eco_cells] cells added, of them [llength $eco_registers] flip-flops; $eco_paired nets of the cones paired with routed nets"
+
+# SWEEP
+# Gates that drive nothing any more go, with the diodes on their outputs,
+# round after round until none is left.
+set swept 0
+set sweeping 1
+while {$sweeping} {
+    set dead {}
+    set dead_nets {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[$inst isDoNotTouch] || [is_register $master] || [string match *diode* $master]} continue
+        set outputs {}
+        set loaded 0
+        foreach term [$inst getITerms] {
+            if {![$term isOutputSignal]} continue
+            set net [$term getNet]
+            if {$net eq "NULL"} continue
+            lappend outputs $net
+            if {[llength [$net getBTerms]]} {
+                set loaded 1
+            }
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && ![string match *diode* [[[$load getInst] getMaster] getName]]} {
+                    set loaded 1
+                }
+            }
+        }
+        if {$loaded || ![llength $outputs]} continue
+        lappend dead $inst
+        foreach net $outputs {
+            lappend dead_nets $net
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal]} {
+                    lappend dead [$load getInst]
+                }
+            }
+        }
+    }
+    foreach inst $dead {
+        odb::dbInst_destroy $inst
+    }
+    foreach net $dead_nets {
+        odb::dbNet_destroy $net
+    }
+    incr swept [llength $dead]
+    set sweeping [llength $dead]
+}
+puts "eco: $swept dead cells removed"
+
+# PLACEMENT
+# Each new cell starts at the mean of the cells it connects to, in rounds
+# so that chains of new cells settle between their ends. With every other
+# cell locked, the placer then spreads the new ones into the free room
+# around those places, and they are legalized.
+set eco_names_placed [lmap cell $eco_cells {$cell getName}]
+set core [$block getCoreArea]
+foreach cell $eco_cells {
+    set place($cell) [list [$core xCenter] [$core yCenter]]
+}
+for {set round 0} {$round < $eco_spread_rounds} {incr round} {
+    foreach cell $eco_cells {
+        set x 0.0
+        set y 0.0
+        set count 0
+        foreach term [$cell getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            set pins [$net getITerms]
+            if {[llength $pins] > $eco_fanout_ignored} continue
+            foreach other $pins {
+                set neighbour [$other getInst]
+                if {$neighbour eq $cell} continue
+                if {[info exists place($neighbour)]} {
+                    lassign $place($neighbour) nx ny
+                } else {
+                    set box [$neighbour getBBox]
+                    set nx [$box xCenter]
+                    set ny [$box yCenter]
+                }
+                set x [expr {$x + $nx}]
+                set y [expr {$y + $ny}]
+                incr count
+            }
+            foreach port [$net getBTerms] {
+                set box [$port getBBox]
+                set x [expr {$x + [$box xCenter]}]
+                set y [expr {$y + [$box yCenter]}]
+                incr count
+            }
+        }
+        if {$count} {
+            set place($cell) [list [expr {round($x / $count)}] [expr {round($y / $count)}]]
+        }
+    }
+}
+foreach cell $eco_cells {
+    lassign $place($cell) x y
+    set master [$cell getMaster]
+    $cell setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $cell setPlacementStatus PLACED
+}
+
+set held [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst getName] in $eco_names_placed} continue
+    dict set held $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+}
+global_placement -incremental -density $place_density {*}[layout_placement_options $place_seed]
+
+# Each new register joins the leaf of its clock tree with the sink
+# nearest to it.
+dict for {cell pins} $register_clocks {
+    dict for {pin value} $pins {
+        set best ""
+        set box [$cell getBBox]
+        set x [$box xCenter]
+        set y [$box yCenter]
+        foreach net [dict get $routed_by_pattern $value] {
+            foreach sink [$net getITerms] {
+                if {![$sink isInputSignal] || ![clock_pin [[[$sink getInst] getMaster] getName] [[$sink getMTerm] getName]]} continue
+                if {![is_register [[[$sink getInst] getMaster] getName]]} continue
+                set box [[$sink getInst] getBBox]
+                set distance [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $net
+                    set best_distance $distance
+                }
+            }
+        }
+        if {$best eq ""} {
+            error "eco: no clock leaf for [$cell getName]"
+        }
+        [$cell findITerm $pin] connect $best
+    }
+}
+
+# TIMING
+# Repair sizes and buffers on wires estimated from the placement. Setup
+# repair may size frozen cells too, which then leave their locked places
+# for legal ones; it takes out no buffer and swaps no pins. Hold repair
+# works only on nets that reach a new cell, because the frozen paths met
+# hold on their extracted wires and read worse on estimated ones.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization \
+    -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+set untouched {}
+foreach inst [$block getInsts] {
+    if {[dict exists $frozen [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend untouched $inst
+    }
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+    set frozen_only 1
+    foreach term [$net getITerms] {
+        if {![dict exists $frozen [[$term getInst] getName]]} {
+            set frozen_only 0
+        }
+    }
+    if {$frozen_only} {
+        $net setDoNotTouch 1
+        lappend untouched $net
+    }
+}
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+foreach object $untouched {
+    $object setDoNotTouch 0
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+dict for {inst status} $held {
+    if {[[$inst getMaster] getName] ne [lindex [dict get $frozen [$inst getName]] 0]} {
+        $inst setPlacementStatus PLACED
+        dict unset held $inst
+    }
+}
+detailed_placement
+dict for {inst status} $held {
+    $inst setPlacementStatus $status
+}
+global_connect
+check_placement -verbose
+
+# CHANGES
+report_changes [changes $block $frozen] "after placement"
+write_db $::env(REPORT_DIR)/eco_placed.odb
+
+# ROUTE
+# Nets whose pins changed or moved lose their wires and are routed again.
+# Antennas are repaired on the detailed wires, round after round up to the
+# limit.
+set moved_cells [dict get [changes $block $frozen] moved]
+set touched {}
+dict for {name pins} [connections $block] {
+    if {![dict exists $wired $name] || [dict get $wired $name] ne $pins} {
+        lappend touched $name
+    }
+}
+foreach name $moved_cells {
+    foreach term [[$block findInst $name] getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+            lappend touched [$net getName]
+        }
+    }
+}
+set touched [lsort -unique $touched]
+foreach name $touched {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [llength $touched] nets routed again"
+global_route -end_incremental
+
+detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -or_seed $route_seed -verbose 1
+set round 0
+while {[check_antennas] && $round < $eco_antenna_rounds} {
+    repair_antennas $diode_cell -ratio_margin $antenna_ratio_margin
+    detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -or_seed $route_seed -verbose 1
+    incr round
+}
+if {[check_antennas]} {
+    error "eco: antenna violations left after $eco_antenna_rounds rounds"
+}
+check_placement -verbose
+report_changes [changes $block $frozen] "after routing"
+
+source flow/common/save.tcl
