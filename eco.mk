@@ -63,11 +63,14 @@ eco-synth-engine: $(ECO_ENGINE)/synth.v
 
 # PARTITION ECO
 # From the frozen routed database, with the frozen settings and constraints
-# and both corners' libraries as the routed stages load them.
+# and both corners' libraries as the routed stages load them. The stage
+# also writes the sign-off comparison with the frozen layout, with the
+# frozen cells that it removed, resized or moved.
 ECO_ENGINE_COMMON := flow/common/open.tcl $(LAYOUT_HOOKS) flow/common/save.tcl flow/engine/config constraints/psc_engine.sdc
 
 $(ECO_ENGINE)/10_eco.odb: FLOW_ENV = $(ENGINE_ENV) LIBS='$(LIB_SLOW)' $(ENGINE_TREE) \
-  PATCHED_NETLIST=$(ECO_ENGINE)/synth.v DB_IN=$(ENGINE)/final.odb \
+  PATCHED_NETLIST=$(ECO_ENGINE)/synth.v DB_IN=$(ENGINE)/final.odb FROZEN_OUT=$(ECO_ENGINE)/frozen.toml \
+  FROZEN_START=$(ENGINE)/final.def FROZEN_KEEP='pins pin_order outline placement' \
   DB_OUT=$(ECO_ENGINE)/10_eco.odb DEF_OUT=$(ECO_ENGINE)/10_eco.def REPORT_DIR=$(ECO_ENGINE)/reports
 $(STAMPS)/eco-engine-10_eco: $(ECO_ENGINE)/synth.v flow/engine/10_eco.tcl flow/engine/eco_netlist.tcl \
   flow/engine/eco_config $(ECO_ENGINE_COMMON) FORCE
@@ -105,7 +108,30 @@ $(ECO_ENGINE_EQUIVALENCE)/equivalent: $(STAMPS)/eco-engine-equivalence
 
 eco-engine-equivalence: $(ECO_ENGINE_EQUIVALENCE)/equivalent
 
-.PHONY: eco-engine-equivalence
+# The frozen routed netlist, which lacks the floor, against the patched RTL
+# must fail the same proof.
+ECO_ENGINE_FAULT := $(ECO)/faults/equivalence
+$(ECO_ENGINE_FAULT)/proved: FLOW_ENV = DB_IN=$(ENGINE)/final.odb SCAN_OUTPUT=scan_out \
+  NETLIST_OUT=$(ECO_ENGINE_FAULT)/in/routed.v NETLIST_CUT=$(ECO_ENGINE_FAULT)/in/netlist.v
+$(ECO_ENGINE_FAULT)/proved: private THREADS = $(ECO_THREADS)
+$(ECO_ENGINE_FAULT)/proved: $(ECO_ENGINE_RTL) FORCE
+	$(call require,$(ENGINE)/final.odb)
+	@rm -rf $(ECO_ENGINE_FAULT)
+	@mkdir -p $(ECO_ENGINE_FAULT)/in
+	$(call run_layout,scripts/equivalence_netlist.tcl,$(ECO_ENGINE_FAULT)/netlist.log)
+	$(call write_reference,psc_engine,$(ECO_ENGINE_RTL),scan_out,$(ECO_ENGINE_FAULT)/in/reference.v)
+	$(call prove_equivalent,psc_engine,$(ECO_ENGINE_FAULT),clk,scan_en=0,$(ENGINE_EQUIVALENCE_SECONDS))
+	@touch $@
+
+eco-engine-equivalence-fault:
+	@! $(MAKE) --no-print-directory $(ECO_ENGINE_FAULT)/proved > $(ECO)/faults.log 2>&1 \
+	  || { tail -5 $(ECO)/faults.log; echo "$@: the frozen netlist passed as the patched RTL"; exit 1; }
+	@grep -q '^equivalence of psc_engine: exit [1-9]' $(ECO_ENGINE_FAULT)/result.txt \
+	  || { tail -5 $(ECO)/faults.log; echo "$@: the proof stopped before a verdict"; exit 1; }
+	@cat $(ECO_ENGINE_FAULT)/result.txt
+	@echo "$@: the check failed on the frozen netlist, as it must"
+
+.PHONY: eco-engine-equivalence eco-engine-equivalence-fault
 
 # PARTITION GDS
 $(STAMPS)/eco-engine-gds: FLOW_ENV =
@@ -154,11 +180,12 @@ $(ECO_ENGINE)/views/%: $(STAMPS)/eco-engine-view-%
 # TOP
 # The partition keeps its outline and pins, so the top keeps its routed
 # database. Its DEF and netlist are the frozen ones, and its GDS takes the
-# ECO's partition in place of the frozen one.
+# ECO's partition in place of the frozen one. The top's RTL is not patched and
+# reads the partition's only for its ports, so its synthesis stands too.
 $(STAMPS)/eco-top-%: FLOW_ENV =
 $(STAMPS)/eco-top-%: FORCE
 	$(call eco_stamp,$(TOP)/$*)
-$(ECO_TOP)/final.def $(ECO_TOP)/final.v: $(ECO_TOP)/%: $(STAMPS)/eco-top-%
+$(ECO_TOP)/final.def $(ECO_TOP)/final.v $(ECO_TOP)/synth.v: $(ECO_TOP)/%: $(STAMPS)/eco-top-%
 	@mkdir -p $(@D)
 	cp $(TOP)/$* $@
 
@@ -199,7 +226,7 @@ ECO_TOP_REPORTS := $(foreach views,frozen eco,$(foreach corner,ss_100C_1v60 ff_n
 
 # TARGETS
 eco-engine: $(ECO_ENGINE)/final.gds $(ECO_ENGINE)/final.v $(ECO_ENGINE_VIEWS) $(ECO_ENGINE_REPORTS) $(ECO_ENGINE_EQUIVALENCE)/equivalent
-eco-top: $(ECO_TOP)/final.def $(ECO_TOP)/final.v $(ECO_TOP)/final.gds $(ECO_TOP_REPORTS)
+eco-top: $(ECO_TOP)/synth.v $(ECO_TOP)/final.def $(ECO_TOP)/final.v $(ECO_TOP)/final.gds $(ECO_TOP_REPORTS)
 eco: eco-engine eco-top
 
 clean-eco:

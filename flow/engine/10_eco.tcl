@@ -341,6 +341,21 @@ if {[check_antennas]} {
     error "eco: antenna violations left after $eco_antenna_rounds rounds"
 }
 check_placement -verbose
-report_changes [changes $block $frozen] "after routing"
+set counts [changes $block $frozen]
+report_changes $counts "after routing"
+
+# SIGN-OFF EXCEPTIONS
+# The frozen cells that the ECO removed, resized or moved, for the sign-off
+# configuration's comparison with the frozen layout.
+set excepted [lsort -unique [concat [dict get $counts removed] [dict get $counts resized] [dict get $counts moved]]]
+set out [open $::env(FROZEN_OUT) w]
+puts $out "# Written by flow/engine/10_eco.tcl from the ECO of $::env(DB_IN)."
+puts $out "\[frozen\]"
+puts $out "start = \"$::env(FROZEN_START)\""
+puts $out "keep = \[[join [lmap kind $::env(FROZEN_KEEP) {string cat \" $kind \"}] {, }]\]"
+puts $out "except = \[[join [lmap name $excepted {string cat \" [plain $name] \"}] {, }]\]"
+puts $out "reason = \"removed: dead once the patched cones replaced the decay logic that they drove;\
+    resized: setup repair of the patched paths, moved to a legal place for the new size\""
+close $out
 
 source flow/common/save.tcl
