@@ -115,8 +115,9 @@ sram-hold-fault: $(FLAT_FAULT_READS)
 
 # SIGN-OFF
 # Every level from its RTL to GDS, the partition and its views ahead of the
-# top, then sign-off of each level in full and the project's own checks. The
-# first step that fails stops the run.
+# top, and the late change as an ECO of both, then sign-off of each level in
+# full, frozen and ECO, and the project's own checks. The first step that
+# fails stops the run.
 # signoff_step: name, command
 define signoff_step
 	@echo "== signoff: $(1)"
@@ -126,8 +127,11 @@ endef
 signoff:
 	$(call signoff_step,partition to GDS and views,$(MAKE) synth-engine engine)
 	$(call signoff_step,top to GDS,$(MAKE) synth-top top)
+	$(call signoff_step,late change as an ECO of both levels,$(MAKE) eco)
 	$(call signoff_step,sign-off of the partition,signoff run signoff/psc_engine.toml -j $(THREADS))
 	$(call signoff_step,sign-off of the top,signoff run signoff/psc.toml -j $(THREADS))
+	$(call signoff_step,sign-off of the partition's ECO,signoff run signoff/psc_engine_eco.toml -j $(THREADS))
+	$(call signoff_step,sign-off of the top with the ECO,signoff run signoff/psc_eco.toml -j $(THREADS))
 	$(call signoff_step,own checks,$(MAKE) checks)
 	$(call signoff_step,flat timing,$(MAKE) flat-timing)
 	$(call signoff_step,SRAM read hold,$(MAKE) sram-hold)
