@@ -254,7 +254,7 @@ dict for {cell pins} $register_clocks {
 # works only on nets that reach a new cell, because the frozen paths met
 # hold on their extracted wires and read worse on estimated ones.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
 repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization \
     -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 set untouched {}
