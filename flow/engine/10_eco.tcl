@@ -220,32 +220,47 @@ foreach inst [$block getInsts] {
 }
 global_placement -incremental -density $place_density {*}[layout_placement_options $place_seed]
 
-# Each new register joins the leaf of its clock tree with the sink
-# nearest to it.
+# Each new register joins the nearest leaf of its clock tree that has taken
+# fewer new sinks than the limit, so that no leaf's slew grows much.
+set leaf_sinks [dict create]
 dict for {cell pins} $register_clocks {
     dict for {pin value} $pins {
-        set best ""
         set box [$cell getBBox]
         set x [$box xCenter]
         set y [$box yCenter]
+        set leaves {}
         foreach net [dict get $routed_by_pattern $value] {
+            set nearest ""
             foreach sink [$net getITerms] {
-                if {![$sink isInputSignal] || ![clock_pin [[[$sink getInst] getMaster] getName] [[$sink getMTerm] getName]]} continue
-                if {![is_register [[[$sink getInst] getMaster] getName]]} continue
-                set box [[$sink getInst] getBBox]
-                set distance [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]
-                if {$best eq "" || $distance < $best_distance} {
-                    set best $net
-                    set best_distance $distance
+                set sink_master [[$sink getInst] getMaster]
+                if {![$sink isInputSignal] || ![clock_pin [$sink_master getName] [[$sink getMTerm] getName]]} continue
+                if {![is_register [$sink_master getName]] || [lsearch -exact $eco_cells [$sink getInst]] >= 0} continue
+                set sink_box [[$sink getInst] getBBox]
+                set distance [expr {abs([$sink_box xCenter] - $x) + abs([$sink_box yCenter] - $y)}]
+                if {$nearest eq "" || $distance < $nearest} {
+                    set nearest $distance
                 }
+            }
+            if {$nearest ne ""} {
+                lappend leaves [list $nearest $net]
+            }
+        }
+        set best ""
+        foreach leaf [lsort -integer -index 0 $leaves] {
+            set net [lindex $leaf 1]
+            if {![dict exists $leaf_sinks $net] || [dict get $leaf_sinks $net] < $eco_leaf_sinks} {
+                set best $net
+                break
             }
         }
         if {$best eq ""} {
-            error "eco: no clock leaf for [$cell getName]"
+            error "eco: no clock leaf with room for [$cell getName]"
         }
+        dict incr leaf_sinks $best
         [$cell findITerm $pin] connect $best
     }
 }
+puts "eco: [dict size $register_clocks] new registers on [dict size $leaf_sinks] clock leaves"
 
 # TIMING
 # Repair sizes and buffers on wires estimated from the placement. Setup
