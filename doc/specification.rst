@@ -881,3 +881,31 @@ with free space around it, and the change is made as an ECO on the routed partit
 with its outline and pins unchanged. The frozen RTL and scripts stay as they are,
 the RTL change is a patch applied to a copy of them, and the ECO netlist must be
 equivalent to the patched RTL.
+
+The patched decay unit captures ``desc_alarm_level`` with the rest of the
+descriptor and holds the level per tile buffer, as it holds the decay amount. It
+also holds ``level + amount`` per buffer, one cycle behind both. A pixel takes the
+level where it lies at or above the level and below that sum, so both compares run
+beside the subtraction and only the final select follows it. A buffer's first pixel
+reaches the unit many cycles after its descriptor, so the lag of the sum is never
+seen.
+
+The ECO is made as follows (``make eco``, record in ``runs/engine_eco.rst``):
+
+* The patched partition is synthesized with the frozen script and constraints.
+* Nets of the patched netlist are paired with nets of the routed database by
+  their values over random patterns, with registers and inputs matched by name.
+  A register is new when the database lacks it and changed when the patterns on
+  its data pins differ.
+* The fan-in cones of the new and changed registers are copied into the database
+  up to the first routed net that carries the same function, and the cells left
+  driving nothing are removed.
+* The new cells are spread into free room near their neighbours with every frozen
+  cell locked, then repaired for slew, load, setup and hold. New flip-flops join
+  the nearest leaf of their clock tree and stay out of the scan chains.
+* Nets whose pins changed are routed again incrementally, with antenna repair,
+  and the partition is filled, streamed and given new views as in the frozen flow.
+
+The routed netlist must be proved equal to the patched RTL, the partition must
+keep its pins, outline and the place and size of every frozen cell it does not
+remove, and the top keeps its routed layout with the new partition's views and GDS.

@@ -121,3 +121,14 @@ cell area after repair.
      - 0 (router)
      - see :doc:`top_bins48`
      - :doc:`top_bins48`
+   * - E6
+     - psc_engine
+     - ECO flow, this record's commit
+     - ECO of E5 for the late change; sign-off in parts, clocks open
+     - +0.094 (sign-off, ss)
+     - 0
+     - +0.064 (sign-off)
+     - not recorded
+     - 0 (router)
+     - 78,549
+     - :doc:`engine_eco`
