@@ -1,5 +1,5 @@
 diff --git a/tb/psc_model.sv b/tb/psc_model.sv
-index 2cbf5b9..dd242f3 100644
+index 2cbf5b9..c7499d8 100644
 --- a/tb/psc_model.sv
 +++ b/tb/psc_model.sv
 @@ -68,6 +68,18 @@ package psc_model_pkg;
@@ -29,7 +29,14 @@ index 2cbf5b9..dd242f3 100644
  
      logic [7:0]  scan;
      logic [11:0] previous;
-@@ -98,6 +111,7 @@ package psc_model_pkg;
+@@ -92,18 +105,21 @@ package psc_model_pkg;
+     longint      entries;
+     longint      scan_starts;
+     longint      full_visits;            // first touches in a later scan than the tile's last
++    longint      floored;                // pixels that the alarm level held up
+     int unsigned tile_entries [TILES];
+     int unsigned tile_touches [TILES];
+ 
      function new();
        threshold = 8'h10;
        decay_step = 8'h01;
@@ -37,7 +44,14 @@ index 2cbf5b9..dd242f3 100644
        headers = 0;
        samples = 0;
        samples_in_image = 0;
-@@ -124,9 +138,11 @@ package psc_model_pkg;
+       entries = 0;
+       scan_starts = 0;
+       full_visits = 0;
++      floored = 0;
+       foreach (tile_entries[i]) begin
+         tile_entries[i] = 0;
+         tile_touches[i] = 0;
+@@ -124,9 +140,11 @@ package psc_model_pkg;
        next_sample = 0;
      endfunction
  
@@ -50,7 +64,7 @@ index 2cbf5b9..dd242f3 100644
      endfunction
  
      function void copy_from(psc_model other);
-@@ -134,6 +150,7 @@ package psc_model_pkg;
+@@ -134,6 +152,7 @@ package psc_model_pkg;
        foreach (last[i]) last[i] = other.last[i];
        threshold = other.threshold;
        decay_step = other.decay_step;
@@ -58,24 +72,26 @@ index 2cbf5b9..dd242f3 100644
        scan = other.scan;
        previous = other.previous;
        have_previous = other.have_previous;
-@@ -154,14 +171,10 @@ package psc_model_pkg;
+@@ -154,13 +173,14 @@ package psc_model_pkg;
  
      function void decay_tile(input int tile, input int amount);
        logic [63:0] word;
 -      int value;
++      logic [7:0]  value;
  
        for (int beat = 0; beat < 128; beat++) begin
          word = image[(tile << 7) | beat];
--        for (int lane = 0; lane < 8; lane++) begin
+         for (int lane = 0; lane < 8; lane++) begin
 -          value = int'(word[8*lane +: 8]) - amount;
 -          word[8*lane +: 8] = value < 0 ? 8'd0 : value[7:0];
--        end
-+        for (int lane = 0; lane < 8; lane++) word[8*lane +: 8] = decayed(word[8*lane +: 8], amount, alarm_level);
++          value = decayed(word[8*lane +: 8], amount, alarm_level);
++          if (int'(value) > int'(word[8*lane +: 8]) - amount && value != 8'd0) floored++;
++          word[8*lane +: 8] = value;
+         end
          image[(tile << 7) | beat] = word;
        end
-     endfunction
 diff --git a/tb/psc_tb.sv b/tb/psc_tb.sv
-index e0ff0d1..12f9aa2 100644
+index e0ff0d1..de0ad8a 100644
 --- a/tb/psc_tb.sv
 +++ b/tb/psc_tb.sv
 @@ -458,7 +458,7 @@ module psc_tb;
@@ -87,7 +103,37 @@ index e0ff0d1..12f9aa2 100644
      u_memory.base = base;
      pass_spokes = pass;
    endtask
-@@ -1236,7 +1236,7 @@ module psc_tb;
+@@ -713,6 +713,7 @@ module psc_tb;
+     int         spokes;
+     int         cells;
+     int         azimuth_step;
++    int         alarm_level;
+     int         beats_per_spoke;
+     int         worst_first;
+     longint     start;
+@@ -731,10 +732,11 @@ module psc_tb;
+     if (!$value$plusargs("spokes=%d", spokes)) spokes = 1024;
+     if (!$value$plusargs("cells=%d", cells)) cells = 128;
+     if (!$value$plusargs("azimuth_step=%d", azimuth_step)) azimuth_step = 2;
++    if (!$value$plusargs("alarm_level=%d", alarm_level)) alarm_level = 0;
+     beats_per_spoke = cells / 2 + 1;
+     watchdog_cycles = 60000 + 3 * beats_per_spoke * spokes;
+     bring_up(0, 12'h1A4, 16, 100, 100);
+-    configure(12'h1A4, 8'h50, 8'd2, 8'd8, 8'd0);
++    configure(12'h1A4, 8'h50, 8'd2, 8'd8, 8'(alarm_level));
+ 
+     measure_samples = 1'b1;
+     measure_visits = 1'b1;
+@@ -786,6 +788,8 @@ module psc_tb;
+              window_start.size(), clusters, cluster_cycles);
+     if (offered_sample_cycles == 0 || clusters == 0) miss("workload: a figure has no cycles to measure");
+     if (model.scan_starts == 0) miss("workload: the scene never crosses a scan start");
++    $display("workload: alarm level %0d held up %0d pixels", alarm_level, model.floored);
++    if (alarm_level != 0 && model.floored == 0) miss("workload: no pixel reached the alarm level in a decay");
+     $display("workload: %0d of %0d offered sample beats waited a cycle",
+              offered_sample_cycles - accepted_sample_beats, offered_sample_cycles);
+     $display("FIGURE samples_per_cycle %0.3f", 2.0 * accepted_sample_beats / offered_sample_cycles);
+@@ -1236,7 +1240,7 @@ module psc_tb;
  
    // Identifies the configuration that the core holds from a probe visit.
    task automatic probe_configuration(input logic [7:0] thresholds [3], input logic [7:0] steps [3],
@@ -96,7 +142,7 @@ index e0ff0d1..12f9aa2 100644
      logic [7:0] samples [$];
      int         mismatches;
      psc_model   candidate;
-@@ -1245,7 +1245,7 @@ module psc_tb;
+@@ -1245,7 +1249,7 @@ module psc_tb;
      for (int i = 0; i < 3; i++) begin
        candidate = new();
        candidate.copy_from(model);
@@ -105,7 +151,7 @@ index e0ff0d1..12f9aa2 100644
        candidates.push_back(candidate);
      end
      start_scan(12'd100);
-@@ -1287,6 +1287,7 @@ module psc_tb;
+@@ -1287,6 +1291,7 @@ module psc_tb;
    task automatic run_fabric_reset();
      logic [7:0]  thresholds [3];
      logic [7:0]  steps [3];
@@ -113,7 +159,7 @@ index e0ff0d1..12f9aa2 100644
      string       names [3];
      int          found;
      int          k;
-@@ -1315,13 +1316,14 @@ module psc_tb;
+@@ -1315,13 +1320,14 @@ module psc_tb;
      // Fabric reset at each step of a transfer
      thresholds = '{8'h30, 8'h60, 8'h60};
      steps = '{8'd3, 8'd3, 8'd6};
@@ -129,7 +175,7 @@ index e0ff0d1..12f9aa2 100644
        if (found >= 0) begin
          held[found]++;
          $display("fabric reset %0d hclk cycles into the transfer: core holds the %s configuration", step, names[found]);
-@@ -1330,9 +1332,11 @@ module psc_tb;
+@@ -1330,9 +1336,11 @@ module psc_tb;
      $display("fabric_reset: old %0d, threshold only %0d, new %0d", held[0], held[1], held[2]);
      if (held[0] == 0 || held[2] == 0) miss("fabric_reset: the sweep did not cover both outcomes");
  
@@ -142,7 +188,7 @@ index e0ff0d1..12f9aa2 100644
      for (int step = 0; step < 12; step += 2) begin
        configure(12'h2B7, 8'h30, 8'd3, 8'd4, 8'h11);
        fabric_reset_during_transfer(step);
-@@ -1342,7 +1346,7 @@ module psc_tb;
+@@ -1342,7 +1350,7 @@ module psc_tb;
        ahb_write(REG_DECAY_STEP, 32'h05);
        ahb_write(REG_PASS_SPOKES, 32'h04);
        wait_synced();
@@ -151,7 +197,7 @@ index e0ff0d1..12f9aa2 100644
        if (found != 0) miss($sformatf("fabric reset %0d hclk cycles into a transfer: the core misses the next one", step));
      end
      // A second transfer that carries two changes, cut around its start. The decay step is
-@@ -1352,6 +1356,7 @@ module psc_tb;
+@@ -1352,6 +1360,7 @@ module psc_tb;
      // cycles there. The probe's samples of 0x50 tell the thresholds apart.
      thresholds = '{8'h30, 8'h60, 8'h48};
      steps = '{8'd3, 8'd3, 8'd5};
@@ -159,7 +205,7 @@ index e0ff0d1..12f9aa2 100644
      offsets = '{0.5, 4.3, 8.1, 11.9, 15.7};
      held = '{0, 0, 0};
      for (int step = 9; step < 11; step++) begin
-@@ -1370,7 +1375,7 @@ module psc_tb;
+@@ -1370,7 +1379,7 @@ module psc_tb;
            end
          join
          fabric_reset_release(2);
@@ -168,3 +214,185 @@ index e0ff0d1..12f9aa2 100644
          if (found >= 0) held[found]++;
        end
      end
+@@ -1509,6 +1518,173 @@ module psc_tb;
+     if (value !== walked.pixel(12, 9)) miss("decay128: walked pixel differs from the model");
+   endtask
+ 
++  // Pixel (x, y) of every tile holds 32 y + x modulo 256, so value v lies in column v % 32
++  // of rows v / 32 + 8 k.
++  task automatic load_ramp();
++    for (int i = 0; i < IMAGE_BEATS; i++) begin
++      for (int lane = 0; lane < 8; lane++) u_memory.beats[i][8*lane +: 8] = 8'(((i >> 2) & 31) * 32 + (i & 3) * 8 + lane);
++      model.image[i] = u_memory.beats[i];
++    end
++  endtask
++
++  task automatic expect_ramp(input int tile, input int value, input logic [7:0] expected, input string label);
++    expect_pixel((tile & 31) * 32 + value % 32, (tile >> 5) * 32 + value / 32, expected,
++                 $sformatf("%s, tile %0d, pixel of %0d", label, tile, value));
++  endtask
++
++  // Phase k starts scan k + 1 with its own level and step and sends a spoke east without
++  // entries over tiles 528 to 528 + k. Tile 528 + k still holds the ramp, and its first
++  // visit decays it by (k + 1) times the step.
++  task automatic run_floor();
++    logic [7:0] samples [$];
++    logic [7:0] levels [6];
++    logic [7:0] steps [6];
++    psc_model   walked;
++    longint     writes_before;
++    int         tile;
++    int         walked_tiles;
++    int         first_walked;
++    int         wrong_beats;
++    bit         tile_walked;
++    string      label;
++
++    watchdog_cycles = 40000;
++    bring_up(2, 12'h000, 12, 90, 90);
++    load_ramp();
++
++    levels = '{8'h5A, 8'hA5, 8'hFF, 8'h00, 8'h80, 8'h01};
++    steps = '{8'd3, 8'd20, 8'd50, 8'd7, 8'd60, 8'd0};
++    foreach (levels[k]) begin
++      configure(12'h000, 8'h50, steps[k], 8'd4, levels[k]);
++      start_scan(12'd1024);
++      samples.delete();
++      for (int n = 0; n < 32 * (k + 1); n++) samples.push_back(8'd0);
++      send_spoke(12'd1024, samples);
++      flush();
++      if (model.scan != 8'(k + 1)) miss($sformatf("floor: phase %0d runs in scan %0d", k, model.scan));
++
++      tile = 528 + k;
++      label = $sformatf("level %0d, decay %0d", levels[k], (k + 1) * steps[k]);
++      case (k)
++        // Below, at, held up, just reached and not reached
++        0: begin
++          expect_ramp(tile, 2, 8'd0, label);
++          expect_ramp(tile, 89, 8'd86, label);
++          expect_ramp(tile, 90, 8'd90, label);
++          expect_ramp(tile, 92, 8'd90, label);
++          expect_ramp(tile, 93, 8'd90, label);
++          expect_ramp(tile, 94, 8'd91, label);
++          expect_ramp(tile, 255, 8'd252, label);
++        end
++        1: begin
++          expect_ramp(tile, 40, 8'd0, label);
++          expect_ramp(tile, 164, 8'd124, label);
++          expect_ramp(tile, 165, 8'd165, label);
++          expect_ramp(tile, 176, 8'd165, label);
++          expect_ramp(tile, 205, 8'd165, label);
++          expect_ramp(tile, 206, 8'd166, label);
++          expect_ramp(tile, 255, 8'd215, label);
++        end
++        2: begin
++          expect_ramp(tile, 149, 8'd0, label);
++          expect_ramp(tile, 151, 8'd1, label);
++          expect_ramp(tile, 254, 8'd104, label);
++          expect_ramp(tile, 255, 8'd255, label);
++        end
++        3: begin
++          expect_ramp(tile, 0, 8'd0, label);
++          expect_ramp(tile, 27, 8'd0, label);
++          expect_ramp(tile, 29, 8'd1, label);
++          expect_ramp(tile, 128, 8'd100, label);
++          expect_ramp(tile, 255, 8'd227, label);
++        end
++        // A product of 300 decays by 256 or more
++        4: begin
++          expect_ramp(tile, 0, 8'd0, label);
++          expect_ramp(tile, 127, 8'd0, label);
++          expect_ramp(tile, 128, 8'd128, label);
++          expect_ramp(tile, 255, 8'd128, label);
++        end
++        default: begin
++          expect_ramp(tile, 0, 8'd0, label);
++          expect_ramp(tile, 1, 8'd1, label);
++          expect_ramp(tile, 128, 8'd128, label);
++          expect_ramp(tile, 255, 8'd255, label);
++        end
++      endcase
++    end
++
++    // Elapsed 0: a partial visit of blocks 0 and 3 of tile 533 in scan 6 neither decays
++    // nor lifts a pixel below the level.
++    configure(12'h000, 8'h50, 8'd200, 8'd4, 8'hF0);
++    writes_before = u_memory.writes;
++    samples.delete();
++    for (int n = 0; n < 192; n++) samples.push_back(n == 162 ? 8'hC8 : n == 186 ? 8'hF8 : 8'd0);
++    send_spoke(12'd1024, samples);
++    flush();
++    $display("floor: partial visit of tile 533 wrote %0d beats", u_memory.writes - writes_before);
++    if (u_memory.writes - writes_before != 16) miss("floor: bench did not make a partial visit of two blocks");
++    label = "level 240, partial visit";
++    expect_ramp(533, 2, 8'hC8, label);
++    expect_ramp(533, 26, 8'hF8, label);
++    expect_ramp(533, 3, 8'd3, label);
++    expect_ramp(533, 216, 8'd216, label);
++    expect_ramp(533, 231, 8'd231, label);
++    expect_ramp(533, 248, 8'd248, label);
++    expect_ramp(533, 255, 8'd255, label);
++    check_image("floor visits");
++    $display("floor: %0d pixels held at a level in the visits", model.floored);
++
++    // WALK AT ELAPSED 128
++    // Every tile but 528 to 533 was last visited in scan 0 and is walked once the scan
++    // reaches 128. The run stops after eight tiles' worth of write beats.
++    configure(12'h000, 8'h50, 8'd1, 8'd4, 8'd100);
++    writes_before = u_memory.writes;
++    send_header(12'd0);
++    repeat (128 - int'(model.scan)) begin
++      send_header(12'd1400);
++      send_header(12'd2800);
++      send_header(12'd0);
++    end
++    wait_spokes_sent();
++    while (u_memory.writes < writes_before + 8 * 128) @(posedge clk);
++    if (model.scan != 8'd128) miss($sformatf("floor: walk runs in scan %0d", model.scan));
++
++    walked = new();
++    walked.copy_from(model);
++    walked.walk();
++    walked_tiles = 0;
++    first_walked = -1;
++    wrong_beats = 0;
++    for (tile = 0; tile < TILES; tile++) begin
++      if (model.scan - model.last[tile] < 8'd128) continue;
++      tile_walked = 1'b1;
++      for (int beat = 0; beat < 128; beat++) begin
++        if (u_memory.beats[(tile << 7) | beat] !== walked.image[(tile << 7) | beat]) begin
++          tile_walked = 1'b0;
++          if (u_memory.beats[(tile << 7) | beat] !== model.image[(tile << 7) | beat]) wrong_beats++;
++        end
++      end
++      if (tile_walked) begin
++        walked_tiles++;
++        if (first_walked < 0) first_walked = tile;
++      end
++    end
++    $display("floor: %0d tiles walked at elapsed 128, first tile %0d", walked_tiles, first_walked);
++    if (wrong_beats != 0) miss($sformatf("floor: %0d beats match neither the loaded nor the walked image", wrong_beats));
++    if (walked_tiles < 4) miss($sformatf("floor: only %0d tiles walked", walked_tiles));
++    if (first_walked >= 0) begin
++      label = "level 100, walk decay 128";
++      expect_ramp(first_walked, 0, 8'd0, label);
++      expect_ramp(first_walked, 99, 8'd0, label);
++      expect_ramp(first_walked, 100, 8'd100, label);
++      expect_ramp(first_walked, 200, 8'd100, label);
++      expect_ramp(first_walked, 228, 8'd100, label);
++      expect_ramp(first_walked, 229, 8'd101, label);
++      expect_ramp(first_walked, 255, 8'd127, label);
++    end
++  endtask
++
+   task automatic run_widening();
+     logic [7:0] samples [$];
+ 
+@@ -1715,6 +1891,7 @@ module psc_tb;
+       "jitter":       run_jitter();
+       "quiet_sea":    run_quiet_sea();
+       "decay128":     run_decay128();
++      "floor":        run_floor();
+       "widening":     run_widening();
+       "registers":    run_registers();
+       default:        miss($sformatf("unknown run %s", test_name));
