@@ -396,6 +396,6 @@ clean-top:
 # CHECKS
 include ci.mk
 -include checks.mk
--include flat.mk
 include eco.mk
+-include flat.mk
 include handoff.mk

@@ -87,6 +87,9 @@ $(ECO_ENGINE)/%.odb: $(STAMPS)/eco-engine-%
 	@mkdir -p $(ECO_ENGINE)/reports
 	$(call run_layout,flow/engine/$*.tcl,$(ECO_ENGINE)/logs/$*.log)
 
+# The final stage writes the DEF and the netlist beside its database.
+$(ECO_ENGINE)/final.def $(ECO_ENGINE)/final.v: $(ECO_ENGINE)/final.odb ;
+
 # EQUIVALENCE
 # The ECO's routed netlist against the patched RTL, set up as the placed
 # partition's check in CI: chains stitched, scan_en held at 0 and the scan

@@ -13,32 +13,33 @@ flat_lib = $(if $(filter ss_%,$(1)),$(LIB_SLOW),$(LIB_FAST))
 flat_rc = $(RC_RULES_DIR)/rules.openrcx.sky130A.$(if $(filter ss_%,$(1)),max,min).calibre
 
 # PARASITICS
-# flat_extraction: level, database, corner
+# flat_extraction: level, database, corner, folder of the flat run
 define flat_extraction
-$(STAMPS)/flat-spef-$(1)-$(3): scripts/flat_extract.tcl FORCE
+$(STAMPS)/$(notdir $(4))-spef-$(1)-$(3): scripts/flat_extract.tcl FORCE
 	$$(call check_stamp,$(2) $(call flat_rc,$(3)))
 
-$(FLAT)/parasitics/$(1)_$(3).spef: $(STAMPS)/flat-spef-$(1)-$(3)
+$(4)/parasitics/$(1)_$(3).spef: $(STAMPS)/$(notdir $(4))-spef-$(1)-$(3)
 	@mkdir -p $$(@D)
 	DB_IN=$(2) RC_RULES=$(call flat_rc,$(3)) SPEF_OUT=$$@ \
-	  $$(call check_layout,scripts/flat_extract.tcl,$(FLAT)/parasitics/$(1)_$(3).log) > /dev/null 2>&1 \
-	  || { tail -20 $(FLAT)/parasitics/$(1)_$(3).log; exit 1; }
-	@! grep '^\[ERROR' $(FLAT)/parasitics/$(1)_$(3).log
+	  $$(call check_layout,scripts/flat_extract.tcl,$(4)/parasitics/$(1)_$(3).log) > /dev/null 2>&1 \
+	  || { tail -20 $(4)/parasitics/$(1)_$(3).log; exit 1; }
+	@! grep '^\[ERROR' $(4)/parasitics/$(1)_$(3).log
 	@test -s $$@ || { echo "$$@: no parasitics written"; exit 1; }
 endef
 $(foreach corner,$(FLAT_CORNERS),\
-  $(eval $(call flat_extraction,psc_engine,$(ENGINE)/final.odb,$(corner)))\
-  $(eval $(call flat_extraction,psc,$(TOP)/final.odb,$(corner))))
+  $(eval $(call flat_extraction,psc_engine,$(ENGINE)/final.odb,$(corner),$(FLAT)))\
+  $(eval $(call flat_extraction,psc,$(TOP)/final.odb,$(corner),$(FLAT))))
 
 # SESSIONS
 # One session a mode and corner. The functional sessions also take the SRAM
 # read hold check.
-# flat_run: mode, corner, folder, top netlist, SDC
+# flat_run: mode, corner, folder, top netlist, SDC, and for another pair of
+# levels than the frozen one, the partition's netlist and the flat run's folder
 define flat_run
 	@mkdir -p $(3)
 	SIGNOFF_MODE=$(1) CORNER=$(2) OUT_DIR=$(3) PARTITIONS='$(FLAT_PARTITIONS)' \
-	  LIBS='$(call flat_lib,$(2)) $(SRAM_LIBS)' ENGINE_NETLIST=$(ENGINE)/final.v TOP_NETLIST=$(4) \
-	  ENGINE_SPEF=$(FLAT)/parasitics/psc_engine_$(2).spef TOP_SPEF=$(FLAT)/parasitics/psc_$(2).spef \
+	  LIBS='$(call flat_lib,$(2)) $(SRAM_LIBS)' ENGINE_NETLIST=$(or $(6),$(ENGINE)/final.v) TOP_NETLIST=$(4) \
+	  ENGINE_SPEF=$(or $(7),$(FLAT))/parasitics/psc_engine_$(2).spef TOP_SPEF=$(or $(7),$(FLAT))/parasitics/psc_$(2).spef \
 	  SDC=$(5) $(if $(filter func,$(1)),SRAM_HOLD=1) \
 	  $(call check_layout,scripts/flat_timing.tcl,$(3)/session.log) > /dev/null 2>&1 \
 	  || { tail -20 $(3)/session.log; echo "$@: the flat session stopped, log $(3)/session.log"; exit 1; }
@@ -56,6 +57,44 @@ $(FLAT)/$(1)_$(2)/summary.txt: $(STAMPS)/flat-$(1)-$(2)
 	$$(call flat_run,$(1),$(2),$(FLAT)/$(1)_$(2),$(TOP)/final.v,constraints/psc.sdc)
 endef
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_session,$(mode),$(corner)))))
+
+# AFTER THE ECO
+# The same sessions on the ECO'd partition inside the top as it stands after
+# the ECO.
+FLAT_ECO := $(BUILD)/flat_eco
+$(foreach corner,$(FLAT_CORNERS),\
+  $(eval $(call flat_extraction,psc_engine,$(ECO_ENGINE)/final.odb,$(corner),$(FLAT_ECO)))\
+  $(eval $(call flat_extraction,psc,$(TOP)/final.odb,$(corner),$(FLAT_ECO))))
+
+# flat_eco_session: mode, corner
+define flat_eco_session
+$(STAMPS)/flat_eco-$(1)-$(2): scripts/flat_timing.tcl scripts/sram_hold.tcl $(FLAT_ECO)/parasitics/psc_engine_$(2).spef \
+  $(FLAT_ECO)/parasitics/psc_$(2).spef $(SRAM_LIBS) constraints/psc.sdc FORCE
+	$$(call check_stamp,$(ECO_ENGINE)/final.v $(ECO_TOP)/final.v $(call flat_lib,$(2)))
+
+$(FLAT_ECO)/$(1)_$(2)/summary.txt: $(STAMPS)/flat_eco-$(1)-$(2)
+	$$(call flat_run,$(1),$(2),$(FLAT_ECO)/$(1)_$(2),$(ECO_TOP)/final.v,constraints/psc.sdc,$(ECO_ENGINE)/final.v,$(FLAT_ECO))
+endef
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_eco_session,$(mode),$(corner)))))
+
+FLAT_ECO_SUMMARIES := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_ECO)/$(mode)_$(corner)/summary.txt))
+FLAT_ECO_SRAM_HOLD := $(foreach corner,$(FLAT_CORNERS),$(FLAT_ECO)/func_$(corner)/sram_hold.txt)
+
+flat-timing-eco: $(FLAT_ECO_SUMMARIES)
+	@grep -h '^drivers without parasitics' $^
+	@grep -h '^flat timing:' $^ | tee $(FLAT_ECO)/flat_timing.txt
+	@test $$(grep -c 'passes$$' $(FLAT_ECO)/flat_timing.txt) -eq $(words $^) \
+	  || { echo "flat-timing-eco: failed, worst paths in $(FLAT_ECO)/<mode>_<corner>/paths.txt"; exit 1; }
+	@echo "flat-timing-eco: passes"
+
+$(FLAT_ECO)/func_%/sram_hold.txt: $(FLAT_ECO)/func_%/summary.txt
+	@test -s $@ || { echo "$@: the session wrote no SRAM read hold report"; exit 1; }
+
+sram-hold-eco: $(FLAT_ECO_SRAM_HOLD)
+	@grep -h '^sram read hold:' $^ | tee $(FLAT_ECO)/sram_hold.txt
+	@test $$(grep -c 'passes$$' $(FLAT_ECO)/sram_hold.txt) -eq $(words $^) \
+	  || { echo "sram-hold-eco: failed, tables in $(FLAT_ECO)/func_<corner>/sram_hold.txt"; exit 1; }
+	@echo "sram-hold-eco: passes"
 
 # TARGETS
 FLAT_SUMMARIES := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(mode)_$(corner)/summary.txt))
@@ -135,6 +174,8 @@ signoff:
 	$(call signoff_step,own checks,$(MAKE) checks)
 	$(call signoff_step,flat timing,$(MAKE) flat-timing)
 	$(call signoff_step,SRAM read hold,$(MAKE) sram-hold)
+	$(call signoff_step,flat timing after the ECO,$(MAKE) flat-timing-eco)
+	$(call signoff_step,SRAM read hold after the ECO,$(MAKE) sram-hold-eco)
 	@echo "signoff: every level built, signed off and checked"
 
-.PHONY: flat-timing sram-hold flat-timing-fault sram-hold-fault signoff
+.PHONY: flat-timing sram-hold flat-timing-eco sram-hold-eco flat-timing-fault sram-hold-fault signoff

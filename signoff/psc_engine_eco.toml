@@ -111,9 +111,9 @@ figure = "cells_removed"       # 89 swept
 max = 100
 
 [[goal]]
-figure = "cells_moved"
-max = 0
+figure = "cells_moved"         # resized clock-leaf drivers legalized at their new width (11 in E7)
+max = 16
 
 [[goal]]
-figure = "cells_resized"
-max = 0
+figure = "cells_resized"       # clock-leaf drivers one size up where new registers joined (13 in E7)
+max = 16

@@ -262,6 +262,22 @@ dict for {cell pins} $register_clocks {
 }
 puts "eco: [dict size $register_clocks] new registers on [dict size $leaf_sinks] clock leaves"
 
+# A leaf that took new sinks gets its driver one size up. With the frozen
+# size, a clkbuf_2 leaf with six new sinks reached 181 ps at the typical
+# corner against the 150 ps limit (run E6).
+set upsized 0
+dict for {net count} $leaf_sinks {
+    set inst [[$net getFirstOutput] getInst]
+    if {[regexp {^(.*_)(\d+)$} [[$inst getMaster] getName] -> family size] && [dict exists $eco_clock_sizes $size]} {
+        set master [[ord::get_db] findMaster $family[dict get $eco_clock_sizes $size]]
+        if {$master ne "NULL"} {
+            $inst swapMaster $master
+            incr upsized
+        }
+    }
+}
+puts "eco: $upsized clock leaf drivers one size up"
+
 # TIMING
 # Repair sizes and buffers on wires estimated from the placement. Setup
 # repair may size frozen cells too, which then leave their locked places
@@ -370,7 +386,8 @@ puts $out "start = \"$::env(FROZEN_START)\""
 puts $out "keep = \[[join [lmap kind $::env(FROZEN_KEEP) {string cat \" $kind \"}] {, }]\]"
 puts $out "except = \[[join [lmap name $excepted {string cat \" [plain $name] \"}] {, }]\]"
 puts $out "reason = \"removed: dead once the patched cones replaced the decay logic that they drove;\
-    resized: setup repair of the patched paths, moved to a legal place for the new size\""
+    resized: clock-leaf drivers that took new registers, and setup repair of the patched paths;\
+    moved: resized cells, to a legal place for the new size\""
 close $out
 
 source flow/common/save.tcl
