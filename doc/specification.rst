@@ -320,6 +320,27 @@ signal                 dir   meaning
 The binner owns port 0 (write) of both bin SRAMs and the scheduler owns port 1
 (read). ``psc_spoke_in`` gives ``scan[7:0]`` to the binner and the scheduler.
 
+Bin SRAM reads
+~~~~~~~~~~~~~~
+
+The scheduler keeps a read position (chunk, index and entries left) in both halves
+of each engine's visit. The positions of an engine are loaded from the visit's
+record when its ``entry_ready`` rises, and the engine's reads can start in the next
+cycle, because the read address comes from the selection below without a register.
+
+In every cycle each read port reads for a different engine:
+
+* Only an engine with entries left in the port's half can be chosen.
+* Engines are ranked by the entries left in both halves, fewest first, so that
+  visits end early and their engines can take the next one. The ranking is
+  registered and lags the counts by one cycle.
+* The best pair that keeps both ports reading is taken, and a single engine reads
+  only where no pair exists. Where the first engine of a pair could use either
+  port, it takes the one of its larger half.
+
+A chunk returns to the free list in the cycle after its last read, and the next
+chunk of a half is taken from the link table in the cycle that reads index 15.
+
 Configuration in the core
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -463,10 +484,11 @@ Throughput
 ----------
 
 The spoke port takes one beat (two samples) in every cycle while both bin SRAMs
-have a free chunk. The engines together retire up to two entries a cycle, one from
-each bin SRAM read port, when at least three of them are loaded. The frame-buffer
-port carries one request beat a cycle, reads and writes together. The sustained
-rate is bounded by the bin storage and the frame-buffer port together, as follows.
+have a free chunk. The engines together retire two entries a cycle, one from each
+bin SRAM read port, while at least three of them hold loaded tiles with unread
+entries. The frame-buffer port carries one request beat a cycle, reads and writes
+together. The sustained rate is bounded by the bin storage and the frame-buffer
+port together, as follows.
 
 * A spoke that reaches the image edge touches 16 tiles along an axis and up to 32
   near a diagonal, 23 on average over a turn, and 575 of its samples lie in the
@@ -509,6 +531,21 @@ samples in the image are at or above the threshold, depending on the bin size an
 the spokes per scan, and full density sustains 0.6 to 0.9 samples a cycle. A scene
 with at most 20% of its samples in the image at or above the threshold is within the
 bound in every case above.
+
+Two entries a cycle need two engines that can each take an entry from a different
+half. An engine takes one entry a cycle and each half lies in its own bin SRAM, so
+the scheduler pairs the read ports with engines anew in every cycle (see "Bin SRAM
+reads"). With three engines loaded, one of them is nearly always free to read from
+the half that the other two leave idle. A cycle is lost only where fewer than two
+of them can be read from different halves:
+
+* Every entry left lies in one half.
+* A third engine's ``entry_ready`` rises while the other two have nothing left to
+  read. Its reads start in the next cycle.
+* An engine has had its last read, and its entries are still on their way to it
+  for four cycles.
+* An engine has loaded its tile but has not yet raised ``entry_ready``, because
+  its previous visit is still merging or its load is still being written.
 
 The engines are never the bound while a load runs at full rate (see
 "Frame-buffer side of the engine"). A full visit then holds an engine for about

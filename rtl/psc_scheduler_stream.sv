@@ -46,8 +46,6 @@ module psc_scheduler_stream (
   // both buffers waiting the older one is the buffer dispatched next.
   logic [3:0][1:0] waiting;
   logic [3:0]      ready_last;
-  logic [3:0]      stream_buffer;
-  logic [3:0][1:0] pending;               // engine, half
   logic [3:0]      rise;
   logic [3:0]      rise_buffer;
 
@@ -58,64 +56,10 @@ module psc_scheduler_stream (
     end
   end
 
-  // PORT SELECTION
-
-  logic [1:0]      port_active;
-  logic [1:0][1:0] port_engine;
-  logic [1:0][4:0] port_chunk;
-  logic [1:0][3:0] port_index;
-  logic [1:0][7:0] port_remaining;
-  logic [1:0][1:0] port_last_pick;
-  logic [1:0]      port_last;
-  logic [1:0]      port_continue;
-  logic [3:0]      eligible0;
-  logic [3:0]      eligible1;
-  logic [2:0]      choice0;
-  logic [2:0]      choice1;
-  logic [1:0]      pick;
-  logic [1:0][1:0] pick_engine;
-
-  // Returns {found, engine}, searching from the engine after the last pick
-  function automatic logic [2:0] round_robin(input logic [3:0] request, input logic [1:0] last);
-    logic [2:0] result;
-    logic [1:0] engine;
-    result = {1'b0, last};
-    for (int step = 3; step >= 0; step--) begin
-      engine = last + 2'd1 + step[1:0];
-      if (request[engine]) begin
-        result = {1'b1, engine};
-      end
-    end
-    return result;
-  endfunction
-
-  // Port 0 picks first and port 1 avoids its choice, so that an engine is fed
-  // by one port at a time
-  always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      port_last[p] = (port_remaining[p] == 8'd1);
-      port_continue[p] = port_active[p] & !port_last[p];
-    end
-    for (int e = 0; e < 4; e++) begin
-      eligible0[e] = pending[e][0] & !(port_continue[1] & (port_engine[1] == 2'(e)));
-    end
-    choice0 = round_robin(eligible0, port_last_pick[0]);
-    for (int e = 0; e < 4; e++) begin
-      eligible1[e] = pending[e][1] & !(port_continue[0] & (port_engine[0] == 2'(e))) & !(!port_continue[0] & choice0[2] & (choice0[1:0] == 2'(e)));
-    end
-    choice1 = round_robin(eligible1, port_last_pick[1]);
-    pick[0] = !port_continue[0] & choice0[2];
-    pick[1] = !port_continue[1] & choice1[2];
-    pick_engine[0] = choice0[1:0];
-    pick_engine[1] = choice1[1:0];
-  end
-
   always_ff @(posedge clk or negedge rst_eff_n) begin
     if (!rst_eff_n) begin
       waiting <= '0;
       ready_last <= '0;
-      stream_buffer <= '0;
-      pending <= '0;
     end else begin
       ready_last <= entry_ready;
       for (int e = 0; e < 4; e++) begin
@@ -126,14 +70,175 @@ module psc_scheduler_stream (
             waiting[e][b] <= 1'b0;
           end
         end
-        if (rise[e]) begin
-          stream_buffer[e] <= rise_buffer[e];
+      end
+    end
+  end
+
+  // STREAM CURSORS
+
+  // Each engine keeps a read position in both halves of its streaming visit.
+  // While an engine is not live its cursors follow the record that its next
+  // rise will start, so that the rise needs no wider fan-out than before.
+  logic [3:0]           live;
+  logic [3:0][1:0][4:0] cursor_chunk;        // engine, half
+  logic [3:0][1:0][3:0] cursor_index;
+  logic [3:0][1:0][7:0] cursor_left;
+  logic [3:0][8:0]      engine_left;         // entries of both halves not yet read
+
+  // ENGINE ORDER
+
+  // Engines with fewer entries left come first, so that visits end and free
+  // their engines early. The order is registered and so lags the counts by a
+  // cycle, which keeps the compares off the read address path.
+  logic [3:0][8:0] key;
+  logic [3:0][1:0] rank;
+  logic [3:0][1:0] ranked;
+  logic [3:0][1:0] order;                    // engine at each rank
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      key[e] = live[e] ? engine_left[e] : 9'h1ff;
+    end
+    for (int e = 0; e < 4; e++) begin
+      rank[e] = 2'd0;
+      for (int f = 0; f < 4; f++) begin
+        if ((f < e) ? (key[f] <= key[e]) : (key[f] < key[e])) begin
+          rank[e] = rank[e] + 2'd1;
         end
-        for (int p = 0; p < 2; p++) begin
-          if (rise[e]) begin
-            pending[e][p] <= (record_count[e][rise_buffer[e]][p] != 8'd0);
-          end else if (pick[p] & (pick_engine[p] == 2'(e))) begin
-            pending[e][p] <= 1'b0;
+      end
+    end
+    ranked = '0;
+    for (int r = 0; r < 4; r++) begin
+      for (int e = 0; e < 4; e++) begin
+        if (rank[e] == 2'(r)) begin
+          ranked[r] = 2'(e);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_eff_n) begin
+    if (!rst_eff_n) begin
+      order <= {2'd3, 2'd2, 2'd1, 2'd0};
+    end else begin
+      order <= ranked;
+    end
+  end
+
+  // PAIR SELECTION
+
+  // Every cycle each port reads for a different engine, and a pair that
+  // keeps both ports reading beats a better engine alone.
+  logic [3:0][1:0] request;                  // engine, half
+  logic [1:0]      port_read;
+  logic [1:0][1:0] port_engine;
+  logic            paired;
+  logic [1:0]      first;
+  logic [1:0]      second;
+  logic            straight;
+  logic            crossed;
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      for (int h = 0; h < 2; h++) begin
+        request[e][h] = live[e] & (cursor_left[e][h] != 8'd0);
+      end
+    end
+
+    // Pairs by rank: 0 and 1, 0 and 2, 0 and 3, 1 and 2, 1 and 3, 2 and 3.
+    // The better engine takes the port of its larger half where it can.
+    port_read = 2'b00;
+    port_engine = '0;
+    paired = 1'b0;
+    first = 2'd0;
+    second = 2'd0;
+    straight = 1'b0;
+    crossed = 1'b0;
+    for (int i = 0; i < 3; i++) begin
+      for (int j = i + 1; j < 4; j++) begin
+        first = order[i];
+        second = order[j];
+        straight = request[first][0] & request[second][1];
+        crossed = request[first][1] & request[second][0];
+        if (!paired & (straight | crossed)) begin
+          paired = 1'b1;
+          port_read = 2'b11;
+          if (straight & (!crossed | (cursor_left[first][0] >= cursor_left[first][1]))) begin
+            port_engine[0] = first;
+            port_engine[1] = second;
+          end else begin
+            port_engine[0] = second;
+            port_engine[1] = first;
+          end
+        end
+      end
+    end
+
+    // Otherwise the best engine with entries left reads alone
+    if (!paired) begin
+      for (int r = 3; r >= 0; r--) begin
+        if (request[order[r]] != 2'b00) begin
+          port_read = 2'b00;
+          if (request[order[r]][0] & (!request[order[r]][1] | (cursor_left[order[r]][0] >= cursor_left[order[r]][1]))) begin
+            port_read[0] = 1'b1;
+            port_engine[0] = order[r];
+          end else begin
+            port_read[1] = 1'b1;
+            port_engine[1] = order[r];
+          end
+        end
+      end
+    end
+  end
+
+  // An engine takes one entry a cycle, so two reads never name one engine
+  assert property (@(posedge clk) disable iff (!rst_n) (port_read == 2'b11) |-> (port_engine[0] != port_engine[1]));
+
+  // CURSOR UPDATE
+
+  logic [3:0][1:0] take;                     // engine, half
+  logic [3:0]      finish;
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      for (int h = 0; h < 2; h++) begin
+        take[e][h] = port_read[h] & (port_engine[h] == 2'(e));
+      end
+      finish[e] = (take[e] != 2'b00) & (engine_left[e] == 9'd1);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_eff_n) begin
+    if (!rst_eff_n) begin
+      live <= '0;
+    end else begin
+      for (int e = 0; e < 4; e++) begin
+        if (rise[e]) begin
+          live[e] <= 1'b1;
+        end else if (live[e] & finish[e]) begin
+          live[e] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 4; e++) begin
+      if (!live[e]) begin
+        engine_left[e] <= 9'(record_count[e][rise_buffer[e]][0]) + 9'(record_count[e][rise_buffer[e]][1]);
+      end else if (take[e] != 2'b00) begin
+        engine_left[e] <= engine_left[e] - 9'd1;
+      end
+      for (int h = 0; h < 2; h++) begin
+        if (!live[e]) begin
+          cursor_chunk[e][h] <= record_head[e][rise_buffer[e]][h];
+          cursor_index[e][h] <= 4'd0;
+          cursor_left[e][h] <= record_count[e][rise_buffer[e]][h];
+        end else if (take[e][h]) begin
+          cursor_index[e][h] <= cursor_index[e][h] + 4'd1;
+          cursor_left[e][h] <= cursor_left[e][h] - 8'd1;
+          if (cursor_index[e][h] == 4'd15) begin
+            cursor_chunk[e][h] <= link_next[h];
           end
         end
       end
@@ -142,38 +247,16 @@ module psc_scheduler_stream (
 
   // READ PORTS
 
-  always_ff @(posedge clk or negedge rst_eff_n) begin
-    if (!rst_eff_n) begin
-      port_active <= '0;
-      port_engine <= '0;
-      port_chunk <= '0;
-      port_index <= '0;
-      port_remaining <= '0;
-      port_last_pick <= {2'd3, 2'd3};
-    end else begin
-      for (int p = 0; p < 2; p++) begin
-        if (pick[p]) begin
-          port_active[p] <= 1'b1;
-          port_engine[p] <= pick_engine[p];
-          port_chunk[p] <= record_head[pick_engine[p]][stream_buffer[pick_engine[p]]][p];
-          port_index[p] <= 4'd0;
-          port_remaining[p] <= record_count[pick_engine[p]][stream_buffer[pick_engine[p]]][p];
-          port_last_pick[p] <= pick_engine[p];
-        end else if (port_active[p]) begin
-          port_active[p] <= !port_last[p];
-          port_index[p] <= port_index[p] + 4'd1;
-          port_remaining[p] <= port_remaining[p] - 8'd1;
-          if (port_index[p] == 4'd15) begin
-            port_chunk[p] <= link_next[p];
-          end
-        end
-      end
-    end
-  end
+  logic [1:0][4:0] port_chunk;
+  logic [1:0][3:0] port_index;
+  logic [1:0]      port_last;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      bin_csb1[p] = !port_active[p];
+      port_chunk[p] = cursor_chunk[port_engine[p]][p];
+      port_index[p] = cursor_index[port_engine[p]][p];
+      port_last[p] = (cursor_left[port_engine[p]][p] == 8'd1);
+      bin_csb1[p] = !port_read[p];
       bin_addr1[p] = {port_chunk[p], port_index[p]};
       link_chunk[p] = port_chunk[p];
     end
@@ -185,7 +268,7 @@ module psc_scheduler_stream (
       free_valid <= '0;
     end else begin
       for (int p = 0; p < 2; p++) begin
-        free_valid[p] <= port_active[p] & ((port_index[p] == 4'd15) | port_last[p]);
+        free_valid[p] <= port_read[p] & ((port_index[p] == 4'd15) | port_last[p]);
       end
     end
   end
@@ -211,7 +294,7 @@ module psc_scheduler_stream (
       read_valid <= '0;
       entry_valid <= '0;
     end else begin
-      tag_valid <= port_active;
+      tag_valid <= port_read;
       read_valid <= tag_valid;
       for (int e = 0; e < 4; e++) begin
         entry_valid[e] <= route[e][0] | route[e][1];
