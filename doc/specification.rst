@@ -484,9 +484,9 @@ Throughput
 ----------
 
 The spoke port takes one beat (two samples) in every cycle while both bin SRAMs
-have a free chunk. The engines together retire two entries a cycle, one from each
-bin SRAM read port, while at least three of them hold loaded tiles with unread
-entries. The frame-buffer port carries one request beat a cycle, reads and writes
+have a free chunk. The engines together retire up to two entries a cycle, one from
+each bin SRAM read port, while at least three of them hold loaded tiles with unread
+entries, except in the cases listed at the end of this section. The frame-buffer port carries one request beat a cycle, reads and writes
 together. The sustained rate is bounded by the bin storage and the frame-buffer
 port together, as follows.
 
@@ -542,8 +542,10 @@ of them can be read from different halves:
 * Every entry left lies in one half.
 * A third engine's ``entry_ready`` rises while the other two have nothing left to
   read. Its reads start in the next cycle.
-* An engine has had its last read, and its entries are still on their way to it
-  for four cycles.
+* An engine has had its last read. Its last entry reaches the partition four
+  cycles later and ``entry_ready`` falls two cycles after that, so the engine
+  cannot be read for at least seven cycles (last read in cycle t, the next
+  visit's first read in cycle t + 8 at the earliest).
 * An engine has loaded its tile but has not yet raised ``entry_ready``, because
   its previous visit is still merging or its load is still being written.
 
