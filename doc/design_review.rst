@@ -163,8 +163,52 @@ each fix (``make`` targets in parentheses). "runs/" records where each ran.
      - The span extends to both sides of the sample and is clipped at the word's
        edges.
      - widening
+   * - 20
+     - The stream change edits the top after RTL freeze: the scheduler grows from
+       33,161 to 34,013 synthesized cells and the routed top no longer matches
+       its RTL.
+     - serious (plan)
+     - The change takes its reason from the requirement that the engines retire
+       two entries a cycle, which the merge run missed (1.986 by the new
+       definition before the change). The top was laid out again and signed off
+       (runs T20 to T22).
+     - merge (``merge_entries_per_cycle``), sign-off of the top
+   * - 21
+     - The stream's worst path now runs from the pair selection through
+       ``link_chunk`` to the binner's link table and back (-1.97 ns at
+       synthesis), a round trip across the bin SRAMs that synthesis does not see.
+     - moderate
+     - None in the RTL. The placed and routed top meets setup on this path
+       (T22). The proposed fix, a registered successor chunk for each read
+       position, is left for a later change.
+     - sign-off slack of the top
+   * - 22
+     - Fewest-first ranking leaves the longest visit alone at the end: with 128,
+       64 and 64 entries rising together the last read comes 383 cycles after
+       the first, against 256 possible.
+     - minor
+     - None. The delay is bounded by the shorter visits. Ranking the engine with
+       most entries left first and choosing its partner fewest-first would reach
+       256 cycles, and is left for a later change.
+     - not covered by a run
+   * - 23
+     - The throughput text claimed two entries a cycle without its exceptions,
+       and gave the gap between two visits of one engine as four cycles.
+     - minor (document)
+     - "Throughput" says up to two entries a cycle with the listed exceptions,
+       and at least seven cycles between visits.
+     - none (text)
 
-The review also worked these cases without finding a fault: the half-cycle pixel
+Rows 20 to 23 come from a review of the stream change alone (the specification
+and the change), with a unit testbench of the stream on a scratch copy. It also
+worked these cases without finding a fault: the exact count of entries to each
+visit and none while ``entry_ready`` is low, reads from the cycle after the rise,
+three rises in one cycle, a last read in the cycle of another engine's rise,
+pairs of engines with one half empty, halves of 0, 1, 16, 17 and 128 entries
+across chunk boundaries, a deselected port, a reset in mid-stream and the
+8-cycle latency.
+
+The first review also worked these cases without finding a fault: the half-cycle pixel
 read arrives at 8.03 ns and leaves about 3.7 ns inside the partition, the 8-cycle
 chain holds as staged, the partition's 1% drop is easily met from its met4 pins,
 and a revisit cannot overtake the write-back of the same tile through the
