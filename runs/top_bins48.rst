@@ -126,3 +126,52 @@ load a tie cell beside it (14 tied nets became 25). One round then leaves no mis
 
 Not run in T19 itself: the whole sign-off, which follows in the final run of both
 levels.
+
+Stream change and SRAM read hold (T20 to T22)
+---------------------------------------------
+
+Run T20 takes the scheduler's new stream unit, which pairs both bin SRAM read
+ports with engines in every cycle (34,013 cells synthesized, 57,625 placed). The
+layout closed as before, but the project's own SRAM read hold check failed at the
+fast corner on the stream unit's new read-data registers::
+
+    sram read hold: ff_n40C_1v95  ... worst slack -0.020 at u_bin_sram1.u_macro/dout1[1]
+      to u_scheduler.u_stream.read_data[33]$_DFFE_PP_/D, 4 failing, FAILS
+
+The SRAMs' views launch read data from the falling edge, so no repair in the flow
+saw that an output may change right after the rising edge. From run T21 the
+global-route stage launches every loaded SRAM output from the rising edge at its
+clock pin as well and repairs hold against it. A margin of 0.10 ns there left
+0.029 ns on the extracted wires (T21), and 0.20 ns left 0.231 ns (T22).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T19 (old stream)
+     - T20
+     - T21
+     - T22
+   * - flat setup, func, ss
+     - +0.677 ns
+     - +0.874 ns
+     - +0.898 ns
+     - +0.897 ns
+   * - flat hold, func, ff
+     - +0.100 ns
+     - +0.102 ns
+     - +0.102 ns
+     - +0.102 ns
+   * - SRAM read hold, ff
+     - +0.045 ns
+     - -0.020 ns
+     - +0.029 ns
+     - +0.231 ns
+   * - edges over the held-back share (tracks)
+     - 49 (56)
+     - 114 (123)
+     - 114 (123)
+     - 114 (123)
+
+The stream change moved the placement, and the congestion aim stays open with 123
+tracks on 114 edges, each with free physical tracks.
