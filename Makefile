@@ -325,8 +325,8 @@ $(TOP)/reports/congestion.txt: $(STAMPS)/top-congestion
 # The placement passes when no gcell edge exceeds the tracks left to global
 # routing, the last figure of the table's Total row. It is an aim of the
 # project's own, stricter than the router's overflow (tracks beyond the
-# physical ones), and it is not met: at 48 bins the best placement leaves 56
-# tracks on 49 edges, each with free tracks, so it stands apart from the build as
+# physical ones), and it is not met: at 48 bins the placement leaves 123
+# tracks on 114 edges, each with free tracks, so it stands apart from the build as
 # 'make congestion-check-top' and is listed in signoff/pending.
 TOP_ROUTE_OVERFLOW_LIMIT := 0
 $(TOP)/reports/congestion.pass: $(TOP)/reports/congestion.txt
