@@ -154,28 +154,42 @@ sram-hold-fault: $(FLAT_FAULT_READS)
 
 # SIGN-OFF
 # Every level from its RTL to GDS, the partition and its views ahead of the
-# top, and the late change as an ECO of both, then sign-off of each level in
-# full, frozen and ECO, and the project's own checks. The first step that
-# fails stops the run.
+# top, and the late change as an ECO of both; then the project's own checks,
+# and sign-off of each level in full, frozen and ECO, the partition ahead of
+# its top. A build step that fails stops the run. A check or a sign-off that
+# fails is reported and the rest still run, and the run fails at the end.
+# SIGNOFF_FLAGS reaches every sign-off run, for example --release --record.
+SIGNOFF_FLAGS :=
+SIGNOFF_MISSES := $(BUILD)/signoff/misses.txt
+
 # signoff_step: name, command
 define signoff_step
 	@echo "== signoff: $(1)"
 	$(2) || { echo "signoff: stopped at '$(1)'; '$(2)' failed"; exit 1; }
 endef
 
+# signoff_check: name, command
+define signoff_check
+	@echo "== signoff: $(1)"
+	$(2) || echo "$(1)" >> $(SIGNOFF_MISSES)
+endef
+
 signoff:
+	@mkdir -p $(dir $(SIGNOFF_MISSES))
+	@rm -f $(SIGNOFF_MISSES)
 	$(call signoff_step,partition to GDS and views,$(MAKE) synth-engine engine)
 	$(call signoff_step,top to GDS,$(MAKE) synth-top top)
 	$(call signoff_step,late change as an ECO of both levels,$(MAKE) eco)
-	$(call signoff_step,sign-off of the partition,signoff run signoff/psc_engine.toml -j $(THREADS))
-	$(call signoff_step,sign-off of the top,signoff run signoff/psc.toml -j $(THREADS))
-	$(call signoff_step,sign-off of the partition's ECO,signoff run signoff/psc_engine_eco.toml -j $(THREADS))
-	$(call signoff_step,sign-off of the top with the ECO,signoff run signoff/psc_eco.toml -j $(THREADS))
-	$(call signoff_step,own checks,$(MAKE) checks)
-	$(call signoff_step,flat timing,$(MAKE) flat-timing)
-	$(call signoff_step,SRAM read hold,$(MAKE) sram-hold)
-	$(call signoff_step,flat timing after the ECO,$(MAKE) flat-timing-eco)
-	$(call signoff_step,SRAM read hold after the ECO,$(MAKE) sram-hold-eco)
+	$(call signoff_check,own checks,$(MAKE) checks)
+	$(call signoff_check,flat timing,$(MAKE) flat-timing)
+	$(call signoff_check,SRAM read hold,$(MAKE) sram-hold)
+	$(call signoff_check,flat timing after the ECO,$(MAKE) flat-timing-eco)
+	$(call signoff_check,SRAM read hold after the ECO,$(MAKE) sram-hold-eco)
+	$(call signoff_check,sign-off of the partition,signoff run signoff/psc_engine.toml -j $(THREADS) $(SIGNOFF_FLAGS))
+	$(call signoff_check,sign-off of the top,signoff run signoff/psc.toml -j $(THREADS) $(SIGNOFF_FLAGS))
+	$(call signoff_check,sign-off of the partition's ECO,signoff run signoff/psc_engine_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS))
+	$(call signoff_check,sign-off of the top with the ECO,signoff run signoff/psc_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS))
+	@if [ -s $(SIGNOFF_MISSES) ]; then echo "signoff: failed:"; sed 's/^/  /' $(SIGNOFF_MISSES); exit 1; fi
 	@echo "signoff: every level built, signed off and checked"
 
 .PHONY: flat-timing sram-hold flat-timing-eco sram-hold-eco flat-timing-fault sram-hold-fault signoff
