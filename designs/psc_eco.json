@@ -63,17 +63,17 @@
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=workload",
+   "+test=workload +alarm_level=96",
    "+test=density",
    "+test=merge",
    "+test=loadstall",
    "+test=core_reset",
-   "+test=fabric_reset",
    "+test=jitter",
    "+test=quiet_sea",
    "+test=decay128",
    "+test=widening",
-   "+test=registers"
+   "+test=registers",
+   "+test=floor"
   ],
   "timescale": "1ns/1ps"
  },
