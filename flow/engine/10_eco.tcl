@@ -376,9 +376,11 @@ set counts [changes $block $frozen]
 report_changes $counts "after routing"
 
 # SIGN-OFF EXCEPTIONS
-# The frozen cells that the ECO removed, resized or moved, for the sign-off
+# The frozen cells that the ECO removed or moved, for the sign-off
 # configuration's comparison with the frozen layout.
-set excepted [lsort -unique [concat [dict get $counts removed] [dict get $counts resized] [dict get $counts moved]]]
+# A cell resized in place is no change of placement, and sign-off refuses an
+# exception that matches none.
+set excepted [lsort -unique [concat [dict get $counts removed] [dict get $counts moved]]]
 set out [open $::env(FROZEN_OUT) w]
 puts $out "# Written by flow/engine/10_eco.tcl from the ECO of $::env(DB_IN)."
 puts $out "\[frozen\]"

@@ -36,10 +36,25 @@ proc extracted {name} {
     read_spef $::env(REPORT_DIR)/eco_$name.spef
 }
 
-# misses: pins over their slew, load and fanout limits
+# misses: pins over their slew, load and fanout limits. Pins on a net that a
+# partition drives are left out of the slew count, since the driver lies
+# inside the partition, where the top cannot repair it.
 proc misses {} {
-    return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
-        [sta::max_fanout_violation_count]]
+    set slew 0
+    with_output_to_variable text {
+        report_check_types -max_slew -violators
+    }
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)/([^/\s]+)\s.*\(VIOLATED\)} $line -> name pin]} continue
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst ne "NULL"} {
+            set net [[$inst findITerm $pin] getNet]
+            set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+            if {$driver ne "NULL" && [[[$driver getInst] getMaster] isBlock]} continue
+        }
+        incr slew
+    }
+    return [list $slew [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 }
 
 puts "eco: before, on the routed wires"
@@ -157,11 +172,16 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         incr antenna_round
     }
 
-    puts "eco: after round $round, against the SDC's own limit"
+    # Misses are counted against the limit less a smaller margin, since
+    # sign-off's extraction read 0.5198 ns on a pin that this one put under
+    # 0.5 ns (run T22).
+    puts "eco: after round $round, against the SDC's limit less the check margin"
     extracted round$round
+    set_max_transition [expr {$slew_limit * (1.0 - $eco_check_margin / 100.0)}] [current_design]
     report_check_types -max_slew -max_capacitance -max_fanout -violators
     report_worst_slack -max -digits 3
     set left [misses]
+    set_max_transition $slew_limit [current_design]
     set slack [sta::worst_slack -max]
     puts "eco: slew, load and fanout misses after round $round: $left, setup slack [format %.3f $slack] ns"
     if {[tcl::mathop::+ {*}$left] == 0 && $slack >= 0.0} {
