@@ -28,4 +28,5 @@ tb/cells/sky130_fd_sc_hd__sdlclkp_1.sv
 tb/psc_tb_pkg.sv
 tb/psc_model.sv
 tb/psc_tb_memory.sv
+tb/psc_engine_watch.sv
 tb/psc_tb.sv

@@ -297,7 +297,10 @@ module psc_tb;
             visit_entries[tile] = model.tile_entries[tile] - attributed[tile];
             attributed[tile] = model.tile_entries[tile];
           end
-        end else if (loading[tile]) begin
+        end else begin
+          writes_due[tile]--;
+        end
+        if (fb_req_write && loading[tile]) begin
           loading[tile] = 1'b0;
           if (measure_visits && visit_entries[tile] != 0 && cycle > last_response[tile]) begin
             window_start.push_back(last_response[tile]);
@@ -335,9 +338,140 @@ module psc_tb;
       miss("unknown AHB or interrupt output after the fabric reset");
   end
 
+  // ENGINE PINS
+
+  bind psc_engine psc_engine_watch u_watch (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .desc_valid   (desc_valid),
+    .desc_ready   (desc_ready),
+    .desc_tile    (desc_tile),
+    .desc_buffer  (desc_buffer),
+    .desc_full    (desc_full),
+    .desc_mask    (desc_mask),
+    .desc_count0  (desc_count0),
+    .desc_count1  (desc_count1),
+    .entry_valid  (entry_valid),
+    .entry_ready  (entry_ready),
+    .done_valid   (done_valid),
+    .done_buffer  (done_buffer),
+    .done_tile    (done_tile),
+    .fb_req_valid (fb_req_valid),
+    .fb_req_ready (fb_req_ready),
+    .fb_req_write (fb_req_write),
+    .fb_rsp_valid (fb_rsp_valid)
+  );
+
+  // Merge rate over the cycles in which three or more engines hold loaded entries
+  longint merge_cycles = 0;
+  longint merge_entries = 0;
+  longint short_cycles [2] = '{0, 0};    // counted cycles with 0 and 1 entries
+  longint short_ready = 0;               // fewer than two of the holding engines ready
+  longint short_start = 0;               // a ready engine awaits its visit's first entry
+  longint short_halves = 0;              // a ready engine awaits its visit's other half
+  longint short_other = 0;
+
+  // Visits in the engines and write-back beats not yet out of the port, by tile
+  int     in_engine [TILES] = '{default: 0};
+  int     writes_due [TILES] = '{default: 0};
+
+  always @(negedge clk) begin
+    int holding;
+    int ready;
+    int entries;
+    bit awaits_start;
+    bit awaits_half;
+
+    if (!rst_n) begin
+      foreach (in_engine[i]) in_engine[i] = 0;
+      foreach (writes_due[i]) writes_due[i] = 0;
+    end else if (psc_engine_watch_pkg::engines != 0) begin
+      holding = 0;
+      ready = 0;
+      entries = 0;
+      awaits_start = 1'b0;
+      awaits_half = 1'b0;
+      for (int k = 0; k < psc_engine_watch_pkg::ENGINES; k++) begin
+        if (!psc_engine_watch_pkg::holding[k]) continue;
+        holding++;
+        entries += psc_engine_watch_pkg::delivered[k];
+        if (!psc_engine_watch_pkg::ready[k]) continue;
+        ready++;
+        if (psc_engine_watch_pkg::delivered[k]) continue;
+        if (!psc_engine_watch_pkg::started[k]) awaits_start = 1'b1;
+        else if (psc_engine_watch_pkg::between[k]) awaits_half = 1'b1;
+      end
+      if (holding >= 3) begin
+        merge_cycles++;
+        merge_entries += entries;
+        if (entries < 2) begin
+          short_cycles[entries]++;
+          if (ready < 2) short_ready++;
+          else if (awaits_start) short_start++;
+          else if (awaits_half) short_halves++;
+          else short_other++;
+        end
+      end
+
+      // One visit of a tile at a time, and none while its write-back is in the port
+      for (int k = 0; k < psc_engine_watch_pkg::ENGINES; k++) begin
+        if (psc_engine_watch_pkg::freed[k]) begin
+          in_engine[psc_engine_watch_pkg::freed_tile[k]]--;
+          writes_due[psc_engine_watch_pkg::freed_tile[k]] += psc_engine_watch_pkg::freed_beats[k];
+        end
+      end
+      for (int k = 0; k < psc_engine_watch_pkg::ENGINES; k++) begin
+        if (!psc_engine_watch_pkg::took[k]) continue;
+        if (in_engine[psc_engine_watch_pkg::took_tile[k]] != 0)
+          miss($sformatf("tile %0d dispatched while an earlier visit of it is in an engine",
+                         psc_engine_watch_pkg::took_tile[k]));
+        if (writes_due[psc_engine_watch_pkg::took_tile[k]] > 0)
+          miss($sformatf("tile %0d dispatched while %0d write-back beats of its last visit are still before the port",
+                         psc_engine_watch_pkg::took_tile[k], writes_due[psc_engine_watch_pkg::took_tile[k]]));
+        in_engine[psc_engine_watch_pkg::took_tile[k]]++;
+      end
+    end
+  end
+
+  // Merge rate and the counted cycles that fell short of two entries. A design without
+  // partition instances (flattened) has no pins to watch, and the figure is then left out.
+  function automatic void report_merge_rate(input string label, input string figure);
+    real rate;
+
+    if (psc_engine_watch_pkg::engines == 0) begin
+      $display("%s: no tile engine instance in the design, %s not measured", label, figure);
+      return;
+    end
+    if (psc_engine_watch_pkg::engines != psc_engine_watch_pkg::ENGINES)
+      miss($sformatf("%s: %0d tile engines watched", label, psc_engine_watch_pkg::engines));
+    rate = merge_cycles == 0 ? 0.0 : real'(merge_entries) / real'(merge_cycles);
+    $display("%s: %0d entries in %0d cycles with three or more engines holding loaded entries, %0.3f a cycle",
+             label, merge_entries, merge_cycles, rate);
+    $display("%s: cycles short of two entries: %0d with none, %0d with one", label, short_cycles[0], short_cycles[1]);
+    $display("%s: of these, fewer than two holding engines ready %0d, first entry of a visit awaited %0d, other half awaited %0d, other %0d",
+             label, short_ready, short_start, short_halves, short_other);
+    if (merge_cycles == 0) miss($sformatf("%s: never three engines holding loaded entries", label));
+    if (merge_entries > 2 * merge_cycles) miss($sformatf("%s: more than two entries a cycle counted", label));
+    $display("FIGURE %s %0.3f", figure, rate);
+  endfunction
+
+  // Every entry that the model counted since the last core reset reached an engine once.
+  longint entries_at_reset = 0;
+
+  function automatic void check_engine_entries(input string label);
+    longint taken;
+
+    if (psc_engine_watch_pkg::engines == 0) return;
+    taken = 0;
+    foreach (psc_engine_watch_pkg::entries[k]) taken += psc_engine_watch_pkg::entries[k];
+    if (taken != model.entries - entries_at_reset)
+      miss($sformatf("%s: engines took %0d entries, the model counted %0d", label, taken, model.entries - entries_at_reset));
+  endfunction
+
   // Core reset: ages and scan to 0, and the image as the memory holds it.
   always @(posedge rst_n) begin
     model.reset_core();
+    entries_at_reset = model.entries;
     for (int i = 0; i < IMAGE_BEATS; i++) model.image[i] = u_memory.beats[i];
     foreach (candidates[i]) candidates[i].copy_from(model);
   end
@@ -610,64 +744,6 @@ module psc_tb;
     send_spoke(azimuth, samples);
   endtask
 
-  // Merge windows run from the last load response of a visit to its first write-back.
-  // Overlapping windows form a cluster, and a cluster counts when three or more of its
-  // windows are open at once. The rate is the entries of those clusters over their length.
-  function real entries_per_cycle(output longint cluster_cycles, output int clusters);
-    longint first;
-    longint final_cycle;
-    int     open_count [];
-    int     starting [];
-    longint length;
-    longint entries;
-    longint total_entries;
-    int     most;
-    longint open_cycles [5];
-
-    cluster_cycles = 0;
-    clusters = 0;
-    if (window_start.size() == 0) return 0.0;
-    first = window_start[0];
-    final_cycle = window_end[0];
-    foreach (window_start[i]) begin
-      if (window_start[i] < first) first = window_start[i];
-      if (window_end[i] > final_cycle) final_cycle = window_end[i];
-    end
-    open_count = new[final_cycle - first + 2];
-    starting = new[final_cycle - first + 2];
-    foreach (window_start[i]) begin
-      starting[window_start[i] - first] += window_entries[i];
-      for (longint t = window_start[i]; t < window_end[i]; t++) open_count[t - first]++;
-    end
-
-    open_cycles = '{0, 0, 0, 0, 0};
-    foreach (open_count[t]) open_cycles[open_count[t] > 4 ? 4 : open_count[t]]++;
-    $display("merge windows open: one %0d, two %0d, three %0d, four or more %0d cycles",
-             open_cycles[1], open_cycles[2], open_cycles[3], open_cycles[4]);
-
-    total_entries = 0;
-    length = 0;
-    entries = 0;
-    most = 0;
-    foreach (open_count[t]) begin
-      if (open_count[t] != 0) begin
-        length++;
-        entries += starting[t];
-        if (open_count[t] > most) most = open_count[t];
-      end else if (length != 0) begin
-        if (most >= 3) begin
-          clusters++;
-          cluster_cycles += length;
-          total_entries += entries;
-        end
-        length = 0;
-        entries = 0;
-        most = 0;
-      end
-    end
-    return cluster_cycles == 0 ? 0.0 : real'(total_entries) / real'(cluster_cycles);
-  endfunction
-
   // BRING-UP
 
   task automatic bring_up(input int fill, input logic [11:0] base, input int latency,
@@ -720,9 +796,6 @@ module psc_tb;
     longint     scene_entries;
     longint     scene_samples;
     longint     scene_full_visits;
-    longint     cluster_cycles;
-    int         clusters;
-    real        rate;
     real        load;
     real        worst_load;
     real        share;
@@ -737,7 +810,6 @@ module psc_tb;
     configure(12'h1A4, 8'h50, 8'd2, 8'd8, 8'd0);
 
     measure_samples = 1'b1;
-    measure_visits = 1'b1;
     start = cycle;
     for (int k = 0; k < spokes; k++) send_scene_spoke(12'(4096 - LOAD_WINDOW * azimuth_step + azimuth_step * k), cells);
     wait_spokes_sent();
@@ -776,36 +848,29 @@ module psc_tb;
       send_spoke(12'd1024, samples);
     end
     flush();
-    measure_visits = 1'b0;
     check_image("workload burst");
+    check_engine_entries("workload");
 
-    rate = entries_per_cycle(cluster_cycles, clusters);
     $display("workload: %0d spokes of %0d cells, %0d samples in the image, %0d entries, %0d scans started",
              spokes, cells, scene_samples, scene_entries, model.scan_starts);
-    $display("workload: %0d visits with entries, %0d clusters of three or more over %0d cycles",
-             window_start.size(), clusters, cluster_cycles);
-    if (offered_sample_cycles == 0 || clusters == 0) miss("workload: a figure has no cycles to measure");
+    if (offered_sample_cycles == 0) miss("workload: no sample beat was offered");
     if (model.scan_starts == 0) miss("workload: the scene never crosses a scan start");
     $display("workload: %0d of %0d offered sample beats waited a cycle",
              offered_sample_cycles - accepted_sample_beats, offered_sample_cycles);
     $display("FIGURE samples_per_cycle %0.3f", 2.0 * accepted_sample_beats / offered_sample_cycles);
-    $display("FIGURE entries_per_cycle %0.3f", rate);
+    report_merge_rate("workload", "entries_per_cycle");
     $display("FIGURE entry_percent %0.2f", 100.0 * scene_entries / scene_samples);
     $display("FIGURE cycles %0d", scene_cycles);
   endtask
 
   task automatic run_density();
     logic [7:0] samples [$];
-    longint     cluster_cycles;
-    int         clusters;
-    real        rate;
 
     watchdog_cycles = 80000;
     bring_up(0, 12'h000, 16, 100, 100);
     configure(12'h000, 8'h10, 8'd3, 8'd8, 8'd0);
 
     measure_samples = 1'b1;
-    measure_visits = 1'b1;
     for (int k = 0; k < 20; k++) begin
       samples.delete();
       for (int n = 0; n < 512; n++) samples.push_back(8'h10 + random.below(240));
@@ -814,13 +879,12 @@ module psc_tb;
     wait_spokes_sent();
     measure_samples = 1'b0;
     flush();
-    measure_visits = 1'b0;
     check_image("density");
+    check_engine_entries("density");
 
-    rate = entries_per_cycle(cluster_cycles, clusters);
     if (offered_sample_cycles == 0) miss("density: no sample beat was offered");
     $display("FIGURE density_samples_per_cycle %0.3f", 2.0 * accepted_sample_beats / offered_sample_cycles);
-    $display("FIGURE density_entries_per_cycle %0.3f", rate);
+    report_merge_rate("density", "density_entries_per_cycle");
   endtask
 
   // Spokes due east: sample n lies at x = 512 + n, y = 512.
@@ -1093,9 +1157,6 @@ module psc_tb;
 
   task automatic run_merge();
     logic [7:0] samples [$];
-    longint     cluster_cycles;
-    int         clusters;
-    real        rate;
 
     watchdog_cycles = 50000;
     bring_up(1, 12'h000, 12, 90, 90);
@@ -1119,7 +1180,6 @@ module psc_tb;
 
     // Four tiles of 192 entries each, closing together
     spoke_gap_percent = 0;
-    measure_visits = 1'b1;
     for (int round = 0; round < 2; round++) begin
       for (int spoke = 0; spoke < 6; spoke++) begin
         samples.delete();
@@ -1129,16 +1189,13 @@ module psc_tb;
       flush();
       if (round == 0) start_scan(12'd1024);
     end
-    measure_visits = 1'b0;
     check_image("merge dense");
-    rate = entries_per_cycle(cluster_cycles, clusters);
-    $display("merge: %0d visits with entries, %0d clusters of three or more over %0d cycles",
-             window_start.size(), clusters, cluster_cycles);
-    $display("FIGURE merge_entries_per_cycle %0.3f", rate);
-    if (clusters == 0) miss("merge: never three visits merging at once");
+    check_engine_entries("merge dense");
 
     check_bin_slots();
     check_full_halves();
+    check_engine_entries("merge");
+    report_merge_rate("merge", "merge_entries_per_cycle");
   endtask
 
   task automatic run_loadstall();
@@ -1722,7 +1779,7 @@ module psc_tb;
 
     // End between clock edges, where the SRAM models print nothing
     @(negedge clk);
-    errors += u_memory.errors;
+    errors += u_memory.errors + psc_engine_watch_pkg::errors;
     $display("run %s ends after %0d cycles with %0d errors", test_name, cycle, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
