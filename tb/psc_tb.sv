@@ -111,6 +111,7 @@ module psc_tb;
   longint    cycle = 0;
   longint    watchdog_cycles;
   int        quiet_cycles;               // port idle for this long counts as idle
+  localparam int ENGINES_QUIET = 200;    // the same once no visit is in an engine
 
   logic [7:0]  pass_spokes;
   logic [11:0] last_azimuth;
@@ -212,6 +213,7 @@ module psc_tb;
 
   int     release_edges = 0;
   int     quiet = 0;
+  int     spokes_quiet = 0;
   longint last_fb_cycle = 0;
   int     fabric_edges = 0;
   longint fabric_cycle = 0;
@@ -326,6 +328,8 @@ module psc_tb;
 
     if (fb_req_valid === 1'b1 || u_memory.busy() || !spokes_idle()) quiet = 0;
     else if (quiet < 1000000) quiet++;
+    if (!spokes_idle()) spokes_quiet = 0;
+    else if (spokes_quiet < 1000000) spokes_quiet++;
   end
 
   always @(posedge hclk) begin
@@ -374,6 +378,7 @@ module psc_tb;
   // Visits in the engines and write-back beats not yet out of the port, by tile
   int     in_engine [TILES] = '{default: 0};
   int     writes_due [TILES] = '{default: 0};
+  int     visits = 0;                    // in all engines
 
   always @(negedge clk) begin
     int holding;
@@ -385,6 +390,7 @@ module psc_tb;
     if (!rst_n) begin
       foreach (in_engine[i]) in_engine[i] = 0;
       foreach (writes_due[i]) writes_due[i] = 0;
+      visits = 0;
     end else if (psc_engine_watch_pkg::engines != 0) begin
       holding = 0;
       ready = 0;
@@ -417,6 +423,7 @@ module psc_tb;
       for (int k = 0; k < psc_engine_watch_pkg::ENGINES; k++) begin
         if (psc_engine_watch_pkg::freed[k]) begin
           in_engine[psc_engine_watch_pkg::freed_tile[k]]--;
+          visits--;
           writes_due[psc_engine_watch_pkg::freed_tile[k]] += psc_engine_watch_pkg::freed_beats[k];
         end
       end
@@ -429,6 +436,7 @@ module psc_tb;
           miss($sformatf("tile %0d dispatched while %0d write-back beats of its last visit are still before the port",
                          psc_engine_watch_pkg::took_tile[k], writes_due[psc_engine_watch_pkg::took_tile[k]]));
         in_engine[psc_engine_watch_pkg::took_tile[k]]++;
+        visits++;
       end
     end
   end
@@ -646,6 +654,7 @@ module psc_tb;
     end
   endtask
 
+  // Without a report the count stops at the first mismatch.
   function int compare_image(psc_model reference, input bit report);
     int mismatches;
     int tile;
@@ -655,7 +664,8 @@ module psc_tb;
     for (int i = 0; i < IMAGE_BEATS; i++) begin
       if (u_memory.beats[i] !== reference.image[i]) begin
         mismatches++;
-        if (report && mismatches <= 8) begin
+        if (!report) break;
+        if (mismatches <= 8) begin
           tile = i >> 7;
           beat = i & 127;
           $display("  beat %0d (tile %0d, x %0d to %0d, y %0d): memory %h model %h last %0d scan %0d",
@@ -683,12 +693,20 @@ module psc_tb;
     wait_idle();
   endtask
 
+  // The spoke FIFO may still hold headers after the last beat is taken, so the spoke
+  // port must have been idle for quiet_cycles. Where the engines are watched, a shorter
+  // quiet at the frame-buffer port then suffices once no visit is in an engine.
+  function automatic bit idle();
+    if (psc_engine_watch_pkg::engines == 0) return quiet >= quiet_cycles;
+    return spokes_quiet >= quiet_cycles && quiet >= ENGINES_QUIET && visits == 0;
+  endfunction
+
   task automatic wait_idle();
     longint start;
 
     start = cycle;
     wait_spokes_sent();
-    while (quiet < quiet_cycles) begin
+    while (!idle()) begin
       @(posedge clk);
       if (cycle - start > 2000000) begin
         miss("design never goes idle");
@@ -1312,7 +1330,7 @@ module psc_tb;
     flush();
 
     found = -1;
-    for (int i = 0; i < 3; i++) begin
+    for (int i = 0; i < 3 && found < 0; i++) begin
       candidates[i].walk();
       mismatches = compare_image(candidates[i], 1'b0);
       if (mismatches == 0 && found < 0) found = i;
