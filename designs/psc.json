@@ -57,6 +57,7 @@
    "tb/psc_tb_pkg.sv",
    "tb/psc_model.sv",
    "tb/psc_tb_memory.sv",
+   "tb/psc_engine_watch.sv",
    "tb/psc_tb.sv"
   ],
   "inc": [],

@@ -30,3 +30,4 @@ tb/psc_model.sv
 tb/psc_tb_memory.sv
 tb/psc_engine_watch.sv
 tb/psc_tb.sv
+tb/psc_engine_bind.sv

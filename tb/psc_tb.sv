@@ -344,28 +344,6 @@ module psc_tb;
 
   // ENGINE PINS
 
-  bind psc_engine psc_engine_watch u_watch (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .desc_valid   (desc_valid),
-    .desc_ready   (desc_ready),
-    .desc_tile    (desc_tile),
-    .desc_buffer  (desc_buffer),
-    .desc_full    (desc_full),
-    .desc_mask    (desc_mask),
-    .desc_count0  (desc_count0),
-    .desc_count1  (desc_count1),
-    .entry_valid  (entry_valid),
-    .entry_ready  (entry_ready),
-    .done_valid   (done_valid),
-    .done_buffer  (done_buffer),
-    .done_tile    (done_tile),
-    .fb_req_valid (fb_req_valid),
-    .fb_req_ready (fb_req_ready),
-    .fb_req_write (fb_req_write),
-    .fb_rsp_valid (fb_rsp_valid)
-  );
-
   // Merge rate over the cycles in which three or more engines hold loaded entries
   longint merge_cycles = 0;
   longint merge_entries = 0;
@@ -441,13 +419,13 @@ module psc_tb;
     end
   end
 
-  // Merge rate and the counted cycles that fell short of two entries. A design without
-  // partition instances (flattened) has no pins to watch, and the figure is then left out.
+  // Merge rate and the counted cycles that fell short of two entries. Without the watch
+  // bound (sign-off's runs, or a flattened design) the figure is left out.
   function automatic void report_merge_rate(input string label, input string figure);
     real rate;
 
     if (psc_engine_watch_pkg::engines == 0) begin
-      $display("%s: no tile engine instance in the design, %s not measured", label, figure);
+      $display("%s: no partition watch bound, %s not measured", label, figure);
       return;
     end
     if (psc_engine_watch_pkg::engines != psc_engine_watch_pkg::ENGINES)
