@@ -1,28 +1,27 @@
-diff --git a/tb/README.rst b/tb/README.rst
-index ff94afe..c0b9d4d 100644
+diff -ruN pt0/tb/README.rst pt/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -28,7 +28,8 @@ Files
+@@ -36,7 +36,8 @@
         every accepted request and pending response when ``rst_n`` is asserted
     * - ``psc_model.sv``
       - reference model: scan counting with the rise flag, the CORDIC, positions, spans,
 -       threshold, decay at the first touch in a scan, max-merge and the walk
 +       threshold, decay with the alarm-level floor at the first touch in a scan,
 +       max-merge and the walk
-    * - ``psc_tb_pkg.sv``
-      - register offsets and a seeded random source that gives the same run in every
-        simulator
-@@ -67,7 +68,8 @@ Runs
+    * - ``psc_engine_watch.sv``
+      - watch on the pins of one tile engine partition, and a package through which the
+        four watches report to ``psc_tb``
+@@ -103,7 +104,8 @@
     * - ``workload``
       - the harbour scene below, back to back, then a burst of four dense tiles
       - image; the scene's port load within the sustained bound; one scan start;
--       ``samples_per_cycle``, ``entries_per_cycle``, ``cycles``
-+       ``samples_per_cycle``, ``entries_per_cycle``, ``cycles``; with ``+alarm_level``
-+       above 0, at least one pixel held at the level
+-       ``samples_per_cycle``, ``entries_per_cycle``, ``cycles``, lost merge cycles
++       ``samples_per_cycle``, ``entries_per_cycle``, ``cycles``, lost merge cycles; with
++       ``+alarm_level`` above 0, at least one pixel held at the level
     * - ``density``
       - 20 spokes of 512 cells, every sample above the threshold, across north
-      - image; ``density_samples_per_cycle``
-@@ -117,7 +119,15 @@ Runs
+      - image; ``density_samples_per_cycle``, ``density_entries_per_cycle``
+@@ -154,7 +156,15 @@
       - a pixel of 240 in every tile, ``DECAY_STEP`` 2, ``ALARM_LEVEL`` 200, 128 scans of
         five headers each
       - every beat is either as loaded or as walked; at least four tiles walked;
@@ -39,7 +38,7 @@ index ff94afe..c0b9d4d 100644
     * - ``widening``
       - spans 0, 1 and 2 (x = 7 paints 6 and 7, x = 4 paints 4 and 5), beats after the
         last beat of a spoke, and a spoke of 2,200 cells
-@@ -147,7 +157,8 @@ Build once with Verilator and run one test at a time from the project's root::
+@@ -184,7 +194,8 @@
  ``+test`` names the run (default ``workload``), ``+seed`` sets the random source
  (default 1), ``+period_ns`` sets the ``clk`` period (default 12.5), and ``+spokes`` sets
  the length of the workload (default 1,024). ``+cells`` and ``+azimuth_step`` set the
@@ -49,10 +48,10 @@ index ff94afe..c0b9d4d 100644
  3.3 ns, so its phase against ``clk`` drifts through every value. The four-state
  simulator takes the same file list; its command is in ``tools/``.
  
-@@ -261,3 +272,193 @@ figure describes the burst and not the scene.
- 
- The workload and merge figures are the same in both simulators. The fabric reset sweeps
- reach their outcomes in different proportions in the two, and both pass.
+@@ -621,3 +632,192 @@
+      - 2,365
+      - 0.3
+      - 0.3
 +
 +Alarm-level floor
 +-----------------
@@ -140,8 +139,7 @@ index ff94afe..c0b9d4d 100644
 +  crossing, which the change does not touch. The level still crosses to the core in
 +  every run that programs one.
 +* The workload at level 0. The workload runs at level 96 instead, with the same scene,
-+  traffic and figures (``cycles`` 68,555, ``samples_per_cycle`` 2.000 and
-+  ``entries_per_cycle`` 1.778 at both levels). Level 0 is checked by the floor run's
++  traffic and figures at both levels. Level 0 is checked by the floor run's
 +  fourth scan and by every other run.
 +
 +Both left-out runs still pass on the patched design. The workload at level 96 holds 229
@@ -243,11 +241,10 @@ index ff94afe..c0b9d4d 100644
 +newest descriptor instead of its own tile buffer's passes the ``floor``, workload and
 +``decay128`` runs, which we checked by hand. The workload at level 96 with a decay step of 2 reaches only pixels within two of
 +the level, so the value checks of the floor rest on the ``floor`` run.
-diff --git a/tb/psc_model.sv b/tb/psc_model.sv
-index 2cbf5b9..c7499d8 100644
+diff -ruN pt0/tb/psc_model.sv pt/tb/psc_model.sv
 --- a/tb/psc_model.sv
 +++ b/tb/psc_model.sv
-@@ -68,6 +68,18 @@ package psc_model_pkg;
+@@ -68,6 +68,18 @@
      return (tile_of(x, y) << 7) | ((y & 31) << 2) | ((x >> 3) & 3);
    endfunction
  
@@ -266,7 +263,7 @@ index 2cbf5b9..c7499d8 100644
    // IMAGE MODEL
  
    class psc_model;
-@@ -76,6 +88,7 @@ package psc_model_pkg;
+@@ -76,6 +88,7 @@
  
      logic [7:0]  threshold;
      logic [7:0]  decay_step;
@@ -274,7 +271,7 @@ index 2cbf5b9..c7499d8 100644
  
      logic [7:0]  scan;
      logic [11:0] previous;
-@@ -92,18 +105,21 @@ package psc_model_pkg;
+@@ -92,18 +105,21 @@
      longint      entries;
      longint      scan_starts;
      longint      full_visits;            // first touches in a later scan than the tile's last
@@ -296,7 +293,7 @@ index 2cbf5b9..c7499d8 100644
        foreach (tile_entries[i]) begin
          tile_entries[i] = 0;
          tile_touches[i] = 0;
-@@ -124,9 +140,11 @@ package psc_model_pkg;
+@@ -124,9 +140,11 @@
        next_sample = 0;
      endfunction
  
@@ -309,7 +306,7 @@ index 2cbf5b9..c7499d8 100644
      endfunction
  
      function void copy_from(psc_model other);
-@@ -134,6 +152,7 @@ package psc_model_pkg;
+@@ -134,6 +152,7 @@
        foreach (last[i]) last[i] = other.last[i];
        threshold = other.threshold;
        decay_step = other.decay_step;
@@ -317,7 +314,7 @@ index 2cbf5b9..c7499d8 100644
        scan = other.scan;
        previous = other.previous;
        have_previous = other.have_previous;
-@@ -154,13 +173,14 @@ package psc_model_pkg;
+@@ -154,13 +173,14 @@
  
      function void decay_tile(input int tile, input int amount);
        logic [63:0] word;
@@ -335,11 +332,10 @@ index 2cbf5b9..c7499d8 100644
          end
          image[(tile << 7) | beat] = word;
        end
-diff --git a/tb/psc_tb.sv b/tb/psc_tb.sv
-index e0ff0d1..de0ad8a 100644
+diff -ruN pt0/tb/psc_tb.sv pt/tb/psc_tb.sv
 --- a/tb/psc_tb.sv
 +++ b/tb/psc_tb.sv
-@@ -458,7 +458,7 @@ module psc_tb;
+@@ -578,7 +578,7 @@
      ahb_write(REG_ALARM_LEVEL, {24'h0, alarm_level});
      ahb_write(REG_PASS_SPOKES, {24'h0, pass});
      wait_synced();
@@ -348,7 +344,7 @@ index e0ff0d1..de0ad8a 100644
      u_memory.base = base;
      pass_spokes = pass;
    endtask
-@@ -713,6 +713,7 @@ module psc_tb;
+@@ -785,6 +785,7 @@
      int         spokes;
      int         cells;
      int         azimuth_step;
@@ -356,7 +352,7 @@ index e0ff0d1..de0ad8a 100644
      int         beats_per_spoke;
      int         worst_first;
      longint     start;
-@@ -731,10 +732,11 @@ module psc_tb;
+@@ -800,10 +801,11 @@
      if (!$value$plusargs("spokes=%d", spokes)) spokes = 1024;
      if (!$value$plusargs("cells=%d", cells)) cells = 128;
      if (!$value$plusargs("azimuth_step=%d", azimuth_step)) azimuth_step = 2;
@@ -368,17 +364,17 @@ index e0ff0d1..de0ad8a 100644
 +    configure(12'h1A4, 8'h50, 8'd2, 8'd8, 8'(alarm_level));
  
      measure_samples = 1'b1;
-     measure_visits = 1'b1;
-@@ -786,6 +788,8 @@ module psc_tb;
-              window_start.size(), clusters, cluster_cycles);
-     if (offered_sample_cycles == 0 || clusters == 0) miss("workload: a figure has no cycles to measure");
+     start = cycle;
+@@ -851,6 +853,8 @@
+              spokes, cells, scene_samples, scene_entries, model.scan_starts);
+     if (offered_sample_cycles == 0) miss("workload: no sample beat was offered");
      if (model.scan_starts == 0) miss("workload: the scene never crosses a scan start");
 +    $display("workload: alarm level %0d held up %0d pixels", alarm_level, model.floored);
 +    if (alarm_level != 0 && model.floored == 0) miss("workload: no pixel reached the alarm level in a decay");
      $display("workload: %0d of %0d offered sample beats waited a cycle",
               offered_sample_cycles - accepted_sample_beats, offered_sample_cycles);
      $display("FIGURE samples_per_cycle %0.3f", 2.0 * accepted_sample_beats / offered_sample_cycles);
-@@ -1236,7 +1240,7 @@ module psc_tb;
+@@ -1289,7 +1293,7 @@
  
    // Identifies the configuration that the core holds from a probe visit.
    task automatic probe_configuration(input logic [7:0] thresholds [3], input logic [7:0] steps [3],
@@ -387,7 +383,7 @@ index e0ff0d1..de0ad8a 100644
      logic [7:0] samples [$];
      int         mismatches;
      psc_model   candidate;
-@@ -1245,7 +1249,7 @@ module psc_tb;
+@@ -1298,7 +1302,7 @@
      for (int i = 0; i < 3; i++) begin
        candidate = new();
        candidate.copy_from(model);
@@ -396,7 +392,7 @@ index e0ff0d1..de0ad8a 100644
        candidates.push_back(candidate);
      end
      start_scan(12'd100);
-@@ -1287,6 +1291,7 @@ module psc_tb;
+@@ -1340,6 +1344,7 @@
    task automatic run_fabric_reset();
      logic [7:0]  thresholds [3];
      logic [7:0]  steps [3];
@@ -404,7 +400,7 @@ index e0ff0d1..de0ad8a 100644
      string       names [3];
      int          found;
      int          k;
-@@ -1315,13 +1320,14 @@ module psc_tb;
+@@ -1368,13 +1373,14 @@
      // Fabric reset at each step of a transfer
      thresholds = '{8'h30, 8'h60, 8'h60};
      steps = '{8'd3, 8'd3, 8'd6};
@@ -420,7 +416,7 @@ index e0ff0d1..de0ad8a 100644
        if (found >= 0) begin
          held[found]++;
          $display("fabric reset %0d hclk cycles into the transfer: core holds the %s configuration", step, names[found]);
-@@ -1330,9 +1336,11 @@ module psc_tb;
+@@ -1383,9 +1389,11 @@
      $display("fabric_reset: old %0d, threshold only %0d, new %0d", held[0], held[1], held[2]);
      if (held[0] == 0 || held[2] == 0) miss("fabric_reset: the sweep did not cover both outcomes");
  
@@ -433,7 +429,7 @@ index e0ff0d1..de0ad8a 100644
      for (int step = 0; step < 12; step += 2) begin
        configure(12'h2B7, 8'h30, 8'd3, 8'd4, 8'h11);
        fabric_reset_during_transfer(step);
-@@ -1342,7 +1350,7 @@ module psc_tb;
+@@ -1395,7 +1403,7 @@
        ahb_write(REG_DECAY_STEP, 32'h05);
        ahb_write(REG_PASS_SPOKES, 32'h04);
        wait_synced();
@@ -442,7 +438,7 @@ index e0ff0d1..de0ad8a 100644
        if (found != 0) miss($sformatf("fabric reset %0d hclk cycles into a transfer: the core misses the next one", step));
      end
      // A second transfer that carries two changes, cut around its start. The decay step is
-@@ -1352,6 +1360,7 @@ module psc_tb;
+@@ -1405,6 +1413,7 @@
      // cycles there. The probe's samples of 0x50 tell the thresholds apart.
      thresholds = '{8'h30, 8'h60, 8'h48};
      steps = '{8'd3, 8'd3, 8'd5};
@@ -450,7 +446,7 @@ index e0ff0d1..de0ad8a 100644
      offsets = '{0.5, 4.3, 8.1, 11.9, 15.7};
      held = '{0, 0, 0};
      for (int step = 9; step < 11; step++) begin
-@@ -1370,7 +1379,7 @@ module psc_tb;
+@@ -1423,7 +1432,7 @@
            end
          join
          fabric_reset_release(2);
@@ -459,7 +455,7 @@ index e0ff0d1..de0ad8a 100644
          if (found >= 0) held[found]++;
        end
      end
-@@ -1509,6 +1518,173 @@ module psc_tb;
+@@ -1562,6 +1571,173 @@
      if (value !== walked.pixel(12, 9)) miss("decay128: walked pixel differs from the model");
    endtask
  
@@ -633,7 +629,7 @@ index e0ff0d1..de0ad8a 100644
    task automatic run_widening();
      logic [7:0] samples [$];
  
-@@ -1715,6 +1891,7 @@ module psc_tb;
+@@ -1768,6 +1944,7 @@
        "jitter":       run_jitter();
        "quiet_sea":    run_quiet_sea();
        "decay128":     run_decay128();
