@@ -174,10 +174,47 @@ floorplan-check-fault: $(SRAM_LIBS)
 	$(call floorplan_run,$(TOP_FLOORPLAN_ENV) DEF_IN=$(FAULTS)/floorplan/top.def,$(FAULTS)/floorplan/top.txt,$(FAULTS)/floorplan/top.log)
 	$(call refuted,$(FAULTS)/floorplan/top.log,^FAIL  macro orientations)
 
-# TARGETS
-checks: scan-check-engine scan-check-top reset-check latency-check floorplan-check
-checks-fault: scan-check-engine-fault scan-check-top-fault reset-check-fault latency-check-fault floorplan-check-fault
+# MERGE RATE
+# The testbench's merge run with the partition watch bound, which sign-off's
+# runs cannot take. The engines must retire two entries a cycle while three or
+# more of them hold loaded tiles with unread entries.
+MERGE_RATE_LIMIT := 2.0
+MERGE_SIM = $(1) $(SRAM_SIM) $(CLOCK_GATE_SIM) tb/psc_tb_pkg.sv tb/psc_model.sv tb/psc_tb_memory.sv \
+  tb/psc_engine_watch.sv tb/psc_tb.sv tb/psc_engine_bind.sv +test=merge
 
-.PHONY: checks checks-fault scan-check-engine scan-check-top reset-check latency-check floorplan-check \
+# merge_rate_run: RTL files, folder
+define merge_rate_run
+	@mkdir -p $(2)
+	$(call check_sim,psc_tb,$(call MERGE_SIM,$(1)),,) > $(2)/sim.log 2>&1; status=$$?; \
+	  rate=$$(awk '$$1 == "FIGURE" && $$2 == "merge_entries_per_cycle" { print $$3 }' $(2)/sim.log); \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(2)/sim.log && [ -n "$$rate" ] && \
+	    awk -v rate=$$rate 'BEGIN { exit !(rate >= $(MERGE_RATE_LIMIT)) }'; then \
+	    echo "merge rate: $$rate entries a cycle, at least $(MERGE_RATE_LIMIT), passes"; echo 0 > $(2)/sim.log.status; \
+	  else echo "merge rate: $${rate:-no figure} entries a cycle against $(MERGE_RATE_LIMIT), FAILS"; echo 1 > $(2)/sim.log.status; fi \
+	  | tee -a $(2)/sim.log
+endef
+
+merge-rate-check:
+	$(call merge_rate_run,$(RTL_SIM),$(CHECKS)/merge_rate)
+	$(call passed,$(CHECKS)/merge_rate/sim.log,^merge rate: .* passes)
+
+# The stream unit with its pairs of engines never taken, so that one port
+# reads at a time, must miss the rate.
+merge-rate-check-fault:
+	@mkdir -p $(FAULTS)/merge_rate/rtl
+	cp $(RTL_SIM) $(FAULTS)/merge_rate/rtl/
+	sed -i 's/if (!paired & (straight | crossed)) begin/if (1'"'"'b0 \& (straight | crossed)) begin/' \
+	  $(FAULTS)/merge_rate/rtl/psc_scheduler_stream.sv
+	@grep -q "if (1'b0 & (straight | crossed))" $(FAULTS)/merge_rate/rtl/psc_scheduler_stream.sv \
+	  || { echo "$@: the fault was not planted"; exit 1; }
+	$(call merge_rate_run,$(addprefix $(FAULTS)/merge_rate/rtl/,$(notdir $(RTL_SIM))),$(FAULTS)/merge_rate)
+	$(call refuted,$(FAULTS)/merge_rate/sim.log,^merge rate: .* FAILS)
+
+# TARGETS
+checks: scan-check-engine scan-check-top reset-check latency-check floorplan-check merge-rate-check
+checks-fault: scan-check-engine-fault scan-check-top-fault reset-check-fault latency-check-fault floorplan-check-fault \
+  merge-rate-check-fault
+
+.PHONY: checks checks-fault merge-rate-check merge-rate-check-fault scan-check-engine scan-check-top reset-check latency-check floorplan-check \
   floorplan-check-engine floorplan-check-top scan-check-engine-fault scan-check-top-fault reset-check-fault \
   latency-check-fault floorplan-check-fault

@@ -568,15 +568,18 @@ The testbench's workload run is a stated scene within this bound, long enough to
 cycle the bin storage many times. It prints ``FIGURE samples_per_cycle``, the samples
 accepted per cycle in which a sample beat was offered.
 
-The merge rate is taken at the pins of the four partitions. An engine holds a loaded
-tile with unread entries from the cycle after the last load response word of a visit
-(``fb_rsp_valid``) until the cycle in which it takes that visit's last entry
-(``entry_valid`` with ``entry_ready``), for a visit whose descriptor carried
-``desc_count0 + desc_count1`` above zero. Load words and entries belong to the oldest
-visit still waiting for them, because visits run in the order their descriptors were
-taken. A cycle counts when at least three engines hold such a tile, and the rate is
-the entries taken by the engines in the counted cycles over the number of those
-cycles. With two bin SRAM read ports it cannot exceed 2.0. The testbench prints it
+The merge rate is taken at the pins of the four partitions and counts bin SRAM
+reads. An engine states that a visit's tile is fully loaded by raising
+``entry_ready``, and an entry that it takes (``entry_valid`` with ``entry_ready``) was
+read from its bin SRAM four edges earlier (edges 0 to 4 of the merge pipeline). An
+engine therefore holds a loaded tile with unread entries in cycle t when its
+``entry_ready`` was high in cycle t with a visit whose descriptor carried
+``desc_count0 + desc_count1`` above zero, and that visit still has entries that it
+takes after cycle t + 3. The entries read in cycle t are those taken in cycle t + 4.
+Load words and entries belong to the oldest visit still waiting for them, because
+visits run in the order their descriptors were taken. A cycle counts when at least
+three engines hold such a tile, and the rate is the entries read in the counted
+cycles over the number of those cycles. With two bin SRAM read ports it cannot exceed 2.0. The testbench prints it
 as ``FIGURE entries_per_cycle`` for the workload run and
 ``FIGURE merge_entries_per_cycle`` for the merge run, where four dense tiles close
 together.

@@ -2,6 +2,7 @@
 package psc_engine_watch_pkg;
 
   localparam int ENGINES = 4;
+  localparam int READ_TO_PINS = 4;       // bin SRAM read address to the partition's input register
 
   int engines = 0;                       // instances bound so far
   int errors = 0;
@@ -66,6 +67,7 @@ module psc_engine_watch (
     int halves [2];
     int unread;
     int taken;
+    longint id;
   } visit_t;
 
   int     engine;
@@ -76,6 +78,12 @@ module psc_engine_watch (
   int     free_before;
   bit     buffer_before;
   bit     any_before;
+  longint next_id = 0;
+
+  // The merge rate counts bin SRAM reads, which reach the pins a fixed
+  // READ_TO_PINS edges later, so the state at the pins is kept that long.
+  bit     ready_history [READ_TO_PINS + 1];
+  longint visit_history [READ_TO_PINS + 1];
 
   initial begin
     engine = attach();
@@ -105,6 +113,7 @@ module psc_engine_watch (
 
     if (rst_n !== 1'b1) begin
       visits.delete();
+      foreach (ready_history[i]) ready_history[i] = 1'b0;
       free = 2;
       ready_before = 1'b0;
       free_before = 2;
@@ -112,13 +121,26 @@ module psc_engine_watch (
       if (engine < ENGINES) entries[engine] = 0;
     end else if (engine < ENGINES) begin
 
-      // Loaded visit with unread entries, before this edge
+      // Loaded visit with unread entries at the read READ_TO_PINS edges ago. The
+      // engine states that its tile is fully loaded by raising entry_ready, and
+      // an entry taken at this edge was read from its bin SRAM at that one.
       current = merging();
-      if (current >= 0 && visits[current].words == 0) begin
-        holding[engine] = 1'b1;
-        started[engine] = visits[current].taken != 0;
-        between[engine] = visits[current].taken == visits[current].halves[0] ||
-                          visits[current].taken == visits[current].halves[1];
+      for (int i = READ_TO_PINS; i > 0; i--) begin
+        ready_history[i] = ready_history[i - 1];
+        visit_history[i] = visit_history[i - 1];
+      end
+      ready_history[0] = current >= 0 && visits[current].words == 0 && entry_ready === 1'b1;
+      visit_history[0] = current >= 0 ? visits[current].id : -1;
+      ready[engine] = ready_history[READ_TO_PINS];
+      if (ready_history[READ_TO_PINS]) begin
+        foreach (visits[i]) begin
+          if (visits[i].id == visit_history[READ_TO_PINS] && visits[i].unread != 0) begin
+            holding[engine] = 1'b1;
+            started[engine] = visits[i].taken != 0;
+            between[engine] = visits[i].taken == visits[i].halves[0] ||
+                              visits[i].taken == visits[i].halves[1];
+          end
+        end
       end
 
       // Descriptor ready only with a free buffer
@@ -144,6 +166,7 @@ module psc_engine_watch (
         visit.halves[1] = int'(desc_count1);
         visit.unread = int'(desc_count0) + int'(desc_count1);
         visit.taken = 0;
+        visit.id = next_id++;
         foreach (visits[i])
           if (visits[i].buffer == desc_buffer)
             miss($sformatf("%s: tile %0d given buffer %0d, which holds tile %0d", name, desc_tile, desc_buffer,
