@@ -46,6 +46,7 @@
    "build/eco/src/tb/psc_tb_pkg.sv",
    "build/eco/src/tb/psc_model.sv",
    "build/eco/src/tb/psc_tb_memory.sv",
+   "build/eco/src/tb/psc_engine_watch.sv",
    "build/eco/src/tb/psc_tb.sv"
   ],
   "inc": [],
