@@ -1,5 +1,5 @@
-Late change as an ECO of the routed partition (run E6)
-======================================================
+Late change as an ECO of the routed partition (runs E6 and E7)
+==============================================================
 
 The guard-zone floor of the specification ("Late change") was made as an ECO on
 the routed partition of run E5, with ``make eco`` at the commit that adds this
@@ -144,25 +144,28 @@ slack, exceptions, constrained and sdc. It failed electrical at ss on new cells
 clocks. Repair of the new cells now holds 40% of slew and load in hand, and on the
 final layout ``--only clocks,slack,electrical`` passes electrical and slack.
 
-Clocks still fails at tt::
+Clocks then failed at tt::
 
     fail slew/func/tt_025C_1v80: 181.28 ps (at most 150), u_load.u_decay.level[1][1]$_DFFE_PP_/CLK; 14 of 1876 pins over
 
-One leaf near the decay unit, which takes new level registers, is too slow with
-them. Capping the new sinks a leaf takes at three brought the count from 22 pins
-to 14 but not to 0. The fix still to be made is a leaf buffer of its own for the
-new registers, driven from the net above the leaves so that their insertion
-delay stays with the tree's, or a larger driver on that leaf. The goals check
-wants ``die_area_um2``, which only the whole run measures.
+One leaf near the decay unit, a ``clkbuf_2``, took six new level registers. Capping
+the new sinks a leaf takes at three brought the count from 22 pins to 14 but not
+to 0. From run E7 each leaf driver that takes new registers goes one size up (13
+drivers, 11 of them moved to a legal place at the new width). Sign-off's clocks,
+slack and electrical checks then pass (E7, setup +0.103 ns at ss, hold +0.072 ns at
+ff). The sign-off goals allow 16 resized and 16 moved cells, and the stage lists
+only removed and moved cells under ``frozen.except``, because sign-off refuses an
+exception for a cell resized in place (the first E7 run listed two).
 
-Not run
--------
+Flat timing of both levels with the E7 partition inside the top of run T23
+(``make flat-timing-eco sram-hold-eco``) passes: func setup +0.412 ns at ss, hold
++0.082 ns at ff, shift +4.697 and +0.082 ns, SRAM read hold +0.231 ns at ff
+(estimate). The worst setup path is the decay floor into ``write_data``.
 
-* The whole sign-off of either ECO configuration. The top's configuration was
-  only validated, because the top's stage databases of this build are older than
-  its RTL and its synthesis no longer matches its routed netlist.
-* bench, coverage, mutants and gatesim on the patched design. They wait for the
-  bench change (``eco/bench.patch``), which the flow applies to the same copy.
-* The decks (DRC and LVS) on the ECO's GDS, power and IR drop.
-* Flat timing across both levels and the SRAM read hold check with the ECO's
-  partition, and the scan shift check of its netlist.
+The bench side of the change (``eco/bench.patch``) adds the ``floor`` run and the
+workload at alarm level 96. On the patched design sign-off's bench, coverage (100%
+of lines and branches of the partition) and mutants pass; the frozen RTL fails the
+floor, workload, decay128 and fabric reset runs of the patched bench.
+
+The whole sign-off of both ECO configurations is in the release run of
+``make signoff`` (README).

@@ -132,3 +132,27 @@ cell area after repair.
      - 0 (router)
      - 78,549
      - :doc:`engine_eco`
+   * - T20 to T23
+     - psc
+     - 91111a2 to 5b5e595 (paired stream)
+     - SRAM read hold repair, ECO rounds judged 5% under the limit, GDS; sign-off
+       slack and electrical (T23)
+     - +0.964 (sign-off, ss)
+     - 0
+     - +0.152 (sign-off)
+     - 123 over the held-back share, 0 over the physical tracks
+     - 0 (router)
+     - see :doc:`top_bins48`
+     - :doc:`top_bins48`
+   * - E7
+     - psc_engine
+     - cd78465, 5b5e595
+     - ECO of E5 with the leaf drivers one size up; sign-off clocks, slack,
+       electrical
+     - +0.103 (sign-off, ss)
+     - 0
+     - +0.072 (sign-off)
+     - not recorded
+     - 0 (router)
+     - 76,810
+     - :doc:`engine_eco`
