@@ -9,9 +9,9 @@ ports and their protocols are in "Nikawiy-PSC interface", and the derivations of
 the budgets and the floorplan are in "Nikawiy-PSC specification".
 
 Every figure below names the run that made it. The runs are those of the run table
-in "Runs". The partition's figures come from run E5, and the top's from run T18,
-which was built with 32 open bins. The top is being rebuilt at NUM_BINS = 48, and
-none of its figures are from that build yet. Figures that rest on the SRAMs'
+in "Runs". The partition's figures come from run E5 (E7 after the late change), and
+the top's from run T23, built with 48 open bins, unless a figure names T18, the top
+at 32 open bins. Figures that rest on the SRAMs'
 views are marked as estimates, because the SRAMs come with typical-corner timing
 only and their power is taken at 5 mW each.
 
@@ -270,10 +270,8 @@ Notes on the views:
   timing is typical only, derated by 10%.
 * The SDC names its reference registers by their instance names in the netlist, so
   it is read with the block's own netlist and SPEF, or with flat timing.
-* The frozen views were last made from the T18 and E5 databases and passed their
-  checks (32 of 32 for each level). Their abstracts and Liberty views read back
-  in OpenROAD without errors. The views after the late change have not been
-  made yet, because the ECO'd levels are not built.
+* The views are made by ``make handoff`` after ``make signoff``; the README gives
+  the result of the release run.
 
 The checks of each level compare:
 
@@ -298,29 +296,26 @@ Flat timing
 
 Both levels were timed as one design, from the top's routed netlist with each
 partition linked from its own, each level's parasitics extracted per corner, and the
-top's constraints. The runs read the T18 and E5 databases. The worst setup and hold
-paths of these runs do not pass through an SRAM. Paths through the SRAMs, and the
+top's constraints. The frozen runs read the T23 and E5 databases, and the runs after
+the late change the T23 top with the E7 partition. Paths through the SRAMs, and the
 read hold check from each SRAM's rising clock edge, rest on their typical views and
 are estimates.
 
 =====================================  ==============================  ============================
-figure (ns)                            frozen                          after the late change
+figure (ns)                            frozen (T23, E5)                after the late change (E7)
 =====================================  ==============================  ============================
-flat setup, ``func``, ss / ff          +1.033 / +4.000 (T18)           after the ECO: not yet run
-flat hold, ``func``, ss / ff           +0.397 / +0.075 (T18)           after the ECO: not yet run
-flat setup, ``shift``, ss / ff         +4.727 / +4.900 (T18)           after the ECO: not yet run
-flat hold, ``shift``, ss / ff          +0.519 / +0.075 (T18)           after the ECO: not yet run
-SRAM read hold, ss / ff                +0.370 / +0.046 (T18,           after the ECO: not yet run
-                                       estimate)
-partition sign-off, setup / hold       +0.238 / +0.092 (E5)            after the ECO: not yet run
-block sign-off, setup / hold           +0.963 / +0.100 (T18, SRAM      after the ECO: not yet run
-                                       paths estimated)
+flat setup, ``func``, ss / ff          +0.897 / +3.920                 +0.412 / +3.936
+flat hold, ``func``, ss / ff           +0.530 / +0.102                 +0.483 / +0.082
+flat setup, ``shift``, ss / ff         +4.697 / +4.889                 +4.697 / +4.889
+flat hold, ``shift``, ss / ff          +0.544 / +0.102                 +0.483 / +0.082
+SRAM read hold, ss / ff (estimate)     +0.902 / +0.231                 +0.902 / +0.231
+partition sign-off, setup / hold       +0.238 / +0.092 (E5)            +0.103 / +0.072 (E7)
+block sign-off, setup / hold           +0.964 / +0.152 (T23, SRAM      see the release run in the
+                                       paths estimated)                README
 =====================================  ==============================  ============================
 
-Sign-off's setup is at ss and its hold at ff. Flat hold at ff in ``func`` was
-+0.102 ns before the top's ECO stage of T18, whose larger cells took 27 ps of it.
-Every figure of the table is at 32 open bins. The top at NUM_BINS = 48 has not been
-timed flat.
+Sign-off's setup is at ss and its hold at ff. After the late change the worst setup
+path runs through the decay floor of the partition into its write data.
 
 Frame-buffer memory
 -------------------
