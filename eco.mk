@@ -182,13 +182,13 @@ $(ECO_ENGINE)/views/%: $(STAMPS)/eco-engine-view-%
 
 # TOP
 # The partition keeps its outline and pins, so the top keeps its routed
-# database. Its DEF and netlist are the frozen ones, and its GDS takes the
+# database. Its database, DEF and netlist are copies of the frozen ones, and its GDS takes the
 # ECO's partition in place of the frozen one. The top's RTL is not patched and
 # reads the partition's only for its ports, so its synthesis stands too.
 $(STAMPS)/eco-top-%: FLOW_ENV =
 $(STAMPS)/eco-top-%: FORCE
 	$(call eco_stamp,$(TOP)/$*)
-$(ECO_TOP)/final.def $(ECO_TOP)/final.v $(ECO_TOP)/synth.v: $(ECO_TOP)/%: $(STAMPS)/eco-top-%
+$(ECO_TOP)/final.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.v $(ECO_TOP)/synth.v: $(ECO_TOP)/%: $(STAMPS)/eco-top-%
 	@mkdir -p $(@D)
 	cp $(TOP)/$* $@
 
@@ -229,7 +229,7 @@ ECO_TOP_REPORTS := $(foreach views,frozen eco,$(foreach corner,ss_100C_1v60 ff_n
 
 # TARGETS
 eco-engine: $(ECO_ENGINE)/final.gds $(ECO_ENGINE)/final.v $(ECO_ENGINE_VIEWS) $(ECO_ENGINE_REPORTS) $(ECO_ENGINE_EQUIVALENCE)/equivalent
-eco-top: $(ECO_TOP)/synth.v $(ECO_TOP)/final.def $(ECO_TOP)/final.v $(ECO_TOP)/final.gds $(ECO_TOP_REPORTS)
+eco-top: $(ECO_TOP)/synth.v $(ECO_TOP)/final.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.v $(ECO_TOP)/final.gds $(ECO_TOP_REPORTS)
 eco: eco-engine eco-top
 
 clean-eco:
