@@ -214,12 +214,14 @@ level       limit        worst static drop                        run
 ==========  ===========  =======================================  =====================
 partition   1% per rail  0.0035% (0.063 mV) on ``VPWR``,          E5
                          0.0031% (0.055 mV) on ``VGND``
-top         2% per rail  0.066% (1.19 mV) on ``VPWR`` at bin      T18, estimate (SRAM
+top         2% per rail  0.066% (1.19 mV) on ``VPWR`` at bin      T23, estimate (SRAM
                          SRAM 0, 0.063% (1.13 mV) on ``VGND``     power)
+partition   1% per rail  0.0041% (0.073 mV) on ``VPWR``,          E7 (after the late
+after ECO                0.0040% (0.072 mV) on ``VGND``           change)
 ==========  ===========  =======================================  =====================
 
-Power with the workload's activity is 2.34 mW a partition (E5) and 108.6 mW for the
-block with its partitions and SRAMs (T18). The block's figure is an estimate, since
+Power with the workload's activity is 2.34 mW a partition (E5; 2.57 mW after the
+late change, E7) and 110.4 mW for the block with its partitions and SRAMs (T23). The block's figure is an estimate, since
 each active SRAM is taken at 5 mW.
 
 Hand-off views
