@@ -955,10 +955,12 @@ The ECO is made as follows (``make eco``, record in ``runs/engine_eco.rst``):
   driving nothing are removed.
 * The new cells are spread into free room near their neighbours with every frozen
   cell locked, then repaired for slew, load, setup and hold. New flip-flops join
-  the nearest leaf of their clock tree and stay out of the scan chains.
+  the nearest leaf of their clock tree, at most three a leaf, and stay out of the
+  scan chains. Each leaf driver that takes new flip-flops goes one size up, which
+  keeps the clock slew within 150 ps at the typical corner.
 * Nets whose pins changed are routed again incrementally, with antenna repair,
   and the partition is filled, streamed and given new views as in the frozen flow.
 
 The routed netlist must be proved equal to the patched RTL, the partition must
-keep its pins, outline and the place and size of every frozen cell it does not
-remove, and the top keeps its routed layout with the new partition's views and GDS.
+keep its pins, outline and the place of every frozen cell it does not remove or
+resize, and the top keeps its routed layout with the new partition's views and GDS.
