@@ -69,6 +69,7 @@ eco-synth-engine: $(ECO_ENGINE)/synth.v
 ECO_ENGINE_COMMON := flow/common/open.tcl $(LAYOUT_HOOKS) flow/common/save.tcl flow/engine/config constraints/psc_engine.sdc
 
 $(ECO_ENGINE)/10_eco.odb: FLOW_ENV = $(ENGINE_ENV) LIBS='$(LIB_SLOW)' $(ENGINE_TREE) \
+  RC_RULES=$(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre \
   PATCHED_NETLIST=$(ECO_ENGINE)/synth.v DB_IN=$(ENGINE)/final.odb FROZEN_OUT=$(ECO_ENGINE)/frozen.toml \
   FROZEN_START=$(ENGINE)/final.def FROZEN_KEEP='pins pin_order outline placement' \
   DB_OUT=$(ECO_ENGINE)/10_eco.odb DEF_OUT=$(ECO_ENGINE)/10_eco.def REPORT_DIR=$(ECO_ENGINE)/reports

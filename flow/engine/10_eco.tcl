@@ -23,6 +23,25 @@ foreach inst [$block getInsts] {
 }
 set wired [connections $block]
 
+# Inputs that the frozen logic leaves unread: ports whose nets reach no
+# gate other than a diode.
+proc gate_loads {net} {
+    set loads {}
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal] && ![string match *diode* [[[$term getInst] getMaster] getName]]} {
+            lappend loads $term
+        }
+    }
+    return $loads
+}
+set unread_inputs {}
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {[$port getIoType] eq "INPUT" && $net ne "NULL" && ![llength [gate_loads $net]]} {
+        lappend unread_inputs [$port getName]
+    }
+}
+
 # PAIRING
 expr {srand($eco_seed)}
 set pattern_mask [expr {(1 << $eco_patterns) - 1}]
@@ -159,6 +178,32 @@ while {$sweeping} {
 }
 puts "eco: $swept dead cells removed"
 
+# INPUT BUFFERS
+# The frozen flow buffers every input at its pin. An input that the frozen
+# logic left unread and the patched cones now read gets the same: a buffer
+# of its own, placed at the pin once the rest is spread, so that the pin
+# shows the top one gate rather than the wire to the cones. Without it,
+# desc_alarm_level read 57 fF at the slow corner and the top's nets into
+# it reached 0.67 ns of slew against the 0.5 ns limit (run E7 at the top).
+set port_buffers {}
+foreach name $unread_inputs {
+    set port [$block findBTerm $name]
+    set net [$port getNet]
+    set loads [gate_loads $net]
+    if {![llength $loads]} continue
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco_input_buffer] [new_name]]
+    set inner [odb::dbNet_create $block [new_name]]
+    foreach term $loads {
+        $term disconnect
+        $term connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+    lappend eco_cells $buffer
+    lappend port_buffers $buffer $port
+}
+puts "eco: [expr {[llength $port_buffers] / 2}] inputs read for the first time, each buffered at its pin"
+
 # PLACEMENT
 # Each new cell starts at the mean of the cells it connects to, in rounds
 # so that chains of new cells settle between their ends. With every other
@@ -219,6 +264,13 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
 }
 global_placement -incremental -density $place_density {*}[layout_placement_options $place_seed]
+foreach {buffer port} $port_buffers {
+    set pin [$port getBBox]
+    set master [$buffer getMaster]
+    set x [expr {min(max([$pin xCenter] - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max([$pin yCenter] - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+}
 
 # Each new register joins the nearest leaf of its clock tree that has taken
 # fewer new sinks than the limit, so that no leaf's slew grows much.
@@ -284,34 +336,54 @@ puts "eco: $upsized clock leaf drivers one size up"
 # for legal ones; it takes out no buffer and swaps no pins. Hold repair
 # works only on nets that reach a new cell, because the frozen paths met
 # hold on their extracted wires and read worse on estimated ones.
-estimate_parasitics -placement
-repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
-repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization \
-    -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
-set untouched {}
-foreach inst [$block getInsts] {
-    if {[dict exists $frozen [$inst getName]] && ![$inst isDoNotTouch]} {
-        $inst setDoNotTouch 1
-        lappend untouched $inst
-    }
-}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
-    set frozen_only 1
-    foreach term [$net getITerms] {
-        if {![dict exists $frozen [[$term getInst] getName]]} {
-            set frozen_only 0
+# frozen_held: nets that reach only frozen cells, and with cells set the
+# frozen cells too, set dont_touch for a repair that should see only the
+# patched logic
+proc frozen_held {block frozen cells} {
+    set untouched {}
+    foreach inst [$block getInsts] {
+        if {$cells && [dict exists $frozen [$inst getName]] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend untouched $inst
         }
     }
-    if {$frozen_only} {
-        $net setDoNotTouch 1
-        lappend untouched $net
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+        set frozen_only 1
+        foreach term [$net getITerms] {
+            if {![dict exists $frozen [[$term getInst] getName]]} {
+                set frozen_only 0
+            }
+        }
+        if {$frozen_only} {
+            $net setDoNotTouch 1
+            lappend untouched $net
+        }
+    }
+    return $untouched
+}
+
+proc frozen_released {untouched} {
+    foreach object $untouched {
+        $object setDoNotTouch 0
     }
 }
+
+# Slew and load are repaired only on nets that reach a new cell: the frozen
+# nets met their limits on extracted wires, and with the margin below a
+# repair on them put a buffer behind the pixel read-data input pix_dout1[24],
+# which cost that frozen path 0.2 ns (0.016 ns left, run E8). A frozen cell
+# that drives a new cell may still be sized up: held too, the or4_1 ahead of
+# the patched decay compare drove 58 fF, and that path kept 0.034 ns (E8).
+estimate_parasitics -placement
+set untouched [frozen_held $block $frozen 0]
+repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
+frozen_released $untouched
+repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization \
+    -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+set untouched [frozen_held $block $frozen 1]
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
-foreach object $untouched {
-    $object setDoNotTouch 0
-}
+frozen_released $untouched
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
@@ -371,6 +443,87 @@ while {[check_antennas] && $round < $eco_antenna_rounds} {
 if {[check_antennas]} {
     error "eco: antenna violations left after $eco_antenna_rounds rounds"
 }
+
+# SETUP ON THE EXTRACTED WIRES
+# Placement estimates read the patched decay paths over 1.3 ns kinder than
+# their extracted routes: the path into u_load.write_data[28] kept 0.034 ns
+# at the slow corner (run E8). Each round extracts the routed wires with the
+# kit's maximum RC rules and, while setup is short of the aim, repairs it on
+# them, re-places only the cells that the repair added or resized, and routes
+# again the nets on them.
+proc extracted_slack {name} {
+    extract_parasitics -ext_model_file $::env(RC_RULES)
+    write_spef $::env(REPORT_DIR)/eco_$name.spef
+    read_spef $::env(REPORT_DIR)/eco_$name.spef
+    return [sta::worst_slack -max]
+}
+proc places {block} {
+    set places [dict create]
+    foreach inst [$block getInsts] {
+        dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $places
+}
+set slack [extracted_slack routed]
+puts "eco: setup on the extracted wires [format %.3f $slack] ns"
+for {set round 1} {$round <= $eco_setup_rounds && $slack < $eco_setup_aim} {incr round} {
+    set wired_before [connections $block]
+    set placed_before [places $block]
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $eco_setup_aim -max_utilization $max_utilization \
+        -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $placed_before $name]} continue
+        if {[[$inst getMaster] getName] ne [lindex [dict get $placed_before $name] 0]} continue
+        lappend locked $inst [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+    }
+    detailed_placement
+    foreach {inst status} $locked {
+        $inst setPlacementStatus $status
+    }
+    global_connect
+    set touched {}
+    dict for {name pins} [connections $block] {
+        if {![dict exists $wired_before $name] || [dict get $wired_before $name] ne $pins} {
+            lappend touched $name
+        }
+    }
+    dict for {name spot} [places $block] {
+        if {[dict exists $placed_before $name] && [dict get $placed_before $name] eq $spot} continue
+        foreach term [[$block findInst $name] getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                lappend touched [$net getName]
+            }
+        }
+    }
+    set touched [lsort -unique $touched]
+    foreach name $touched {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco: setup round $round, [llength $touched] nets routed again"
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -or_seed $route_seed -verbose 1
+    set antenna_round 0
+    while {[check_antennas] && $antenna_round < $eco_antenna_rounds} {
+        repair_antennas $diode_cell -ratio_margin $antenna_ratio_margin
+        detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -or_seed $route_seed -verbose 1
+        incr antenna_round
+    }
+    if {[check_antennas]} {
+        error "eco: antenna violations left after setup round $round"
+    }
+    set slack [extracted_slack setup$round]
+    puts "eco: setup on the extracted wires after round $round [format %.3f $slack] ns"
+}
+report_worst_slack -min -digits 3
+
 check_placement -verbose
 set counts [changes $block $frozen]
 report_changes $counts "after routing"
