@@ -74,7 +74,7 @@ $(ECO_ENGINE)/10_eco.odb: FLOW_ENV = $(ENGINE_ENV) LIBS='$(LIB_SLOW)' $(ENGINE_T
   FROZEN_START=$(ENGINE)/final.def FROZEN_KEEP='pins pin_order outline placement' \
   DB_OUT=$(ECO_ENGINE)/10_eco.odb DEF_OUT=$(ECO_ENGINE)/10_eco.def REPORT_DIR=$(ECO_ENGINE)/reports
 $(STAMPS)/eco-engine-10_eco: $(ECO_ENGINE)/synth.v flow/engine/10_eco.tcl flow/engine/eco_netlist.tcl \
-  flow/engine/eco_config $(ECO_ENGINE_COMMON) FORCE
+  flow/common/scan.tcl flow/engine/eco_config $(ECO_ENGINE_COMMON) FORCE
 	$(call eco_stamp,$(ENGINE)/final.odb)
 
 $(ECO_ENGINE)/final.odb: FLOW_ENV = $(ENGINE_ENV) LIBS='$(LIB_SLOW)' $(ENGINE_TREE) \
@@ -227,6 +227,51 @@ $(eval $(call top_timing,frozen,ff_n40C_1v95,$(LIB_FAST),min))
 $(eval $(call top_timing,eco,ss_100C_1v60,$(LIB_SLOW),max))
 $(eval $(call top_timing,eco,ff_n40C_1v95,$(LIB_FAST),min))
 ECO_TOP_REPORTS := $(foreach views,frozen eco,$(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(ECO_TOP)/reports/$(views)_$(corner).txt))
+
+# SCAN AFTER THE ECO
+# The scan shift check of checks.mk on the partition after the ECO, alone and
+# inside the top, with the chain lengths that the ECO stage reported.
+ECO_SCAN := $(CHECKS)/eco_scan
+ECO_SCAN_NETLIST := $(ECO_SCAN)/psc_engine_netlist.v
+$(ECO_SCAN_NETLIST): FLOW_ENV = DB_IN=$(ECO_ENGINE)/final.odb NETLIST_OUT=$@
+$(STAMPS)/eco-scan-netlist: scripts/scan_netlist.tcl FORCE
+	$(call check_stamp,$(ECO_ENGINE)/final.odb)
+$(ECO_SCAN_NETLIST): $(STAMPS)/eco-scan-netlist
+	@mkdir -p $(@D)
+	$(FLOW_ENV) $(call check_layout,scripts/scan_netlist.tcl,$(ECO_SCAN)/scan_netlist.log) > /dev/null 2>&1 \
+	  || { tail -20 $(ECO_SCAN)/scan_netlist.log; exit 1; }
+	@test -s $@ || { echo "no netlist in $@"; exit 1; }
+
+$(ECO_SCAN)/psc_engine_lengths.args: scripts/scan_lengths.py FORCE
+	@mkdir -p $(@D)
+	python3 scripts/scan_lengths.py $(ECO_ENGINE)/logs/10_eco.log --bits 4 -o $@
+
+$(ECO_SCAN)/psc_lengths.args: scripts/scan_lengths.py FORCE
+	@mkdir -p $(@D)
+	python3 scripts/scan_lengths.py $(TOP)/logs/4_place_global.log --bits 21 \
+	  --partition-log $(ECO_ENGINE)/logs/10_eco.log --partitions 4 -o $@
+
+scan-check-engine-eco: $(ECO_SCAN_NETLIST) $(ECO_SCAN)/psc_engine_lengths.args
+	$(call check_sim,scan_shift_tb,$(subst $(CHECKS)/psc_engine/scan_netlist.v,$<,$(ENGINE_SCAN_SIM)),$(CELL_DEFINES),$(ECO_SCAN)/psc_engine_lengths.args) \
+	  > $(ECO_SCAN)/psc_engine_shift.log 2>&1; echo $$? > $(ECO_SCAN)/psc_engine_shift.log.status
+	$(call passed,$(ECO_SCAN)/psc_engine_shift.log,^scan: all 4 chains pass)
+
+scan-check-top-eco: $(ECO_SCAN_NETLIST) $(CHECKS)/psc/scan_netlist.v $(ECO_SCAN)/psc_lengths.args
+	$(call check_sim,scan_shift_tb,$(subst $(CHECKS)/psc_engine/scan_netlist.v,$<,$(TOP_SCAN_SIM)),$(CELL_DEFINES) SCAN_TOP,$(ECO_SCAN)/psc_lengths.args) \
+	  > $(ECO_SCAN)/psc_shift.log 2>&1; echo $$? > $(ECO_SCAN)/psc_shift.log.status
+	$(call passed,$(ECO_SCAN)/psc_shift.log,^scan: all 21 chains pass)
+
+scan-check-engine-eco-fault: $(ECO_SCAN_NETLIST) $(ECO_SCAN)/psc_engine_lengths.args
+	@mkdir -p $(ECO_SCAN)/fault
+	python3 scripts/plant_fault.py scan-link $< $(ECO_SCAN)/fault/psc_engine_netlist.v
+	$(call check_sim,scan_shift_tb,$(subst $(CHECKS)/psc_engine/scan_netlist.v,$(ECO_SCAN)/fault/psc_engine_netlist.v,$(ENGINE_SCAN_SIM)),$(CELL_DEFINES),$(ECO_SCAN)/psc_engine_lengths.args) \
+	  > $(ECO_SCAN)/fault/psc_engine_shift.log 2>&1; echo $$? > $(ECO_SCAN)/fault/psc_engine_shift.log.status
+	$(call refuted,$(ECO_SCAN)/fault/psc_engine_shift.log,^scan: chain [0-9]* FAILS)
+
+checks-eco: scan-check-engine-eco scan-check-top-eco
+checks-fault: scan-check-engine-eco-fault
+
+.PHONY: scan-check-engine-eco scan-check-top-eco scan-check-engine-eco-fault checks-eco
 
 # TARGETS
 eco-engine: $(ECO_ENGINE)/final.gds $(ECO_ENGINE)/final.v $(ECO_ENGINE_VIEWS) $(ECO_ENGINE_REPORTS) $(ECO_ENGINE_EQUIVALENCE)/equivalent

@@ -181,6 +181,7 @@ signoff:
 	$(call signoff_step,top to GDS,$(MAKE) synth-top top)
 	$(call signoff_step,late change as an ECO of both levels,$(MAKE) eco)
 	$(call signoff_check,own checks,$(MAKE) checks)
+	$(call signoff_check,scan shift after the ECO,$(MAKE) checks-eco)
 	$(call signoff_check,flat timing,$(MAKE) flat-timing)
 	$(call signoff_check,SRAM read hold,$(MAKE) sram-hold)
 	$(call signoff_check,flat timing after the ECO,$(MAKE) flat-timing-eco)

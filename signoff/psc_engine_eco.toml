@@ -103,7 +103,7 @@ reason = "scan chains are stitched by the flow after global placement"
 # but for the frozen cells that it lists as removed, resized or moved, each
 # kind with its reason.
 [[goal]]
-figure = "cells_added"         # 426 in the ECO, with repair and antenna cells, and 10% in hand
+figure = "cells_added"         # 426 in E9, with repair and antenna cells, and 10% in hand
 max = 470
 
 [[goal]]
@@ -111,9 +111,9 @@ figure = "cells_removed"       # 89 swept
 max = 100
 
 [[goal]]
-figure = "cells_moved"         # resized clock-leaf drivers legalized at their new width (11 in E7)
-max = 16
+figure = "cells_moved"         # resized cells legalized at their new width (16 in E9)
+max = 20
 
 [[goal]]
-figure = "cells_resized"       # clock-leaf drivers one size up where new registers joined (13 in E7)
-max = 16
+figure = "cells_resized"       # 13 clock-leaf drivers and 8 cells of the patched paths (21 in E9)
+max = 24

@@ -1,6 +1,7 @@
 source flow/common/open.tcl
 source flow/engine/eco_config
 source flow/engine/eco_netlist.tcl
+source flow/common/scan.tcl
 
 # FUNCTIONAL ECO ON THE ROUTED PARTITION
 # No tool computes the patch, so the patched RTL is synthesized apart and
@@ -330,6 +331,43 @@ dict for {net count} $leaf_sinks {
 }
 puts "eco: $upsized clock leaf drivers one size up"
 
+# SCAN
+# Each new flop joins a chain in front of the nearest rising-edge flop of the
+# frozen chains, and takes that flop's scan enable. A rising-edge flop in
+# front of a falling-edge one would pass its data on in the same cycle.
+set chain_flops {}
+foreach inst [$block getInsts] {
+    if {![dict exists $frozen [$inst getName]] || [falling_edge $inst]} continue
+    set scan_data [$inst findITerm SCD]
+    if {$scan_data eq "NULL" || [$scan_data getNet] eq "NULL"} continue
+    lappend chain_flops $inst [centre $inst]
+}
+foreach cell $eco_registers {
+    set here [centre $cell]
+    set nearest ""
+    foreach {flop spot} $chain_flops {
+        set gap [distance $here $spot]
+        if {$nearest eq "" || $gap < $nearest} {
+            set nearest $gap
+            set next $flop
+        }
+    }
+    set next_data [$next findITerm SCD]
+    set source [$next_data getNet]
+    $next_data disconnect
+    [$cell findITerm SCD] connect $source
+    $next_data connect [[$cell findITerm Q] getNet]
+    [$cell findITerm SCE] connect [[$next findITerm SCE] getNet]
+}
+foreach port [lsort -dictionary [lmap port [$block getBTerms] {
+    expr {[string match scan_in* [$port getName]] ? [$port getName] : [continue]}
+}]] {
+    regexp {\[(\d+)\]} $port -> bit
+    lassign [trace_chain $port] flops end
+    puts "scan: chain $bit has $flops flops and ends at $end"
+}
+puts "eco: [llength $eco_registers] new flops stitched into the chains"
+
 # TIMING
 # Repair sizes and buffers on wires estimated from the placement. Setup
 # repair may size frozen cells too, which then leave their locked places
@@ -472,11 +510,16 @@ for {set round 1} {$round <= $eco_setup_rounds && $slack < $eco_setup_aim} {incr
     global_route -start_incremental
     repair_timing -setup -setup_margin $eco_setup_aim -max_utilization $max_utilization \
         -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+    # A resize that repair takes back can leave the cell off its place.
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![dict exists $placed_before $name]} continue
-        if {[[$inst getMaster] getName] ne [lindex [dict get $placed_before $name] 0]} continue
+        lassign [dict get $placed_before $name] master x y
+        if {[[$inst getMaster] getName] ne $master} continue
+        if {[$inst getLocation] ne [list $x $y]} {
+            $inst setLocation $x $y
+        }
         lappend locked $inst [$inst getPlacementStatus]
         $inst setPlacementStatus LOCKED
     }

@@ -289,15 +289,19 @@ proc new_name {} {
 }
 
 # new_register: a register of the patched netlist that the routed database
-# lacks, under its own name and on plain flip-flops outside the scan chains.
-# Its clock is joined once it is placed.
+# lacks, under its own name and on the scan twin of its flip-flop. Its clock
+# and its place in a scan chain are joined once it is placed.
 proc new_register {inst} {
     set block [ord::get_db_block]
     if {[info exists ::routed_inst($inst)]} {
         return [[$::routed_inst($inst) findITerm Q] getNet]
     }
     set master $::patched_master($inst)
-    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] [escaped $inst]]
+    set twin [scan_twin $master]
+    if {$twin eq ""} {
+        error "eco: register $inst ($master) has no scan twin"
+    }
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $twin] [escaped $inst]]
     set ::routed_inst($inst) $cell
     lappend ::eco_cells $cell
     lappend ::eco_registers $cell
