@@ -953,13 +953,21 @@ The ECO is made as follows (``make eco``, record in ``runs/engine_eco.rst``):
 * The fan-in cones of the new and changed registers are copied into the database
   up to the first routed net that carries the same function, and the cells left
   driving nothing are removed.
+* An input that the frozen logic leaves unread and the new cones read gets a
+  buffer at its pin, as every other input has, so that the top sees one gate on
+  the pin rather than the wire to the cones.
 * The new cells are spread into free room near their neighbours with every frozen
-  cell locked, then repaired for slew, load, setup and hold. New flip-flops join
-  the nearest leaf of their clock tree, at most three a leaf, and stay out of the
-  scan chains. Each leaf driver that takes new flip-flops goes one size up, which
-  keeps the clock slew within 150 ps at the typical corner.
-* Nets whose pins changed are routed again incrementally, with antenna repair,
-  and the partition is filled, streamed and given new views as in the frozen flow.
+  cell locked. New flip-flops are scan flops. They join the nearest leaf of their
+  clock tree, at most three a leaf, and a scan chain in front of the nearest
+  rising-edge flop of the frozen chains, with its scan enable. Each leaf driver that
+  takes new flip-flops goes one size up, which keeps the clock slew within 150 ps at
+  the typical corner.
+* Slew and load are repaired on the nets that reach new cells, setup and hold on
+  placement estimates, with the frozen nets held for hold.
+* Nets whose pins changed are routed again incrementally, with antenna repair.
+  Setup is then judged on the extracted wires and repaired up to +0.15 ns, with
+  only the changed cells re-placed and their nets routed again. The partition is
+  filled, streamed and given new views as in the frozen flow.
 
 The routed netlist must be proved equal to the patched RTL, the partition must
 keep its pins, outline and the place of every frozen cell it does not remove or

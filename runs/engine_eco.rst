@@ -1,5 +1,5 @@
-Late change as an ECO of the routed partition (runs E6 and E7)
-==============================================================
+Late change as an ECO of the routed partition (runs E6 to E9)
+=============================================================
 
 The guard-zone floor of the specification ("Late change") was made as an ECO on
 the routed partition of run E5, with ``make eco`` at the commit that adds this
@@ -63,7 +63,7 @@ routing.
    * - cell area (utilization)
      - 75,505 to 78,549 um2 (70% to 73%)
 
-New flip-flops are plain ``dfxtp`` cells and stay out of the scan chains. Each
+In E6 to E8 new flip-flops are plain ``dfxtp`` cells outside the scan chains (see E9). Each
 joins the nearest clock-tree leaf that has taken fewer than three of them (18
 leaves in all). The descriptor's gated clock has too few leaves for a limit of
 one or two.
@@ -167,5 +167,108 @@ workload at alarm level 96. On the patched design sign-off's bench, coverage (10
 of lines and branches of the partition) and mutants pass; the frozen RTL fails the
 floor, workload, decay128 and fabric reset runs of the patched bench.
 
-The whole sign-off of both ECO configurations is in the release run of
-``make signoff`` (README).
+Runs E8 and E9: inputs buffered at their pins, new flops scanned
+----------------------------------------------------------------
+
+The release run at f9ff272 signed off the E7 partition (SIGNOFF PASS, 29 checks)
+but failed the top with it (``psc_eco``: 28 passed; failed frozen, electrical,
+goals). ``--only electrical`` on that layout::
+
+    fail slew/func/ss_100C_1v60: 28 pins over; worst u_engine2/desc_alarm_level[6]
+      0.6665 ns (at most 0.5), pin_diode_356/DIODE 0.6665 ns (at most 0.5)
+
+The frozen partition leaves ``desc_alarm_level`` unread, so the flow's port
+buffering skipped those inputs, and the patched cones were fed straight from the
+pin. The wire from the pin on the south edge to the new ``take_alarm_level``
+registers beside the decay unit (about 240 um, through a hold buffer) made each
+pin 56.7 fF in the partition's slow view, against 0.1 fF frozen, and the top's
+nets into the pins, sized for no load, reached 0.67 ns. Frozen failed because the
+top's DEF was a copy of the frozen one and sign-off refuses a start that is the
+final layout itself; the goals then had no figures.
+
+Fixes, each at its cause (commits d703520 and a9642dd):
+
+* The ECO gives each input that the frozen logic left unread and the patched
+  cones now read a buffer of its own at the pin, as the frozen flow does for every
+  other input (8 buffers). The pins read 4.3 fF at ss, and the top keeps its routed
+  database unchanged.
+* The first run with the buffers (E8a) passed sign-off, but the ECO's slew and load
+  repair, with 40% of the limits in hand, had also buffered frozen nets: a
+  ``clkbuf_2`` behind ``pix_dout1[24]`` left that frozen path +0.016 ns in the
+  flow's own extraction. Slew and load repair now works only on nets that reach a
+  new cell.
+* The patched decay path into ``u_load.write_data[28]`` then kept +0.035 ns on the
+  extracted wires, where the placement estimate had read over 1.3 ns more: the
+  frozen ``or4_1`` ahead of the floor's compare drives 58 fF of new wire. A round
+  on the extracted wires (the kit's maximum RC rules) now repairs setup up to
+  +0.15 ns, re-places only what it changed and routes those nets again. One cell
+  was resized and four nets routed again; the stage read +0.206 ns after it.
+* The top's configuration compares from the frozen netlist (ports, netlist, clock
+  tree), with goals of no added, removed or resized cell. Places, pins and wires of
+  the top are the frozen DEF's, since ``eco.mk`` copies it; sign-off cannot compare
+  an identical DEF.
+
+E8 left the 42 new flip-flops out of the scan chains, against the full-scan
+requirement. From run E9 each new register is created as the scan twin of its
+flip-flop, and once placed it joins a chain in front of the nearest rising-edge
+flop of the frozen chains, taking that flop's scan enable (a rising-edge flop in
+front of a falling-edge one would pass its data on in the same cycle). The stage
+traces every chain from its scan input and reports the lengths, which the scan
+shift check then reads (``make checks-eco``)::
+
+    scan: chain 0 has 458 flops and ends at scan_out[0]
+    scan: chain 1 has 470 flops and ends at scan_out[1]
+    scan: chain 2 has 487 flops and ends at scan_out[2]
+    scan: chain 3 has 461 flops and ends at scan_out[3]
+
+The wider cells and new scan links took the extracted setup before the round to
++0.015 ns, and the round to +0.201 ns. The round's repair took back a resize of a
+frozen ``nand2_1`` but left the cell off its place, which the stage's own change
+report refused (``frozen cells moved that were not resized: _4267_``). Cells that
+keep their size now go back to their places before legalization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (flow's own reports unless marked)
+     - E7
+     - E9
+   * - cells added / removed
+     - 424 / 89 (sign-off)
+     - 426 / 89 (ECO log)
+   * - frozen cells resized / moved
+     - 13 / 11 (sign-off)
+     - 21 / 16 (ECO log)
+   * - nets routed again
+     - 1,046 (sign-off)
+     - 704, then 39 (ECO log)
+   * - new flops in the scan chains
+     - 0 of 42
+     - 42 of 42 (``make checks-eco``: 4 and 21 chains shift)
+   * - setup at ss / tt / ff (ns)
+     - +0.103 (sign-off, ss)
+     - +0.162 / +2.136 / +2.818
+   * - hold at ss / tt / ff (ns)
+     - +0.072 (sign-off, ff)
+     - +0.347 / +0.169 / +0.064
+   * - ``desc_alarm_level`` pin capacitance, slow view
+     - 56.7 fF
+     - 4.3 fF
+   * - top timed with the ECO views (setup ss / hold ff)
+     - not recorded
+     - +0.897 / +0.155 ns, as with the frozen views
+   * - flat timing func, setup ss / hold ff
+     - +0.412 / +0.082 ns
+     - +0.275 / +0.083 ns
+   * - flat timing shift, setup ss / hold ff
+     - +4.697 / +0.082 ns
+     - +4.697 / +0.083 ns
+   * - SRAM read hold at ff (estimate)
+     - +0.231 ns
+     - +0.231 ns
+
+The worst flat setup path is still the decay floor into ``write_data``. E8 was
+signed off in a run of its own (SIGNOFF PASS, 29 checks, setup +0.221 ns at ss,
+hold +0.075 ns at ff); its top was not, since E9 followed. Sign-off figures of E9
+are in the README and ``runs/signoff.csv``, from the release run of ``make
+signoff``.
