@@ -179,13 +179,13 @@ floorplan-check-fault: $(SRAM_LIBS)
 # runs cannot take. The engines must retire two entries a cycle while three or
 # more of them hold loaded tiles with unread entries.
 MERGE_RATE_LIMIT := 2.0
-MERGE_SIM = $(1) $(SRAM_SIM) $(CLOCK_GATE_SIM) tb/psc_tb_pkg.sv tb/psc_model.sv tb/psc_tb_memory.sv \
-  tb/psc_engine_watch.sv tb/psc_tb.sv tb/psc_engine_bind.sv +test=merge
+MERGE_SIM = $(1) $(SRAM_SIM) $(addprefix $(2),$(CLOCK_GATE_SIM) tb/psc_tb_pkg.sv tb/psc_model.sv tb/psc_tb_memory.sv \
+  tb/psc_engine_watch.sv tb/psc_tb.sv tb/psc_engine_bind.sv) +test=merge
 
-# merge_rate_run: RTL files, folder
+# merge_rate_run: RTL files, folder, and the folder of a patched bench if any
 define merge_rate_run
 	@mkdir -p $(2)
-	$(call check_sim,psc_tb,$(call MERGE_SIM,$(1)),,) > $(2)/sim.log 2>&1; status=$$?; \
+	$(call check_sim,psc_tb,$(call MERGE_SIM,$(1),$(3)),,) > $(2)/sim.log 2>&1; status=$$?; \
 	  rate=$$(awk '$$1 == "FIGURE" && $$2 == "merge_entries_per_cycle" { print $$3 }' $(2)/sim.log); \
 	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(2)/sim.log && [ -n "$$rate" ] && \
 	    awk -v rate=$$rate 'BEGIN { exit !(rate >= $(MERGE_RATE_LIMIT)) }'; then \

@@ -268,10 +268,16 @@ scan-check-engine-eco-fault: $(ECO_SCAN_NETLIST) $(ECO_SCAN)/psc_engine_lengths.
 	  > $(ECO_SCAN)/fault/psc_engine_shift.log 2>&1; echo $$? > $(ECO_SCAN)/fault/psc_engine_shift.log.status
 	$(call refuted,$(ECO_SCAN)/fault/psc_engine_shift.log,^scan: chain [0-9]* FAILS)
 
-checks-eco: scan-check-engine-eco scan-check-top-eco
+# MERGE RATE AFTER THE ECO
+# The merge run of checks.mk on the patched RTL and bench.
+merge-rate-check-eco: $(ECO_SRC)/patched
+	$(call merge_rate_run,$(addprefix $(ECO_SRC)/,$(RTL_SIM)),$(CHECKS)/eco_merge_rate,$(ECO_SRC)/)
+	$(call passed,$(CHECKS)/eco_merge_rate/sim.log,^merge rate: .* passes)
+
+checks-eco: scan-check-engine-eco scan-check-top-eco merge-rate-check-eco
 checks-fault: scan-check-engine-eco-fault
 
-.PHONY: scan-check-engine-eco scan-check-top-eco scan-check-engine-eco-fault checks-eco
+.PHONY: scan-check-engine-eco scan-check-top-eco scan-check-engine-eco-fault merge-rate-check-eco checks-eco
 
 # TARGETS
 eco-engine: $(ECO_ENGINE)/final.gds $(ECO_ENGINE)/final.v $(ECO_ENGINE_VIEWS) $(ECO_ENGINE_REPORTS) $(ECO_ENGINE_EQUIVALENCE)/equivalent
