@@ -9,7 +9,7 @@ ports and their protocols are in "Nikawiy-PSC interface", and the derivations of
 the budgets and the floorplan are in "Nikawiy-PSC specification".
 
 Every figure below names the run that made it. The runs are those of the run table
-in "Runs". The partition's figures come from run E5 (E7 after the late change), and
+in "Runs". The partition's figures come from run E5 (E9 after the late change), and
 the top's from run T23, built with 48 open bins, unless a figure names T18, the top
 at 32 open bins. Figures that rest on the SRAMs'
 views are marked as estimates, because the SRAMs come with typical-corner timing
@@ -44,7 +44,9 @@ controller overlap that box in the notch.
 Each partition is 408.175 x 273.46 um. Its 89 ``pix_`` pins are on the north edge
 (met2, pitch 3.22 um or more), facing its pixel SRAM, and its other 206 signal pins
 on the south edge (met2, pitch 0.92 um or more). Its supply pins are 14 ``VPWR``
-and 15 ``VGND`` straps on met4 (E5).
+and 15 ``VGND`` straps on met4 (E5). Every input is buffered at its pin. After the
+late change the ``desc_alarm_level`` pins, which the frozen partition leaves unread,
+present 4.3 fF each in the slow view (E9).
 
 Clocks
 ------
@@ -110,8 +112,9 @@ the period.
 ``test_mode`` holds every asynchronous reset inactive and every clock gate open, so
 the frame-buffer memory must be kept in its own reset during test. The block has 21
 scan chains: bits 0 to 19 shift on ``clk`` (four in each partition, four core chains
-of 1,620 or 1,621 flops) and bit 20 on ``hclk`` (119 flops), from the scan check of
-T18.
+of 1,986 or 1,987 flops) and bit 20 on ``hclk`` (119 flops), from the scan check of
+T23. A partition's chains hold 458 or 459 flops, and after the late change 458,
+470, 487 and 461, since the ECO's new flops join the chains (E9).
 
 Port timing
 -----------
@@ -216,12 +219,12 @@ partition   1% per rail  0.0035% (0.063 mV) on ``VPWR``,          E5
                          0.0031% (0.055 mV) on ``VGND``
 top         2% per rail  0.066% (1.19 mV) on ``VPWR`` at bin      T23, estimate (SRAM
                          SRAM 0, 0.063% (1.13 mV) on ``VGND``     power)
-partition   1% per rail  0.0041% (0.073 mV) on ``VPWR``,          E7 (after the late
-after ECO                0.0040% (0.072 mV) on ``VGND``           change)
+partition   1% per rail  0.0043% (0.078 mV) on ``VPWR``,          E9 (after the late
+after ECO                0.0036% (0.064 mV) on ``VGND``           change)
 ==========  ===========  =======================================  =====================
 
 Power with the workload's activity is 2.34 mW a partition (E5; 2.57 mW after the
-late change, E7) and 110.4 mW for the block with its partitions and SRAMs (T23). The block's figure is an estimate, since
+late change, E9) and 110.4 mW for the block with its partitions and SRAMs (T23). The block's figure is an estimate, since
 each active SRAM is taken at 5 mW.
 
 Hand-off views
@@ -299,22 +302,22 @@ Flat timing
 Both levels were timed as one design, from the top's routed netlist with each
 partition linked from its own, each level's parasitics extracted per corner, and the
 top's constraints. The frozen runs read the T23 and E5 databases, and the runs after
-the late change the T23 top with the E7 partition. Paths through the SRAMs, and the
+the late change the T23 top with the E9 partition. Paths through the SRAMs, and the
 read hold check from each SRAM's rising clock edge, rest on their typical views and
 are estimates.
 
-=====================================  ==============================  ============================
-figure (ns)                            frozen (T23, E5)                after the late change (E7)
-=====================================  ==============================  ============================
-flat setup, ``func``, ss / ff          +0.897 / +3.920                 +0.412 / +3.936
-flat hold, ``func``, ss / ff           +0.530 / +0.102                 +0.483 / +0.082
+=====================================  ==============================  ================================
+figure (ns)                            frozen (T23, E5)                after the late change (E9)
+=====================================  ==============================  ================================
+flat setup, ``func``, ss / ff          +0.897 / +3.920                 +0.275 / +3.934
+flat hold, ``func``, ss / ff           +0.530 / +0.102                 +0.498 / +0.083
 flat setup, ``shift``, ss / ff         +4.697 / +4.889                 +4.697 / +4.889
-flat hold, ``shift``, ss / ff          +0.544 / +0.102                 +0.483 / +0.082
+flat hold, ``shift``, ss / ff          +0.544 / +0.102                 +0.498 / +0.083
 SRAM read hold, ss / ff (estimate)     +0.902 / +0.231                 +0.902 / +0.231
-partition sign-off, setup / hold       +0.238 / +0.092 (E5)            +0.103 / +0.072 (E7)
-block sign-off, setup / hold           +0.964 / +0.152 (T23, SRAM      see the release run in the
-                                       paths estimated)                README
-=====================================  ==============================  ============================
+partition sign-off, setup / hold       +0.238 / +0.092 (E5)            +0.247 / +0.074 (E9)
+block sign-off, setup / hold           +0.964 / +0.152 (T23, SRAM      +0.964 / +0.152 (T23 with the
+                                       paths estimated)                E9 views, SRAM paths estimated)
+=====================================  ==============================  ================================
 
 Sign-off's setup is at ss and its hold at ff. After the late change the worst setup
 path runs through the decay floor of the partition into its write data.

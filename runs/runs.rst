@@ -156,3 +156,27 @@ cell area after repair.
      - 0 (router)
      - 76,810
      - :doc:`engine_eco`
+   * - E8
+     - psc_engine
+     - d703520
+     - ECO of E5 with inputs buffered at their pins and setup repaired on extracted
+       wires; whole sign-off PASS
+     - +0.221 (sign-off, ss)
+     - 0
+     - +0.075 (sign-off)
+     - not recorded
+     - 0 (sign-off)
+     - 76,730
+     - :doc:`engine_eco`
+   * - E9
+     - psc_engine
+     - 41060f9, 761e444
+     - ECO of E5 with the new flops scanned; whole sign-off PASS, and the top with it
+       in the release run
+     - +0.247 (sign-off, ss)
+     - 0
+     - +0.074 (sign-off)
+     - not recorded
+     - 0 (sign-off)
+     - 77,090
+     - :doc:`engine_eco`

@@ -30,8 +30,8 @@ psc_eco,exceptions,11
 psc_eco,hold_slack_ns,0.152447
 psc_eco,max_delays_ns,17.5
 psc_eco,period_ns,12.5
-psc_eco,power_mw,111.331
-psc_eco,setup_slack_ns,0.957861
+psc_eco,power_mw,111.34
+psc_eco,setup_slack_ns,0.964461
 psc_eco,synth_cells,34013
 psc_eco,timed_endpoints,36025
 psc_eco,wire_length_um,4.95339e+06
@@ -57,15 +57,15 @@ psc_engine_eco,bench_decay128_pixel,200
 psc_engine_eco,bench_density_samples_per_cycle,0.543
 psc_engine_eco,bench_entry_percent,6.36
 psc_engine_eco,bench_samples_per_cycle,2
-psc_engine_eco,cell_area_um2,76809.9
+psc_engine_eco,cell_area_um2,77090.2
 psc_engine_eco,core_area_um2,107536
 psc_engine_eco,die_area_um2,111620
 psc_engine_eco,excepted_endpoints,0
 psc_engine_eco,exceptions,4
-psc_engine_eco,hold_slack_ns,0.071715
+psc_engine_eco,hold_slack_ns,0.07362
 psc_engine_eco,period_ns,12.5
-psc_engine_eco,power_mw,2.56876
-psc_engine_eco,setup_slack_ns,0.102902
+psc_engine_eco,power_mw,2.57079
+psc_engine_eco,setup_slack_ns,0.247393
 psc_engine_eco,synth_cells,4488
-psc_engine_eco,timed_endpoints,7898
-psc_engine_eco,wire_length_um,235265
+psc_engine_eco,timed_endpoints,7982
+psc_engine_eco,wire_length_um,241245
