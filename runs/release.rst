@@ -55,7 +55,7 @@ With ``--release``::
     SIGNOFF PASS psc_engine: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
     SIGNOFF FAIL psc (not signed off): 30 passed; failed: goals; not applicable: frozen, rebuilt, faults
     SIGNOFF PASS psc_engine_eco: 30 passed; not applicable: macros, rebuilt, levels, faults
-    (psc_eco: the run had not ended when this record was written)
+    SIGNOFF FAIL psc_eco (not signed off): 31 passed; failed: goals; not applicable: rebuilt, faults
 
 Both tops are open on the merge-rate goal alone, a tool item in
 ``signoff/pending``::
