@@ -109,3 +109,7 @@ check_layout = $(PNR) -exit -no_init -threads $(CHECK_THREADS) -log $(2) $(1)
 # Lines of a simulation log that say nothing about the result: lint warnings
 # and the SRAM models' report of every access.
 CHECK_SIM_NOISE := -e warning -e ' Reading ' -e ' Writing '
+
+# sim_assertion_failed: source file; the line with which the simulator reports
+# a failed concurrent assertion of that file
+sim_assertion_failed = $(1):[0-9]*: \[ProcAssertFail\] concurrent assertion failed
