@@ -53,12 +53,10 @@ name = "irq"
 modes = ["func"]
 output_ns = [0.0, 8.0]
 
+# The engines' merge rate is taken at the partitions' pins, which the bench
+# cannot see from the top's ports, so the project's own merge run holds it.
 [[goal]]
 figure = "bench_samples_per_cycle"   # binner acceptance on the workload run
-min = 2.0
-
-[[goal]]
-figure = "bench_merge_entries_per_cycle"   # engines' retirement while three or more hold loaded tiles with unread entries
 min = 2.0
 
 [[goal]]
