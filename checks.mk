@@ -39,7 +39,7 @@ endef
 define refuted
 	@if [ "$$(cat $(1).status)" = 0 ]; then echo "$@: the check passed on a planted fault, log $(1)"; exit 1; fi
 	@grep -q '$(2)' $(1) || { tail -25 $(1); echo "$@: the check failed without '$(2)', log $(1)"; exit 1; }
-	@grep -v $(CHECK_SIM_NOISE) $(1) | grep -e '$(2)' | head -5
+	@grep -m 5 -e '$(2)' $(1) | grep -v $(CHECK_SIM_NOISE)
 	@echo "$@: the check failed on the planted fault, as it must"
 endef
 

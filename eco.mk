@@ -274,10 +274,46 @@ merge-rate-check-eco: $(ECO_SRC)/patched
 	$(call merge_rate_run,$(addprefix $(ECO_SRC)/,$(RTL_SIM)),$(CHECKS)/eco_merge_rate,$(ECO_SRC)/)
 	$(call passed,$(CHECKS)/eco_merge_rate/sim.log,^merge rate: .* passes)
 
-checks-eco: scan-check-engine-eco scan-check-top-eco merge-rate-check-eco
-checks-fault: scan-check-engine-eco-fault
+# DECAY LAG AFTER THE ECO
+# The patched decay unit holds level + amount per tile buffer one cycle behind
+# the level and amount. An assertion in the patched load unit holds that no
+# pixel of a buffer is decayed in the cycle that its descriptor is taken or in
+# the cycle after. The bench's runs that decay, on the patched RTL and bench,
+# where a failed assertion fails the run. The planted fault lets the load unit
+# see a take in every cycle after it writes a pixel.
+DECAY_LAG := $(CHECKS)/eco_decay_lag
+DECAY_LAG_FAULT := $(FAULTS)/eco_decay_lag
 
-.PHONY: scan-check-engine-eco scan-check-top-eco scan-check-engine-eco-fault merge-rate-check-eco checks-eco
+# decay_lag_run: RTL folder, log folder, test, its options
+define decay_lag_run
+	@mkdir -p $(2)
+	$(call check_sim,psc_tb,$(patsubst +test=merge,+test=$(3) $(4),$(call MERGE_SIM,$(addprefix $(1)/,$(notdir $(RTL_SIM))),$(ECO_SRC)/)),,) \
+	  > $(2)/$(3).log 2>&1; echo $$? > $(2)/$(3).log.status
+endef
+
+decay-lag-check-eco: $(ECO_SRC)/patched
+	$(call decay_lag_run,$(ECO_SRC)/rtl,$(DECAY_LAG),floor)
+	$(call decay_lag_run,$(ECO_SRC)/rtl,$(DECAY_LAG),decay128)
+	$(call decay_lag_run,$(ECO_SRC)/rtl,$(DECAY_LAG),workload,+alarm_level=200)
+	$(call passed,$(DECAY_LAG)/floor.log,^BENCH PASS)
+	$(call passed,$(DECAY_LAG)/decay128.log,^BENCH PASS)
+	$(call passed,$(DECAY_LAG)/workload.log,^BENCH PASS)
+	@echo "decay lag: no pixel decayed in the cycle of its buffer's take or the cycle after, in 3 runs"
+
+decay-lag-check-eco-fault: $(ECO_SRC)/patched
+	@rm -rf $(DECAY_LAG_FAULT)
+	@mkdir -p $(DECAY_LAG_FAULT)/rtl
+	cp $(ECO_SRC)/rtl/*.sv $(DECAY_LAG_FAULT)/rtl/
+	sed -i 's/^    \.take          (take),$$/    .take          (take || load_write_valid),/' $(DECAY_LAG_FAULT)/rtl/psc_engine.sv
+	@grep -q 'take || load_write_valid' $(DECAY_LAG_FAULT)/rtl/psc_engine.sv || { echo "$@: the fault was not planted"; exit 1; }
+	$(call decay_lag_run,$(DECAY_LAG_FAULT)/rtl,$(DECAY_LAG_FAULT),floor)
+	$(call refuted,$(DECAY_LAG_FAULT)/floor.log,$(call sim_assertion_failed,psc_engine_load.sv))
+
+checks-eco: scan-check-engine-eco scan-check-top-eco merge-rate-check-eco decay-lag-check-eco
+checks-fault: scan-check-engine-eco-fault decay-lag-check-eco-fault
+
+.PHONY: scan-check-engine-eco scan-check-top-eco scan-check-engine-eco-fault merge-rate-check-eco checks-eco \
+  decay-lag-check-eco decay-lag-check-eco-fault
 
 # TARGETS
 eco-engine: $(ECO_ENGINE)/final.gds $(ECO_ENGINE)/final.v $(ECO_ENGINE_VIEWS) $(ECO_ENGINE_REPORTS) $(ECO_ENGINE_EQUIVALENCE)/equivalent

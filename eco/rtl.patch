@@ -27,7 +27,7 @@ index 259488e..1672347 100644
      .read_valid    (load_read_valid),
      .read_beat     (load_read_beat),
 diff --git a/rtl/psc_engine_decay.sv b/rtl/psc_engine_decay.sv
-index 06be111..1ff1ff2 100644
+index 06be111..528477d 100644
 --- a/rtl/psc_engine_decay.sv
 +++ b/rtl/psc_engine_decay.sv
 @@ -1,4 +1,4 @@
@@ -55,7 +55,7 @@ index 06be111..1ff1ff2 100644
  
    // DECAY PER VISIT
    // Only a full visit decays, and the decision is taken here alone.
-@@ -36,16 +41,42 @@ module psc_engine_decay (
+@@ -36,16 +41,43 @@ module psc_engine_decay (
      end
    end
  
@@ -68,7 +68,8 @@ index 06be111..1ff1ff2 100644
 +  // FLOOR
 +  // The ceiling trails the level and amount by one cycle. A buffer's first
 +  // pixel arrives many cycles after its descriptor, once its reads have gone
-+  // round the frame buffer, so the lag is never seen.
++  // round the frame buffer, so the lag is never seen. An assertion in the load
++  // unit holds it.
 +  always_ff @(posedge clk) begin
 +    for (int b = 0; b < 2; b++) begin
 +      ceiling[b] <= {1'b0, level[b]} + amount[b];
@@ -101,7 +102,7 @@ index 06be111..1ff1ff2 100644
    end
  
 diff --git a/rtl/psc_engine_load.sv b/rtl/psc_engine_load.sv
-index b2eac4b..abe2116 100644
+index b2eac4b..4a45cbb 100644
 --- a/rtl/psc_engine_load.sv
 +++ b/rtl/psc_engine_load.sv
 @@ -15,6 +15,7 @@ module psc_engine_load (
@@ -112,7 +113,7 @@ index b2eac4b..abe2116 100644
  
    input  logic        merge_busy,
  
-@@ -137,6 +138,7 @@ module psc_engine_load (
+@@ -137,11 +138,18 @@ module psc_engine_load (
      .take_full    (take_full),
      .take_elapsed (take_elapsed),
      .take_step    (take_step),
@@ -120,3 +121,14 @@ index b2eac4b..abe2116 100644
      .buffer       (buffer),
      .pixels_in    (slot[read_pointer[4:0]]),
      .pixels_out   (decayed)
+   );
+ 
++  // The decay unit's ceiling trails a buffer's level and amount by one cycle,
++  // so no pixel of a buffer is decayed in the cycle that its descriptor is
++  // taken or in the cycle after.
++  assert property (@(posedge clk) disable iff (!rst_n)
++    drain |-> !(take && (take_buffer == buffer)) && !($past(take) && ($past(take_buffer) == buffer)));
++
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       read_pointer <= 6'd0;
