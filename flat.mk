@@ -159,8 +159,13 @@ sram-hold-fault: $(FLAT_FAULT_READS)
 # its top. A build step that fails stops the run. A check or a sign-off that
 # fails is reported and the rest still run, and the run fails at the end.
 # SIGNOFF_FLAGS reaches every sign-off run, for example --release --record.
+# Each run's verdict line is printed at the end, and the run fails unless every
+# configuration is SIGNOFF PASS: OPEN, PARTIAL, FAIL, ERROR or no verdict line
+# is a miss.
 SIGNOFF_FLAGS :=
-SIGNOFF_MISSES := $(BUILD)/signoff/misses.txt
+SIGNOFF_LOGS := $(BUILD)/signoff/logs
+SIGNOFF_MISSES := $(SIGNOFF_LOGS)/misses.txt
+SIGNOFF_VERDICTS := $(SIGNOFF_LOGS)/verdicts.txt
 
 # signoff_step: name, command
 define signoff_step
@@ -174,23 +179,34 @@ define signoff_check
 	$(2) || echo "$(1)" >> $(SIGNOFF_MISSES)
 endef
 
+# signoff_config: name, configuration; the verdict is the run's last SIGNOFF line
+define signoff_config
+	@echo "== signoff: $(1)"
+	signoff run signoff/$(2).toml -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOGS)/$(2).log || true
+	@verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_LOGS)/$(2).log | tail -1); \
+	  echo "$${verdict:-no verdict line for $(2)}" >> $(SIGNOFF_VERDICTS); \
+	  case "$$verdict" in "SIGNOFF PASS "*) ;; *) echo "$(1): $${verdict:-no verdict line}" >> $(SIGNOFF_MISSES);; esac
+endef
+
 signoff:
-	@mkdir -p $(dir $(SIGNOFF_MISSES))
-	@rm -f $(SIGNOFF_MISSES)
+	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(SIGNOFF_MISSES) $(SIGNOFF_VERDICTS)
 	$(call signoff_step,partition to GDS and views,$(MAKE) synth-engine engine)
 	$(call signoff_step,top to GDS,$(MAKE) synth-top top)
 	$(call signoff_step,late change as an ECO of both levels,$(MAKE) eco)
 	$(call signoff_check,own checks,$(MAKE) checks)
-	$(call signoff_check,scan shift after the ECO,$(MAKE) checks-eco)
+	$(call signoff_check,own checks after the ECO,$(MAKE) checks-eco)
 	$(call signoff_check,flat timing,$(MAKE) flat-timing)
 	$(call signoff_check,SRAM read hold,$(MAKE) sram-hold)
 	$(call signoff_check,flat timing after the ECO,$(MAKE) flat-timing-eco)
 	$(call signoff_check,SRAM read hold after the ECO,$(MAKE) sram-hold-eco)
-	$(call signoff_check,sign-off of the partition,signoff run signoff/psc_engine.toml -j $(THREADS) $(SIGNOFF_FLAGS))
-	$(call signoff_check,sign-off of the top,signoff run signoff/psc.toml -j $(THREADS) $(SIGNOFF_FLAGS))
-	$(call signoff_check,sign-off of the partition's ECO,signoff run signoff/psc_engine_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS))
-	$(call signoff_check,sign-off of the top with the ECO,signoff run signoff/psc_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS))
+	$(call signoff_config,sign-off of the partition,psc_engine)
+	$(call signoff_config,sign-off of the top,psc)
+	$(call signoff_config,sign-off of the partition's ECO,psc_engine_eco)
+	$(call signoff_config,sign-off of the top with the ECO,psc_eco)
+	@echo "signoff: verdicts"
+	@sed 's/^/  /' $(SIGNOFF_VERDICTS)
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "signoff: failed:"; sed 's/^/  /' $(SIGNOFF_MISSES); exit 1; fi
-	@echo "signoff: every level built, signed off and checked"
+	@echo "signoff: every level built, checked and SIGNOFF PASS"
 
 .PHONY: flat-timing sram-hold flat-timing-eco sram-hold-eco flat-timing-fault sram-hold-fault signoff
