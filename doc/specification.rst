@@ -941,7 +941,9 @@ also holds ``level + amount`` per buffer, one cycle behind both. A pixel takes t
 level where it lies at or above the level and below that sum, so both compares run
 beside the subtraction and only the final select follows it. A buffer's first pixel
 reaches the unit many cycles after its descriptor, so the lag of the sum is never
-seen.
+seen. An assertion in the patched load unit holds this: no pixel of a tile buffer
+is decayed in the cycle that the buffer's descriptor is taken or in the cycle after
+(``make decay-lag-check-eco``, through the floor, decay128 and workload runs).
 
 The ECO is made as follows (``make eco``, record in ``runs/engine_eco.rst``):
 
