@@ -10,15 +10,14 @@ the budgets and the floorplan are in "Nikawiy-PSC specification".
 
 Every figure below names the run that made it. The runs are those of the run table
 in "Runs". The partition's figures come from run E5 (E9 after the late change), and
-the top's from run T23, built with 48 open bins, unless a figure names T18, the top
-at 32 open bins. Figures that rest on the SRAMs'
+the top's from run T23, built with 48 open bins. Figures that rest on the SRAMs'
 views are marked as estimates, because the SRAMs come with typical-corner timing
 only and their power is taken at 5 mW each.
 
 Pins
 ----
 
-The block's pins, from the DEF of T18 and its abstract. Every signal pin is
+The block's pins, from the DEF of T23 and its abstract. Every signal pin is
 0.14 x 0.49 um on met2 on the south edge, or 0.8 x 0.3 um on met3 on the west
 edge and the notch, at a pitch of 2.72 um or more.
 
@@ -71,19 +70,27 @@ The chip must balance its tree to the block's ``clk`` pin as a sink with the blo
 insertion delay, as the top does with each partition's ``clk`` pin. The Liberty
 views carry that delay:
 
-==========================  ==============  ==============  ==============
-insertion delay (ns)        ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
-==========================  ==============  ==============  ==============
-``psc``, ``clk``            4.73 to 4.96    2.57 to 2.79    1.72 to 1.89
-``psc``, ``hclk``           0.75 to 1.05    0.43 to 0.66    0.30 to 0.48
-``psc_engine``, ``clk``     1.43 to 2.12    0.77 to 1.33    0.51 to 0.96
-==========================  ==============  ==============  ==============
+===============================  ==============  ==============  ==============
+insertion delay (ns)             ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
+===============================  ==============  ==============  ==============
+``psc``, ``clk`` (T23)           4.58 to 4.91    2.51 to 2.82    1.67 to 1.93
+``psc``, ``hclk`` (T23)          0.84 to 1.13    0.48 to 0.72    0.33 to 0.52
+``psc_engine``, ``clk`` (E5)     1.43 to 2.12    0.77 to 1.33    0.51 to 0.96
+``psc_engine``, ``clk`` (E9)     1.57 to 2.25    0.84 to 1.38    0.56 to 0.99
+``psc``, ``clk`` (T23 with E9)   4.58 to 4.99    2.53 to 2.85    1.70 to 1.94
+===============================  ==============  ==============  ==============
 
-These are the views' largest clock-tree paths, from the T18 and E5 databases. In
-flat timing of T18 the mean ``clk`` arrival at ss was 4.587 ns at the partitions'
-registers, 4.742 ns at the SRAMs' clock pins and 4.798 ns at the top's registers.
-Sign-off measured a ``clk`` skew of 0.345 ns in the top (T18) and 0.203 ns in a
-partition (E5).
+These are the views' largest clock-tree paths, from the T23, E5 and E9 databases.
+In flat timing of T23 with E5 the mean ``clk`` arrival at ss was 4.358 ns at the
+partitions' registers, 4.380 ns at the SRAMs' clock pins and 4.507 ns at the top's
+registers, and 4.410 ns at the partitions' registers with E9. Sign-off measured a
+``clk`` skew of 0.409 ns in the top (T23), and 0.203 ns in a partition (E5) or
+1.252 ns after the late change (E9). The E9 figure comes from the decay unit's new
+``level`` and ``ceiling`` registers, whose clock-tree leaves clock them 0.65 to
+1.0 ns ahead of the partition's mean at ss.
+Their paths are timed with that skew in the partition's sign-off (setup +0.247 ns,
+hold +0.074 ns, E9), and the shortest clock-tree path of the E9 view at ss falls to
+0.29 ns.
 
 Resets and modes
 ----------------
