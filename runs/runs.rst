@@ -180,3 +180,15 @@ cell area after repair.
      - 0 (sign-off)
      - 77,090
      - :doc:`engine_eco`
+   * - M1
+     - psc
+     - T23's databases, this record's commit
+     - the binner's cells and wire by slot-table read, and the placed congestion by
+       net class; a draft pipeline for the binner, reviewed and not built
+     - not run
+     - not run
+     - not run
+     - 123 over the held-back share (T23), 10 of them on slot-table reads
+     - not run
+     - binner 321,628 of 556,661 placed
+     - :doc:`binner_structure`

@@ -1,0 +1,257 @@
+Binner state structure
+======================
+
+The binner at 48 bins is the largest unit of the top, and runs T19 to T23 left the
+placed congestion aim open with the slot-table reads named as the cause. Before
+changing its RTL we measured which reads of the slot table cost the cells and the
+wire in run T23, and chose a new pipeline from that. No RTL was changed and nothing
+was synthesized or laid out for this record.
+
+Measurement
+-----------
+
+Every combinational cell of the T23 top was traced through the flat netlist to the
+registers in its fan-in and fan-out (scan data, scan enable, clock and reset pins
+left out). A cell was given the read it implements from those two sets: the
+registers it feeds (for example ``stage2_close_tile`` and ``background_tile`` for the
+closing read) and the number of slots whose fields it reads. A cell that reads one
+slot and feeds one slot is that slot's own update logic. Repeaters on a slot's
+outputs, and the wire of nets driven by registers, were shared out over the reads
+of their sinks. Cells and area are from ``6_place_detail.def``, wire from
+``final.def``.
+
+Counted this way the binner has 34,009 of the top's 57,625 placed cells, 321,628 of
+its 556,661 um2 of placed cell area and 2,182 of its 4,953 mm of routed wire (T23).
+The repeater-joining script gives the same wire on T23::
+
+    total routed wire 4.953 m in 62413 nets, 50772 after joining repeaters
+    u_binner                                                      30594     2184.6  44.1%
+
+The cell count of 22,187 in "Top at 48 open bins" (T19) came from gates voting for the
+unit of their neighbours, which counts fewer of the binner's gates. The trace counts
+a gate where its cone lies.
+
+.. list-table:: Binner by read, run T23
+   :header-rows: 1
+
+   * - read or logic
+     - placed cells
+     - cell area (um2)
+     - routed wire (mm)
+     - share of the top's wire
+   * - lookup, tile compares (two per slot)
+     - 2,025
+     - 13,736
+     - 66.9
+     - 1.4%
+   * - lookup, hit reduction, select and index
+     - 1,788
+     - 10,426
+     - 114.0
+     - 2.3%
+   * - closing tile and scan in stage 1
+     - 1,610
+     - 10,483
+     - 105.9
+     - 2.1%
+   * - stage-2 count and tail of two slots, and its result
+     - 3,919
+     - 26,152
+     - 306.4
+     - 6.2%
+   * - close snapshot of mask, heads and counts
+     - 4,018
+     - 27,611
+     - 348.4
+     - 7.0%
+   * - search, key select and groups of eight
+     - 4,114
+     - 24,513
+     - 225.2
+     - 4.5%
+   * - search, root
+     - 568
+     - 3,689
+     - 56.9
+     - 1.1%
+   * - free-slot search
+     - 77
+     - 447
+     - 2.4
+     - 0.05%
+   * - into all slots (index decoders, enables, next values)
+     - 2,717
+     - 16,657
+     - 298.9
+     - 6.0%
+   * - one slot's own update logic
+     - 5,947
+     - 33,703
+     - 243.2
+     - 4.9%
+   * - slot flip-flops and clock gates
+     - 4,272
+     - 110,445
+     - with their reads
+     -
+   * - gated clock trees of the slots (after the clock tree)
+     -
+     -
+     - 95.9
+     - 1.9%
+   * - skid, stage control, chunks, SRAM ports, close queue
+     - 2,954
+     - 43,766
+     - 318.0
+     - 6.4%
+   * - binner
+     - 34,009
+     - 321,628
+     - 2,182
+     - 44.1%
+
+The six reads across all slots (lookup reduction, closing read, stage-2 read, close
+snapshot, search and free-slot search) hold 16,094 cells and 1,159 mm, 23% of the
+top's wire. The logic that carries their results back into every slot holds another
+299 mm. Per bit read, the close snapshot (8.3 mm a bit) and the stage-2 read (11.8
+mm a bit with its result) cost more than the closing read (5.9 mm a bit), because
+their selects are computed late from the stage-2 read itself and fan out to every
+slot, and the stage-2 result drives every slot's enables in the same cycle.
+
+Placed congestion
+-----------------
+
+The placed congestion of T23 is the one recorded since T20::
+
+    [INFO GRT-9010] 114 gcell edges exceed the adjusted capacity by 123 tracks; all have free tracks.
+    [INFO GRT-9011] Tightest area (1380.0, 607.2) (1407.6, 634.8) um: 84% of what detailed routing can fill; 0.0% of the die is above 100%.
+
+We shared each overflowing edge's tracks over the nets that the router names on it,
+by the class of each net:
+
+.. list-table:: Nets on the overflowing edges, run T23 (123 tracks)
+   :header-rows: 1
+
+   * - nets
+     - tracks
+   * - frame-buffer arbiter
+     - 27.8
+   * - engines 0 to 3 (pins and their gates)
+     - 32.5
+   * - scheduler
+     - 16.6
+   * - binner, free-chunk returns from the scheduler and bin SRAM 1 write port
+     - 23.7
+   * - binner, slot-table reads (stage-2 read 6.8, snapshot 1.6, into all slots 0.8,
+       close queue 0.6, search 0.6)
+     - 10.4
+   * - other units
+     - 12.0
+
+The edges lie between the bin SRAMs (x = 1,414 um, y = 88 to 612 um) and the
+scheduler and arbiter, near (1,400 to 2,200, 400 to 800) um, and along the strip under
+engine 2 near (3,200, 300) um. Only 23 of the 123 tracks are on edges where most nets
+are the binner's. The hot spots of T19 in the binner's own area near (400, 600) um
+have moved since the stream change of T20, and the slot-table reads no longer set the
+congestion. The global route of the flow shows the same split (384 tracks on 364
+edges, 350 of them on edges held mostly by other units, with 83 tracks on nets that
+the placed netlist does not name).
+
+Chosen structure
+----------------
+
+The directory (valid, current, tile, spokes) stays in flip-flops with two tile
+compares per slot, since two lookups a cycle over every slot are fixed. The other
+fields change in place in each slot and are read only through registered one-hot
+selects:
+
+* Stage 1 registers a one-hot select for each half (hit line, free slot or evicted
+  candidate) instead of a slot number, so no slot decodes an index.
+* A new stage 2a reads each half's count and tail through its select into registers,
+  with a forward from the write-back of stage 2b for the same slot. Stage 2b does the
+  work of today's stage 2 from these registers, so no slot's enables wait on a read
+  made in the same cycle.
+* The close read in stage 2b takes scan, mask, heads and counts of one slot through a
+  select chosen from registers (half 0, half 1 or the background slot), before the
+  write-back. The scan becomes a content field written in stage 2b.
+* The closing read of stage 1 shrinks to the candidate's tile through the candidate's
+  registered one-hot. A reopened bin keeps the sample's own tile.
+* The search is kept as it is, with stage 2a and 2b both counted as pending. Separate
+  trees for the two keys would double the trees to save the key select, which costs
+  less.
+
+A draft section "Binner pipeline" of the specification states the stages, the
+registers and the added cycle. It is kept on the branch ``binner-rework`` and not in
+the specification, which describes the design as built. The added cycle lies between
+the spoke port and the close queue, so neither two samples a cycle nor two entries a
+cycle nor the 8 cycles from bin SRAM read to pixel write change.
+
+Expected cut
+------------
+
+These are estimates from the T23 figures above, with a spread of about half of each
+figure either way. Nothing was built to check them.
+
+.. list-table:: Estimated change, from run T23
+   :header-rows: 1
+
+   * - read
+     - T23 cells / wire
+     - change
+     - estimated cut (cells / wire)
+   * - closing tile and scan
+     - 1,610 / 105.9 mm
+     - tile alone, one registered select
+     - 970 / 64 mm
+   * - stage-2 count and tail
+     - 3,919 / 306.4 mm
+     - registered selects and read, result a cycle later
+     - 980 / 92 mm
+   * - close snapshot
+     - 4,018 / 348.4 mm
+     - registered select, scan added
+     - 600 / 87 mm
+   * - into all slots
+     - 2,717 / 298.9 mm
+     - no index decoders
+     - 540 / 60 mm
+   * - stage 2a registers and forward
+     -
+     - added
+     - -600 / -20 mm
+   * - binner
+     - 34,009 / 2,182 mm
+     -
+     - 2,490 / 283 mm
+
+That is about 7% of the binner's cells and 13% of its wire, 4% of the top's cells and
+6% of its wire. On the placed congestion we expect at most the 10 tracks that the
+slot-table reads carry. The aim stays open until the free-chunk returns, the bin SRAM
+write ports and the scheduler-to-arbiter wiring near the bin SRAMs are dealt with.
+
+Not run: RTL, synthesis, layout, the testbench and equivalence of the new structure.
+The classification of cells by cone is our own and was not checked against a second
+method beyond the binner's total wire.
+
+Review
+------
+
+The draft and the specification alone were then reviewed by working 14 cases
+through the new pipeline cycle by cycle. The review found 12 faults, four of them
+serious (the findings, each with its failing case, fix and covering run, are in the
+design review on the same branch):
+
+* one eviction-tile register is overwritten when two evictions follow each other, so
+  a closed bin can leave with another bin's tile;
+* two different bins can close in one stage 2b cycle, and the close read takes one;
+* a sample can hit a bin that the other sample of its beat evicts, or that the
+  search picks for a background close in the same cycle;
+* the chunk-mark rule needs every slot's count in one search, which the new
+  structure no longer reads.
+
+The other eight are ambiguities of the draft that fail under one reading. We did not
+write RTL for the draft. With its estimated cut of 7% of the binner's cells and 13% of
+its wire, and about 10 of the 123 tracks of placed congestion within its reach, the
+draft does not cut the binner by a clear margin, and the slot-table reads are not
+where the top's placed congestion now lies. The specification and the RTL stay as
+they are.
