@@ -192,14 +192,14 @@ cell area after repair.
      - not run
      - binner 321,628 of 556,661 placed
      - :doc:`binner_structure`
-   * - C1 to C3
+   * - C1 to C12
      - psc
-     - 7a62dfe, 5ed71ce (branch ``congestion-trial``)
+     - 7a62dfe to 88e4c63 (branch ``congestion-trial``)
      - detailed placement, global route of the placed top; not adopted
-     - +0.797 to +1.055
-     - 0
-     - +0.286 to -0.085 (before hold repair)
-     - 26 to 35 over the held-back share, on 21 to 29 edges
+     - -0.066 to +1.208
+     - not read
+     - -0.143 to +0.528 (ss, before hold repair)
+     - 20 to 1,107 over the held-back share; best C4, 20 on 20 edges
      - not routed
      - not read
      - :doc:`top_congestion`
