@@ -233,6 +233,172 @@ Not run: RTL, synthesis, layout, the testbench and equivalence of the new struct
 The classification of cells by cone is our own and was not checked against a second
 method beyond the binner's total wire.
 
+Revised draft
+-------------
+
+The design review of the draft found 12 faults (summarized under "Review" below; the findings and the fixes stand in the design
+review on the branch ``binner-rework``), and the draft's cut of 7% of the
+binner's cells is no clear margin. We revised the structure with both in mind. The
+measurement above is run M1, and every figure in this section is either from M1 or
+an estimate made from it. Nothing was built. Where this section differs from
+"Chosen structure" and "Expected cut" above, this section holds.
+
+Fields
+~~~~~~
+
+Each slot field was weighed by who reads it and how many writers it has in one
+cycle. A field stays in flip-flops if a lookup or the search reads it across every
+slot, or if two samples can write it in one cycle.
+
+.. list-table:: Slot fields (80 bits a slot in T23)
+   :header-rows: 1
+
+   * - field
+     - bits
+     - read
+     - revised place
+   * - valid, current, tile
+     - 12
+     - both lookups, every slot, every cycle
+     - directory flip-flops
+   * - spokes
+     - 8
+     - search key, every slot
+     - directory flip-flops
+   * - count0, count1
+     - 16
+     - search key under the chunk mark, every slot; 2a read; close read
+     - directory flip-flops
+   * - scan
+     - 8
+     - stage 1 close read only
+     - directory flip-flops, since two bins can open in one cycle
+   * - mask
+     - 16
+     - close read only
+     - directory flip-flops, since both halves set it in one cycle
+   * - head0, tail0, head1, tail1
+     - 20
+     - 2a read (tail), close read (head)
+     - latch chain store of each half, one write port
+
+A store for the mask would need a mask for each half and a read of the old mask in
+2a, which costs more than it saves. The bin SRAMs cannot hold slot state: the binner
+has no read port on them, and the entry format and the binner-to-scheduler table are
+fixed. A running maximum of the counts or the spokes, kept one write at a time, loses
+its winner exactly when that bin closes or has a sample in flight. If the mark close
+then waited for that bin, a stall on no free chunk in the same bin could leave every
+chunk held and none returning. The exact rules "most entries" and "most spokes"
+therefore keep the full search, and the specification says so.
+
+Besides the store, the revision computes the next counts and mask bits once for each
+half instead of in every slot, reads everything through registered one-hot selects,
+and reads a closing bin's scan in stage 1 instead of carrying it as content. The
+fixes of the review add registers and control (closed tile and scan in each stage,
+match flags, chain write registers, the two-cycle double close, the background tile
+compare).
+
+Estimated cut
+~~~~~~~~~~~~~
+
+Cells and wire of each row are the M1 figures less an estimated change. The area of a
+removed or added cell is the M1 row's mean. Storage is counted from cell areas:
+2,880 scan flip-flops at 26.65 um2 (the M1 mean), 960 latches at 15.01 um2 and 432
+clock gates at 18.77 um2. The spread is about half of each change either way.
+
+.. list-table:: Revised draft against run M1 (estimates)
+   :header-rows: 1
+
+   * - read or logic
+     - M1 cells / um2 / mm
+     - revised cells / um2 / mm
+     - cause of the change
+   * - lookup, tile compares
+     - 2,025 / 13,736 / 66.9
+     - 2,025 / 13,736 / 66.9
+     - none
+   * - lookup, hit reduction, select and index
+     - 1,788 / 10,426 / 114.0
+     - 1,588 / 9,260 / 104.0
+     - no slot index encoded
+   * - closing tile and scan in stage 1
+     - 1,610 / 10,483 / 105.9
+     - 1,060 / 6,900 / 70.9
+     - tile through the registered candidate select
+   * - stage-2 count and tail, and result
+     - 3,919 / 26,152 / 306.4
+     - 2,919 / 19,480 / 176.4
+     - registered selects, tails from a compact store
+   * - close snapshot
+     - 4,018 / 27,611 / 348.4
+     - 3,268 / 22,460 / 228.4
+     - registered select, heads from a compact store
+   * - search, key select and groups
+     - 4,114 / 24,513 / 225.2
+     - 4,114 / 24,513 / 225.2
+     - none, kept for the exact rules
+   * - search, root
+     - 568 / 3,689 / 56.9
+     - 568 / 3,689 / 56.9
+     - none
+   * - free-slot search
+     - 77 / 447 / 2.4
+     - 77 / 447 / 2.4
+     - none
+   * - into all slots
+     - 2,717 / 16,657 / 298.9
+     - 2,017 / 12,370 / 218.9
+     - no index decoders, one next value for each half
+   * - one slot's own update logic
+     - 5,947 / 33,703 / 243.2
+     - 4,247 / 24,060 / 183.2
+     - no count incrementers, heads and tails without logic
+   * - slot storage and clock gates
+     - 4,272 / 110,445 / with reads
+     - 4,272 / 99,300 / with reads
+     - 20 bits a slot in latches
+   * - gated clock trees of the slots
+     - - / - / 95.9
+     - - / - / 80.9
+     - store gates in one block
+   * - skid, stage control, chunks, ports, queue
+     - 2,954 / 43,766 / 318.0
+     - 2,954 / 43,766 / 318.0
+     - none
+   * - added registers and control
+     - -
+     - 900 / 7,000 / 30.0
+     - 2a, fixes of the review
+   * - binner
+     - 34,009 / 321,628 / 2,182
+     - 30,009 / 287,000 / 1,762
+     -
+
+The estimated cut is 4,000 cells (12%), 34,600 um2 (11%) and 420 mm of wire (19%),
+against the draft's 2,490 cells and 283 mm. Of the top it is 7% of the cells and 8%
+of the wire.
+
+This is not a clear margin. The cells fall well short of a quarter, and the wire
+reaches a quarter only at the top of the estimate's spread. What stays is set by the
+rules. The tile compares and the hit reduction serve two lookups a cycle over every
+slot, and the search and the counts and spokes in flip-flops serve the exact closing
+choices. With the slot storage they hold about 42% of the revised binner's cells.
+
+Risks for the RTL
+~~~~~~~~~~~~~~~~~
+
+* The chain stores are the top's first latches. The scan check, the equivalence
+  check and the timer must all accept them, with the row gates forced on in test.
+* The match flags must follow the beats through stalls and the two-cycle double
+  close, or a forward is missed. The review's runs of rows 2, 3 and 11 cover this.
+* The search's eligibility now has five terms from three pipeline stages, and the
+  background tile compare can hold stage 1 behind a low-priority close.
+* The added cycle and the 2a registers lengthen the binner's stall paths into the
+  skid; ``spoke_ready`` stays registered.
+
+Not run: RTL, synthesis, layout, the testbench and equivalence of the revised
+structure.
+
 Review
 ------
 
@@ -249,9 +415,11 @@ design review on the same branch):
 * the chunk-mark rule needs every slot's count in one search, which the new
   structure no longer reads.
 
-The other eight are ambiguities of the draft that fail under one reading. We did not
-write RTL for the draft. With its estimated cut of 7% of the binner's cells and 13% of
-its wire, and about 10 of the 123 tracks of placed congestion within its reach, the
-draft does not cut the binner by a clear margin, and the slot-table reads are not
+The other eight are ambiguities of the draft that fail under one reading. The
+revised draft above fixes all twelve in its text; it was not reviewed again. We did
+not write RTL for either draft. With estimated cuts of 7% of the binner's cells and 13% of its
+wire (first draft) and 12% and 19% (revised draft), and about 10 of the 123 tracks
+of placed congestion within reach, neither draft cuts the binner by a clear
+margin, and the slot-table reads are not
 where the top's placed congestion now lies. The specification and the RTL stay as
 they are.
