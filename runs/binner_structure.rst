@@ -417,9 +417,8 @@ design review on the same branch):
 
 The other eight are ambiguities of the draft that fail under one reading. The
 revised draft above fixes all twelve in its text; it was not reviewed again. We did
-not write RTL for either draft. With estimated cuts of 7% of the binner's cells and 13% of its
-wire (first draft) and 12% and 19% (revised draft), and about 10 of the 123 tracks
-of placed congestion within reach, neither draft cuts the binner by a clear
-margin, and the slot-table reads are not
-where the top's placed congestion now lies. The specification and the RTL stay as
-they are.
+not write RTL for either draft. With estimated cuts of 7% of the binner's cells and
+13% of its wire (first draft) and 12% and 19% (revised draft), and about 10 of the
+123 tracks of placed congestion within reach, neither draft cuts the binner by a
+clear margin, and the slot-table reads are not where the top's placed congestion now
+lies. The specification and the RTL stay as they are.
