@@ -1,5 +1,88 @@
-Release run
-===========
+Release runs
+============
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 rests on one run of ``make signoff SIGNOFF_FLAGS=--record`` in a clean
+clone of commit 654b8b6 with an empty build folder. It built the partition (E5), the
+top (T23) and the late change (E9 in the T23 top) to GDS, ran the own checks, and
+then the sign-off command (1.6d) on the four configurations, each with
+``--record``. The run took 140 minutes and ended::
+
+    signoff: verdicts
+      SIGNOFF PASS psc_engine: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+      SIGNOFF PASS psc: 30 passed; not applicable: frozen, rebuilt, faults, record
+      SIGNOFF PASS psc_engine_eco: 29 passed; not applicable: macros, rebuilt, levels, faults, record
+      SIGNOFF PASS psc_eco: 31 passed; not applicable: rebuilt, faults, record
+    signoff: every level built, checked and SIGNOFF PASS
+
+The recorded figures equal those of release 1.0, so ``runs/signoff.csv`` did not
+change. Each configuration was then run again with ``--release``, each with an output
+folder of its own, on the same build::
+
+    SIGNOFF PASS psc_engine: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS psc: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS psc_engine_eco: 30 passed; not applicable: macros, rebuilt, levels, faults
+    SIGNOFF PASS psc_eco: 32 passed; not applicable: rebuilt, faults
+
+Both tops pass now that the locked limits hold no goal on the merge rate, which is
+defined at the partitions' pins and which sign-off's bench, seeing only the top's
+ports, cannot measure. The project's own merge runs hold it (2.000 before and after
+the late change).
+
+Own checks of the same run, all passing::
+
+    scan: all 4 chains pass
+    scan: all 21 chains pass
+    reset check: passes, 2296 clk and 1434 hclk samples, 264 requests, no unknown control output
+    latency check: passes, 1536 entries, 8 to 8 cycles from bin read to pixel write, bound 8
+    floorplan check: all 5 targets met
+    floorplan check: all 10 targets met
+    merge rate: 2.000 entries a cycle, at least 2.0, passes
+    flat timing: func  ss_100C_1v60  setup wns   0.897 ...  hold wns   0.530 ...  passes
+    flat timing: func  ff_n40C_1v95  setup wns   3.920 ...  hold wns   0.102 ...  passes
+    sram read hold: ff_n40C_1v95  200 outputs of 7 macros ... worst slack 0.231 ... passes
+
+After the late change::
+
+    scan: all 4 chains pass
+    scan: all 21 chains pass
+    merge rate: 2.000 entries a cycle, at least 2.0, passes
+    decay lag: no pixel decayed in the cycle of its buffer's take or the cycle after, in 3 runs
+    flat timing: func  ss_100C_1v60  setup wns   0.275 ...  hold wns   0.498 ...  passes
+    flat timing: func  ff_n40C_1v95  setup wns   3.934 ...  hold wns   0.083 ...  passes
+    sram read hold: ff_n40C_1v95  200 outputs of 7 macros ... worst slack 0.231 ... passes
+
+The SRAM read hold figures rest on the SRAMs' typical-only views and are estimates.
+The decay-lag assertion fails, as it must, when the load unit is made to see a take
+while it drains (``make decay-lag-check-eco-fault``).
+
+Missed and open
+~~~~~~~~~~~~~~~
+
+* Bench time: sign-off notes that the bench's runs took more than its 40 s budget in
+  every run of the release, on a machine that was running other jobs: 66 s
+  (``psc_engine``), 55 s (``psc``), 41 s (``psc_engine_eco``) and 43 s (``psc_eco``)
+  in the ``--record`` runs, and 50, 50, 43 and 52 s in the ``--release`` runs.
+  Sign-off still passes the bench check, but we count this
+  as a miss. The testbench is locked, and the same runs took about 33 s on an idle
+  machine in earlier runs.
+* The top's placed congestion aim (``signoff/pending``), the ECO's clock-leaf slew of
+  147.6 ps against 150 ps at tt, the partition's chains after the ECO (458 to 487
+  flops), the E9 partition's clock skew of 1.252 ns, and the mutant survivors listed
+  in ``tb/README.rst``.
+
+``make handoff`` on the same build passed 32 of 32 checks for each of the four view
+sets (``psc_engine``, ``psc``, ``psc_engine_eco``, ``psc_eco``). CI passed in a fresh
+clone of 8e6e20f with an empty ``HOME`` (8 passed, 0 failed, 609 s); the commits
+between 654b8b6 and 8e6e20f change documents and run records only.
+
+The top's DRC took 53 and 59 minutes in the ``--record`` runs (``psc``,
+``psc_eco``) and 61 and 59 minutes in the ``--release`` runs.
+
+Release 1.0
+-----------
 
 Release 1.0 rests on one run of ``make signoff SIGNOFF_FLAGS=--record`` in a clean
 clone of commit 761e444 with an empty build folder. It built the partition (E5),
@@ -10,7 +93,7 @@ an output folder of its own, on the same build. ``runs/signoff.csv`` is the
 record that the run wrote.
 
 Own checks
-----------
+~~~~~~~~~~
 
 ::
 
@@ -41,7 +124,7 @@ After the late change (``make checks-eco``, ``flat-timing-eco``, ``sram-hold-eco
 The SRAM read hold figures rest on the SRAMs' typical-only views and are estimates.
 
 Sign-off
---------
+~~~~~~~~
 
 ::
 
