@@ -274,6 +274,18 @@ merge-rate-check-eco: $(ECO_SRC)/patched
 	$(call merge_rate_run,$(addprefix $(ECO_SRC)/,$(RTL_SIM)),$(CHECKS)/eco_merge_rate,$(ECO_SRC)/)
 	$(call passed,$(CHECKS)/eco_merge_rate/sim.log,^merge rate: .* passes)
 
+# The fault of merge-rate-check-fault, planted in the patched copy.
+merge-rate-check-eco-fault: $(ECO_SRC)/patched
+	@rm -rf $(FAULTS)/eco_merge_rate
+	@mkdir -p $(FAULTS)/eco_merge_rate/rtl
+	cp $(ECO_SRC)/rtl/*.sv $(FAULTS)/eco_merge_rate/rtl/
+	sed -i 's/if (!paired & (straight | crossed)) begin/if (1'"'"'b0 \& (straight | crossed)) begin/' \
+	  $(FAULTS)/eco_merge_rate/rtl/psc_scheduler_stream.sv
+	@grep -q "if (1'b0 & (straight | crossed))" $(FAULTS)/eco_merge_rate/rtl/psc_scheduler_stream.sv \
+	  || { echo "$@: the fault was not planted"; exit 1; }
+	$(call merge_rate_run,$(addprefix $(FAULTS)/eco_merge_rate/rtl/,$(notdir $(RTL_SIM))),$(FAULTS)/eco_merge_rate,$(ECO_SRC)/)
+	$(call refuted,$(FAULTS)/eco_merge_rate/sim.log,^merge rate: .* FAILS)
+
 # DECAY LAG AFTER THE ECO
 # The patched decay unit holds level + amount per tile buffer one cycle behind
 # the level and amount. An assertion in the patched load unit holds that no
@@ -310,10 +322,10 @@ decay-lag-check-eco-fault: $(ECO_SRC)/patched
 	$(call refuted,$(DECAY_LAG_FAULT)/floor.log,$(call sim_assertion_failed,psc_engine_load.sv))
 
 checks-eco: scan-check-engine-eco scan-check-top-eco merge-rate-check-eco decay-lag-check-eco
-checks-fault: scan-check-engine-eco-fault decay-lag-check-eco-fault
+checks-fault: scan-check-engine-eco-fault decay-lag-check-eco-fault merge-rate-check-eco-fault
 
 .PHONY: scan-check-engine-eco scan-check-top-eco scan-check-engine-eco-fault merge-rate-check-eco checks-eco \
-  decay-lag-check-eco decay-lag-check-eco-fault
+  decay-lag-check-eco decay-lag-check-eco-fault merge-rate-check-eco-fault
 
 # TARGETS
 eco-engine: $(ECO_ENGINE)/final.gds $(ECO_ENGINE)/final.v $(ECO_ENGINE_VIEWS) $(ECO_ENGINE_REPORTS) $(ECO_ENGINE_EQUIVALENCE)/equivalent
