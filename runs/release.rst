@@ -76,7 +76,10 @@ Missed and open
 ``make handoff`` on the same build passed 32 of 32 checks for each of the four view
 sets (``psc_engine``, ``psc``, ``psc_engine_eco``, ``psc_eco``). CI passed in a fresh
 clone of 8e6e20f with an empty ``HOME`` (8 passed, 0 failed, 609 s); the commits
-between 654b8b6 and 8e6e20f change documents and run records only.
+between 654b8b6 and 8e6e20f change documents and run records only. A later commit
+adds ``make merge-rate-check-eco-fault``, which reads 1.000 and fails with the
+stream's pairs of engines disabled in the patched copy, as it must; it ran in the
+working tree, not in the release clone.
 
 The top's DRC took 53 and 59 minutes in the ``--record`` runs (``psc``,
 ``psc_eco``) and 61 and 59 minutes in the ``--release`` runs.
