@@ -6,11 +6,13 @@ import re
 import sys
 
 REPEATER = re.compile(r'sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)')
+PLACE = re.compile(r'\+\s*(?:PLACED|FIXED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)')
 POINT = re.compile(r'\(\s*(\*|-?\d+)\s+(\*|-?\d+)(?:\s+-?\d+)?\s*\)')
 
 
 def read_def(path):
     masters = {}
+    places = {}
     nets = {}
     units = 1000
     section = None
@@ -27,8 +29,15 @@ def read_def(path):
                 section = words[0]
             elif words[0] == 'END' and len(words) > 1 and words[1] == section:
                 section = None
-            elif section == 'COMPONENTS' and words[0] == '-':
-                masters[words[1]] = words[2]
+            elif section == 'COMPONENTS':
+                if words[0] == '-':
+                    masters[words[1]] = words[2]
+                    current = words[1]
+                place = PLACE.search(line)
+                if current and place:
+                    places[current] = (int(place.group(1)), int(place.group(2)))
+                if line.rstrip().endswith(';'):
+                    current = None
             elif section == 'NETS':
                 if words[0] == '-':
                     current = words[1]
@@ -45,7 +54,7 @@ def read_def(path):
                 if line.rstrip().endswith(';'):
                     nets[current]['length'] = wire_length(' '.join(text)) / units
                     current = None
-    return masters, nets
+    return masters, nets, places, units
 
 
 def wire_length(text):
@@ -61,14 +70,113 @@ def wire_length(text):
     return total
 
 
+def read_lef(paths):
+    cells = {}
+    for path in paths:
+        macro = None
+        pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == 'MACRO':
+                    macro = words[1]
+                    cells[macro] = {'area': 0.0, 'outputs': set()}
+                elif macro and words[0] == 'SIZE':
+                    cells[macro]['area'] = float(words[1]) * float(words[3])
+                elif macro and words[0] == 'PIN':
+                    pin = words[1]
+                elif macro and pin and words[0] == 'DIRECTION' and words[1].startswith('OUTPUT'):
+                    cells[macro]['outputs'].add(pin)
+                elif words[0] == 'END' and len(words) > 1 and words[1] == pin:
+                    pin = None
+                elif words[0] == 'END' and len(words) > 1 and words[1] == macro:
+                    macro = None
+    return cells
+
+
+def report_units(masters, nets, places, units, cells):
+    """Cells, area, repeaters and wire of each unit, a gate counted in the unit of the
+    registers, macros or ports that its fan-out reaches. A DEF without routes gives
+    the half perimeter of each net's cells instead of its wire."""
+    placed = {inst: master for inst, master in masters.items()
+              if master.startswith('sky130_fd_sc_hd__')
+              and not re.match(r'sky130_fd_sc_hd__(fill|tap|decap)', master)}
+    missing = sorted({master for master in placed.values() if master not in cells})
+    if missing:
+        sys.exit('no LEF macro for ' + ', '.join(missing[:5]))
+    unit = {}
+    for inst in masters:
+        match = re.match(r'\\?(u_[a-z_]+?)\d*\.', inst) or re.match(r'\\?(u_[a-z_]+?)\d*$', inst)
+        if match:
+            unit[inst] = match.group(1)
+    driver = {}
+    sinks = collections.defaultdict(list)
+    for name, net in nets.items():
+        for inst, pin in net['pins']:
+            if inst == 'PIN':
+                continue
+            if inst in placed and pin in cells[placed[inst]]['outputs']:
+                driver[name] = inst
+        for inst, pin in net['pins']:
+            if inst == 'PIN':
+                sinks[name].append('port')
+            elif driver.get(name) != inst:
+                sinks[name].append(inst)
+    fanout = collections.defaultdict(list)
+    for name, inst in driver.items():
+        fanout[inst] += sinks[name]
+    # Each round gives a gate the unit that most of its loads have.
+    for _ in range(200):
+        votes = {}
+        for inst in placed:
+            if inst in unit:
+                continue
+            count = collections.Counter('top ports' if load == 'port' else unit.get(load)
+                                        for load in fanout[inst])
+            count.pop(None, None)
+            if count:
+                votes[inst] = count.most_common(1)[0][0]
+        if not votes:
+            break
+        unit.update(votes)
+    rows = collections.defaultdict(lambda: [0, 0.0, 0, 0.0])
+    for inst, master in placed.items():
+        row = rows[unit.get(inst, 'no load')]
+        row[0] += 1
+        row[1] += cells[master]['area']
+        row[2] += bool(REPEATER.match(master))
+    routed = any(net['length'] for net in nets.values())
+    for name, net in nets.items():
+        length = net['length']
+        if not routed:
+            points = [places[inst] for inst, pin in net['pins'] if inst in places]
+            if len(points) > 1:
+                xs, ys = zip(*points)
+                length = (max(xs) - min(xs) + max(ys) - min(ys)) / units
+        rows[unit.get(driver.get(name), 'ports and macros')][3] += length
+    print('wire:', 'routed' if routed else 'half perimeter of the placed cells')
+    total = [sum(row[i] for row in rows.values()) for i in range(4)]
+    print(f'{"unit":24s} {"cells":>7s} {"area (um2)":>11s} {"repeaters":>9s} {"wire (mm)":>10s}')
+    for name, row in sorted(rows.items(), key=lambda item: -item[1][1]):
+        print(f'{name:24s} {row[0]:7d} {row[1]:11.0f} {row[2]:9d} {row[3] / 1000:10.1f}')
+    print(f'{"total":24s} {total[0]:7d} {total[1]:11.0f} {total[2]:9d} {total[3] / 1000:10.1f}')
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('def_file')
     parser.add_argument('--top', type=int, default=15)
+    parser.add_argument('--units', nargs='+', metavar='LEF',
+                        help='report cells, area, repeaters and wire by unit instead')
     args = parser.parse_args()
-    masters, nets = read_def(args.def_file)
+    masters, nets, places, units = read_def(args.def_file)
     if not nets:
         sys.exit('no nets in ' + args.def_file)
+    if args.units:
+        report_units(masters, nets, places, units, read_lef(args.units))
+        return
 
     # Join nets through repeaters: the input net and the output net of a
     # buffer belong to one logical net.
