@@ -6,6 +6,8 @@ import re
 import sys
 
 REPEATER = re.compile(r'sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)')
+# Buffers and inverters that the layout adds carry names of its own.
+ADDED_REPEATER = re.compile(r'sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv|bufinv|dlygate|dlymetal|clkdlybuf)')
 PLACE = re.compile(r'\+\s*(?:PLACED|FIXED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)')
 POINT = re.compile(r'\(\s*(\*|-?\d+)\s+(\*|-?\d+)(?:\s+-?\d+)?\s*\)')
 
@@ -146,7 +148,7 @@ def report_units(masters, nets, places, units, cells):
         row = rows[unit.get(inst, 'no load')]
         row[0] += 1
         row[1] += cells[master]['area']
-        row[2] += bool(REPEATER.match(master))
+        row[2] += bool(ADDED_REPEATER.match(master) and not re.match(r'\\?(_\d+_|u_)', inst))
     routed = any(net['length'] for net in nets.values())
     for name, net in nets.items():
         length = net['length']
@@ -164,16 +166,75 @@ def report_units(masters, nets, places, units, cells):
     print(f'{"total":24s} {total[0]:7d} {total[1]:11.0f} {total[2]:9d} {total[3] / 1000:10.1f}')
 
 
+def report_repeaters(masters, nets, cells):
+    """Added repeaters by the loads of the net they serve, each followed back to the
+    first cell that is not a repeater."""
+    driver = {}
+    output = {}
+    inputs = collections.defaultdict(list)
+    for name, net in nets.items():
+        for inst, pin in net['pins']:
+            master = masters.get(inst, '')
+            if master in cells and pin in cells[master]['outputs']:
+                driver[name] = inst
+                output[inst] = name
+    for name, net in nets.items():
+        for inst, pin in net['pins']:
+            if driver.get(name) != inst:
+                inputs[inst].append(name)
+
+    def added(inst):
+        return bool(ADDED_REPEATER.match(masters.get(inst, ''))) and not re.match(r'\\?(_\d+_|u_)', inst)
+
+    def loads(name, depth=0):
+        count = 0
+        repeaters = 0
+        for inst, pin in nets[name]['pins']:
+            if inst == 'PIN' or driver.get(name) == inst:
+                continue
+            if added(inst) and inst in output and depth < 100:
+                more, chain = loads(output[inst], depth + 1)
+                count += more
+                repeaters += chain + 1
+            else:
+                count += 1
+        return count, repeaters
+
+    bounds = [(2, '1 to 2'), (8, '3 to 8'), (32, '9 to 32'), (128, '33 to 128'), (None, 'over 128')]
+    rows = {label: [0, 0] for _, label in bounds}
+    covered = 0
+    for name, inst in driver.items():
+        if added(inst):
+            continue
+        count, repeaters = loads(name)
+        if not repeaters:
+            continue
+        label = next(label for bound, label in bounds if bound is None or count <= bound)
+        rows[label][0] += 1
+        rows[label][1] += repeaters
+        covered += repeaters
+    total = sum(added(inst) for inst in masters)
+    print(f'{"loads":10s} {"nets":>6s} {"repeaters":>9s}')
+    for _, label in bounds:
+        print(f'{label:10s} {rows[label][0]:6d} {rows[label][1]:9d}')
+    print(f'{total - covered} of {total} repeaters are fed by ports, macros or no traced driver')
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('def_file')
     parser.add_argument('--top', type=int, default=15)
     parser.add_argument('--units', nargs='+', metavar='LEF',
                         help='report cells, area, repeaters and wire by unit instead')
+    parser.add_argument('--repeaters', nargs='+', metavar='LEF',
+                        help='report added repeaters by the loads of their nets instead')
     args = parser.parse_args()
     masters, nets, places, units = read_def(args.def_file)
     if not nets:
         sys.exit('no nets in ' + args.def_file)
+    if args.repeaters:
+        report_repeaters(masters, nets, read_lef(args.repeaters))
+        return
     if args.units:
         report_units(masters, nets, places, units, read_lef(args.units))
         return
