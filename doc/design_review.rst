@@ -213,3 +213,330 @@ read arrives at 8.03 ns and leaves about 3.7 ns inside the partition, the 8-cycl
 chain holds as staged, the partition's 1% drop is easily met from its met4 pins,
 and a revisit cannot overtake the write-back of the same tile through the
 round-robin arbiter.
+
+Review of the binner restructuring (stage 2a)
+---------------------------------------------
+
+The proposal is the draft section "Binner pipeline" of the specification, kept on
+the branch ``binner-rework`` with its revision. It was not built: its estimated cut
+was no clear margin, and a bound built at placement (run S2 in "Binner state
+structure" of the run records) found the registered reads at its core no smaller
+than T23's binner. The findings stay here so that a later change of the binner
+starts from them. The covering tests below were specified and not written.
+
+We worked the proposed binner pipeline through 14 cases, cycle by cycle, against
+the rest of the specification. A beat is in stage 1 in cycle t, in stage 2a in
+t+1 and in stage 2b in t+2. Slot names (s, u, b, c, f) and tile names (T, U, A, B)
+are for the example only. Every row below is shown by a failing case. Rows marked
+"ambiguity" fail under one of two readings that the text allows.
+
+Most covering tests use the same two checks. The first check compares the image
+with the reference model once the design is idle. The second check is a bin
+scoreboard at the binner's outputs. It requires that every entry written to a bin
+SRAM is counted in exactly one closed bin, that ``close_tile`` and ``close_scan``
+are those of the bin's samples, and that no chunk is owned by two bins or freed
+twice. Every test is run at ``NUM_BINS`` 32 and 56.
+
+Findings
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 26 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covering test
+   * - 1
+     - Eviction tile is overwritten. The table lists one ``evict_tile`` register,
+       loaded in stage 1. Take a split beat whose two samples both fall in new tiles
+       while no slot is free. In t sample 0 evicts c0 (old tile A) and
+       ``evict_tile`` becomes A. In t+1 sample 1 evicts c1 (old tile B) and
+       ``evict_tile`` becomes B. In t+2 sample 0's close is read in 2b and is
+       pushed with tile B, so tile A's entries are merged into tile B. Two
+       evicting beats in consecutive cycles fail the same way. The 2a row of the
+       stage table ("the candidate's tile taken") also contradicts the text, which
+       reads the tile in stage 1. A tile read in 2a through the sample's select
+       would return the new tile, which stage 1 has already written.
+     - serious
+     - State that the evicted tile is read from the directory in stage 1, before
+       the update, and travels with its sample through 2a into 2b (one register
+       per stage). Correct the 2a row of the stage table to match.
+     - Directed run with the table full (``PASS_SPOKES`` 255) and a spoke that
+       crosses a tile corner into two untouched tiles within one beat. A second
+       run has two evicting beats back to back. Both runs use the image check and
+       the scoreboard on ``close_tile``.
+   * - 2
+     - Ambiguity. A reset by one half is not forwarded to the other half. Beat B1
+       in t has sample 0 in T (slot s, ``count0`` 128) and sample 1 in U. Beat B2
+       in t+1 has sample 0 in U and sample 1 in T. In t+2 B1 closes s as full in
+       2b and resets both halves of s. In the same cycle B2 reads half 1 of s in
+       2a. If the forward compares only selects of the same half (``select1``
+       against ``select1``), B2 reads the stale ``count1`` (say 37) and tail. In
+       t+3 B2 writes its entry into a chunk that now belongs to the closed bin,
+       past that bin's count, so the entry is lost. The reopened bin then claims
+       38 entries in half 1 with no valid head.
+     - serious
+     - State that the forward is by slot. A read of either half takes the values
+       written back to that slot in the same cycle by either half, including a
+       close's reset of both halves.
+     - Directed run in which a full close in half 0 is followed at once by a beat
+       whose sample 1 falls in the same tile. Repeat with the halves swapped, and
+       with a close as passed and an eviction in place of the full close.
+       Scoreboard and image check.
+   * - 3
+     - Two closes in one 2b cycle. The directory has no counts, so stage 1 cannot
+       split a beat for a full close. Beat B in t has sample 0 in T (slot s,
+       ``count0`` 128) and sample 1 in U (slot u, ``count1`` 128). Stage 1 sees
+       two hits and does not split. In t+2 both halves close different bins, but
+       the close read takes exactly one slot (half 0's). Bin u's close is never
+       read or pushed, so its 128 entries are lost and its 8 chunks leak. The same
+       happens when one half closes as passed or by eviction and the other closes
+       as full.
+     - serious
+     - State that 2b splits such a beat. Half 0 closes, writes back and pushes in
+       the first cycle. Half 1 does so in the next cycle, with 2a and stage 1
+       held. State that the close queue takes one push a cycle.
+     - Directed run at full density in which two tiles reach 128 entries in
+       opposite halves and a beat then crosses their common border. Scoreboard
+       (both bins closed, 128 entries each) and image check.
+   * - 4
+     - Ambiguity. The other half's entry is not placed when one half closes the
+       shared bin. Beat B in t has both samples in T (slot s, ``count0`` 128,
+       ``count1`` 37). In t+2 half 0 closes s as full, and the close read takes
+       ``count1`` 37 "before the write-back". Half 1 is not full and would append
+       sample 1 at the old tail. If the reset wins, that entry lies past the
+       closed bin's count and is lost. If the increment wins, the reopened bin
+       keeps the old half-1 chain, and its chunks are read and freed twice.
+     - serious
+     - State that when either half closes the bin that both samples share, both
+       entries go to the reopened bin, and each half takes a fresh chunk.
+       Alternatively, state that the closed bin includes the other half's entry
+       and that ``close_count`` and ``close_mask`` include it.
+     - Directed run with one tile at 128 entries in half 0 and a beat with both
+       samples in it. Repeat with the halves swapped. Scoreboard on
+       ``close_count0`` and ``close_count1`` and image check.
+   * - 5
+     - Eligibility ignores stage 1. Only a slot with a sample in 2a or 2b is
+       excluded, and ``candidate_select`` is registered. Take beat B in t whose
+       sample 0 hits the winner c (its first touch after several spokes) while
+       sample 1 falls in a new tile with no free slot. Sample 1 evicts c in the
+       same stage-1 cycle. Both selects name c, so sample 0's entry goes into the
+       bin of sample 1's tile. In a second case a sample hits a due bin b in
+       stage 1 in the cycle that the search registers b as the background bin. If
+       b's close is read in t+1, the sample writes its entry in t+2, after the
+       close, and the entry is lost.
+     - serious
+     - Extend the rule so that a slot hit or taken in stage 1, in the search's
+       cycle or in the cycle the winner is used, is not eligible. Stage 1 never
+       evicts a slot that the other sample of the beat hits.
+     - Run with ``PASS_SPOKES`` 1 and repeated spokes at one azimuth, so that
+       bins are due while samples return to them. A second run fills the table
+       and crosses a corner from an old tile into a new one. Scoreboard and an
+       assertion that no close or eviction takes a slot with a sample in stage 1,
+       2a or 2b.
+   * - 6
+     - Ambiguity. A background close is not protected while it waits. Its close
+       read has the lowest priority, but the text does not say when the bin
+       leaves the directory. Let b be due and the winner, so that
+       ``background_select`` is b in t, and let 2b hold a half-0 full close in t.
+       In t a sample in a new tile with no free slot evicts ``candidate_select``,
+       which is still b. The old bin b is then read and pushed by the background
+       close in t+1 and again by the eviction in t+2, so its chunks are visited
+       and freed twice. If instead the background close frees b's directory entry
+       when it is loaded, a new tile takes b in t+1 and writes b's contents in
+       t+3. With half closes in t+1 to t+3, the delayed close read returns the new
+       bin.
+     - serious
+     - State that a bin in the background register stays valid in the directory,
+       is neither free nor evictable, and leaves the directory in the cycle of its
+       close read. Alternatively, state that an eviction of that slot takes over
+       the background close.
+     - Run with ``NUM_BINS`` 32, the table full and ``PASS_SPOKES`` 4, so that
+       due bins are also eviction winners, with full closes timed into the same
+       cycles. Scoreboard (no bin closed twice, no chunk freed twice) and image
+       check.
+   * - 7
+     - Ambiguity. The register table omits what stage 1 hands to 2b besides the
+       selects. It omits the sample's scan and, for each half, whether the slot is
+       opened (free slot, eviction) or closed as passed. The current bit is
+       overwritten in stage 1, so 2b cannot find the passed case again. Take a
+       beat of scan s in t that opens a bin in slot f and the first beat of scan
+       s+1 in t+1. If 2b writes the binner's present scan in t+2, slot f records
+       s+1. The next sample of scan s+1 in that tile closes f as passed with
+       ``close_scan`` s+1. The scheduler then decays before merging the scan-s
+       entry, whereas the model merges it before the decay.
+     - serious
+     - List the per-half registers carried from stage 1 through 2a into 2b. These
+       are the entry, the sample's scan, and a flag for a bin opened or closed as
+       passed. State that 2b writes the carried scan.
+     - Directed run with ``DECAY_STEP`` above 0 in which a spoke that opens a new
+       tile in its last beat is followed at once by the first spoke of the next
+       scan over the same tile. Image check and scoreboard on ``close_scan``.
+   * - 8
+     - Ambiguity with deadlock. A stalled 2b may never push a close. Take SRAM 0
+       with all 32 chunks held by open bins, for example when four beats take
+       chunks 29 to 32 in consecutive cycles before the mark close is read. Bin s
+       has 128 entries in half 0. In t its 129th entry is in 2b and finds no free
+       chunk. If the push waits for the write-back, s's 8 chunks are never
+       released. The close read priority keeps half 0's select, so the
+       background (mark) close cannot go either. No chunk ever returns and the
+       binner stops.
+     - moderate
+     - State that a beat stalled on no free chunk pushes its own close first and
+       then waits only for the chunk of the reopened bin. State also that a
+       background close may be read and pushed in stall cycles.
+     - Directed run that drives four chunk takes in SRAM 0 in four consecutive
+       cycles from 28 held, with the largest bin at 128 entries. A watchdog
+       checks that ``spoke_ready`` recovers. Image check.
+   * - 9
+     - The chunk mark contradicts the structure. The mark close takes "the bin
+       with the most entries in that SRAM", which compares the count of a half in
+       every slot in one search. The new text says that counts are contents and
+       are read only through registered one-hot selects. With 29 chunks held, s
+       at 100 entries and u at 40 in half 0, the rule requires s. An
+       implementation that follows the new text cannot make that choice.
+     - moderate
+     - Either add a per-half chunk or entry count to the directory, updated from
+       2b, or state that the search keeps a read of the counts across every slot
+       and give up that part of the claimed cut.
+     - Directed run that holds more than 28 chunks of one SRAM in bins of unequal
+       size. An assertion checks that each mark close takes a bin with the most
+       entries in that SRAM.
+   * - 10
+     - The chunk mark wait has no stated start. If the 4 cycles run from the
+       mark close's selection, and half closes delay its close read by 3 cycles,
+       the held count still shows more than 28 when the wait ends. A second bin is
+       then closed that the rule ("one bin at a time until the mark is met
+       again") does not close.
+     - minor
+     - State that the wait runs from the cycle of the mark close's push.
+     - The run of row 9 with full closes timed into the cycles after a mark
+       selection. An assertion checks that a mark close is made only while the
+       settled held count is above 28.
+   * - 11
+     - Ambiguity. A stall "holds stage 2a and then stage 1". If stage 1 is held a
+       cycle later than 2a, then in the first stall cycle t the beat in stage 1
+       moves into 2a over the held beat, whose selects are lost.
+     - minor
+     - State that a stall in 2b holds 2a and stage 1 in the same cycle, and that
+       the input skid absorbs the registered ``spoke_ready``.
+     - Run with the scheduler's ``close_ready`` held low until the close queue is
+       full, under dense back-to-back beats. Scoreboard (no entry lost) and image
+       check.
+   * - 12
+     - Ambiguity. The text says both that an entry is "written to its bin SRAM at
+       the end of stage 2b" and that the write is "registered" in 2b. If the
+       register is a flop in front of the macro, the macro captures the write at
+       the end of t+3. A close pushed in t+2 shows ``close_valid`` in t+3, before
+       the write. This applies to any close whose bin takes an entry in the same
+       2b cycle, as under the second reading of row 4.
+     - minor
+     - State that the macro's port 0 is driven from the 2b registers and captures
+       at the edge that ends 2b, and that ``close_valid`` rises no earlier than
+       the next cycle (no bypass of the close queue).
+     - An assertion in every run that each entry of a bin was captured by its bin
+       SRAM before the first cycle in which that bin's ``close_valid`` is high.
+
+Cases worked
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20
+
+   * - case
+     - rows
+   * - back-to-back samples into one bin
+     - none (the forward covers it)
+   * - two samples of one beat in one tile
+     - 4
+   * - two samples of one beat in two tiles
+     - 2, 3
+   * - the 129th entry of a half (full close)
+     - 2, 3, 4, 8
+   * - the chunk mark (more than 28 of 32 chunks)
+     - 8, 9, 10
+   * - passed bins closed oldest first
+     - 5, 6
+   * - eviction when no slot is free
+     - 1, 5, 6
+   * - a sample of a later scan on a bin of an earlier scan
+     - 2, 7
+   * - the split beat
+     - 1
+   * - a full close queue stalling the binner
+     - 8, 11
+   * - reset in mid-spoke
+     - none
+   * - ``NUM_BINS`` at 32 and 56
+     - none of its own (rows 1 and 6 are most frequent at 32)
+   * - an entry written before the scheduler sees its bin
+     - 4, 5, 12
+   * - two samples a cycle
+     - none (row 3's fix costs one cycle only on a double close)
+
+Resolution in the revised draft
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The revised draft of "Binner pipeline" fixes every row in its text. Where a row
+offered two fixes, the table names the one taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 66
+
+   * - row
+     - fix in the revised draft
+   * - 1
+     - Stage 1 reads the evicted bin's tile through ``candidate_select`` and its scan
+       before the directory update. ``closed_tile`` and ``closed_scan`` have one copy
+       in 2a and one in 2b and travel with the beat. The 2a row of the stage table no
+       longer reads a tile.
+   * - 2
+     - Forwards are by slot. A 2a read takes the values that either half writes back
+       to its slot in 2b, a close's reset of both halves included, and a chain row
+       being written takes the write register. A beat held in 2a repeats its read.
+   * - 3
+     - 2b takes two cycles when its halves close two bins. Half 0 reads, pushes and
+       resets first, half 1 in the next cycle, with 2a and stage 1 held. The close
+       queue takes one push a cycle.
+   * - 4
+     - First fix. The shared bin is closed once before either entry. Both entries go
+       to the reopened bin with a fresh chunk each, and the close counts are those
+       before the beat.
+   * - 5
+     - Eligibility is stated in full: valid, not in the background register, no
+       sample in 2a or 2b in the search's first cycle, and refused if touched in
+       stage 1 in that cycle, the next or the cycle of use. Stage 1 never evicts or
+       loads into the background register a slot that either sample hits.
+   * - 6
+     - A bin leaves the directory when it is loaded into the background register, so
+       it cannot be hit, evicted or searched. Its slot is not free until the cycle
+       after its close read, and a sample of its tile waits in stage 1 until then.
+   * - 7
+     - The carried registers are listed (selects, entries, ``beat_scan``, opened,
+       passed and evicted flags, closed tile and scan). Stage 1 writes a new bin's
+       scan from ``beat_scan``, and the close table gives the scan of each close.
+   * - 8
+     - A half pushes its own close before it waits for a chunk. The background close
+       takes the port in any cycle with no half close left to push, stall cycles
+       included.
+   * - 9
+     - First fix. Both counts are directory fields written from 2b, and the search
+       reads them across every eligible slot. The text says why a running maximum
+       cannot replace that search.
+   * - 10
+     - The wait runs from the push. After a mark close pushed in cycle t the next is
+       selected no earlier than t + 4, from a search begun with the lowered held
+       count, and only while that count is above 28.
+   * - 11
+     - A stall in 2b holds 2a and stage 1 in the same cycle, and the input skid
+       takes the beat accepted in that cycle.
+   * - 12
+     - Port 0 is driven from registers loaded at the edge that ends 2b, and the macro
+       captures at the end of the write cycle. The queue is not bypassed, and a
+       closing bin takes no entry of the beat that closes it, so its last entry is
+       captured by the end of the push cycle.
