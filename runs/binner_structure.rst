@@ -4,8 +4,9 @@ Binner state structure
 The binner at 48 bins is the largest unit of the top, and runs T19 to T23 left the
 placed congestion aim open with the slot-table reads named as the cause. Before
 changing its RTL we measured which reads of the slot table cost the cells and the
-wire in run T23, and chose a new pipeline from that. No RTL was changed and nothing
-was synthesized or laid out for this record.
+wire in run T23 (M1), drafted a new pipeline from that, and then built and placed two
+changes of the RTL (S1, S2, under "Built and placed" below). None of them is in the
+released design.
 
 Measurement
 -----------
@@ -422,3 +423,165 @@ not write RTL for either draft. With estimated cuts of 7% of the binner's cells 
 123 tracks of placed congestion within reach, neither draft cuts the binner by a
 clear margin, and the slot-table reads are not where the top's placed congestion now
 lies. The specification and the RTL stay as they are.
+
+Built and placed
+----------------
+
+The drafts were estimates. To measure instead, we built two changes of the RTL and
+took each through synthesis and placement with T23's floorplan and settings
+(``make top-reports``), at placement seeds 1 and 2. Cells, cell area, repeaters and
+wire by unit come from ``scripts/wire_classes.py --units`` on
+``6_place_detail.def``, which counts a gate in the unit that its fan-out reaches and
+gives the half perimeter of each net as its wire. Repeaters are the buffers and
+inverters that the layout added. On T23's placed top this count gives the binner
+34,325 cells and 323,069 um2, close to M1's 34,009 and 321,628.
+
+* S1 (branch ``binner-onehot``, commit 45320b4) is a third structure. Every select
+  of the slot table is kept as a one-hot register: the two stage-2 slots, the
+  background slot, the two free-slot registers and the search's winner. No slot
+  decodes an index and no hit line is encoded, which M1 named as the cost of the
+  late selects. The behaviour is the same cycle for cycle. All 11 bench runs pass
+  in Verilator, and the workload run takes 68,555 cycles as before.
+* S2 (branch ``binner-read-bound``, commit de97a1c) bounds both drafts. Their core
+  is a registered read. S2 puts registers behind the stage-2 read of counts and
+  tails and in front of the close snapshot's select, on top of S1, and leaves out
+  the forwards that a working pipeline needs. It is not a working design and the
+  bench was not run on it. It shows what those registers change at placement.
+
+.. list-table:: Placed binner, T23 floorplan and settings (seed 1 / seed 2)
+   :header-rows: 1
+
+   * - run
+     - cells
+     - cell area (um2)
+     - repeaters
+     - wire, half perimeter (mm)
+     - top: edges (tracks) over
+     - top: setup / hold ss / hold ff (ns)
+   * - T23
+     - 34,325 / 34,726
+     - 323,069 / 322,918
+     - 11,768 / 11,771
+     - 1,988 / 1,997
+     - 114 (123) / 61 (65)
+     - +0.914 / +0.519 / +0.127, and +0.989 / +0.435 / +0.135
+   * - S1
+     - 35,291 / 34,191
+     - 331,289 / 326,906
+     - 12,085 / 11,389
+     - 1,984 / 1,865
+     - 37 (45) / 96 (105)
+     - +0.745 / +0.517 / +0.141, and +0.166 / +0.144 / +0.072
+   * - S2
+     - 34,990 / 34,955
+     - 328,840 / 329,057
+     - 11,882 / 11,978
+     - 1,953 / 1,944
+     - 99 (101) / 14 (19)
+     - +1.257 / +0.490 / +0.129, and +0.468 / +0.201 / +0.098
+
+Over the two seeds S1 changes the binner by +0.6% in cells, +1.9% in cell area and
+-3.4% in wire, and S2 by +1.3%, +1.8% and -2.2%. The one-hot registers add 252
+flip-flops (34,504 synthesized cells against 34,013), and the gates that they save
+are fewer than the cells they take. S2's registers take the timing pressure off the
+reads (placed setup +1.257 ns against +0.914 ns at seed 1), but that buys no area,
+for the reason below. Neither is a clear margin, so neither was adopted.
+
+The placed congestion moved between 19 and 123 tracks in these six runs, with two
+netlists that differ only in registers and one that is T23's own. The same netlist
+gave 123 tracks at seed 1 and 65 at seed 2. One placement cannot rank a change
+whose effect on the congestion is smaller than that.
+
+Where the placed area comes from
+--------------------------------
+
+The binner synthesizes to 19,810 cells and 230,330 um2 (T23's ``3_scan.def``), of
+which the slot flip-flops and their clock gates are 110,445 um2. Placement adds
+14,500 cells and 93,000 um2, 11,768 of the cells repeaters. Timing-driven placement
+makes the top's first repair at an overflow of about 0.32::
+
+    [INFO GPL-0107] Timing-driven: repair_design delta area: 96817.856 um^2 (+80.71%)
+
+Two flow trials on T23's netlist (F1, F2, branch ``flow-trial``, not kept) show what
+that repair is for:
+
+* F2 placed the top with the core clock at 25 ns instead of 12.5 ns. The repair
+  added 97,984 um2 (+80.9%) and the binner came to 32,994 cells and 313,215 um2. So
+  the repair is for slew and load, not for the clock.
+* F1 left the netlist alone during placement (``-keep_resize_below_overflow 0``)
+  and let the repair stage fix it afterwards. It found 6,932 slew and 1,394
+  capacitance violations, inserted 11,996 buffers for them and 13,866 more in setup
+  repair. The binner came to 32,848 cells and 317,464 um2, and the top to 270 edges
+  over by 316 tracks.
+
+The repeaters of T23 stand mostly on short nets stretched over the placed area.
+``scripts/wire_classes.py --repeaters`` follows each repeater back to the first
+standard cell that is not one, and counts it by the loads of that cell's net. This
+covers 18,541 of the top's 22,791 repeaters. The other 4,250 are fed by ports, SRAMs
+and partitions, or by no driver that the trace finds.
+
+.. list-table:: Repeaters of T23's placed top by loads of the net they serve
+   :header-rows: 1
+
+   * - loads
+     - nets
+     - repeaters
+   * - 1 to 2
+     - 4,426
+     - 5,327
+   * - 3 to 8
+     - 4,196
+     - 8,345
+   * - 9 to 32
+     - 1,006
+     - 3,284
+   * - 33 to 128
+     - 116
+     - 1,394
+   * - over 128
+     - 3
+     - 191
+
+The broadcasts into every slot (33 loads or more) take under 1,600 repeaters. The
+rest follow from the wire lengths at the top's placement density of 0.35 and the
+binner's padding of three sites, with the slew limit of 0.5 ns at the slow corner.
+
+Outcome
+-------
+
+Three structures were tried, and none cut the binner's cells and wire by a clear
+margin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - structure
+     - binner cells / area / wire against T23
+     - how measured
+   * - 1
+     - draft: registered one-hot selects, stage 2 split into a read and a write
+     - -7% / not estimated / -13%
+     - estimate from M1; the review found 12 faults
+   * - 2
+     - revised draft: the faults fixed, heads and tails in latch stores, next counts
+       once per half
+     - -12% / -11% / -19%
+     - estimate from M1; its registered reads bounded by S2 at +1.3% / +1.8% / -2.2%
+   * - 3
+     - one-hot selects in place, no added cycle (S1)
+     - +0.6% / +1.9% / -3.4%
+     - built, bench passed, placed at two seeds
+
+What sets the binner's size is fixed by the rules it keeps: 3,840 slot bits in scan
+flip-flops, two lookups a cycle over every slot, the exact "most entries" and "most
+spokes" searches, and the repeaters that its spread needs at the slow corner. The
+reads that the drafts move hold about a quarter of the placed binner, and moving them
+into registers did not shrink them. Release 1.0.1 therefore stays the release, with
+``NUM_BINS`` at 48 and the placed totals of "Open bins against the block's size"
+(66,064 at 32, 76,464 at 48, 81,321 at 56) unchanged. The congestion aim stays open
+in ``signoff/pending``.
+
+Not run on S1: coverage, mutants, synthesis equivalence and sign-off, since it was
+not adopted. Not run on S2: the bench, since it is not a working design. Neither was
+routed.

@@ -203,3 +203,51 @@ cell area after repair.
      - not routed
      - not read
      - :doc:`top_congestion`
+   * - S1
+     - psc
+     - 45320b4 (branch ``binner-onehot``)
+     - detailed placement, global route of the placed top, seeds 1 and 2; the binner's
+       selects as one-hot registers; not adopted
+     - +0.745, +0.166
+     - 0
+     - +0.517, +0.144 (ss); +0.141, +0.072 (ff), before hold repair
+     - 45 on 37 edges, 105 on 96
+     - not routed
+     - 567,679, 565,823
+     - :doc:`binner_structure`
+   * - S2
+     - psc
+     - de97a1c (branch ``binner-read-bound``)
+     - detailed placement, global route of the placed top, seeds 1 and 2; registered
+       binner reads as a bound, not a working design; not adopted
+     - +1.257, +0.468
+     - 0
+     - +0.490, +0.201 (ss); +0.129, +0.098 (ff), before hold repair
+     - 101 on 99 edges, 19 on 14
+     - not routed
+     - 562,899, 563,850
+     - :doc:`binner_structure`
+   * - F1, F2
+     - psc
+     - T23's netlist (F2 resynthesized at 25 ns), branch ``flow-trial``, not kept
+     - detailed placement; F1 without repair during placement, F2 with the core clock
+       at 25 ns
+     - +0.822 (F1), +4.850 at 25 ns (F2)
+     - 0
+     - +0.107, +0.382 (ss); +0.055, +0.159 (ff), before hold repair
+     - 316 on 270 edges (F1), 593 on 524 (F2)
+     - not routed
+     - not recorded (F1), 544,926 (F2)
+     - :doc:`binner_structure`
+   * - T23 seed 2
+     - psc
+     - 925ccc1, ``place_seed`` 2
+     - detailed placement, global route of the placed top, placement seed 2; a check
+       of the congestion's spread, not a layout
+     - +0.989
+     - 0
+     - +0.435 (ss), +0.135 (ff), before hold repair
+     - 65 on 61 edges
+     - not routed
+     - 553,993
+     - :doc:`binner_structure`
