@@ -203,6 +203,18 @@ cell area after repair.
      - not routed
      - not read
      - :doc:`top_congestion`
+   * - C4-seeds
+     - psc
+     - cf901e0 (branch ``congestion-trial``), ``place_seed`` 2, 3 and 4
+     - detailed placement, global route of the placed top; a check of C4's spread,
+       not a layout
+     - +0.948, +1.144, +1.038
+     - 0
+     - +0.181, +0.248, +0.384 (ss); +0.078, +0.107, +0.139 (ff), before hold repair
+     - 34 on 32 edges, 49 on 39, 29 on 28
+     - not routed
+     - 555,055, 555,818, 559,682
+     - :doc:`top_congestion`
    * - S1
      - psc
      - 45320b4 (branch ``binner-onehot``)

@@ -334,6 +334,71 @@ between 5 and 18 tracks over these runs. Every edge over the share still has fre
 physical tracks, and the router ends its extra iterations early (after the tenth of
 50 in C4).
 
+C4 at four seeds
+----------------
+
+To see whether C4's gain holds beyond one draw, C4 (branch ``congestion-trial`` at
+cf901e0) was placed again with ``place_seed`` 2, 3 and 4 in ``flow/top/config``,
+each with ``make top-reports THREADS=4`` (run C4-seeds). This is a check of the
+spread, not an attempt. The overflowing edges were sorted by place from the
+router's markers, with coarser places than the table above: the bin channel here
+takes x = 1,380 to 2,140 um below y = 1,100 um, which holds the inner corner and the
+west face of bin SRAM 1, and the strip takes x > 2,900 um below y = 400 um. Seed 1
+was placed again at 8 threads for this sort and gave C4's figures.
+
+.. list-table:: C4 by placement seed (seed 1 is run C4, at 8 threads)
+   :header-rows: 1
+
+   * - seed
+     - edges (tracks) over
+     - bin channel and mouth
+     - strip and corner at engine 2
+     - binner's own area, x < 1,380 um
+     - elsewhere
+     - global-route wire
+     - placed setup / hold, ss / hold, ff
+   * - 1
+     - 20 (20)
+     - 6
+     - 5
+     - 7
+     - 2
+     - 6.166 m
+     - +0.778 / -0.096 / -0.016 ns
+   * - 2
+     - 32 (34)
+     - 3
+     - 8
+     - 20
+     - 3
+     - 6.095 m
+     - +0.948 / +0.181 / +0.078 ns
+   * - 3
+     - 39 (49)
+     - 6
+     - 11
+     - 27
+     - 5
+     - 6.180 m
+     - +1.144 / +0.248 / +0.107 ns
+   * - 4
+     - 28 (29)
+     - 2
+     - 7
+     - 16
+     - 4
+     - 6.171 m
+     - +1.038 / +0.384 / +0.139 ns
+
+T23's floorplan gave 123 tracks at seed 1, 97 of them in the bin channel by this
+sort, and 65 at seed 2 (run T23 seed 2, not sorted). C4 holds the channel at 2 to 6 tracks at every seed, so the
+widened channel and its cleared mouth remove that cause. What is left is spread: one
+or two tracks on each of 16 to 27 edges in the binner's own area (x = 276 to 980 um,
+y = 455 to 835 um), at places that move with the seed, and 5 to 11 tracks in the
+strip under engine 2. No seed reached the aim of 0, so C4 stays a trial and the aim
+stays open. We did not try further seeds, since a zero found that way would not
+hold for the next netlist.
+
 Not done
 --------
 
