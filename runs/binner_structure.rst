@@ -546,6 +546,93 @@ The broadcasts into every slot (33 loads or more) take under 1,600 repeaters. Th
 rest follow from the wire lengths at the top's placement density of 0.35 and the
 binner's padding of three sites, with the slew limit of 0.5 ns at the slow corner.
 
+S1 routed and signed off
+------------------------
+
+To give the "after" figures that placement alone cannot (routed wire and sign-off
+power), S1 at seed 1 was taken through the whole top flow with T23's floorplan and
+settings (``make top THREADS=8`` on branch ``binner-onehot``, run S1-routed), and
+sign-off ran on it (``signoff run signoff/psc.toml -j 4`` with its own output
+folder). T23 was rebuilt from this commit's sources in the same way and gave its
+recorded layout again (62,104 cells, 602,518 um2, 4.953 m of routed wire). Cells,
+area, repeaters and wire by unit are from ``scripts/wire_classes.py --units`` on
+``final.def``; power, timing and the top's wire are sign-off's figures.
+
+.. list-table:: T23 against S1, routed (T23 from this commit, S1 from 45320b4)
+   :header-rows: 1
+
+   * - figure
+     - T23
+     - S1
+     - change
+   * - binner: cells
+     - 36,465
+     - 37,079
+     - +1.7%
+   * - binner: cell area (um2)
+     - 349,386
+     - 353,239
+     - +1.1%
+   * - binner: repeaters
+     - 13,892
+     - 13,746
+     - -1.1%
+   * - binner: routed wire (mm)
+     - 2,225.3
+     - 2,236.4
+     - +0.5%
+   * - top: cells
+     - 62,104
+     - 62,800
+     - +1.1%
+   * - top: cell area (um2)
+     - 602,518
+     - 606,581
+     - +0.7%
+   * - top: repeaters
+     - 26,534
+     - 26,416
+     - -0.4%
+   * - top: routed wire (sign-off, m)
+     - 4.953
+     - 5.005
+     - +1.0%
+   * - top: power, partitions not counted (mW, estimate)
+     - 101.06
+     - 103.91
+     - +2.8%
+   * - top: setup / hold slack in sign-off (ns)
+     - +0.964 / +0.152
+     - +0.718 / +0.160
+     -
+
+The power figures are estimates: each active SRAM is taken at 5 mW, since the SRAM
+models are typical-only. Both were made by sign-off's power check in a build where
+the partition had no sign-off run of its own, so the four partitions count as 0 mW.
+T23's figure is from ``signoff run signoff/psc.toml --only power`` on the rebuilt
+layout; S1's whole run and its own ``--only power`` run both read 103.91 mW. The
+110.4 mW recorded for T23 in the release run matches 101.06 mW with the four
+partitions at their recorded 2.336 mW each (101.06 + 4 x 2.336 = 110.40).
+
+Routed, S1 is no smaller than T23: the binner has 1.7% more cells and 1.1% more area,
+and its wire is 0.5% longer. Its 252 added flip-flops add clock-tree and register
+power: summed from sign-off's table of instance power, the clock-tree cells draw
+19.86 mW against T23's 17.85 mW, and the flip-flops 15.33 mW against 14.46 mW. The 3.4% less placed wire of the two placements did not survive routing.
+
+S1's sign-off ended SIGNOFF FAIL with 27 checks passed. Three failed and lvs ended
+in error, and none of them is on the binner's function:
+
+* electrical: one pin over the slew limit at ss, an antenna buffer's input
+  (``antbuf59673/A``, 0.5031 ns against 0.5 ns). The ECO stage of the flow did not
+  repair it. It was not looked into, since S1 is not adopted.
+* lvs (error) and levels (fail): this build had no sign-off run of the partition,
+  so nothing shows the partition's GDS clean. In the release order the partition is signed off first.
+* record: power and timed endpoints differ from T23's recorded figures, as they must
+  for another netlist.
+
+The bench (15 of 15), coverage, mutants (the four known survivors), gate-level
+simulation, equivalence (equiv and rtl), slack, DRC and antenna checks passed on S1.
+
 Outcome
 -------
 
@@ -570,8 +657,8 @@ margin:
      - estimate from M1; its registered reads bounded by S2 at +1.3% / +1.8% / -2.2%
    * - 3
      - one-hot selects in place, no added cycle (S1)
-     - +0.6% / +1.9% / -3.4%
-     - built, bench passed, placed at two seeds
+     - +0.6% / +1.9% / -3.4% placed; +1.7% / +1.1% / +0.5% routed
+     - built, bench passed, placed at two seeds, routed and signed off at seed 1
 
 What sets the binner's size is fixed by the rules it keeps: 3,840 slot bits in scan
 flip-flops, two lookups a cycle over every slot, the exact "most entries" and "most
@@ -582,6 +669,5 @@ into registers did not shrink them. Release 1.0.1 therefore stays the release, w
 (66,064 at 32, 76,464 at 48, 81,321 at 56) unchanged. The congestion aim stays open
 in ``signoff/pending``.
 
-Not run on S1: coverage, mutants, synthesis equivalence and sign-off, since it was
-not adopted. Not run on S2: the bench, since it is not a working design. Neither was
-routed.
+S1 was routed and signed off at seed 1 only (above); its slew miss was not fixed.
+Not run on S2: the bench, since it is not a working design, and routing.

@@ -227,6 +227,18 @@ cell area after repair.
      - not routed
      - 567,679, 565,823
      - :doc:`binner_structure`
+   * - S1-routed
+     - psc
+     - 45320b4 (branch ``binner-onehot``), seed 1
+     - GDS and sign-off: SIGNOFF FAIL, 27 passed; one slew pin (0.5031 ns), the
+       partition not signed off in that build, figures not T23's; not adopted
+     - +0.718
+     - 0
+     - +0.160
+     - 45 on 37 edges
+     - 0
+     - 606,581
+     - :doc:`binner_structure`
    * - S2
      - psc
      - de97a1c (branch ``binner-read-bound``)
