@@ -1,0 +1,372 @@
+# SPARE CELLS
+# Clusters of spare cells on a grid over the placed logic, so that a late
+# functional fix can be made in metal and vias alone. The level's settings
+# give the grid pitch and the cluster contents:
+#   spare_pitch         um between grid lines
+#   spare_min_cells     placed cells a grid square needs to get a cluster
+#   spare_gates         gate masters of a cluster; an element of two names
+#                       alternates between them from cluster to cluster
+#   spare_tie           tie cell of a cluster, which ties every spare input
+#   spare_flop          scan flop with asynchronous reset
+#   spare_domains       clocks whose registers get spare flops
+#   spare_fabric        clock of which a minimum of spare flops must lie
+#                       within spare_reach of the unit spare_fabric_unit
+#   spare_fabric_min    that minimum (empty spare_fabric: none)
+#   spare_reach         um, the distance that a cluster serves
+#
+# Spare gates, tie cells and tie nets are named spare_* and set dont_touch,
+# with their inputs tied and their outputs open. Spare flops are left free for
+# the tree builder: each takes the root net of its domain's clock, the reset
+# net and scan enable of the nearest register of that domain, and D tied low,
+# and the stitching that follows puts it in that domain's nearest chain.
+# A cluster's flops are one for each domain whose registers lie in its grid
+# square, so a square where both domains meet gets one of each.
+#
+# The inserted mix is kept on the block as the property spare_mix, which the
+# final stage compares with the spare cells that are left.
+
+proc spare_is_logic {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isPad]} {
+        return 0
+    }
+    set name [$master getName]
+    if {[regexp {__(tap|fill|decap|diode)} $name]} {
+        return 0
+    }
+    return [expr {![string match spare_* [$inst getName]]}]
+}
+
+proc spare_centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# spare_registers: the placed scan flops of each domain, as a dict from
+# clock to a list of {inst x y}
+proc spare_registers {block domains} {
+    set registers [dict create]
+    foreach clock $domains {
+        set found {}
+        foreach cell [all_registers -clock $clock -edge_triggered] {
+            set inst [$block findInst [get_full_name $cell]]
+            if {$inst eq "NULL" || [$inst findITerm SCE] eq "NULL"} continue
+            lappend found [list $inst {*}[spare_centre $inst]]
+        }
+        dict set registers $clock $found
+    }
+    return $registers
+}
+
+proc spare_nearest {entries x y} {
+    set best ""
+    set best_distance 0
+    foreach entry $entries {
+        lassign $entry inst ex ey
+        set d [expr {hypot($ex - $x, $ey - $y)}]
+        if {$best eq "" || $d < $best_distance} {
+            set best $inst
+            set best_distance $d
+        }
+    }
+    return $best
+}
+
+# spare_row: the row whose span holds x at the height nearest y, and the
+# site-aligned x in it
+proc spare_row {block x y} {
+    set best ""
+    set best_distance 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$x < [$box xMin] || $x >= [$box xMax]} continue
+        set d [expr {abs([$box yMin] - $y)}]
+        if {$best eq "" || $d < $best_distance} {
+            set best $row
+            set best_distance $d
+        }
+    }
+    return $best
+}
+
+proc spare_create {block master name x y orient} {
+    set cell [[ord::get_db] findMaster $master]
+    if {$cell eq "NULL"} {
+        error "spares: no cell $master in the library"
+    }
+    set inst [odb::dbInst_create $block $cell $name]
+    if {$inst eq "NULL"} {
+        error "spares: $name exists already"
+    }
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc insert_spares {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set pitch [expr {round($::spare_pitch * $dbu)}]
+    set core [$block getCoreArea]
+
+    # THE PLACED LOGIC, BY GRID SQUARE
+    array set members {}
+    foreach inst [$block getInsts] {
+        if {![spare_is_logic $inst] || ![$inst isPlaced]} continue
+        lassign [spare_centre $inst] x y
+        set key [expr {($x - [$core xMin]) / $pitch}],[expr {($y - [$core yMin]) / $pitch}]
+        lappend members($key) [list $x $y]
+    }
+    set registers [spare_registers $block $::spare_domains]
+
+    # Each register's grid square, by domain.
+    array set square_domains {}
+    dict for {clock entries} $registers {
+        foreach entry $entries {
+            lassign $entry inst x y
+            set key [expr {($x - [$core xMin]) / $pitch}],[expr {($y - [$core yMin]) / $pitch}]
+            if {![info exists square_domains($key)] || $clock ni $square_domains($key)} {
+                lappend square_domains($key) $clock
+            }
+        }
+    }
+
+    set enable_net [$block findNet $::scan_enable]
+    if {$enable_net eq "NULL"} {
+        error "spares: no scan enable net $::scan_enable"
+    }
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+    set clusters 0
+    set mix [dict create]
+    set flops_of [dict create]
+    set keys [lsort -dictionary [array names members]]
+    foreach key $keys {
+        if {[llength $members($key)] < $::spare_min_cells} continue
+        set sx 0
+        set sy 0
+        foreach point $members($key) {
+            set sx [expr {$sx + [lindex $point 0]}]
+            set sy [expr {$sy + [lindex $point 1]}]
+        }
+        set cx [expr {$sx / [llength $members($key)]}]
+        set cy [expr {$sy / [llength $members($key)]}]
+        set domains {}
+        if {[info exists square_domains($key)]} {
+            set domains $square_domains($key)
+        }
+        if {![llength $domains]} {
+            # A square with logic but no register takes the domain of the
+            # nearest register.
+            set best ""
+            set best_distance 0
+            dict for {clock entries} $registers {
+                set near [spare_nearest $entries $cx $cy]
+                if {$near eq ""} continue
+                lassign [spare_centre $near] nx ny
+                set d [expr {hypot($nx - $cx, $ny - $cy)}]
+                if {$best eq "" || $d < $best_distance} {
+                    set best $clock
+                    set best_distance $d
+                }
+            }
+            set domains [list $best]
+        }
+        spare_cluster $block [format c%03d $clusters] $cx $cy $domains $registers $enable_net $site_width mix flops_of
+        incr clusters
+    }
+
+    # FABRIC FLOPS NEAR THEIR UNIT
+    if {$::spare_fabric ne ""} {
+        set unit_boxes {}
+        foreach entry [dict get $registers $::spare_fabric] {
+            lassign $entry inst x y
+            if {[string match "$::spare_fabric_unit.*" [$inst getName]]} {
+                lappend unit_boxes [list $x $y]
+            }
+        }
+        if {![llength $unit_boxes]} {
+            error "spares: no $::spare_fabric register in $::spare_fabric_unit"
+        }
+        set reach [expr {$::spare_reach * $dbu}]
+        set extra 0
+        while {[llength [spare_fabric_near $block $unit_boxes $reach]] < $::spare_fabric_min} {
+            # One more fabric flop in a cluster of its own at the unit's
+            # registers' centre, beside the ones before it.
+            set sx 0
+            set sy 0
+            foreach point $unit_boxes {
+                set sx [expr {$sx + [lindex $point 0]}]
+                set sy [expr {$sy + [lindex $point 1]}]
+            }
+            set cx [expr {$sx / [llength $unit_boxes]}]
+            set cy [expr {$sy / [llength $unit_boxes] + $extra * 2720}]
+            spare_flop $block [format c%03d_extra%d $clusters $extra] $cx $cy $::spare_fabric $registers $enable_net mix flops_of
+            incr extra
+            if {$extra > 8} {
+                error "spares: no $::spare_fabric_min $::spare_fabric spare flops within reach of $::spare_fabric_unit"
+            }
+        }
+        puts "spares: [llength [spare_fabric_near $block $unit_boxes $reach]] $::spare_fabric spare flops within $::spare_reach um of $::spare_fabric_unit's registers ($extra added beside it)"
+    }
+
+    global_connect
+    set text {}
+    dict for {master count} $mix {
+        lappend text $master $count
+    }
+    odb::dbStringProperty_create $block spare_mix [lsort -stride 2 $text]
+    set total [tcl::mathop::+ 0 {*}[dict values $mix]]
+    puts "spares: $clusters clusters at a pitch of $::spare_pitch um, $total cells"
+    foreach {master count} [lsort -stride 2 $text] {
+        puts "spares:   $master $count"
+    }
+    dict for {clock count} $flops_of {
+        puts "spares:   flops on $clock: $count"
+    }
+}
+
+# spare_fabric_near: the fabric spare flops within reach of any of the
+# unit's registers
+proc spare_fabric_near {block points reach} {
+    set near {}
+    foreach inst [$block getInsts] {
+        if {![string match spare_*_ff_$::spare_fabric* [$inst getName]]} continue
+        lassign [spare_centre $inst] x y
+        foreach point $points {
+            if {hypot([lindex $point 0] - $x, [lindex $point 1] - $y) <= $reach} {
+                lappend near [$inst getName]
+                break
+            }
+        }
+    }
+    return $near
+}
+
+# spare_tie_nets: a cluster's tie cell and its low and high nets
+proc spare_tie_nets {block name x y orient} {
+    set tie [spare_create $block $::spare_tie spare_${name}_tie $x $y $orient]
+    set low [odb::dbNet_create $block spare_${name}_lo]
+    set high [odb::dbNet_create $block spare_${name}_hi]
+    [$tie findITerm LO] connect $low
+    [$tie findITerm HI] connect $high
+    $tie setDoNotTouch 1
+    return [list $tie $low $high]
+}
+
+proc spare_cluster {block name cx cy domains registers enable_net site_width mix_var flops_var} {
+    upvar $mix_var mix
+    upvar $flops_var flops_of
+    set row [spare_row $block $cx $cy]
+    if {$row eq ""} {
+        error "spares: no row under cluster $name at $cx $cy"
+    }
+    set box [$row getBBox]
+    set y [$box yMin]
+    set orient [$row getOrient]
+    set x [expr {[$box xMin] + (($cx - [$box xMin]) / $site_width) * $site_width}]
+    lassign [spare_tie_nets $block $name $x $y $orient] tie low high
+    dict incr mix $::spare_tie
+    set x [expr {$x + [[$tie getMaster] getWidth]}]
+    set index [scan [string range $name 1 end] %d]
+    set count 0
+    foreach choice $::spare_gates {
+        set master [lindex $choice [expr {$index % [llength $choice]}]]
+        set kind [regsub {^sky130_fd_sc_hd__} $master {}]
+        set inst [spare_create $block $master spare_${name}_${kind}_$count $x $y $orient]
+        foreach term [$inst getITerms] {
+            if {[$term isInputSignal]} {
+                $term connect $low
+            }
+        }
+        $inst setDoNotTouch 1
+        set x [expr {$x + [[$inst getMaster] getWidth]}]
+        dict incr mix $master
+        incr count
+    }
+    foreach clock $domains {
+        spare_flop_at $block ${name}_ff_$clock $x $y $orient $clock $registers $enable_net $low
+        set x [expr {$x + [[[ord::get_db] findMaster $::spare_flop] getWidth]}]
+        dict incr mix $::spare_flop
+        dict incr flops_of $clock
+    }
+    $low setDoNotTouch 1
+    $high setDoNotTouch 1
+}
+
+# spare_flop: a flop of its own, with a tie cell beside it for its D
+proc spare_flop {block name cx cy clock registers enable_net mix_var flops_var} {
+    upvar $mix_var mix
+    upvar $flops_var flops_of
+    set row [spare_row $block $cx $cy]
+    if {$row eq ""} {
+        error "spares: no row under spare flop $name"
+    }
+    set box [$row getBBox]
+    set site_width [[$row getSite] getWidth]
+    set x [expr {[$box xMin] + (($cx - [$box xMin]) / $site_width) * $site_width}]
+    lassign [spare_tie_nets $block $name $x [$box yMin] [$row getOrient]] tie low high
+    dict incr mix $::spare_tie
+    spare_flop_at $block ${name}_ff_$clock [expr {$x + [[$tie getMaster] getWidth]}] [$box yMin] [$row getOrient] \
+        $clock $registers $enable_net $low
+    dict incr mix $::spare_flop
+    dict incr flops_of $clock
+    $low setDoNotTouch 1
+    $high setDoNotTouch 1
+}
+
+proc spare_flop_at {block name x y orient clock registers enable_net low} {
+    set flop [spare_create $block $::spare_flop spare_$name $x $y $orient]
+    set port [$block findBTerm $clock]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        error "spares: no clock port $clock"
+    }
+    [$flop findITerm CLK] connect [$port getNet]
+    # The reset of the nearest register of the domain that has one.
+    set with_reset [lmap entry [dict get $registers $clock] {
+        if {[[lindex $entry 0] findITerm RESET_B] ne "NULL"} { set entry } else continue
+    }]
+    set near [spare_nearest $with_reset $x $y]
+    if {$near eq ""} {
+        error "spares: no $clock register with a reset for $name"
+    }
+    [$flop findITerm RESET_B] connect [[$near findITerm RESET_B] getNet]
+    [$flop findITerm D] connect $low
+    [$flop findITerm SCE] connect $enable_net
+    [$flop findITerm SCD] connect $enable_net
+    return $flop
+}
+
+# report_spares: the spare cells left in the block by master, against the
+# mix that the insertion recorded; a difference stops the stage.
+proc report_spares {} {
+    set block [ord::get_db_block]
+    set property [odb::dbStringProperty_find $block spare_mix]
+    if {$property eq "NULL"} {
+        error "spares: the block has no record of inserted spare cells"
+    }
+    set inserted [$property getValue]
+    set found [dict create]
+    set area 0.0
+    set dbu [$block getDbUnitsPerMicron]
+    foreach inst [$block getInsts] {
+        if {![string match spare_* [$inst getName]]} continue
+        set master [$inst getMaster]
+        dict incr found [$master getName]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    set left {}
+    dict for {master count} $found {
+        lappend left $master $count
+    }
+    set left [lsort -stride 2 $left]
+    puts "spares: [tcl::mathop::+ 0 {*}[dict values $found]] spare cells, [format %.1f $area] um2"
+    foreach {master count} $left {
+        puts "spares:   $master $count"
+    }
+    if {$left ne $inserted} {
+        error "spares: the spare cells left ($left) differ from those inserted ($inserted)"
+    }
+    puts "spares: count and mix equal those inserted"
+}
