@@ -23,7 +23,8 @@
 # square, so a square where both domains meet gets one of each.
 #
 # The inserted mix is kept on the block as the property spare_mix, which the
-# final stage compares with the spare cells that are left.
+# final stage compares with the spare cells that are left, kind by kind: the
+# repairs may size a spare flop up, since it drives a link of its chain.
 
 proc spare_is_logic {inst} {
     set master [$inst getMaster]
@@ -338,6 +339,19 @@ proc spare_flop_at {block name x y orient clock registers enable_net low} {
     return $flop
 }
 
+# spare_kinds: counts by master name less its drive strength, sorted
+proc spare_kinds {counts} {
+    set kinds [dict create]
+    dict for {master count} $counts {
+        dict incr kinds [regsub {_[0-9]+$} $master {}] $count
+    }
+    set list {}
+    foreach kind [lsort [dict keys $kinds]] {
+        lappend list $kind [dict get $kinds $kind]
+    }
+    return $list
+}
+
 # report_spares: the spare cells left in the block by master, against the
 # mix that the insertion recorded; a difference stops the stage.
 proc report_spares {} {
@@ -356,17 +370,14 @@ proc report_spares {} {
         dict incr found [$master getName]
         set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     }
-    set left {}
-    dict for {master count} $found {
-        lappend left $master $count
-    }
-    set left [lsort -stride 2 $left]
     puts "spares: [tcl::mathop::+ 0 {*}[dict values $found]] spare cells, [format %.1f $area] um2"
-    foreach {master count} $left {
-        puts "spares:   $master $count"
+    foreach master [lsort [dict keys $found]] {
+        puts "spares:   $master [dict get $found $master]"
     }
-    if {$left ne $inserted} {
-        error "spares: the spare cells left ($left) differ from those inserted ($inserted)"
+    set left [spare_kinds $found]
+    set expected [spare_kinds $inserted]
+    if {$left ne $expected} {
+        error "spares: the spare cells left by kind ($left) differ from those inserted ($expected)"
     }
     puts "spares: count and mix equal those inserted"
 }

@@ -69,16 +69,21 @@ puts "eco: slew, load and fanout misses before: [misses]"
 # tie cells go, and each load gets a tie cell of its own beside it, since
 # one tie cell drove a register at 0.54 ns and a buffer behind another two
 # at 0.505 ns at 48 bins (run T19). The ties' nets then stay as routed.
+#
+# Spare cells are left alone by name: their buffers have open outputs and
+# would be removed, and their tie nets are dont_touch, so tie fan-out repair
+# passes them by. report_spares in the final stage counts them.
 proc tie_buffers {block} {
     set names {}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $::tie_cell} continue
+        if {[[$inst getMaster] getName] ne $::tie_cell || [string match spare_* [$inst getName]]} continue
         foreach term [$inst getITerms] {
             set net [$term getNet]
             if {![$term isOutputSignal] || $net eq "NULL"} continue
             foreach load [$net getITerms] {
                 set master [[[$load getInst] getMaster] getName]
-                if {[$load isInputSignal] && [regexp {__(clk)?buf_\d+$} $master]} {
+                if {[$load isInputSignal] && [regexp {__(clk)?buf_\d+$} $master]
+                    && ![string match spare_* [[$load getInst] getName]]} {
                     lappend names [[$load getInst] getName]
                 }
             }
@@ -90,7 +95,7 @@ proc tie_buffers {block} {
 proc tie_nets {block} {
     set nets {}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $::tie_cell} continue
+        if {[[$inst getMaster] getName] ne $::tie_cell || [string match spare_* [$inst getName]]} continue
         foreach term [$inst getITerms] {
             set net [$term getNet]
             if {[$term isOutputSignal] && $net ne "NULL"} {
