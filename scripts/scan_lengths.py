@@ -10,10 +10,10 @@ CHAIN = re.compile(r"^scan: chain (\d+) has (\d+) flops", re.M)
 
 
 def lengths(log):
+    # Spare flops join the chains after stitching, and the flow reports each
+    # chain again then, so a chain's last report counts.
     found = {}
     for bit, count in CHAIN.findall(Path(log).read_text()):
-        if int(bit) in found:
-            sys.exit(f"scan_lengths: chain {bit} is reported twice in {log}")
         found[int(bit)] = int(count)
     if not found:
         sys.exit(f"scan_lengths: no chain in {log}")

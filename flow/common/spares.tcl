@@ -3,7 +3,8 @@
 # functional fix can be made in metal and vias alone. The level's settings
 # give the grid pitch and the cluster contents:
 #   spare_pitch         um between grid lines
-#   spare_min_cells     placed cells a grid square needs to get a cluster
+#   spare_min_cells     placed cells that a grid square without a register
+#                       needs to get a cluster
 #   spare_gates         gate masters of a cluster; an element of two names
 #                       alternates between them from cluster to cluster
 #   spare_tie           tie cell of a cluster, which ties every spare input
@@ -12,6 +13,8 @@
 #   spare_fabric        clock of which a minimum of spare flops must lie
 #                       within spare_reach of the unit spare_fabric_unit
 #   spare_fabric_min    that minimum (empty spare_fabric: none)
+#   spare_unit_clusters clusters that must lie within spare_reach of that
+#                       unit; more are added at its centre
 #   spare_reach         um, the distance that a cluster serves
 #
 # Spare gates, tie cells and tie nets are named spare_* and set dont_touch,
@@ -123,6 +126,7 @@ proc insert_spares {} {
 
     # Each register's grid square, by domain.
     array set square_domains {}
+    array set square_registers {}
     dict for {clock entries} $registers {
         foreach entry $entries {
             lassign $entry inst x y
@@ -130,6 +134,7 @@ proc insert_spares {} {
             if {![info exists square_domains($key)] || $clock ni $square_domains($key)} {
                 lappend square_domains($key) $clock
             }
+            lappend square_registers($key) [list $x $y]
         }
     }
 
@@ -144,15 +149,23 @@ proc insert_spares {} {
     set flops_of [dict create]
     set keys [lsort -dictionary [array names members]]
     foreach key $keys {
-        if {[llength $members($key)] < $::spare_min_cells} continue
+        # A square with a register gets a cluster at its registers' centre,
+        # and one with logic alone at its logic's centre if it has enough.
+        if {[info exists square_registers($key)]} {
+            set points $square_registers($key)
+        } elseif {[llength $members($key)] >= $::spare_min_cells} {
+            set points $members($key)
+        } else {
+            continue
+        }
         set sx 0
         set sy 0
-        foreach point $members($key) {
+        foreach point $points {
             set sx [expr {$sx + [lindex $point 0]}]
             set sy [expr {$sy + [lindex $point 1]}]
         }
-        set cx [expr {$sx / [llength $members($key)]}]
-        set cy [expr {$sy / [llength $members($key)]}]
+        set cx [expr {$sx / [llength $points]}]
+        set cy [expr {$sy / [llength $points]}]
         set domains {}
         if {[info exists square_domains($key)]} {
             set domains $square_domains($key)
@@ -191,25 +204,28 @@ proc insert_spares {} {
             error "spares: no $::spare_fabric register in $::spare_fabric_unit"
         }
         set reach [expr {$::spare_reach * $dbu}]
+        set sx 0
+        set sy 0
+        foreach point $unit_boxes {
+            set sx [expr {$sx + [lindex $point 0]}]
+            set sy [expr {$sy + [lindex $point 1]}]
+        }
+        set cx [expr {$sx / [llength $unit_boxes]}]
+        set cy [expr {$sy / [llength $unit_boxes]}]
         set extra 0
-        while {[llength [spare_fabric_near $block $unit_boxes $reach]] < $::spare_fabric_min} {
-            # One more fabric flop in a cluster of its own at the unit's
-            # registers' centre, beside the ones before it.
-            set sx 0
-            set sy 0
-            foreach point $unit_boxes {
-                set sx [expr {$sx + [lindex $point 0]}]
-                set sy [expr {$sy + [lindex $point 1]}]
-            }
-            set cx [expr {$sx / [llength $unit_boxes]}]
-            set cy [expr {$sy / [llength $unit_boxes] + $extra * 2720}]
-            spare_flop $block [format c%03d_extra%d $clusters $extra] $cx $cy $::spare_fabric $registers $enable_net mix flops_of
+        while {[llength [spare_fabric_near $block $unit_boxes $reach]] < $::spare_fabric_min
+               || [llength [spare_clusters_near $block $unit_boxes $reach]] < $::spare_unit_clusters} {
+            # One more cluster with a fabric flop at the unit's registers'
+            # centre, three rows above the one before it.
+            spare_cluster $block [format c%03d $clusters] $cx [expr {$cy + $extra * 3 * 2720}] [list $::spare_fabric] \
+                $registers $enable_net $site_width mix flops_of
+            incr clusters
             incr extra
             if {$extra > 8} {
-                error "spares: no $::spare_fabric_min $::spare_fabric spare flops within reach of $::spare_fabric_unit"
+                error "spares: no $::spare_fabric_min $::spare_fabric spare flops or $::spare_unit_clusters clusters within reach of $::spare_fabric_unit"
             }
         }
-        puts "spares: [llength [spare_fabric_near $block $unit_boxes $reach]] $::spare_fabric spare flops within $::spare_reach um of $::spare_fabric_unit's registers ($extra added beside it)"
+        puts "spares: [llength [spare_fabric_near $block $unit_boxes $reach]] $::spare_fabric spare flops and [llength [spare_clusters_near $block $unit_boxes $reach]] clusters within $::spare_reach um of $::spare_fabric_unit's registers ($extra clusters added at its centre)"
     }
 
     global_connect
@@ -238,6 +254,23 @@ proc spare_fabric_near {block points reach} {
         foreach point $points {
             if {hypot([lindex $point 0] - $x, [lindex $point 1] - $y) <= $reach} {
                 lappend near [$inst getName]
+                break
+            }
+        }
+    }
+    return $near
+}
+
+# spare_clusters_near: the clusters with a tie cell within reach of any of
+# the unit's registers
+proc spare_clusters_near {block points reach} {
+    set near {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^spare_(c[0-9]+)_tie$} [$inst getName] -> cluster]} continue
+        lassign [spare_centre $inst] x y
+        foreach point $points {
+            if {hypot([lindex $point 0] - $x, [lindex $point 1] - $y) <= $reach} {
+                lappend near $cluster
                 break
             }
         }
@@ -292,27 +325,6 @@ proc spare_cluster {block name cx cy domains registers enable_net site_width mix
         dict incr mix $::spare_flop
         dict incr flops_of $clock
     }
-    $low setDoNotTouch 1
-    $high setDoNotTouch 1
-}
-
-# spare_flop: a flop of its own, with a tie cell beside it for its D
-proc spare_flop {block name cx cy clock registers enable_net mix_var flops_var} {
-    upvar $mix_var mix
-    upvar $flops_var flops_of
-    set row [spare_row $block $cx $cy]
-    if {$row eq ""} {
-        error "spares: no row under spare flop $name"
-    }
-    set box [$row getBBox]
-    set site_width [[$row getSite] getWidth]
-    set x [expr {[$box xMin] + (($cx - [$box xMin]) / $site_width) * $site_width}]
-    lassign [spare_tie_nets $block $name $x [$box yMin] [$row getOrient]] tie low high
-    dict incr mix $::spare_tie
-    spare_flop_at $block ${name}_ff_$clock [expr {$x + [[$tie getMaster] getWidth]}] [$box yMin] [$row getOrient] \
-        $clock $registers $enable_net $low
-    dict incr mix $::spare_flop
-    dict incr flops_of $clock
     $low setDoNotTouch 1
     $high setDoNotTouch 1
 }
@@ -380,4 +392,72 @@ proc report_spares {} {
         error "spares: the spare cells left by kind ($left) differ from those inserted ($expected)"
     }
     puts "spares: count and mix equal those inserted"
+}
+
+# link_spare_flops: each spare flop joins its domain's chains behind the
+# nearest rising-edge flop of its domain that has a successor in a chain,
+# after which every chain of this level is traced and its length reported.
+proc link_spare_flops {domains chain_inputs} {
+    set block [ord::get_db_block]
+    set enable_net [$block findNet $::scan_enable]
+    set candidates [dict create]
+    foreach clock $domains {
+        set found {}
+        foreach inst [clock_flops $clock] {
+            if {[string match spare_* [$inst getName]] || [falling_edge $inst]} continue
+            lappend found [list $inst {*}[spare_centre $inst]]
+        }
+        dict set candidates $clock $found
+    }
+    set linked 0
+    foreach flop [$block getInsts] {
+        if {![regexp {^spare_.*_ff_(\w+)$} [$flop getName] -> clock]} continue
+        if {[[$flop findITerm SCD] getNet] ne $enable_net} continue
+        lassign [spare_centre $flop] x y
+        set best ""
+        set best_distance 0
+        foreach entry [dict get $candidates $clock] {
+            lassign $entry inst ex ey
+            set d [expr {abs($ex - $x) + abs($ey - $y)}]
+            if {$best ne "" && $d >= $best_distance} continue
+            if {[spare_successor [[$inst findITerm Q] getNet]] eq ""} continue
+            set best $inst
+            set best_distance $d
+        }
+        if {$best eq ""} {
+            error "spares: no chain of $clock for [$flop getName]"
+        }
+        set link [[$best findITerm Q] getNet]
+        set next [spare_successor $link]
+        set out [odb::dbNet_create $block "scan_q_[$flop getName]"]
+        $next disconnect
+        $next connect $out
+        [$flop findITerm Q] connect $out
+        [$flop findITerm SCD] disconnect
+        [$flop findITerm SCD] connect $link
+        incr linked
+    }
+    puts "spares: $linked spare flops joined the chains"
+    foreach port $chain_inputs {
+        lassign [trace_chain $port] flops end inversions
+        if {[regexp {\[(\d+)\]$} $port -> bit]} {
+            puts "scan: chain $bit has $flops flops and ends at $end, spare flops included"
+        }
+    }
+}
+
+# spare_successor: the chain's next pin on a flop's output net, a scan input
+# or the scan output buffer's input
+proc spare_successor {net} {
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        set pin [[$term getMTerm] getName]
+        if {$pin eq "SCD" || ($pin eq "A" && [string match scan_out_buffer_* [[$term getInst] getName]])} {
+            return $term
+        }
+    }
+    return ""
 }

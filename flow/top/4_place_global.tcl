@@ -86,17 +86,6 @@ puts "place: [llength $dense] cells of $dense_units padded by $dense_padding sit
 # A quick placement gives the flops their places for stitching.
 global_placement -density $place_density {*}[layout_placement_options $place_seed]
 
-# SPARE CELLS
-# Clusters on a grid over the logic as the first placement left it, before
-# the chains are stitched, so that each spare flop joins its domain's
-# nearest chain. They hold their places through the timing-driven
-# placement and are legalized with the rest.
-insert_spares
-set spares [lmap inst [$block getInsts] { if {[string match spare_* [$inst getName]]} { set inst } else continue }]
-foreach inst $spares {
-    $inst setPlacementStatus FIRM
-}
-
 # SCAN CHAINS
 # Four chains on clk and one on hclk; a flop on neither clock, or on both,
 # stops the flow.
@@ -117,10 +106,15 @@ stitch_chains $fabric_flops $fabric_chains $scan_input $scan_output $scan_output
 # The region then goes: repair and legalization would keep every new
 # buffer out of it.
 global_placement -timing_driven -incremental -density $place_density {*}[layout_placement_options $place_seed]
-foreach inst $spares {
-    $inst setPlacementStatus PLACED
-}
 odb::dbGroup_destroy $group
 odb::dbRegion_destroy $region
+
+# SPARE CELLS
+# Clusters on a grid over the logic where the timing-driven placement left
+# it, each spare flop behind the nearest flop of its domain in a chain.
+insert_spares
+set chain_inputs [lmap bit [concat $core_chains $fabric_chains] { set bit "$scan_input\[$bit\]" }]
+link_spare_flops $spare_domains $chain_inputs
+global_connect
 
 source flow/common/save.tcl
