@@ -398,4 +398,5 @@ include ci.mk
 -include checks.mk
 include eco.mk
 -include flat.mk
+include spares.mk
 include handoff.mk
