@@ -399,4 +399,5 @@ include ci.mk
 include eco.mk
 include metal.mk
 -include flat.mk
+include spares.mk
 include handoff.mk
