@@ -115,7 +115,7 @@ ENGINE_TREE = $(ENGINE_TWO_CORNERS) CLOCK_TREE_BUILT=1
 define engine_stage
 $(ENGINE)/$(1).odb: FLOW_ENV = $$(ENGINE_ENV) LIBS='$$(LIB_SLOW) $$(SRAM_LIBS)' $(3) \
   DB_IN=$(ENGINE)/$(2).odb DB_OUT=$(ENGINE)/$(1).odb DEF_OUT=$(ENGINE)/$(1).def REPORT_DIR=$(ENGINE)/reports
-$(STAMPS)/engine-$(1): $(ENGINE)/$(2).odb flow/engine/$(1).tcl flow/common/open.tcl $(LAYOUT_HOOKS) flow/common/save.tcl flow/common/scan.tcl flow/engine/config constraints/psc_engine.sdc FORCE
+$(STAMPS)/engine-$(1): $(ENGINE)/$(2).odb flow/engine/$(1).tcl flow/common/open.tcl $(LAYOUT_HOOKS) flow/common/save.tcl flow/common/scan.tcl flow/common/spares.tcl flow/engine/config constraints/psc_engine.sdc FORCE
 	$$(stamp)
 endef
 $(eval $(call engine_stage,2_power,1_floorplan))
@@ -248,7 +248,7 @@ $(STAMPS)/top-1_floorplan: $(TOP)/synth.v flow/top/1_floorplan.tcl $(TOP_COMMON)
 define top_stage
 $(TOP)/$(1).odb: FLOW_ENV = $$(TOP_ENV) LIBS='$$(TOP_LIBS_SLOW)' \
   DB_IN=$(TOP)/$(2).odb DB_OUT=$(TOP)/$(1).odb DEF_OUT=$(TOP)/$(1).def
-$(STAMPS)/top-$(1): $(TOP)/$(2).odb flow/top/$(1).tcl flow/common/scan.tcl $$(TOP_COMMON) $$(TOP_LIBS_SLOW) FORCE
+$(STAMPS)/top-$(1): $(TOP)/$(2).odb flow/top/$(1).tcl flow/common/scan.tcl flow/common/spares.tcl $$(TOP_COMMON) $$(TOP_LIBS_SLOW) FORCE
 	$$(stamp)
 endef
 $(eval $(call top_stage,2_power,1_floorplan))
@@ -265,7 +265,7 @@ TOP_TREE = $(TOP_TWO_CORNERS) CLOCK_TREE_BUILT=1
 define top_routed_stage
 $(TOP)/$(1).odb: FLOW_ENV = $$(TOP_ENV) LIBS='$$(TOP_LIBS_SLOW)' $(3) \
   DB_IN=$(TOP)/$(2).odb DB_OUT=$(TOP)/$(1).odb DEF_OUT=$(TOP)/$(1).def
-$(STAMPS)/top-$(1): $(TOP)/$(2).odb flow/top/$(1).tcl $$(TOP_COMMON) $$(TOP_LIBS_SLOW) $$(TOP_LIBS_FAST) FORCE
+$(STAMPS)/top-$(1): $(TOP)/$(2).odb flow/top/$(1).tcl flow/common/spares.tcl $$(TOP_COMMON) $$(TOP_LIBS_SLOW) $$(TOP_LIBS_FAST) FORCE
 	$$(stamp)
 endef
 $(eval $(call top_routed_stage,7_cts,6_place_detail,$$(TOP_TWO_CORNERS)))

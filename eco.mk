@@ -80,7 +80,7 @@ $(STAMPS)/eco-engine-10_eco: $(ECO_ENGINE)/synth.v flow/engine/10_eco.tcl flow/e
 $(ECO_ENGINE)/final.odb: FLOW_ENV = $(ENGINE_ENV) LIBS='$(LIB_SLOW)' $(ENGINE_TREE) \
   DB_IN=$(ECO_ENGINE)/10_eco.odb DB_OUT=$(ECO_ENGINE)/final.odb DEF_OUT=$(ECO_ENGINE)/final.def \
   REPORT_DIR=$(ECO_ENGINE)/reports NETLIST_OUT=$(ECO_ENGINE)/final.v
-$(STAMPS)/eco-engine-final: $(ECO_ENGINE)/10_eco.odb flow/engine/final.tcl $(ECO_ENGINE_COMMON) FORCE
+$(STAMPS)/eco-engine-final: $(ECO_ENGINE)/10_eco.odb flow/engine/final.tcl flow/common/spares.tcl $(ECO_ENGINE_COMMON) FORCE
 	$(stamp)
 
 $(ECO_ENGINE)/%.odb: private THREADS = $(ECO_THREADS)

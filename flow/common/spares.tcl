@@ -76,21 +76,30 @@ proc spare_nearest {entries x y} {
     return $best
 }
 
-# spare_row: the row whose span holds x at the height nearest y, and the
-# site-aligned x in it
+# spare_row: the row nearest to a point, which may lie off the rows where
+# the placer left a cell in a notch or over a macro, with the point's x
+# brought into the row
 proc spare_row {block x y} {
     set best ""
     set best_distance 0
     foreach row [$block getRows] {
         set box [$row getBBox]
-        if {$x < [$box xMin] || $x >= [$box xMax]} continue
-        set d [expr {abs([$box yMin] - $y)}]
+        set dx [expr {max(0, [$box xMin] - $x, $x - [$box xMax])}]
+        set d [expr {hypot($dx, [$box yMin] - $y)}]
         if {$best eq "" || $d < $best_distance} {
             set best $row
             set best_distance $d
         }
     }
     return $best
+}
+
+# spare_start: a site-aligned x in the row near x, with room for the cluster
+proc spare_start {row x width} {
+    set box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set x [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
+    expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}
 }
 
 proc spare_create {block master name x y orient} {
@@ -299,7 +308,11 @@ proc spare_cluster {block name cx cy domains registers enable_net site_width mix
     set box [$row getBBox]
     set y [$box yMin]
     set orient [$row getOrient]
-    set x [expr {[$box xMin] + (($cx - [$box xMin]) / $site_width) * $site_width}]
+    set width 0
+    foreach master [concat $::spare_tie [lmap choice $::spare_gates { lindex $choice 0 }] [lrepeat [llength $domains] $::spare_flop]] {
+        incr width [[[ord::get_db] findMaster $master] getWidth]
+    }
+    set x [spare_start $row $cx $width]
     lassign [spare_tie_nets $block $name $x $y $orient] tie low high
     dict incr mix $::spare_tie
     set x [expr {$x + [[$tie getMaster] getWidth]}]
