@@ -974,3 +974,125 @@ The ECO is made as follows (``make eco``, record in ``runs/engine_eco.rst``):
 The routed netlist must be proved equal to the patched RTL, the partition must
 keep its pins, outline and the place of every frozen cell it does not remove or
 resize, and the top keeps its routed layout with the new partition's views and GDS.
+
+Spare cells
+-----------
+
+From release 1.1 both levels carry spare cells. A functional fix found after the
+base layers are fixed can then be made by changing only the metal and via masks,
+because it rewires gates and flops that are already placed instead of adding cells.
+The spares are inserted after the first global placement and stay unused until a
+change takes them.
+
+Grid
+~~~~
+
+We aim to have every register within about 100 um of a cluster of spares, so that
+the wires of a fix stay short. A cluster at the centre of a square of pitch p is
+within p/√2 of every point of the square, which allows p up to 141 um. A cluster
+stands at the centroid of its square's logic rather than at the centre, and where
+the logic is uneven the far corner of the square lies further from it. Both levels
+therefore take a pitch below 141 um:
+
+=========  =======  ====================
+level      pitch    centre to corner
+=========  =======  ====================
+partition  100 um   71 um
+top        130 um   92 um
+=========  =======  ====================
+
+The partition's core (404 x 269 um) holds four columns and three rows of 100 um
+squares. At the top a pitch of 100 um would need about 1.7 times as many clusters
+as 130 um.
+
+After the first global placement the placed logic is found by query (every standard
+cell but taps, fillers, decaps and diodes), and the core is cut into squares of the
+pitch from its lower left corner. Each square that holds at least 20 placed logic
+cells gets one cluster at the centroid of those cells, in the nearest row that spans
+it. Clusters thus stand over logic and never over a macro, and the number of spares
+follows from the pitch and the placed logic rather than from a share of the area.
+
+Cluster contents
+~~~~~~~~~~~~~~~~
+
+============================  ============  ================================================
+cell (sky130_fd_sc_hd)        per cluster   note
+============================  ============  ================================================
+``nand2_1``                   2
+``nor2_1``                    2
+``inv_2``                     2
+``mux2_1``                    1
+``a21oi_1`` or ``o21ai_1``    1             alternating from cluster to cluster
+``buf_4``                     1
+``conb_1``                    1             tie cell, drives every spare input low
+``sdfrtp_1``                  1 per domain  scan flop with asynchronous reset, one for each
+                                            clock domain whose registers lie in the square
+============================  ============  ================================================
+
+A square with logic but no register gets one flop of the domain of the nearest
+register. Every flop of the partition is on ``clk``. At the top, the squares where
+``clk`` and ``hclk`` registers meet, in the AHB block, get one flop of each. The top
+also needs four ``hclk`` spare flops within 100 um of the AHB block's registers. If
+the clusters give fewer, extra ``hclk`` flops, each with a tie cell of its own, are
+placed at the centre of the AHB block's registers until there are four.
+
+Connections
+~~~~~~~~~~~
+
+Every spare cell and tie net is named ``spare_`` followed by its cluster. Spare
+gates, their tie cells and the tie nets are dont_touch, with every input tied low
+and every output left open.
+
+Spare flops are left free so that the clock tree builder can reach them. Each takes:
+
+* the root net of its domain's clock, which puts it on that domain's tree;
+* the asynchronous reset net of the nearest register of its domain that has a
+  reset, so that ``test_mode`` bypasses its reset as it does for the other flops;
+* scan enable;
+* D tied low.
+
+The spare flops are stitched by location into the chains of their domain before the
+timing-driven placement. They are tested with the rest, and a flop taken into use is
+already scanned. The clusters hold their places through the timing-driven placement
+and are legalized with the other cells. Repair may size a spare flop up, because it
+drives a link of its chain.
+
+Later stages
+~~~~~~~~~~~~
+
+* Every later stage that removes buffers or repairs tie fan-out skips cells named
+  ``spare_*``. A spare buffer has an open output and a spare tie net drives many
+  inputs, so both steps would otherwise take the clusters apart.
+* The partition's late-change stage treats the spare cells as frozen cells outside
+  the patch, since the patched synthesis has none.
+* The netlist copy for the equivalence proof joins each chain past its unused spare
+  flops and leaves out the unused spare cells. At ``scan_en`` = 0 an unused spare
+  flop drives only the scan input of the next flop, and it has no counterpart in
+  the RTL. A spare cell that drives anything else has been taken into use and stays
+  in the copy.
+* The final stage of each level reports the spare count and mix and stops if they
+  differ by kind (the master without its drive strength) from what was inserted.
+
+Counts
+~~~~~~
+
+In build SP1 (commit 8ec5c70) the spares are:
+
+=========================  ================================  ===========  ==========
+level                      clusters                          spare cells  area (um2)
+=========================  ================================  ===========  ==========
+partition (each of four)   12                                132          975.9
+top                        140, and one extra ``hclk`` flop  1,543        11,538.6
+=========================  ================================  ===========  ==========
+
+The top has 142 spare flops, 138 on ``clk`` and 4 on ``hclk``, and all four ``hclk``
+spare flops lie within 100 um of the AHB block's registers. Its area is taken in the
+final layout, where repair has sized 51 of the spare flops up. The block carries
+2,071 spare cells in all. Cell tables count spare cells apart from function cells,
+and the block's size of about 73,000 placed cells counts function cells only.
+
+The largest distance from a register to its nearest cluster is measured on the
+routed layout by the project's own check (``make spare-check-engine``, ``make
+spare-check-top``), which fails above 100 um, and at the top also with fewer than
+four ``hclk`` spare flops within 100 um of the AHB block's registers. Its figures
+for build SP1 are not yet entered here.
