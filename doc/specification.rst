@@ -647,6 +647,41 @@ transfer. A request cut by the reset can still be captured by the core for two o
 its cycles. The fabric side therefore loads the held copy no earlier than the third
 ``hclk`` edge after ``hresetn`` rises.
 
+CFG_SYNCED after a cut transfer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``STATUS.CFG_SYNCED`` compares the registers with the held copy, not with the core's
+copy::
+
+   synced = !request & !acknowledge_sync & !dirty & valid_sync & (held_copy == register_copy)
+
+The held copy is loaded when a transfer starts and has no reset, so after a fabric
+reset it holds the values of the last transfer started, whether the core took them
+or not. Since release 1.0, ``CFG_SYNCED`` therefore reads 1 after a fabric reset
+whenever that transfer carried the reset values, even if the reset cut it.
+
+Take a core that holds ``THRESHOLD`` = 0x20 with the other four registers at their
+reset values. A write of ``THRESHOLD`` back to its reset value (0x10) starts a
+transfer, which loads the held copy and raises ``request``. A fabric reset then cuts
+the transfer before the core captures it.
+
+* The core keeps the values of its last completed transfer and runs on with
+  ``THRESHOLD`` = 0x20.
+* The reset clears ``request`` and ``dirty``. The core never raised its acknowledge,
+  so ``acknowledge_sync`` is 0, and ``valid_sync``, which has no reset, stays 1. The
+  registers return to their reset values, which equal the held copy, so
+  ``CFG_SYNCED`` reads 1 from the release of ``hresetn`` on. It stays 1, because no
+  transfer starts until a configuration register is written or the core asks after
+  a reset of its own.
+* ``IRQ_STATUS.CFG`` (release 1.1) is not set. Its history registers also read 1
+  after the reset, and a fabric reset makes no rise.
+
+Had another register differed from its reset value when the cut transfer started,
+the held copy would differ from the registers after the reset, and ``CFG_SYNCED``
+would read 0 until the next write. In either case software must write the
+configuration again after a fabric reset. A write to any configuration register,
+whatever its value, starts a transfer of all five.
+
 Registers
 ~~~~~~~~~
 
@@ -1096,3 +1131,48 @@ routed layout by the project's own check (``make spare-check-engine``, ``make
 spare-check-top``), which fails above 100 um, and at the top also with fewer than
 four ``hclk`` spare flops within 100 um of the AHB block's registers. Its figures
 for build SP1 are not yet entered here.
+
+Metal-only change
+-----------------
+
+Release 1.1 adds a configuration interrupt, so that software learns without polling
+``STATUS`` when the core has taken the registers' values. It is made as a metal-only
+change on the routed top after the guard-zone change, and is configuration
+``psc_metal_eco``.
+
+CFG interrupt
+~~~~~~~~~~~~~
+
+==============  ===  ======  =================================================
+register        bit  access  field
+==============  ===  ======  =================================================
+``IRQ_STATUS``  1    W1C     CFG: the core has taken the registers' values
+``IRQ_ENABLE``  1    RW      CFG
+==============  ===  ======  =================================================
+
+Bit 0 (SCAN) of both registers is unchanged, and bits 31:2 read 0.
+
+The CFG bit is set when ``STATUS.CFG_SYNCED`` reads 1 in two ``hclk`` cycles in a row
+after reading 0. A single cycle at 1 sets nothing, because ``CFG_SYNCED`` can read 1
+for one cycle while the core has no configuration. At a core reset just after a
+transfer's capture, the acknowledge and ``cfg_valid`` fall together and cross to
+``hclk`` through two synchronizers, which can resolve one ``hclk`` edge apart. For
+that cycle ``acknowledge_sync`` is low while ``valid_sync`` is still high.
+
+Two history registers hold ``CFG_SYNCED`` one and two cycles back. They read 1 after
+a fabric reset, so that the release of ``hresetn`` is not taken as a rise. The spare
+flops reset to 0, so the registers store the inverse::
+
+   cfg_history_n  <= ~synced;
+   cfg_history2_n <= cfg_history_n;
+   rise = synced & ~cfg_history_n & cfg_history2_n;
+
+A rise and a write of 1 to the bit in the same ``hclk`` cycle leave it set, as for
+SCAN. ``irq`` is still a register, one ``hclk`` cycle behind, and is high while any
+bit of ``IRQ_STATUS & IRQ_ENABLE`` is set. All of the logic is on ``hclk`` and adds no
+crossing.
+
+As a metal-only change it adds no cell. Its four flops (the CFG bits of
+``IRQ_STATUS`` and ``IRQ_ENABLE`` and the two history registers) are ``hclk`` spare
+flops near the AHB block, and its gates are spare gates. A fabric reset after a cut
+transfer sets no CFG bit ("CFG_SYNCED after a cut transfer").
