@@ -145,8 +145,9 @@ offset  name             access  reset        fields
                                               passes (0 acts as 1)
 0x018   STATUS           RO      0x00000000   bit 0 CFG_SYNCED: no transfer pending and
                                               the core holds the registers' values
-0x01C   IRQ_STATUS       W1C     0x00000000   bit 0 SCAN: a scan has started in the core
-0x020   IRQ_ENABLE       RW      0x00000000   bit 0 SCAN
+0x01C   IRQ_STATUS       W1C     0x00000000   bit 0 SCAN, and bit 1 CFG in ``psc_metal_eco``
+                                              (see "Interrupts")
+0x020   IRQ_ENABLE       RW      0x00000000   the same bits as ``IRQ_STATUS``
 0x024   SCAN_COUNT       RO      0x00000000   bits 7:0 scans started since the fabric reset
 ======  ===============  ======  ===========  ==================================================
 
@@ -158,7 +159,10 @@ described in "Nikawiy-PSC specification", section "Configuration crossing".
 ``CFG_SYNCED`` is 1 when no transfer is pending or in progress, the core holds a
 configuration, and the last transfer carried the registers' present values. It is 0
 while the core asks for its configuration after a core reset. After a fabric reset
-alone it reads 1 only if the core's configuration equals the reset values.
+alone it reads 1 only if the last transfer started carried the reset values. That is
+the core's configuration unless the reset cut the transfer before the core took it,
+so software writes the configuration again after a fabric reset ("Nikawiy-PSC
+specification", section "CFG_SYNCED after a cut transfer").
 
 The reference result holds for a configuration that stays constant during a run.
 The core uses a new configuration from the cycle it takes it: the threshold for the
@@ -171,8 +175,32 @@ the port is quiet, or while ``rst_n`` is low.
 Interrupts
 ----------
 
-``irq`` comes from a register on ``hclk`` and is high while
-``IRQ_STATUS & IRQ_ENABLE`` is not zero, one ``hclk`` cycle after either changes.
+``irq`` comes from a register on ``hclk`` and is high while any bit of
+``IRQ_STATUS & IRQ_ENABLE`` is set, one ``hclk`` cycle after either changes. The
+interrupt registers come in two versions. Releases 1.0 and 1.0.1, and the
+configurations ``psc`` and ``psc_eco``, have the SCAN bit only:
+
+==============  =====  ======  ==============================================
+register        bits   access  field
+==============  =====  ======  ==============================================
+``IRQ_STATUS``  0      W1C     SCAN: a scan has started in the core
+\               31:1   RO      read 0
+``IRQ_ENABLE``  0      RW      SCAN
+\               31:1   RO      read 0
+==============  =====  ======  ==============================================
+
+The configuration ``psc_metal_eco`` (release 1.1) also has the CFG bit:
+
+==============  =====  ======  ==============================================
+register        bits   access  field
+==============  =====  ======  ==============================================
+``IRQ_STATUS``  0      W1C     SCAN: a scan has started in the core
+\               1      W1C     CFG: the core has taken the registers' values
+\               31:2   RO      read 0
+``IRQ_ENABLE``  0      RW      SCAN
+\               1      RW      CFG
+\               31:2   RO      read 0
+==============  =====  ======  ==============================================
 
 Each scan start in the core toggles a flag that is synchronized to ``hclk``. Each
 change seen sets ``IRQ_STATUS.SCAN`` and adds 1 to ``SCAN_COUNT`` (8 bits,
@@ -184,6 +212,18 @@ wrapping).
 * A core reset counts no scan start, and neither does a fabric reset.
 * No scan start is counted while the core has no configuration. None can happen
   then, because ``spoke_ready`` is low.
+
+In ``psc_metal_eco``, ``IRQ_STATUS.CFG`` is set when ``STATUS.CFG_SYNCED`` reads 1 in
+two ``hclk`` cycles in a row after reading 0, that is once a transfer has brought the
+registers' values to the core. A write of an unchanged value also makes a transfer,
+and sets the bit once it ends.
+
+* A single cycle of ``CFG_SYNCED`` at 1 sets nothing. One can occur at a core reset
+  just after a transfer's capture, while the core has no configuration.
+* A fabric reset makes no rise, so ``CFG_SYNCED`` at 1 from the release of
+  ``hresetn`` on sets nothing.
+* A rise and a write of 1 to ``IRQ_STATUS.CFG`` in the same cycle leave the bit
+  set.
 
 Resets
 ------
@@ -267,13 +307,16 @@ AHB write during a configuration transfer           the register takes the new v
                                                     0 until that one ends
 two writes to one configuration register in a row   the register and, after the last transfer,
                                                     the core hold the second value
-a scan start and a write of 1 to ``IRQ_STATUS``     the bit stays set
-in one cycle
+a scan start, or a rise of ``CFG_SYNCED`` in        the bit stays set
+``psc_metal_eco``, and a write of 1 to that bit of
+``IRQ_STATUS`` in one cycle
 a read of ``SCAN_COUNT`` as it changes              the old or the new value
 core reset during a configuration transfer          the core does not use the cut transfer. It
                                                     asks again and takes the next one
 fabric reset during a configuration transfer        the core keeps its old configuration or
-                                                    takes the complete new one
+                                                    takes the complete new one. ``CFG_SYNCED``
+                                                    can read 1 on the old one, so software
+                                                    writes the configuration again
 core reset with reads outstanding                   the memory discards them, so no response
                                                     from before the reset reaches a later visit
 core reset in mid-spoke                             the spoke's remaining beats are dropped up
