@@ -1013,21 +1013,28 @@ resize, and the top keeps its routed layout with the new partition's views and G
 Spare cells
 -----------
 
-From release 1.1 both levels carry spare cells. A functional fix found after the
-base layers are fixed can then be made by changing only the metal and via masks,
-because it rewires gates and flops that are already placed instead of adding cells.
-The spares are inserted after the first global placement and stay unused until a
-change takes them.
+From release 1.1 both levels carry spare cells. A functional fix found once the base
+layers are final can then be made by changing only the metal and via masks, because
+it rewires gates and flops that are already placed instead of adding cells. The
+spares stay unused until a change takes them.
 
 Grid
 ~~~~
 
-We aim to have every register within about 100 um of a cluster of spares, so that
-the wires of a fix stay short. A cluster at the centre of a square of pitch p is
-within p/√2 of every point of the square, which allows p up to 141 um. A cluster
-stands at the centroid of its square's logic rather than at the centre, and where
-the logic is uneven the far corner of the square lies further from it. Both levels
-therefore take a pitch below 141 um:
+The spares are inserted after the first global placement. The placed logic is found
+by query (every standard cell but taps, fillers, decaps and diodes), and the core is
+cut into squares of the pitch from its lower left corner. Each square that holds at
+least 20 placed logic cells gets one cluster at the centroid of those cells, in the
+nearest row that spans it. Clusters thus stand over logic and never over a macro,
+and the number of spares follows from the pitch and the placed logic rather than
+from a share of the area.
+
+We aim to have every register within about 100 um of a cluster, to keep the wires of
+a fix short. A cluster at the centre of a square of pitch p is within p/√2 of every
+point of the square, which allows p up to 141 um. A cluster stands at the centroid
+of its square's logic rather than at the centre, and where the logic is uneven the
+far corner of the square lies further from it. Both levels therefore take a pitch
+below 141 um:
 
 =========  =======  ====================
 level      pitch    centre to corner
@@ -1039,13 +1046,6 @@ top        130 um   92 um
 The partition's core (404 x 269 um) holds four columns and three rows of 100 um
 squares. At the top a pitch of 100 um would need about 1.7 times as many clusters
 as 130 um.
-
-After the first global placement the placed logic is found by query (every standard
-cell but taps, fillers, decaps and diodes), and the core is cut into squares of the
-pitch from its lower left corner. Each square that holds at least 20 placed logic
-cells gets one cluster at the centroid of those cells, in the nearest row that spans
-it. Clusters thus stand over logic and never over a macro, and the number of spares
-follows from the pitch and the placed logic rather than from a share of the area.
 
 Cluster contents
 ~~~~~~~~~~~~~~~~
@@ -1067,9 +1067,10 @@ cell (sky130_fd_sc_hd)        per cluster   note
 A square with logic but no register gets one flop of the domain of the nearest
 register. Every flop of the partition is on ``clk``. At the top, the squares where
 ``clk`` and ``hclk`` registers meet, in the AHB block, get one flop of each. The top
-also needs four ``hclk`` spare flops within 100 um of the AHB block's registers. If
-the clusters give fewer, extra ``hclk`` flops, each with a tie cell of its own, are
-placed at the centre of the AHB block's registers until there are four.
+also needs four ``hclk`` spare flops within 100 um of the AHB block's registers, the
+number that the CFG interrupt takes ("Metal-only change"). If the clusters give
+fewer, extra ``hclk`` flops, each with a tie cell of its own, are placed at the
+centre of the AHB block's registers until there are four.
 
 Connections
 ~~~~~~~~~~~
@@ -1121,10 +1122,10 @@ top                        140, and one extra ``hclk`` flop  1,543        11,538
 =========================  ================================  ===========  ==========
 
 The top has 142 spare flops, 138 on ``clk`` and 4 on ``hclk``, and all four ``hclk``
-spare flops lie within 100 um of the AHB block's registers. Its area is taken in the
-final layout, where repair has sized 51 of the spare flops up. The block carries
-2,071 spare cells in all. Cell tables count spare cells apart from function cells,
-and the block's size of about 73,000 placed cells counts function cells only.
+spare flops lie within 100 um of the AHB block's registers. The areas are those of
+the final layouts, where repair has sized 51 of the top's spare flops up. The block
+carries 2,071 spare cells in all. Cell tables count spare cells apart from function
+cells, and the block's size of about 73,000 placed cells counts function cells only.
 
 The largest distance from a register to its nearest cluster is measured on the
 routed layout by the project's own check (``make spare-check-engine``, ``make
