@@ -540,3 +540,85 @@ offered two fixes, the table names the one taken.
        captures at the end of the write cycle. The queue is not bypassed, and a
        closing bin takes no entry of the beat that closes it, so its last entry is
        captured by the end of the push cycle.
+
+Review of the release 1.1 plan
+------------------------------
+
+The plan for release 1.1 places spare cells at both levels and makes the CFG
+interrupt a metal-only change that uses them. Its review kept five findings, each
+shown by a failing case. "Nikawiy-PSC specification" carries the fixes in the
+sections "Spare cells", "CFG_SYNCED after a cut transfer" and "Metal-only change",
+and the layout flow those of rows 2 and 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 29 20
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+   * - 1
+     - A one-cycle pulse at a core reset sets CFG. A transfer is captured, so the
+       acknowledge and ``cfg_valid`` are 1, and ``rst_n`` falls before the
+       acknowledge drops. Both reset together and cross to ``hclk`` through
+       separate synchronizers, which can resolve one ``hclk`` edge apart. With
+       ``acknowledge_sync`` low and ``valid_sync`` still high, ``CFG_SYNCED`` reads
+       1 for one cycle while the core has no configuration. A bit set on every
+       rise latches that cycle and raises ``irq``.
+     - serious
+     - CFG is set only when ``CFG_SYNCED`` reads 1 in two cycles in a row after 0,
+       from two history registers that start at 1.
+     - patched testbench, with a core reset in each of the cycles after a
+       transfer's capture, and a set and clear of CFG in the same cycle
+   * - 2
+     - The top's last stage removes the spare buffers and unties the spares. Its
+       ECO stage lists every buffer driven by a tie cell and removes it, and the
+       resizer, given buffers by name, clears their dont_touch and deletes a buffer
+       whose output is open. Tie fan-out repair then gives each spare input a tie
+       cell of its own, about 1,000 cells not named as spares.
+     - serious
+     - Spare gates, tie cells and tie nets are named ``spare_*`` and are
+       dont_touch, and both steps skip them by name. The final stage reports the
+       spare count and mix against what was inserted.
+     - that report, in every top build. In build SP1's first attempt it found 140
+       spare buffers removed and stopped the build.
+   * - 3
+     - The partition's late-change stage stops on the spare flops. It stops on any
+       register of the routed database that the patched netlist lacks, and the
+       patched synthesis has no spares, so ``psc_engine_eco`` and the two tops
+       built on it cannot be built.
+     - serious
+     - The stage treats ``spare_*`` cells as frozen cells outside the patch.
+     - ``make eco`` on the partition with spares
+   * - 4
+     - ``CFG_SYNCED`` after a cut transfer. A write of ``THRESHOLD`` back to its
+       reset value, cut by a fabric reset before the core takes it, leaves the
+       core on the old value while ``CFG_SYNCED`` reads 1. The interface said that
+       after a fabric reset alone it reads 1 only if the core's configuration
+       equals the reset values.
+     - minor (in release 1.0 already)
+     - The specification states what happens and that software writes the
+       configuration again after a fabric reset, and the interface's sentence
+       names the case.
+     - that case in the patched testbench
+   * - 5
+     - Spare count, reset polarity and core-clock spares. The plan's 1% rule
+       disagreed with its own count, since 1% of the top's cell area is about 500
+       cells, not 600 to 900. The history registers must start at 1, which a
+       spare flop that resets to 0 gives only by storing the inverse. The AHB block
+       holds about 50 ``clk`` registers with no ``clk`` spare flop near them. The
+       testbench list lacked the set and clear of CFG in the same cycle.
+     - minor
+     - The count follows from the pitch, the history registers store the inverse,
+       clusters where both domains meet carry one flop of each, and the testbench
+       case is named.
+     - the spare check's report (``spare-check-engine``, ``spare-check-top``) and
+       the patched testbench
+
+Review of the release 1.1 specification sections
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sections of "Nikawiy-PSC specification" written for release 1.1 are reviewed
+apart from the plan. The findings of that review are not yet entered.
