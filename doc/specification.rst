@@ -647,6 +647,41 @@ transfer. A request cut by the reset can still be captured by the core for two o
 its cycles. The fabric side therefore loads the held copy no earlier than the third
 ``hclk`` edge after ``hresetn`` rises.
 
+CFG_SYNCED after a cut transfer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``STATUS.CFG_SYNCED`` compares the registers with the held copy, not with the core's
+copy::
+
+   synced = !request & !acknowledge_sync & !dirty & valid_sync & (held_copy == register_copy)
+
+The held copy is loaded when a transfer starts and has no reset, so after a fabric
+reset it holds the values of the last transfer started, whether the core took them
+or not. Since release 1.0, ``CFG_SYNCED`` therefore reads 1 after a fabric reset
+whenever that transfer carried the reset values, even if the reset cut it.
+
+Take a core that holds ``THRESHOLD`` = 0x20 with the other four registers at their
+reset values. A write of ``THRESHOLD`` back to its reset value (0x10) starts a
+transfer, which loads the held copy and raises ``request``. A fabric reset then cuts
+the transfer before the core captures it.
+
+* The core keeps the values of its last completed transfer and runs on with
+  ``THRESHOLD`` = 0x20.
+* The reset clears ``request`` and ``dirty``. The core never raised its acknowledge,
+  so ``acknowledge_sync`` is 0, and ``valid_sync``, which has no reset, stays 1. The
+  registers return to their reset values, which equal the held copy, so
+  ``CFG_SYNCED`` reads 1 from the release of ``hresetn`` on. It stays 1, because no
+  transfer starts until a configuration register is written or the core asks after
+  a reset of its own.
+* ``IRQ_STATUS.CFG`` (release 1.1) is not set. Its history registers also read 1
+  after the reset, and a fabric reset makes no rise.
+
+Had another register differed from its reset value when the cut transfer started,
+the held copy would differ from the registers after the reset, and ``CFG_SYNCED``
+would read 0 until the next write. In either case software must write the
+configuration again after a fabric reset. A write to any configuration register,
+whatever its value, starts a transfer of all five.
+
 Registers
 ~~~~~~~~~
 
@@ -974,3 +1009,171 @@ The ECO is made as follows (``make eco``, record in ``runs/engine_eco.rst``):
 The routed netlist must be proved equal to the patched RTL, the partition must
 keep its pins, outline and the place of every frozen cell it does not remove or
 resize, and the top keeps its routed layout with the new partition's views and GDS.
+
+Spare cells
+-----------
+
+From release 1.1 both levels carry spare cells. A functional fix found once the base
+layers are final can then be made by changing only the metal and via masks, because
+it rewires gates and flops that are already placed instead of adding cells. The
+spares stay unused until a change takes them.
+
+Grid
+~~~~
+
+The spares are inserted after the first global placement. The placed logic is found
+by query (every standard cell but taps, fillers, decaps and diodes), and the core is
+cut into squares of the pitch from its lower left corner. Each square that holds at
+least 20 placed logic cells gets one cluster at the centroid of those cells, in the
+nearest row that spans it. Clusters thus stand over logic and never over a macro,
+and the number of spares follows from the pitch and the placed logic rather than
+from a share of the area.
+
+We aim to have every register within about 100 um of a cluster, to keep the wires of
+a fix short. A cluster at the centre of a square of pitch p is within p/√2 of every
+point of the square, which allows p up to 141 um. A cluster stands at the centroid
+of its square's logic rather than at the centre, and where the logic is uneven the
+far corner of the square lies further from it. Both levels therefore take a pitch
+below 141 um:
+
+=========  =======  ====================
+level      pitch    centre to corner
+=========  =======  ====================
+partition  100 um   71 um
+top        130 um   92 um
+=========  =======  ====================
+
+The partition's core (404 x 269 um) holds four columns and three rows of 100 um
+squares. At the top a pitch of 100 um would need about 1.7 times as many clusters
+as 130 um.
+
+Cluster contents
+~~~~~~~~~~~~~~~~
+
+============================  ============  ================================================
+cell (sky130_fd_sc_hd)        per cluster   note
+============================  ============  ================================================
+``nand2_1``                   2
+``nor2_1``                    2
+``inv_2``                     2
+``mux2_1``                    1
+``a21oi_1`` or ``o21ai_1``    1             alternating from cluster to cluster
+``buf_4``                     1
+``conb_1``                    1             tie cell, drives every spare input low
+``sdfrtp_1``                  1 per domain  scan flop with asynchronous reset, one for each
+                                            clock domain whose registers lie in the square
+============================  ============  ================================================
+
+A square with logic but no register gets one flop of the domain of the nearest
+register. Every flop of the partition is on ``clk``. At the top, the squares where
+``clk`` and ``hclk`` registers meet, in the AHB block, get one flop of each. The top
+also needs four ``hclk`` spare flops within 100 um of the AHB block's registers, the
+number that the CFG interrupt takes ("Metal-only change"). If the clusters give
+fewer, extra ``hclk`` flops, each with a tie cell of its own, are placed at the
+centre of the AHB block's registers until there are four.
+
+Connections
+~~~~~~~~~~~
+
+Every spare cell and tie net is named ``spare_`` followed by its cluster. Spare
+gates, their tie cells and the tie nets are dont_touch, with every input tied low
+and every output left open.
+
+Spare flops are left free so that the clock tree builder can reach them. Each takes:
+
+* the root net of its domain's clock, which puts it on that domain's tree;
+* the asynchronous reset net of the nearest register of its domain that has a
+  reset, so that ``test_mode`` bypasses its reset as it does for the other flops;
+* scan enable;
+* D tied low.
+
+The spare flops are stitched by location into the chains of their domain before the
+timing-driven placement. They are tested with the rest, and a flop taken into use is
+already scanned. The clusters hold their places through the timing-driven placement
+and are legalized with the other cells. Repair may size a spare flop up, because it
+drives a link of its chain.
+
+Later stages
+~~~~~~~~~~~~
+
+* Every later stage that removes buffers or repairs tie fan-out skips cells named
+  ``spare_*``. A spare buffer has an open output and a spare tie net drives many
+  inputs, so both steps would otherwise take the clusters apart.
+* The partition's late-change stage treats the spare cells as frozen cells outside
+  the patch, since the patched synthesis has none.
+* The netlist copy for the equivalence proof joins each chain past its unused spare
+  flops and leaves out the unused spare cells. At ``scan_en`` = 0 an unused spare
+  flop drives only the scan input of the next flop, and it has no counterpart in
+  the RTL. A spare cell that drives anything else has been taken into use and stays
+  in the copy.
+* The final stage of each level reports the spare count and mix and stops if they
+  differ by kind (the master without its drive strength) from what was inserted.
+
+Counts
+~~~~~~
+
+In build SP1 (commit 8ec5c70) the spares are:
+
+=========================  ================================  ===========  ==========
+level                      clusters                          spare cells  area (um2)
+=========================  ================================  ===========  ==========
+partition (each of four)   12                                132          975.9
+top                        140, and one extra ``hclk`` flop  1,543        11,538.6
+=========================  ================================  ===========  ==========
+
+The top has 142 spare flops, 138 on ``clk`` and 4 on ``hclk``, and all four ``hclk``
+spare flops lie within 100 um of the AHB block's registers. The areas are those of
+the final layouts, where repair has sized 51 of the top's spare flops up. The block
+carries 2,071 spare cells in all. Cell tables count spare cells apart from function
+cells, and the block's size of about 73,000 placed cells counts function cells only.
+
+The largest distance from a register to its nearest cluster is measured on the
+routed layout by the project's own check (``make spare-check-engine``, ``make
+spare-check-top``), which fails above 100 um, and at the top also with fewer than
+four ``hclk`` spare flops within 100 um of the AHB block's registers. Its figures
+for build SP1 are not yet entered here.
+
+Metal-only change
+-----------------
+
+Release 1.1 adds a configuration interrupt, so that software learns without polling
+``STATUS`` when the core has taken the registers' values. It is made as a metal-only
+change on the routed top after the guard-zone change, and is configuration
+``psc_metal_eco``.
+
+CFG interrupt
+~~~~~~~~~~~~~
+
+==============  ===  ======  =================================================
+register        bit  access  field
+==============  ===  ======  =================================================
+``IRQ_STATUS``  1    W1C     CFG: the core has taken the registers' values
+``IRQ_ENABLE``  1    RW      CFG
+==============  ===  ======  =================================================
+
+Bit 0 (SCAN) of both registers is unchanged, and bits 31:2 read 0.
+
+The CFG bit is set when ``STATUS.CFG_SYNCED`` reads 1 in two ``hclk`` cycles in a row
+after reading 0. A single cycle at 1 sets nothing, because ``CFG_SYNCED`` can read 1
+for one cycle while the core has no configuration. At a core reset just after a
+transfer's capture, the acknowledge and ``cfg_valid`` fall together and cross to
+``hclk`` through two synchronizers, which can resolve one ``hclk`` edge apart. For
+that cycle ``acknowledge_sync`` is low while ``valid_sync`` is still high.
+
+Two history registers hold ``CFG_SYNCED`` one and two cycles back. They read 1 after
+a fabric reset, so that the release of ``hresetn`` is not taken as a rise. The spare
+flops reset to 0, so the registers store the inverse::
+
+   cfg_history_n  <= ~synced;
+   cfg_history2_n <= cfg_history_n;
+   rise = synced & ~cfg_history_n & cfg_history2_n;
+
+A rise and a write of 1 to the bit in the same ``hclk`` cycle leave it set, as for
+SCAN. ``irq`` is still a register, one ``hclk`` cycle behind, and is high while any
+bit of ``IRQ_STATUS & IRQ_ENABLE`` is set. All of the logic is on ``hclk`` and adds no
+crossing.
+
+As a metal-only change it adds no cell. Its four flops (the CFG bits of
+``IRQ_STATUS`` and ``IRQ_ENABLE`` and the two history registers) are ``hclk`` spare
+flops near the AHB block, and its gates are spare gates. A fabric reset after a cut
+transfer sets no CFG bit ("CFG_SYNCED after a cut transfer").
