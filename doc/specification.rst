@@ -1021,31 +1021,34 @@ spares stay unused until a change takes them.
 Grid
 ~~~~
 
-The spares are inserted after the first global placement. The placed logic is found
-by query (every standard cell but taps, fillers, decaps and diodes), and the core is
-cut into squares of the pitch from its lower left corner. Each square that holds at
-least 20 placed logic cells gets one cluster at the centroid of those cells, in the
-nearest row that spans it. Clusters thus stand over logic and never over a macro,
-and the number of spares follows from the pitch and the placed logic rather than
-from a share of the area.
+The spares are inserted after the timing-driven global placement, where the logic
+stands close to its final place. The placed logic is found by query (every standard
+cell but taps, fillers, decaps and diodes), and the core is cut into squares of the
+pitch from its lower left corner. Each square that holds a register gets one cluster
+at the centroid of its registers. A square without a register gets one at the
+centroid of its logic if it holds at least 20 placed cells. A cluster goes into the
+nearest row, so one whose centroid falls into a notch or onto a macro stands at the
+edge of the rows beside it. The number of spares follows from the pitch and the
+placed logic rather than from a share of the area.
 
 We aim to have every register within about 100 um of a cluster, to keep the wires of
 a fix short. A cluster at the centre of a square of pitch p is within p/√2 of every
 point of the square, which allows p up to 141 um. A cluster stands at the centroid
-of its square's logic rather than at the centre, and where the logic is uneven the
-far corner of the square lies further from it. Both levels therefore take a pitch
-below 141 um:
+of its square's registers rather than at the centre, and where they are uneven the
+far corner lies further from it. Legalization and repair also move registers after
+the insertion. Both levels therefore take a pitch well below 141 um:
 
 =========  =======  ====================
 level      pitch    centre to corner
 =========  =======  ====================
 partition  100 um   71 um
-top        130 um   92 um
+top        120 um   85 um
 =========  =======  ====================
 
 The partition's core (404 x 269 um) holds four columns and three rows of 100 um
-squares. At the top a pitch of 100 um would need about 1.7 times as many clusters
-as 130 um.
+squares. At the top, a grid built on the first, quick placement missed the aim by
+far (299 um in build SP1), because the timing-driven placement and repair moved a
+third of the registers by more than 100 um after it.
 
 Cluster contents
 ~~~~~~~~~~~~~~~~
@@ -1066,11 +1069,12 @@ cell (sky130_fd_sc_hd)        per cluster   note
 
 A square with logic but no register gets one flop of the domain of the nearest
 register. Every flop of the partition is on ``clk``. At the top, the squares where
-``clk`` and ``hclk`` registers meet, in the AHB block, get one flop of each. The top
-also needs four ``hclk`` spare flops within 100 um of the AHB block's registers, the
-number that the CFG interrupt takes ("Metal-only change"). If the clusters give
-fewer, extra ``hclk`` flops, each with a tie cell of its own, are placed at the
-centre of the AHB block's registers until there are four.
+``clk`` and ``hclk`` registers meet, in the AHB block, get one flop of each. The AHB
+block is where a late fix is most likely, so the top also needs six clusters and four
+``hclk`` spare flops within 100 um of its registers (four is the number that the CFG
+interrupt takes, "Metal-only change"). If the grid gives fewer, further clusters with
+an ``hclk`` flop are placed at the centre of the AHB block's ``hclk`` registers, three
+rows apart, until both are met.
 
 Connections
 ~~~~~~~~~~~
@@ -1087,11 +1091,13 @@ Spare flops are left free so that the clock tree builder can reach them. Each ta
 * scan enable;
 * D tied low.
 
-The spare flops are stitched by location into the chains of their domain before the
-timing-driven placement. They are tested with the rest, and a flop taken into use is
-already scanned. The clusters hold their places through the timing-driven placement
-and are legalized with the other cells. Repair may size a spare flop up, because it
-drives a link of its chain.
+Each spare flop joins a chain of its domain right behind the nearest rising-edge
+flop of that domain, and the chains are traced and their lengths reported again. The
+spare flops are tested with the rest, and a flop taken into use is already scanned.
+The clusters are legalized with the other cells and are then held (FIRM) where they
+stand, because repair places cells again to shorten wires and the only wires of a
+spare are its ties. Repair may size a spare flop up, since it drives a link of its
+chain.
 
 Later stages
 ~~~~~~~~~~~~
@@ -1112,26 +1118,28 @@ Later stages
 Counts
 ~~~~~~
 
-In build SP1 (commit 8ec5c70) the spares are:
+In build SP2 (commit efbb046) the spares are:
 
-=========================  ================================  ===========  ==========
-level                      clusters                          spare cells  area (um2)
-=========================  ================================  ===========  ==========
-partition (each of four)   12                                132          975.9
-top                        140, and one extra ``hclk`` flop  1,543        11,538.6
-=========================  ================================  ===========  ==========
+=========================  ========  ===========  ==========  ===================
+level                      clusters  spare cells  area (um2)  spare flops
+=========================  ========  ===========  ==========  ===================
+partition (each of four)   12        132          975.9       12 on ``clk``
+top                        219       2,413        17,958.5    209 on ``clk``, 14 on ``hclk``
+=========================  ========  ===========  ==========  ===================
 
-The top has 142 spare flops, 138 on ``clk`` and 4 on ``hclk``, and all four ``hclk``
-spare flops lie within 100 um of the AHB block's registers. The areas are those of
-the final layouts, where repair has sized 51 of the top's spare flops up. The block
-carries 2,071 spare cells in all. Cell tables count spare cells apart from function
-cells, and the block's size of about 73,000 placed cells counts function cells only.
+Fifteen clusters and 14 ``hclk`` spare flops lie within 100 um of the AHB block's
+registers, so no cluster had to be added there. The areas are those of the final
+layouts, where repair has sized 16 of the top's spare flops up. The block carries
+2,941 spare cells in all (four partitions and the top). Cell tables count spare
+cells apart from function cells, and the block's size of about 73,000 placed cells
+counts function cells only.
 
 The largest distance from a register to its nearest cluster is measured on the
 routed layout by the project's own check (``make spare-check-engine``, ``make
 spare-check-top``), which fails above 100 um, and at the top also with fewer than
-four ``hclk`` spare flops within 100 um of the AHB block's registers. Its figures
-for build SP1 are not yet entered here.
+four ``hclk`` spare flops within 100 um of the AHB block's registers. In build SP2
+the largest distance is 76.5 um in the partition and 90.6 um at the top, where 14
+``hclk`` spare flops are within reach of the AHB block.
 
 Metal-only change
 -----------------

@@ -75,7 +75,13 @@ proc port_buffer {block port pin} {
     return [[lindex $buffers 0] findITerm $pin]
 }
 
-proc find_net {block ref} {
+proc find_net {block ref {gate ""}} {
+    if {$ref eq "tie:high"} {
+        if {![regexp {^(spare_c[0-9]+)_} [$gate getName] -> cluster]} {
+            error "metal: [$gate getName] is no spare"
+        }
+        return [$block findNet ${cluster}_hi]
+    }
     if {[regexp {^reg:(.+)$} $ref -> name]} {
         if {![info exists ::register($name)]} {
             error "metal: no register $name"
@@ -103,6 +109,19 @@ proc find_net {block ref} {
         error "metal: no net $ref in the patch"
     }
     return $net
+}
+
+# CELLS OF THE PATCH
+# The patch names cells of one routed database; a rebuilt one stops here.
+foreach {name kind} $metal_expected {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "metal: no cell $name; the patch was written for another database"
+    }
+    set found [regsub {_[0-9]+$} [regsub {^sky130_fd_sc_hd__} [[$inst getMaster] getName] {}] {}]
+    if {$found ne $kind} {
+        error "metal: $name is $found, not $kind; the patch was written for another database"
+    }
 }
 
 # ANCHOR
@@ -225,7 +244,7 @@ foreach {name kind pins} $metal_gates {
         if {$term eq "NULL"} {
             error "metal: [$gate getName] has no pin $pin"
         }
-        reconnect $term [find_net $block $ref]
+        reconnect $term [find_net $block $ref $gate]
     }
     set outputs [lmap term [$gate getITerms] { if {[$term isOutputSignal]} { set term } else continue }]
     reconnect [lindex $outputs 0] [find_net $block $name]

@@ -8,6 +8,7 @@
 #   reg:NAME   the output of register NAME
 #   in:PORT    the output of the input buffer of PORT
 #   out:PORT   the input of the output buffer of PORT
+#   tie:high   the high tie net of the cluster of the gate that reads it
 #   NAME       a new net of the patch, driven by the gate or flop of that name
 
 set metal_prefix metal_       ;# new nets
@@ -25,16 +26,20 @@ set metal_flops {
 
 # GATES
 # name  cell  {pin net ...}; the output drives the net of the gate's name.
+# tie:high is the tie net of the gate's own cluster.
+#
 # CFG_SYNCED exists in the frozen netlist only inside the STATUS read, where
-# synthesis folded the index decode into its AND tree (remap48853/A_N), so
-# it is built again from that tree's other inputs.
+# synthesis folded the index decode into its AND tree (remap42987, a nand4
+# whose input C carries the decode through remap42014 and remap42012), so it
+# is built again from that tree's other inputs. The write strobes and index
+# decodes are those of IRQ_STATUS's clear (_52185_), IRQ_ENABLE's write
+# (_52187_) and its read (_29181_, _29171_).
 set metal_gates {
-    sync_ab      nand2  {A remap44121/A B remap44121/B}
-    sync_cd      nand2  {A remap48853/C B remap48853/D}
+    sync_ab      nand2  {A remap42987/A B remap42987/B}
+    sync_cd      nand2  {A remap42987/D B remap42014/A}
     sync_abcd    nor2   {A sync_ab B sync_cd}
-    sync_e_n     inv    {A remap55808/B}
-    sync_ef      nor2   {A remap48853/B_N B sync_e_n}
-    sync_n       nand2  {A sync_abcd B sync_ef}
+    sync_ready   inv    {A remap42012/B}
+    sync_n       nand2  {A sync_abcd B sync_ready}
 
     rise_first   nor2   {A sync_n B history}
     rise_n       nand2  {A rise_first B history2}
@@ -49,16 +54,20 @@ set metal_gates {
     irq_or_n     a21oi  {A1 cfg_status A2 cfg_enable B1 _52343_/X}
     irq_next     inv    {A irq_or_n}
 
-    read7_index  nor2   {A _52185_/A2 B remap44268/Y}
-    read7_n      nand2  {A cfg_status B read7_index}
-    index_low_n  nand2  {A reg:u_ahb_regs.data_index[1] B reg:u_ahb_regs.data_index[0]}
-    read7        nor2   {A read7_n B index_low_n}
-    read8_n      nand2  {A _29181_/Y B cfg_enable}
-    index_zero_n inv    {A _29171_/X}
-    read8        nor2   {A read8_n B index_zero_n}
-    read_new_n   nor2   {A read7 B read8}
-    read_old_n   inv    {A out:ahb_hrdata[1]}
-    read_bit     nand2  {A read_new_n B read_old_n}
+    read7_mapped_n nand2 {A cfg_status B reg:u_ahb_regs.data_mapped}
+    read7_high   nor2   {A read7_mapped_n B _52185_/A2}
+    read7_low    nor2   {A _29171_/A B _29171_/B}
+    read7_n      nand2  {A read7_high B read7_low}
+    read8_index_n nand2 {A _29181_/Y B _29171_/X}
+    read8_n      mux2   {A0 tie:high A1 read8_index_n S cfg_enable}
+    read_new     nand2  {A read7_n B read8_n}
+    read_bit     mux2   {A0 read_new A1 tie:high S out:ahb_hrdata[1]}
+}
+
+# The cells named above, with the kind that the patch was written against.
+set metal_expected {
+    remap42987 nand4  remap42014 nand2  remap42012 nor2
+    _52185_ o31ai  _52187_ nand4  _52343_ and2  _29171_ and2  _29181_ nor2
 }
 
 # RECONNECTIONS
