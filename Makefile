@@ -53,10 +53,12 @@ ENGINE_RTL := $(sort $(wildcard rtl/psc_engine*.sv))
 TOP_RTL := $(filter-out $(ENGINE_RTL) $(WRAPPERS),$(sort $(wildcard rtl/psc*.sv)))
 
 # SYNTHESIS
-# count_cells: standard cells of a netlist, fill, taps and decaps left out
-count_cells = awk '$$1 ~ /^sky130_fd_sc_hd__/ && $$1 !~ /__(fill|tap|decap)/ { cells++ } \
+# count_cells: standard cells of a netlist, fill, taps and decaps left out,
+# and spare cells counted apart from function cells
+count_cells = awk '$$1 ~ /^sky130_fd_sc_hd__/ && $$1 !~ /__(fill|tap|decap)/ && $$2 ~ /^\\?spare_/ { spares++; next } \
+  $$1 ~ /^sky130_fd_sc_hd__/ && $$1 !~ /__(fill|tap|decap)/ { cells++ } \
   $$1 ~ /__(s?df|sedf|edf)/ { flops++ } $$1 ~ /^(sky130_sram_|psc_engine)/ { blocks++ } \
-  END { printf "cells %d\nflip-flops %d\nmacros and partitions %d\n", cells, flops, blocks }' $(1)
+  END { printf "cells %d\nflip-flops %d\nmacros and partitions %d\nspare cells %d\n", cells, flops, blocks, spares }' $(1)
 
 ENGINE := $(BUILD)/psc_engine
 TOP := $(BUILD)/psc
@@ -354,6 +356,15 @@ $(TOP)/reports/routed.png: $(STAMPS)/top-routed-picture
 runs/psc_layout.png: $(TOP)/reports/routed.png
 	cp $< $@
 
+# CELL COUNTS
+# The final netlists' cells, spare cells apart.
+$(ENGINE)/reports/final_count.txt: $(ENGINE_FINAL)
+	@$(call count_cells,$(ENGINE)/final.v) > $@
+	@cat $@
+$(TOP)/reports/final_count.txt: $(TOP)/final.odb
+	@$(call count_cells,$(TOP)/final.v) > $@
+	@cat $@
+
 # TARGETS
 engine-floorplan: $(ENGINE)/1_floorplan.odb
 engine-power: $(ENGINE)/2_power.odb
@@ -365,7 +376,7 @@ engine-route: $(ENGINE)/9_route_detail.odb
 engine-final: $(ENGINE_FINAL)
 engine-gds: $(ENGINE)/final.gds
 engine-views: $(ENGINE_VIEWS)
-engine: engine-reports engine-gds engine-views
+engine: engine-reports engine-gds engine-views $(ENGINE)/reports/final_count.txt
 top-floorplan: $(TOP)/1_floorplan.odb
 top-power: $(TOP)/2_power.odb
 top-scan: $(TOP)/3_scan.odb
@@ -377,7 +388,7 @@ top-eco: $(TOP)/10_eco.odb
 top-final: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
 congestion-check-top: $(TOP)/reports/congestion.pass
-top: top-gds top-reports $(TOP)/reports/routed.png
+top: top-gds top-reports $(TOP)/reports/routed.png $(TOP)/reports/final_count.txt
 
 all: synth-engine engine synth-top top
 

@@ -96,6 +96,44 @@ sram-hold-eco: $(FLAT_ECO_SRAM_HOLD)
 	  || { echo "sram-hold-eco: failed, tables in $(FLAT_ECO)/func_<corner>/sram_hold.txt"; exit 1; }
 	@echo "sram-hold-eco: passes"
 
+# AFTER THE METAL-ONLY CHANGE
+# The same sessions on the top after the metal-only change, with the
+# partition of the guard-zone change.
+FLAT_METAL := $(BUILD)/flat_metal
+$(foreach corner,$(FLAT_CORNERS),\
+  $(eval $(call flat_extraction,psc_engine,$(ECO_ENGINE)/final.odb,$(corner),$(FLAT_METAL)))\
+  $(eval $(call flat_extraction,psc,$(METAL_TOP)/final.odb,$(corner),$(FLAT_METAL))))
+
+# flat_metal_session: mode, corner
+define flat_metal_session
+$(STAMPS)/flat_metal-$(1)-$(2): scripts/flat_timing.tcl scripts/sram_hold.tcl $(FLAT_METAL)/parasitics/psc_engine_$(2).spef \
+  $(FLAT_METAL)/parasitics/psc_$(2).spef $(SRAM_LIBS) constraints/psc.sdc FORCE
+	$$(call check_stamp,$(ECO_ENGINE)/final.v $(METAL_TOP)/final.v $(call flat_lib,$(2)))
+
+$(FLAT_METAL)/$(1)_$(2)/summary.txt: $(STAMPS)/flat_metal-$(1)-$(2)
+	$$(call flat_run,$(1),$(2),$(FLAT_METAL)/$(1)_$(2),$(METAL_TOP)/final.v,constraints/psc.sdc,$(ECO_ENGINE)/final.v,$(FLAT_METAL))
+endef
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_metal_session,$(mode),$(corner)))))
+
+FLAT_METAL_SUMMARIES := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_METAL)/$(mode)_$(corner)/summary.txt))
+FLAT_METAL_SRAM_HOLD := $(foreach corner,$(FLAT_CORNERS),$(FLAT_METAL)/func_$(corner)/sram_hold.txt)
+
+flat-timing-metal: $(FLAT_METAL_SUMMARIES)
+	@grep -h '^drivers without parasitics' $^
+	@grep -h '^flat timing:' $^ | tee $(FLAT_METAL)/flat_timing.txt
+	@test $$(grep -c 'passes$$' $(FLAT_METAL)/flat_timing.txt) -eq $(words $^) \
+	  || { echo "flat-timing-metal: failed, worst paths in $(FLAT_METAL)/<mode>_<corner>/paths.txt"; exit 1; }
+	@echo "flat-timing-metal: passes"
+
+$(FLAT_METAL)/func_%/sram_hold.txt: $(FLAT_METAL)/func_%/summary.txt
+	@test -s $@ || { echo "$@: the session wrote no SRAM read hold report"; exit 1; }
+
+sram-hold-metal: $(FLAT_METAL_SRAM_HOLD)
+	@grep -h '^sram read hold:' $^ | tee $(FLAT_METAL)/sram_hold.txt
+	@test $$(grep -c 'passes$$' $(FLAT_METAL)/sram_hold.txt) -eq $(words $^) \
+	  || { echo "sram-hold-metal: failed, tables in $(FLAT_METAL)/func_<corner>/sram_hold.txt"; exit 1; }
+	@echo "sram-hold-metal: passes"
+
 # TARGETS
 FLAT_SUMMARIES := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(mode)_$(corner)/summary.txt))
 FLAT_SRAM_HOLD := $(foreach corner,$(FLAT_CORNERS),$(FLAT)/func_$(corner)/sram_hold.txt)
@@ -194,19 +232,25 @@ signoff:
 	$(call signoff_step,partition to GDS and views,$(MAKE) synth-engine engine)
 	$(call signoff_step,top to GDS,$(MAKE) synth-top top)
 	$(call signoff_step,late change as an ECO of both levels,$(MAKE) eco)
+	$(call signoff_step,metal-only change on the top,$(MAKE) metal)
 	$(call signoff_check,own checks,$(MAKE) checks)
 	$(call signoff_check,own checks after the ECO,$(MAKE) checks-eco)
 	$(call signoff_check,flat timing,$(MAKE) flat-timing)
 	$(call signoff_check,SRAM read hold,$(MAKE) sram-hold)
 	$(call signoff_check,flat timing after the ECO,$(MAKE) flat-timing-eco)
 	$(call signoff_check,SRAM read hold after the ECO,$(MAKE) sram-hold-eco)
+	$(call signoff_check,own checks after the metal-only change,$(MAKE) checks-metal)
+	$(call signoff_check,flat timing after the metal-only change,$(MAKE) flat-timing-metal)
+	$(call signoff_check,SRAM read hold after the metal-only change,$(MAKE) sram-hold-metal)
+	$(call signoff_check,spare cells of both levels,$(MAKE) spare-check-engine spare-check-top)
 	$(call signoff_config,sign-off of the partition,psc_engine)
 	$(call signoff_config,sign-off of the top,psc)
 	$(call signoff_config,sign-off of the partition's ECO,psc_engine_eco)
 	$(call signoff_config,sign-off of the top with the ECO,psc_eco)
+	$(call signoff_config,sign-off of the top after the metal-only change,psc_metal_eco)
 	@echo "signoff: verdicts"
 	@sed 's/^/  /' $(SIGNOFF_VERDICTS)
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "signoff: failed:"; sed 's/^/  /' $(SIGNOFF_MISSES); exit 1; fi
 	@echo "signoff: every level built, checked and SIGNOFF PASS"
 
-.PHONY: flat-timing sram-hold flat-timing-eco sram-hold-eco flat-timing-fault sram-hold-fault signoff
+.PHONY: flat-timing sram-hold flat-timing-eco sram-hold-eco flat-timing-metal sram-hold-metal flat-timing-fault sram-hold-fault signoff

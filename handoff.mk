@@ -125,6 +125,7 @@ $(eval $(call handoff_partition,psc_engine,$(ENGINE)))
 $(eval $(call handoff_partition,psc_engine_eco,$(HANDOFF_ENGINE_ECO)))
 $(eval $(call handoff_top,psc,$(TOP),$(ENGINE)/views))
 $(eval $(call handoff_top,psc_eco,$(HANDOFF_TOP_ECO),$(HANDOFF_ENGINE_ECO)/views))
+$(eval $(call handoff_top,psc_metal_eco,$(METAL_TOP),$(HANDOFF_ENGINE_ECO)/views))
 
 # CHECKS
 # Each level's views against its DEF, GDS and netlist and the locked limits.
@@ -140,6 +141,7 @@ $(eval $(call handoff_check,psc_engine,psc_engine,$(ENGINE),signoff/psc_engine.l
 $(eval $(call handoff_check,psc_engine_eco,psc_engine,$(HANDOFF_ENGINE_ECO),signoff/psc_engine_eco.limits.toml))
 $(eval $(call handoff_check,psc,psc,$(TOP),signoff/psc.limits.toml))
 $(eval $(call handoff_check,psc_eco,psc,$(HANDOFF_TOP_ECO),signoff/psc_eco.limits.toml))
+$(eval $(call handoff_check,psc_metal_eco,psc,$(METAL_TOP),signoff/psc_metal_eco.limits.toml))
 
 # PLANTED FAULTS
 # Copies of the partition's checked views, each with one fault: the slow
@@ -172,6 +174,7 @@ handoff-fault: $(HANDOFF)/psc_engine/check.txt
 # TARGETS
 handoff-frozen: $(HANDOFF)/psc_engine/check.txt $(HANDOFF)/psc/check.txt
 handoff-eco: $(HANDOFF)/psc_engine_eco/check.txt $(HANDOFF)/psc_eco/check.txt
-handoff: handoff-frozen handoff-eco
+handoff-metal: $(HANDOFF)/psc_metal_eco/check.txt
+handoff: handoff-frozen handoff-eco handoff-metal
 
-.PHONY: handoff handoff-frozen handoff-eco handoff-fault
+.PHONY: handoff handoff-frozen handoff-eco handoff-metal handoff-fault

@@ -31,7 +31,52 @@ $(METAL_TOP)/final.gds: $(STAMPS)/metal-top-gds
 	  -rd tech=$(LAYOUT_TECH) -rd gds_out=$@ > $(METAL_TOP)/logs/gds.log 2>&1 || { tail -20 $(METAL_TOP)/logs/gds.log; exit 1; }
 
 metal-top: $(METAL_TOP)/final.odb $(METAL_TOP)/final.gds
+metal: metal-synth-top metal-top
 clean-metal:
 	rm -rf $(METAL_TOP) $(STAMPS)/metal-*
 
-.PHONY: metal-top clean-metal
+.PHONY: metal metal-top clean-metal
+
+# SCAN AFTER THE METAL-ONLY CHANGE
+# The routed top after the change, with the partition of the guard-zone
+# change; the used spare flops stay in their chains, so the lengths are the
+# frozen top's.
+METAL_SCAN := $(CHECKS)/metal_scan
+$(METAL_SCAN)/psc_netlist.v: FLOW_ENV = DB_IN=$(METAL_TOP)/final.odb NETLIST_OUT=$@
+$(STAMPS)/metal-scan-netlist: scripts/scan_netlist.tcl FORCE
+	$(call check_stamp,$(METAL_TOP)/final.odb)
+$(METAL_SCAN)/psc_netlist.v: $(STAMPS)/metal-scan-netlist
+	@mkdir -p $(@D)
+	$(FLOW_ENV) $(call check_layout,scripts/scan_netlist.tcl,$(METAL_SCAN)/scan_netlist.log) > /dev/null 2>&1 \
+	  || { tail -20 $(METAL_SCAN)/scan_netlist.log; exit 1; }
+	@test -s $@ || { echo "no netlist in $@"; exit 1; }
+
+scan-check-top-metal: $(ECO_SCAN_NETLIST) $(METAL_SCAN)/psc_netlist.v $(ECO_SCAN)/psc_lengths.args
+	$(call check_sim,scan_shift_tb,$(subst $(CHECKS)/psc/scan_netlist.v,$(METAL_SCAN)/psc_netlist.v,$(subst $(CHECKS)/psc_engine/scan_netlist.v,$<,$(TOP_SCAN_SIM))),$(CELL_DEFINES) SCAN_TOP,$(ECO_SCAN)/psc_lengths.args) \
+	  > $(METAL_SCAN)/psc_shift.log 2>&1; echo $$? > $(METAL_SCAN)/psc_shift.log.status
+	$(call passed,$(METAL_SCAN)/psc_shift.log,^scan: all 21 chains pass)
+
+# RESET, LATENCY AND MERGE RATE
+# The RTL checks of checks.mk on the patched RTL, and the merge run on the
+# patched RTL and bench.
+METAL_RTL_SIM = $(addprefix $(METAL_SRC)/,$(RTL_SIM))
+
+reset-check-metal: $(METAL_SRC)/patched
+	@mkdir -p $(CHECKS)/metal_reset
+	$(call check_sim,reset_check_tb,$(call RESET_SIM,$(METAL_RTL_SIM)),,) \
+	  > $(CHECKS)/metal_reset/sim.log 2>&1; echo $$? > $(CHECKS)/metal_reset/sim.log.status
+	$(call passed,$(CHECKS)/metal_reset/sim.log,^reset check: passes)
+
+latency-check-metal: $(METAL_SRC)/patched
+	@mkdir -p $(CHECKS)/metal_latency
+	$(call check_sim,latency_check_tb,$(call LATENCY_SIM,$(METAL_RTL_SIM)),,) \
+	  > $(CHECKS)/metal_latency/sim.log 2>&1; echo $$? > $(CHECKS)/metal_latency/sim.log.status
+	$(call passed,$(CHECKS)/metal_latency/sim.log,^latency check: passes)
+
+merge-rate-check-metal: $(METAL_SRC)/patched
+	$(call merge_rate_run,$(METAL_RTL_SIM),$(CHECKS)/metal_merge_rate,$(METAL_SRC)/)
+	$(call passed,$(CHECKS)/metal_merge_rate/sim.log,^merge rate: .* passes)
+
+checks-metal: scan-check-top-metal reset-check-metal latency-check-metal merge-rate-check-metal
+
+.PHONY: scan-check-top-metal reset-check-metal latency-check-metal merge-rate-check-metal checks-metal

@@ -52,6 +52,10 @@ check top-early signoff run signoff/psc.toml --early build/psc/synth.v \
 # outside CI.
 check engine-floorplan make floorplan-check-engine ENGINE_PLACED=build/psc_engine/4_place_global.odb
 
+# SPARE CELLS
+# The grid check on its own cases; the layouts it reads are built outside CI.
+check spare-cases make spare-check-cases
+
 echo
 for name in "${failures[@]}"; do
   echo "failed: $name"
