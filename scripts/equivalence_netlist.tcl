@@ -18,26 +18,25 @@ if {!$removed} {
 
 # SPARE CELLS
 # Spare gates have their inputs tied and their outputs open, and an unused
-# spare flop drives only the scan input of the next flop in its chain, which
-# scan_en = 0 leaves unread. The copy goes without them: each chain is joined
-# past its spare flops, and the spare cells and their tie nets are removed.
-# A spare cell whose output drives anything but a scan input has been taken
-# into use, and stays.
+# spare flop, whose D is still on its tie net, drives only the next link of
+# its chain, which scan_en = 0 leaves unread. The copy goes without them:
+# each chain is joined past its unused spare flops, through any buffers that
+# repair put on the link, and the unused spare cells and their tie nets are
+# removed. A spare gate whose output has a load, or a spare flop whose D has
+# left its tie net, has been taken into use and stays.
 set spares 0
 foreach inst [$block getInsts] {
     if {![string match spare_* [$inst getName]]} continue
     set used 0
-    set bypass ""
-    foreach term [$inst getITerms] {
-        if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
-        foreach load [[$term getNet] getITerms] {
-            if {$load eq $term} continue
-            if {[[$load getMTerm] getName] ne "SCD" && ![string match spare_* [[$load getInst] getName]]} {
+    set d [$inst findITerm D]
+    if {$d ne "NULL"} {
+        set used [expr {[$d getNet] eq "NULL" || ![string match spare_* [[$d getNet] getName]]}]
+    } else {
+        foreach term [$inst getITerms] {
+            if {[$term isOutputSignal] && [$term getNet] ne "NULL"
+                && [llength [[$term getNet] getITerms]] + [llength [[$term getNet] getBTerms]] > 1} {
                 set used 1
             }
-        }
-        foreach port [[$term getNet] getBTerms] {
-            set used 1
         }
     }
     if {$used} continue

@@ -16,6 +16,7 @@
 #   spare_unit_clusters clusters that must lie within spare_reach of that
 #                       unit; more are added at its centre
 #   spare_reach         um, the distance that a cluster serves
+#   spare_reset_excluded registers whose reset a spare flop never takes
 #
 # Spare gates, tie cells and tie nets are named spare_* and set dont_touch,
 # with their inputs tied and their outputs open. Spare flops are left free for
@@ -117,6 +118,21 @@ proc spare_create {block master name x y orient} {
     return $inst
 }
 
+# spare_squares: squares along a side, a last one under half the pitch left out
+proc spare_squares {length pitch} {
+    set count [expr {$length / $pitch}]
+    if {$length - $count * $pitch >= $pitch / 2} {
+        incr count
+    }
+    return [expr {max(1, $count)}]
+}
+
+proc spare_key {core pitch columns rows x y} {
+    set column [expr {min($columns - 1, max(0, ($x - [$core xMin]) / $pitch))}]
+    set row [expr {min($rows - 1, max(0, ($y - [$core yMin]) / $pitch))}]
+    return $column,$row
+}
+
 proc insert_spares {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -124,11 +140,15 @@ proc insert_spares {} {
     set core [$block getCoreArea]
 
     # THE PLACED LOGIC, BY GRID SQUARE
+    # Cells go by their centres. A last column or row narrower than half the
+    # pitch joins the one before it.
+    set columns [spare_squares [expr {[$core xMax] - [$core xMin]}] $pitch]
+    set rows [spare_squares [expr {[$core yMax] - [$core yMin]}] $pitch]
     array set members {}
     foreach inst [$block getInsts] {
         if {![spare_is_logic $inst] || ![$inst isPlaced]} continue
         lassign [spare_centre $inst] x y
-        set key [expr {($x - [$core xMin]) / $pitch}],[expr {($y - [$core yMin]) / $pitch}]
+        set key [spare_key $core $pitch $columns $rows $x $y]
         lappend members($key) [list $x $y]
     }
     set registers [spare_registers $block $::spare_domains]
@@ -139,7 +159,7 @@ proc insert_spares {} {
     dict for {clock entries} $registers {
         foreach entry $entries {
             lassign $entry inst x y
-            set key [expr {($x - [$core xMin]) / $pitch}],[expr {($y - [$core yMin]) / $pitch}]
+            set key [spare_key $core $pitch $columns $rows $x $y]
             if {![info exists square_domains($key)] || $clock ni $square_domains($key)} {
                 lappend square_domains($key) $clock
             }
@@ -158,8 +178,10 @@ proc insert_spares {} {
     set flops_of [dict create]
     set keys [lsort -dictionary [array names members]]
     foreach key $keys {
-        # A square with a register gets a cluster at its registers' centre,
-        # and one with logic alone at its logic's centre if it has enough.
+        # A square with a register gets a cluster at the centre of its
+        # registers' bounding box, which lies within half the square's
+        # diagonal of each of them, and one with logic alone at the centre of
+        # its logic if it has enough.
         if {[info exists square_registers($key)]} {
             set points $square_registers($key)
         } elseif {[llength $members($key)] >= $::spare_min_cells} {
@@ -167,14 +189,10 @@ proc insert_spares {} {
         } else {
             continue
         }
-        set sx 0
-        set sy 0
-        foreach point $points {
-            set sx [expr {$sx + [lindex $point 0]}]
-            set sy [expr {$sy + [lindex $point 1]}]
-        }
-        set cx [expr {$sx / [llength $points]}]
-        set cy [expr {$sy / [llength $points]}]
+        set xs [lmap point $points { lindex $point 0 }]
+        set ys [lmap point $points { lindex $point 1 }]
+        set cx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+        set cy [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
         set domains {}
         if {[info exists square_domains($key)]} {
             set domains $square_domains($key)
@@ -349,9 +367,11 @@ proc spare_flop_at {block name x y orient clock registers enable_net low} {
         error "spares: no clock port $clock"
     }
     [$flop findITerm CLK] connect [$port getNet]
-    # The reset of the nearest register of the domain that has one.
+    # The reset of the nearest register of the domain that has one, reset
+    # synchronizers left out, since their reset is the raw one.
     set with_reset [lmap entry [dict get $registers $clock] {
-        if {[[lindex $entry 0] findITerm RESET_B] ne "NULL"} { set entry } else continue
+        set inst [lindex $entry 0]
+        if {[$inst findITerm RESET_B] ne "NULL" && ![matches_any [$inst getName] $::spare_reset_excluded]} { set entry } else continue
     }]
     set near [spare_nearest $with_reset $x $y]
     if {$near eq ""} {
