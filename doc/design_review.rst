@@ -620,5 +620,124 @@ and the layout flow those of rows 2 and 3.
 Review of the release 1.1 specification sections
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sections of "Nikawiy-PSC specification" written for release 1.1 are reviewed
-apart from the plan. The findings of that review are not yet entered.
+A second review was given the three new sections of "Nikawiy-PSC specification"
+alone ("Spare cells", "CFG_SYNCED after a cut transfer" and "Metal-only change") and
+worked cases through them. It recomputed the spare counts and areas, which agree,
+and found the history registers' set and clear rules sound. Its findings follow.
+Where the fix is a flow change, it is in build SP3 and later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 29 20
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+   * - 6
+     - The four ``hclk`` spare flops that the change takes may lie far from its
+       logic. Every ``hclk`` spare flop stands in a square with ``hclk`` registers,
+       so the count "within 100 um of the AHB block's registers" passes wherever
+       the interrupt's flops are. If the ``hclk`` registers sit in two far groups,
+       extra clusters at their centre never count, and "until both are met" does
+       not end.
+     - serious
+     - The added clusters stop after eight with an error. The metal-only stage
+       takes the nearest spares to the cells that the patch reads and reports
+       each distance, so a far flop shows in its log.
+     - the metal-only stage's log: the four flops stand 22 to 43 um from the
+       patch's cells (build SP2). No own check bounds that distance, which is
+       listed as open.
+   * - 7
+     - A fabric reset inside the handshake sets CFG. The core has sampled
+       ``request`` and raised its acknowledge when ``hresetn`` clears ``request``.
+       After the release ``acknowledge_sync`` is 1, so ``CFG_SYNCED`` reads 0, then
+       1 once the acknowledge drops, and that rise sets CFG.
+     - moderate
+     - The specification defines a cut transfer as one whose request the core
+       has not sampled, says that a reset inside the handshake can leave CFG set,
+       and gives software the order: write the configuration, clear CFG, then
+       enable it.
+     - the text. The patched testbench covers the cut before the core samples
+       the request, not the reset inside the handshake.
+   * - 8
+     - ``STATUS.CFG_SYNCED`` still shows the one-cycle pulse of row 1, so a
+       polling driver that stops on the first 1 stops while the core has no
+       configuration.
+     - moderate
+     - No RTL change, since ``STATUS`` is as in release 1.0. The specification
+       says that a poll must see 1 on two reads in a row, or use the CFG bit.
+     - the text
+   * - 9
+     - A cluster at the centroid of its square's registers has no distance bound.
+       With 30 registers near one corner and one at the far corner, the lone one
+       is 150 um from the cluster at a pitch of 120 um.
+     - moderate
+     - A cluster stands at the centre of its registers' bounding box, which lies
+       within half the square's diagonal (71 um in the partition, 85 um at the top)
+       of each of them, before legalization and repair move them.
+     - ``spare-check-engine`` and ``spare-check-top`` on each build
+   * - 10
+     - The distance is not defined. p/√2 is a straight line, while wires run
+       Manhattan, and the check takes the nearest cluster of any domain, so a
+       ``clk`` register beside an ``hclk``-only cluster passes.
+     - moderate
+     - The specification states that the check measures the straight line between
+       cell centres to the nearest cluster. A check by domain was not written and
+       is listed as open.
+     - the spare check, as defined
+   * - 11
+     - The partition's grid has five columns, not four: 404 um at 100 um leaves a
+       4 um strip, where 20 small cells could earn a cluster of their own.
+     - minor
+     - A last column or row narrower than half the pitch joins the one before it,
+       and cells go by their centres.
+     - the insertion's report (12 clusters in the partition)
+   * - 12
+     - The equivalence copy takes some unused spare flops for used ones. Hold repair
+       can put a buffer on a spare flop's chain link, and a spare flop behind the
+       last flop of a chain drives the scan output, and neither drives only a scan
+       input.
+     - minor
+     - A spare flop counts as unused while its D is on its tie net, and its chain is
+       joined past it through any buffers.
+     - ``make engine-equivalence`` (EQUIVALENT) on each build
+   * - 13
+     - A spare flop's reset is the nearest register's, which can be a flop of a
+       reset synchronizer whose reset pin is on the raw reset.
+     - minor
+     - The search leaves out the core reset synchronizer (``u_core_reset``). The
+       fabric reset has no synchronizer.
+     - the spare flops' reset nets in the routed top (sign-off's reset and
+       crossing checks)
+   * - 14
+     - ``CFG_SYNCED`` is unknown at power-on unless ``hclk`` runs during the
+       reset, because ``held_copy`` and ``valid_sync`` have no reset. The history
+       registers and CFG then go unknown.
+     - minor
+     - The specification states that both resets are asserted with both clocks
+       running for at least four ``hclk`` cycles, as the testbench drives them.
+     - the four-state reset check (``reset-check-metal``)
+   * - 15
+     - The change reads nets that the plan never names. In the frozen netlist no
+       net equals ``CFG_SYNCED``, since synthesis merged it with the ``STATUS``
+       select, and bit 1 of both registers had no read term.
+     - moderate
+     - The patch names every net that it reads and moves by the pin it sits on,
+       rebuilds ``CFG_SYNCED`` from the inputs of the AND tree that holds it, and
+       checks the kinds of the cells that it names before it edits. Keeping the
+       nets through synthesis would have changed the frozen synthesis and was not
+       done.
+     - equiv and rtl in the sign-off of ``psc_metal_eco``
+   * - 16
+     - Details a verification engineer needs are missing: the reset values of the
+       new bits, which cycle "the same cycle" means, the naming rule, how the
+       spare flops map to the RTL's registers, and the order of two spare flops
+       behind one chain flop.
+     - minor
+     - The specification gives reset values of 0, the AHB data phase as the
+       cycle of a write, cluster names ``spare_cNNN_*``, and the mapping of the
+       four flops in the patch. Two spare flops behind one flop join in the order
+       of their names.
+     - the text and the metal-only stage's log

@@ -676,6 +676,16 @@ the transfer before the core captures it.
 * ``IRQ_STATUS.CFG`` (release 1.1) is not set. Its history registers also read 1
   after the reset, and a fabric reset makes no rise.
 
+A transfer is cut in this sense only if the core has not sampled ``request``. If
+the fabric reset falls inside the handshake, after the core has taken the values
+and raised its acknowledge, ``acknowledge_sync`` is 1 after the release, so
+``CFG_SYNCED`` reads 0 and then 1 once the acknowledge drops. That is a rise, and
+it sets ``IRQ_STATUS.CFG``, although software did not write since the reset.
+Software that waits for the bit after a fabric reset must therefore write the
+configuration, then clear CFG by writing 1, and only then enable it. The write
+holds ``CFG_SYNCED`` at 0 through its own transfer, so no older rise can follow the
+clear.
+
 Had another register differed from its reset value when the cut transfer started,
 the held copy would differ from the registers after the reset, and ``CFG_SYNCED``
 would read 0 until the next write. In either case software must write the
@@ -1024,19 +1034,20 @@ Grid
 The spares are inserted after the timing-driven global placement, where the logic
 stands close to its final place. The placed logic is found by query (every standard
 cell but taps, fillers, decaps and diodes), and the core is cut into squares of the
-pitch from its lower left corner. Each square that holds a register gets one cluster
-at the centroid of its registers. A square without a register gets one at the
-centroid of its logic if it holds at least 20 placed cells. A cluster goes into the
+pitch from its lower left corner, and a cell goes by its centre. A last column or
+row narrower than half the pitch joins the one before it. Each square that holds a
+register gets one cluster at the centre of its registers' bounding box, which lies
+within half the square's diagonal of each of them. A square without a register gets
+one at the centroid of its logic if it holds at least 20 placed cells. A cluster goes into the
 nearest row, so one whose centroid falls into a notch or onto a macro stands at the
 edge of the rows beside it. The number of spares follows from the pitch and the
 placed logic rather than from a share of the area.
 
 We aim to have every register within about 100 um of a cluster, to keep the wires of
-a fix short. A cluster at the centre of a square of pitch p is within p/√2 of every
-point of the square, which allows p up to 141 um. A cluster stands at the centroid
-of its square's registers rather than at the centre, and where they are uneven the
-far corner lies further from it. Legalization and repair also move registers after
-the insertion. Both levels therefore take a pitch well below 141 um:
+a fix short. The distance is the straight line between cell centres, to the nearest
+cluster of either domain. A cluster at the centre of a square of pitch p is within p/√2 of every
+point of the square, which allows p up to 141 um. Legalization and repair move
+registers after the insertion, so the margin below 100 um is kept for them. Both levels therefore take a pitch well below 141 um:
 
 =========  =======  ====================
 level      pitch    centre to corner
@@ -1074,7 +1085,7 @@ block is where a late fix is most likely, so the top also needs six clusters and
 ``hclk`` spare flops within 100 um of its registers (four is the number that the CFG
 interrupt takes, "Metal-only change"). If the grid gives fewer, further clusters with
 an ``hclk`` flop are placed at the centre of the AHB block's ``hclk`` registers, three
-rows apart, until both are met.
+rows apart, until both are met. The flow stops with an error after eight.
 
 Connections
 ~~~~~~~~~~~
@@ -1087,12 +1098,13 @@ Spare flops are left free so that the clock tree builder can reach them. Each ta
 
 * the root net of its domain's clock, which puts it on that domain's tree;
 * the asynchronous reset net of the nearest register of its domain that has a
-  reset, so that ``test_mode`` bypasses its reset as it does for the other flops;
+  reset, so that ``test_mode`` bypasses its reset as it does for the other flops
+  (the core reset synchronizer, whose reset is the raw one, is left out);
 * scan enable;
 * D tied low.
 
 Each spare flop joins a chain of its domain right behind the nearest rising-edge
-flop of that domain, and the chains are traced and their lengths reported again. The
+flop of that domain (two behind one flop in the order of their names), and the chains are traced and their lengths reported again. The
 spare flops are tested with the rest, and a flop taken into use is already scanned.
 The clusters are legalized with the other cells and are then held (FIRM) where they
 stand, because repair places cells again to shorten wires and the only wires of a
@@ -1108,10 +1120,11 @@ Later stages
 * The partition's late-change stage treats the spare cells as frozen cells outside
   the patch, since the patched synthesis has none.
 * The netlist copy for the equivalence proof joins each chain past its unused spare
-  flops and leaves out the unused spare cells. At ``scan_en`` = 0 an unused spare
-  flop drives only the scan input of the next flop, and it has no counterpart in
-  the RTL. A spare cell that drives anything else has been taken into use and stays
-  in the copy.
+  flops, through any buffers on their links, and leaves out the unused spare cells.
+  At ``scan_en`` = 0 an unused spare flop drives only the next link of its chain,
+  and it has no counterpart in the RTL. A spare flop whose D has left its tie net,
+  or a spare gate whose output has a load, has been taken into use and stays in
+  the copy.
 * The final stage of each level reports the spare count and mix and stops if they
   differ by kind (the master without its drive strength) from what was inserted.
 
@@ -1176,12 +1189,23 @@ flops reset to 0, so the registers store the inverse::
    cfg_history2_n <= cfg_history_n;
    rise = synced & ~cfg_history_n & cfg_history2_n;
 
-A rise and a write of 1 to the bit in the same ``hclk`` cycle leave it set, as for
-SCAN. ``irq`` is still a register, one ``hclk`` cycle behind, and is high while any
+Both new bits reset to 0. A rise and a write of 1 to the bit in the same ``hclk``
+cycle, the write's AHB data phase, leave it set, as for SCAN. ``irq`` is still a register, one ``hclk`` cycle behind, and is high while any
 bit of ``IRQ_STATUS & IRQ_ENABLE`` is set. All of the logic is on ``hclk`` and adds no
 crossing.
 
+``STATUS.CFG_SYNCED`` itself is as in release 1.0 and can still read 1 for the
+single cycle above. A driver that polls it must see 1 on two reads in a row, or
+wait for the CFG bit. Both resets must be asserted for at least four ``hclk``
+cycles with both clocks running, since ``held_copy`` and ``valid_sync`` have no
+reset and ``CFG_SYNCED`` is unknown until ``valid_sync`` has settled.
+
 As a metal-only change it adds no cell. Its four flops (the CFG bits of
 ``IRQ_STATUS`` and ``IRQ_ENABLE`` and the two history registers) are ``hclk`` spare
-flops near the AHB block, and its gates are spare gates. A fabric reset after a cut
+flops near the AHB block, and its gates are spare gates. The patch
+(``flow/top/metal_patch.tcl``) names every net that it reads by the pin it sits on.
+No net of the frozen netlist equals ``CFG_SYNCED``, because synthesis merged it with
+the ``STATUS`` select, so the patch builds it again from the other inputs of the AND
+tree that holds it. The stage takes the nearest free spares of each kind to the
+cells the patch reads and logs which spare stands for which register. A fabric reset after a cut
 transfer sets no CFG bit ("CFG_SYNCED after a cut transfer").
