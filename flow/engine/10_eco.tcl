@@ -24,12 +24,27 @@ foreach inst [$block getInsts] {
 }
 set wired [connections $block]
 
+# SPARE CELLS
+# Spare cells stay as the frozen layout has them: the patch is taken from
+# synthesis, which has none. Their gates have open outputs and their flops
+# feed only the chains, so the pairing, the sweep and the repairs pass them
+# by. The flops are left free for the tree builder, so they are held here
+# for the stage and let go before it saves.
+set spare_held {}
+foreach inst [$block getInsts] {
+    if {[is_spare $inst] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend spare_held $inst
+    }
+}
+
 # Inputs that the frozen logic leaves unread: ports whose nets reach no
 # gate other than a diode.
 proc gate_loads {net} {
     set loads {}
     foreach term [$net getITerms] {
-        if {[$term isInputSignal] && ![string match *diode* [[[$term getInst] getMaster] getName]]} {
+        set inst [$term getInst]
+        if {[$term isInputSignal] && ![string match *diode* [[$inst getMaster] getName]] && ![is_spare $inst]} {
             lappend loads $term
         }
     }
@@ -56,10 +71,11 @@ read_patched_netlist $::env(PATCHED_NETLIST)
 
 set routed_by_pattern [dict create]
 foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [spare_driven $net]} continue
     dict lappend routed_by_pattern [routed_pattern $net] $net
 }
 foreach inst [$block getInsts] {
+    if {[is_spare $inst]} continue
     set routed_inst([plain [$inst getName]]) $inst
 }
 foreach port [$block getBTerms] {
@@ -89,6 +105,7 @@ foreach inst [lsort [array names patched_master]] {
 }
 foreach inst [$block getInsts] {
     set name [plain [$inst getName]]
+    if {[is_spare $inst]} continue
     if {[is_register [[$inst getMaster] getName]] && ![info exists patched_master($name)]
         && ![string match $eco_prefix* $name]} {
         error "eco: register $name is gone from the patched netlist, which this stage does not handle"
@@ -132,7 +149,8 @@ puts "eco: [llength $eco_cells] cells added, of them [llength $eco_registers] fl
 
 # SWEEP
 # Gates that drive nothing any more go, with the diodes on their outputs,
-# round after round until none is left.
+# round after round until none is left. Spare gates drive nothing by
+# design and are passed by on their names as well as on dont_touch.
 set swept 0
 set sweeping 1
 while {$sweeping} {
@@ -140,7 +158,7 @@ while {$sweeping} {
     set dead_nets {}
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
-        if {[$inst isDoNotTouch] || [is_register $master] || [string match *diode* $master]} continue
+        if {[is_spare $inst] || [$inst isDoNotTouch] || [is_register $master] || [string match *diode* $master]} continue
         set outputs {}
         set loaded 0
         foreach term [$inst getITerms] {
@@ -162,7 +180,7 @@ while {$sweeping} {
         foreach net $outputs {
             lappend dead_nets $net
             foreach load [$net getITerms] {
-                if {[$load isInputSignal]} {
+                if {[$load isInputSignal] && ![is_spare [$load getInst]]} {
                     lappend dead [$load getInst]
                 }
             }
@@ -335,9 +353,10 @@ puts "eco: $upsized clock leaf drivers one size up"
 # Each new flop joins a chain in front of the nearest rising-edge flop of the
 # frozen chains, and takes that flop's scan enable. A rising-edge flop in
 # front of a falling-edge one would pass its data on in the same cycle.
+# Spare flops keep their links.
 set chain_flops {}
 foreach inst [$block getInsts] {
-    if {![dict exists $frozen [$inst getName]] || [falling_edge $inst]} continue
+    if {![dict exists $frozen [$inst getName]] || [is_spare $inst] || [falling_edge $inst]} continue
     set scan_data [$inst findITerm SCD]
     if {$scan_data eq "NULL" || [$scan_data getNet] eq "NULL"} continue
     lappend chain_flops $inst [centre $inst]
@@ -587,5 +606,9 @@ puts $out "reason = \"removed: dead once the patched cones replaced the decay lo
     resized: clock-leaf drivers that took new registers, and setup repair of the patched paths;\
     moved: resized cells, to a legal place for the new size\""
 close $out
+
+foreach inst $spare_held {
+    $inst setDoNotTouch 0
+}
 
 source flow/common/save.tcl

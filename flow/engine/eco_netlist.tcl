@@ -11,6 +11,24 @@ proc escaped {name} {
     return [string map {[ \\[ ] \\]} $name]
 }
 
+# SPARE CELLS
+proc is_spare {inst} {
+    return [string match spare_* [$inst getName]]
+}
+
+# spare_driven: a tie net of a cluster, or a net that a spare cell drives
+proc spare_driven {net} {
+    if {[string match spare_* [$net getName]]} {
+        return 1
+    }
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal] && [is_spare [$term getInst]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # PATCHED NETLIST
 # Instances with their cells and connections, and the drivers of its nets.
 proc read_patched_netlist {file} {
@@ -343,20 +361,31 @@ proc connections {block} {
 }
 
 # CHANGES
-# changes: frozen cells removed, resized and moved, and cells added
+# changes: frozen cells removed, resized and moved, and cells added. Spare
+# cells are frozen cells outside the patch, and any change to one is listed
+# apart, so that the report stops on it.
 proc changes {block frozen} {
-    set counts [dict create added 0 removed {} resized {} moved {}]
+    set counts [dict create added 0 removed {} resized {} moved {} spares {}]
     dict for {name place} $frozen {
         set inst [$block findInst $name]
+        set kind ""
         if {$inst eq "NULL"} {
-            dict lappend counts removed $name
+            set kind removed
+        } else {
+            lassign $place master x y
+            if {[[$inst getMaster] getName] ne $master} {
+                set kind resized
+            } elseif {[$inst getLocation] ne [list $x $y]} {
+                set kind moved
+            }
+        }
+        if {$kind eq ""} continue
+        if {[string match spare_* $name]} {
+            dict lappend counts spares "$name ($kind)"
             continue
         }
-        lassign $place master x y
-        if {[[$inst getMaster] getName] ne $master} {
-            dict lappend counts resized $name
-        }
-        if {[$inst getLocation] ne [list $x $y]} {
+        dict lappend counts $kind $name
+        if {$kind eq "resized" && [$inst getLocation] ne [list $x $y]} {
             dict lappend counts moved $name
         }
     }
@@ -383,5 +412,8 @@ proc report_changes {counts when} {
     }]]
     if {[llength $unsized]} {
         error "eco: frozen cells moved that were not resized: $unsized"
+    }
+    if {[llength [dict get $counts spares]]} {
+        error "eco: spare cells changed: [join [dict get $counts spares] {, }]"
     }
 }
