@@ -38,6 +38,22 @@ foreach inst [$block getInsts] {
     }
 }
 
+# FROZEN CLOCK TREE
+# Arrivals at every flip-flop on the frozen tree's extracted wires, at the
+# slow corner, from which the new registers' leaves are chosen.
+proc extracted_slack {name} {
+    extract_parasitics -ext_model_file $::env(RC_RULES)
+    write_spef $::env(REPORT_DIR)/eco_$name.spef
+    read_spef $::env(REPORT_DIR)/eco_$name.spef
+    return [sta::worst_slack -max]
+}
+set slack [extracted_slack frozen]
+set frozen_sinks [clock_sinks $block]
+lassign [arrival_spread $frozen_sinks] earliest arrival_mean latest slew
+puts "eco: frozen setup on the extracted wires [format %.3f $slack] ns"
+puts "eco: frozen clock arrival [format %.3f $earliest] to [format %.3f $latest] ns, mean [format %.3f $arrival_mean] ns,\
+    skew [format %.3f [expr {$latest - $earliest}]] ns, slew at most [format %.3f $slew] ns, [dict size $frozen_sinks] flip-flops"
+
 # Inputs that the frozen logic leaves unread: ports whose nets reach no
 # gate other than a diode.
 proc gate_loads {net} {
@@ -276,6 +292,67 @@ foreach cell $eco_cells {
     $cell setPlacementStatus PLACED
 }
 
+# CLOCK LEAVES
+# Each new register joins a leaf of its clock tree, a net that drives
+# flip-flop clock pins alone. Of the leaves whose frozen arrival lies within
+# the window of the tree's mean and that have taken fewer new sinks than the
+# limit, the nearest is taken, and a leaf outside the window only where no
+# such leaf is left. Nets that also feed clock gates lie upstream of the
+# gated trees: taken as leaves, they clocked the decay unit's new registers
+# 0.65 to 1.0 ns ahead of the mean (run E9).
+#
+# The leaves are joined before the new cells are spread, so that the placer
+# keeps each register near its leaf. Joined after it, the new sinks brought
+# 100 to 240 um of wire to each of the descriptor clock's leaves, which
+# clocked the frozen take_mask registers 40 ps later and left their input
+# paths 0.065 ns of hold at ff (run E10, trial e).
+set leaf_candidates [dict create]
+dict for {cell pins} $register_clocks {
+    dict for {pin value} $pins {
+        if {[dict exists $leaf_candidates $value]} continue
+        set leaves {}
+        foreach net [dict get $routed_by_pattern $value] {
+            set terms [leaf_terms $net $frozen_sinks]
+            if {![llength $terms]} continue
+            lassign [arrival_spread $frozen_sinks $terms] - mean
+            lappend leaves [list $net $mean [lmap term $terms {centre [$term getInst]}]]
+        }
+        dict set leaf_candidates $value $leaves
+    }
+}
+
+set leaf_sinks [dict create]
+set leaf_arrivals {}
+set new_clock_pins {}
+set outside 0
+dict for {cell pins} $register_clocks {
+    set here [centre $cell]
+    dict for {pin value} $pins {
+        set ranked {}
+        foreach leaf [dict get $leaf_candidates $value] {
+            lassign $leaf net mean spots
+            if {[dict exists $leaf_sinks $net] && [dict get $leaf_sinks $net] >= $eco_leaf_sinks} continue
+            set gap [tcl::mathfunc::min {*}[lmap spot $spots {distance $here $spot}]]
+            lappend ranked [list [expr {abs($mean - $arrival_mean) > $eco_leaf_window}] $gap $net $mean]
+        }
+        if {![llength $ranked]} {
+            error "eco: no clock leaf with room for [$cell getName]"
+        }
+        lassign [lindex [lsort -integer -index 0 [lsort -integer -index 1 $ranked]] 0] away gap net mean
+        if {$away} {
+            incr outside
+            puts "eco: [$cell getName] on [$net getName], [format %.3f $mean] ns, outside the window"
+        }
+        dict incr leaf_sinks $net
+        lappend leaf_arrivals $mean
+        lappend new_clock_pins [$cell findITerm $pin]
+        [$cell findITerm $pin] connect $net
+    }
+}
+puts "eco: [dict size $register_clocks] new registers on [dict size $leaf_sinks] clock leaves, frozen arrivals\
+    [format %.3f [tcl::mathfunc::min {*}$leaf_arrivals]] to [format %.3f [tcl::mathfunc::max {*}$leaf_arrivals]] ns,\
+    $outside outside the window"
+
 set held [dict create]
 foreach inst [$block getInsts] {
     if {[$inst getName] in $eco_names_placed} continue
@@ -291,63 +368,53 @@ foreach {buffer port} $port_buffers {
     $buffer setLocation $x $y
 }
 
-# Each new register joins the nearest leaf of its clock tree that has taken
-# fewer new sinks than the limit, so that no leaf's slew grows much.
-set leaf_sinks [dict create]
-dict for {cell pins} $register_clocks {
-    dict for {pin value} $pins {
-        set box [$cell getBBox]
-        set x [$box xCenter]
-        set y [$box yCenter]
-        set leaves {}
-        foreach net [dict get $routed_by_pattern $value] {
-            set nearest ""
-            foreach sink [$net getITerms] {
-                set sink_master [[$sink getInst] getMaster]
-                if {![$sink isInputSignal] || ![clock_pin [$sink_master getName] [[$sink getMTerm] getName]]} continue
-                if {![is_register [$sink_master getName]] || [lsearch -exact $eco_cells [$sink getInst]] >= 0} continue
-                set sink_box [[$sink getInst] getBBox]
-                set distance [expr {abs([$sink_box xCenter] - $x) + abs([$sink_box yCenter] - $y)}]
-                if {$nearest eq "" || $distance < $nearest} {
-                    set nearest $distance
-                }
-            }
-            if {$nearest ne ""} {
-                lappend leaves [list $nearest $net]
-            }
+# A leaf whose slew the new sinks take over the limit gets its driver one
+# size up, judged here on the placement estimate and again on the extracted
+# wires after routing. With the frozen size, a clkbuf_2 leaf with six new
+# sinks reached 181 ps at the typical corner against the 150 ps limit (run
+# E6). A leaf within the limit keeps its driver, because a bigger one loads
+# the net above it and delays the leaf's neighbours too: with all four of
+# the descriptor clock's leaf drivers sized up, that net came 0.12 ns later
+# at ss (run E10, trial c).
+proc leaf_slew {net} {
+    set worst 0.0
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal] && [clock_pin [[[$term getInst] getMaster] getName] [[$term getMTerm] getName]]} {
+            set worst [expr {max($worst, [lindex [pin_timing $term] 1])}]
         }
-        set best ""
-        foreach leaf [lsort -integer -index 0 $leaves] {
-            set net [lindex $leaf 1]
-            if {![dict exists $leaf_sinks $net] || [dict get $leaf_sinks $net] < $eco_leaf_sinks} {
-                set best $net
-                break
-            }
-        }
-        if {$best eq ""} {
-            error "eco: no clock leaf with room for [$cell getName]"
-        }
-        dict incr leaf_sinks $best
-        [$cell findITerm $pin] connect $best
     }
+    return $worst
 }
-puts "eco: [dict size $register_clocks] new registers on [dict size $leaf_sinks] clock leaves"
 
-# A leaf that took new sinks gets its driver one size up. With the frozen
-# size, a clkbuf_2 leaf with six new sinks reached 181 ps at the typical
-# corner against the 150 ps limit (run E6).
-set upsized 0
-dict for {net count} $leaf_sinks {
-    set inst [[$net getFirstOutput] getInst]
-    if {[regexp {^(.*_)(\d+)$} [[$inst getMaster] getName] -> family size] && [dict exists $eco_clock_sizes $size]} {
-        set master [[ord::get_db] findMaster $family[dict get $eco_clock_sizes $size]]
+proc worst_leaf_slew {leaves} {
+    tcl::mathfunc::max {*}[lmap net $leaves {leaf_slew $net}]
+}
+
+proc size_up_slow_leaves {leaves} {
+    set sized 0
+    foreach net $leaves {
+        if {[leaf_slew $net] <= $::eco_leaf_slew} continue
+        set inst [[$net getFirstOutput] getInst]
+        if {![regexp {^(.*_)(\d+)$} [[$inst getMaster] getName] -> family size]
+            || ![dict exists $::eco_clock_sizes $size]} continue
+        set master [[ord::get_db] findMaster $family[dict get $::eco_clock_sizes $size]]
         if {$master ne "NULL"} {
             $inst swapMaster $master
-            incr upsized
+            incr sized
         }
     }
+    return $sized
 }
-puts "eco: $upsized clock leaf drivers one size up"
+
+estimate_parasitics -placement
+set upsized [size_up_slow_leaves [dict keys $leaf_sinks]]
+estimate_parasitics -placement
+set sinks [clock_sinks $block]
+lassign [arrival_spread $sinks] - mean
+lassign [arrival_spread $sinks $new_clock_pins] earliest - latest
+puts "eco: $upsized clock leaf drivers one size up; on the placement estimate the leaves' slew is at most\
+    [format %.3f [worst_leaf_slew [dict keys $leaf_sinks]]] ns, and the new registers arrive\
+    [format %+.3f [expr {$earliest - $mean}]] to [format %+.3f [expr {$latest - $mean}]] ns from the mean"
 
 # SCAN
 # Each new flop joins a chain in front of the nearest rising-edge flop of the
@@ -505,15 +572,10 @@ if {[check_antennas]} {
 # Placement estimates read the patched decay paths over 1.3 ns kinder than
 # their extracted routes: the path into u_load.write_data[28] kept 0.034 ns
 # at the slow corner (run E8). Each round extracts the routed wires with the
-# kit's maximum RC rules and, while setup is short of the aim, repairs it on
-# them, re-places only the cells that the repair added or resized, and routes
-# again the nets on them.
-proc extracted_slack {name} {
-    extract_parasitics -ext_model_file $::env(RC_RULES)
-    write_spef $::env(REPORT_DIR)/eco_$name.spef
-    read_spef $::env(REPORT_DIR)/eco_$name.spef
-    return [sta::worst_slack -max]
-}
+# kit's maximum RC rules and, while setup is short of the aim or a clock leaf
+# that took new sinks is over the slew limit, sizes those leaves' drivers
+# up, repairs setup on the extracted wires, re-places only the cells that
+# the repair added or resized, and routes again the nets on them.
 proc places {block} {
     set places [dict create]
     foreach inst [$block getInsts] {
@@ -521,12 +583,17 @@ proc places {block} {
     }
     return $places
 }
+proc slow_leaves {leaves} {
+    lmap net $leaves {expr {[leaf_slew $net] > $::eco_leaf_slew ? $net : [continue]}}
+}
 set slack [extracted_slack routed]
-puts "eco: setup on the extracted wires [format %.3f $slack] ns"
-for {set round 1} {$round <= $eco_setup_rounds && $slack < $eco_setup_aim} {incr round} {
+set slow [slow_leaves [dict keys $leaf_sinks]]
+puts "eco: setup on the extracted wires [format %.3f $slack] ns, [llength $slow] clock leaves over the slew limit"
+for {set round 1} {$round <= $eco_setup_rounds && ($slack < $eco_setup_aim || [llength $slow])} {incr round} {
     set wired_before [connections $block]
     set placed_before [places $block]
     global_route -start_incremental
+    set sized [size_up_slow_leaves $slow]
     repair_timing -setup -setup_margin $eco_setup_aim -max_utilization $max_utilization \
         -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
     # A resize that repair takes back can leave the cell off its place.
@@ -582,13 +649,24 @@ for {set round 1} {$round <= $eco_setup_rounds && $slack < $eco_setup_aim} {incr
         error "eco: antenna violations left after setup round $round"
     }
     set slack [extracted_slack setup$round]
-    puts "eco: setup on the extracted wires after round $round [format %.3f $slack] ns"
+    set slow [slow_leaves [dict keys $leaf_sinks]]
+    puts "eco: setup on the extracted wires after round $round [format %.3f $slack] ns, $sized clock leaf drivers\
+        sized up, [llength $slow] clock leaves over the slew limit"
 }
 report_worst_slack -min -digits 3
 
 check_placement -verbose
 set counts [changes $block $frozen]
 report_changes $counts "after routing"
+
+# CLOCK TREE AFTER THE ECO
+set sinks [clock_sinks $block]
+lassign [arrival_spread $sinks] earliest mean latest
+lassign [arrival_spread $sinks $new_clock_pins] new_earliest - new_latest
+puts "eco: clock arrival on the extracted wires [format %.3f $earliest] to [format %.3f $latest] ns, mean\
+    [format %.3f $mean] ns, skew [format %.3f [expr {$latest - $earliest}]] ns; new registers [format %.3f $new_earliest]\
+    to [format %.3f $new_latest] ns; the leaves that took them [format %.3f [worst_leaf_slew [dict keys $leaf_sinks]]] ns\
+    of slew at most"
 
 # SIGN-OFF EXCEPTIONS
 # The frozen cells that the ECO removed or moved, for the sign-off

@@ -346,6 +346,65 @@ proc new_register {inst} {
     return $output_net
 }
 
+# CLOCK TREE
+# pin_timing: the arrival of a clock pin's active edge and its slew, at the
+# slow corner
+proc pin_timing {term} {
+    set pin [[$term getMTerm] getName]
+    set sta_pin [get_pins [[$term getInst] getName]/$pin]
+    set edge [expr {$pin eq "CLK_N" ? "fall" : "rise"}]
+    return [list [get_property $sta_pin arrival_max_$edge] [get_property $sta_pin slew_max]]
+}
+
+# clock_sinks: the clock pins of the block's flip-flops, clock gates left
+# out, each with its pin_timing
+proc clock_sinks {block} {
+    set sinks [dict create]
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match *dlclkp* $master] || ![is_register $master]} continue
+        foreach term [$inst getITerms] {
+            if {[$term isInputSignal] && [clock_pin $master [[$term getMTerm] getName]] && [$term getNet] ne "NULL"} {
+                dict set sinks $term [pin_timing $term]
+            }
+        }
+    }
+    return $sinks
+}
+
+# arrival_spread: the earliest, mean and latest arrival and the worst slew
+# of the sinks, or of those of them that terms names
+proc arrival_spread {sinks {terms ""}} {
+    if {$terms eq ""} {
+        set terms [dict keys $sinks]
+    }
+    set arrivals {}
+    set slews {}
+    foreach term $terms {
+        lassign [dict get $sinks $term] arrival slew
+        lappend arrivals $arrival
+        lappend slews $slew
+    }
+    return [list [tcl::mathfunc::min {*}$arrivals] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+        [tcl::mathfunc::max {*}$arrivals] [tcl::mathfunc::max {*}$slews]]
+}
+
+# leaf_terms: the flip-flop clock pins of a net of the tree that drives
+# nothing else but diodes, and none for a net that also feeds a buffer, an
+# inverter or a clock gate of the tree
+proc leaf_terms {net sinks} {
+    set terms {}
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        if {[dict exists $sinks $term]} {
+            lappend terms $term
+        } elseif {![string match *diode* [[[$term getInst] getMaster] getName]]} {
+            return {}
+        }
+    }
+    return $terms
+}
+
 # CONNECTIONS
 # connections: the pins of every signal and clock net, by net name
 proc connections {block} {
