@@ -111,9 +111,9 @@ figure = "cells_removed"       # 89 swept
 max = 100
 
 [[goal]]
-figure = "cells_moved"         # resized cells legalized at their new width (16 in E9)
-max = 20
+figure = "cells_moved"         # resized clock-leaf drivers legalized at their new width (10 in E10)
+max = 11
 
 [[goal]]
-figure = "cells_resized"       # 13 clock-leaf drivers and 8 cells of the patched paths (21 in E9)
-max = 24
+figure = "cells_resized"       # clock-leaf drivers over the slew limit, none on the patched paths (12 in E10)
+max = 13
