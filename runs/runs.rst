@@ -275,3 +275,15 @@ cell area after repair.
      - not routed
      - 553,993
      - :doc:`binner_structure`
+   * - E10
+     - psc_engine
+     - 6d7ef41, b02437e
+     - ECO of the partition with spare cells, new registers on leaves near the
+       mean clock arrival, and sign-off frozen, timing, electrical and equiv
+     - +0.069 (sign-off, ss)
+     - 0
+     - +0.077 (sign-off)
+     - not recorded
+     - 0 (router)
+     - 80,000
+     - :doc:`engine_eco_spares`
