@@ -11,6 +11,24 @@ proc escaped {name} {
     return [string map {[ \\[ ] \\]} $name]
 }
 
+# SPARE CELLS
+proc is_spare {inst} {
+    return [string match spare_* [$inst getName]]
+}
+
+# spare_driven: a tie net of a cluster, or a net that a spare cell drives
+proc spare_driven {net} {
+    if {[string match spare_* [$net getName]]} {
+        return 1
+    }
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal] && [is_spare [$term getInst]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # PATCHED NETLIST
 # Instances with their cells and connections, and the drivers of its nets.
 proc read_patched_netlist {file} {
@@ -328,6 +346,65 @@ proc new_register {inst} {
     return $output_net
 }
 
+# CLOCK TREE
+# pin_timing: the arrival of a clock pin's active edge and its slew, at the
+# slow corner
+proc pin_timing {term} {
+    set pin [[$term getMTerm] getName]
+    set sta_pin [get_pins [[$term getInst] getName]/$pin]
+    set edge [expr {$pin eq "CLK_N" ? "fall" : "rise"}]
+    return [list [get_property $sta_pin arrival_max_$edge] [get_property $sta_pin slew_max]]
+}
+
+# clock_sinks: the clock pins of the block's flip-flops, clock gates left
+# out, each with its pin_timing
+proc clock_sinks {block} {
+    set sinks [dict create]
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match *dlclkp* $master] || ![is_register $master]} continue
+        foreach term [$inst getITerms] {
+            if {[$term isInputSignal] && [clock_pin $master [[$term getMTerm] getName]] && [$term getNet] ne "NULL"} {
+                dict set sinks $term [pin_timing $term]
+            }
+        }
+    }
+    return $sinks
+}
+
+# arrival_spread: the earliest, mean and latest arrival and the worst slew
+# of the sinks, or of those of them that terms names
+proc arrival_spread {sinks {terms ""}} {
+    if {$terms eq ""} {
+        set terms [dict keys $sinks]
+    }
+    set arrivals {}
+    set slews {}
+    foreach term $terms {
+        lassign [dict get $sinks $term] arrival slew
+        lappend arrivals $arrival
+        lappend slews $slew
+    }
+    return [list [tcl::mathfunc::min {*}$arrivals] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+        [tcl::mathfunc::max {*}$arrivals] [tcl::mathfunc::max {*}$slews]]
+}
+
+# leaf_terms: the flip-flop clock pins of a net of the tree that drives
+# nothing else but diodes, and none for a net that also feeds a buffer, an
+# inverter or a clock gate of the tree
+proc leaf_terms {net sinks} {
+    set terms {}
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        if {[dict exists $sinks $term]} {
+            lappend terms $term
+        } elseif {![string match *diode* [[[$term getInst] getMaster] getName]]} {
+            return {}
+        }
+    }
+    return $terms
+}
+
 # CONNECTIONS
 # connections: the pins of every signal and clock net, by net name
 proc connections {block} {
@@ -343,20 +420,31 @@ proc connections {block} {
 }
 
 # CHANGES
-# changes: frozen cells removed, resized and moved, and cells added
+# changes: frozen cells removed, resized and moved, and cells added. Spare
+# cells are frozen cells outside the patch, and any change to one is listed
+# apart, so that the report stops on it.
 proc changes {block frozen} {
-    set counts [dict create added 0 removed {} resized {} moved {}]
+    set counts [dict create added 0 removed {} resized {} moved {} spares {}]
     dict for {name place} $frozen {
         set inst [$block findInst $name]
+        set kind ""
         if {$inst eq "NULL"} {
-            dict lappend counts removed $name
+            set kind removed
+        } else {
+            lassign $place master x y
+            if {[[$inst getMaster] getName] ne $master} {
+                set kind resized
+            } elseif {[$inst getLocation] ne [list $x $y]} {
+                set kind moved
+            }
+        }
+        if {$kind eq ""} continue
+        if {[string match spare_* $name]} {
+            dict lappend counts spares "$name ($kind)"
             continue
         }
-        lassign $place master x y
-        if {[[$inst getMaster] getName] ne $master} {
-            dict lappend counts resized $name
-        }
-        if {[$inst getLocation] ne [list $x $y]} {
+        dict lappend counts $kind $name
+        if {$kind eq "resized" && [$inst getLocation] ne [list $x $y]} {
             dict lappend counts moved $name
         }
     }
@@ -383,5 +471,8 @@ proc report_changes {counts when} {
     }]]
     if {[llength $unsized]} {
         error "eco: frozen cells moved that were not resized: $unsized"
+    }
+    if {[llength [dict get $counts spares]]} {
+        error "eco: spare cells changed: [join [dict get $counts spares] {, }]"
     }
 }
