@@ -397,5 +397,6 @@ clean-top:
 include ci.mk
 -include checks.mk
 include eco.mk
+include metal_src.mk
 -include flat.mk
 include handoff.mk
