@@ -1,0 +1,203 @@
+Late changes
+============
+
+The frozen RTL and testbench of release 1.0.1 stay as they are, and each late change
+is kept here as a pair of patches, one for the RTL and one for the testbench. The
+guard-zone change (``rtl.patch``, ``bench.patch``) is applied by ``eco.mk`` to a copy
+of ``rtl/``, ``tb/`` and ``tests/`` under ``build/eco/src``. The configuration
+interrupt (``metal_rtl.patch``, ``metal_bench.patch``) applies on top of it and is
+applied by ``metal_src.mk`` to a copy of that copy under ``build/metal/src``.
+
+Configuration interrupt
+-----------------------
+
+The second change is made on the routed top with metal and vias alone, by
+reconnecting spare cells. It adds bit 1, ``CFG``, to ``IRQ_STATUS`` (write 1 to clear)
+and to ``IRQ_ENABLE`` in the AHB register block. ``CFG`` is set when ``CFG_SYNCED``
+reads 1 in two ``hclk`` cycles in a row after reading 0, and ``irq`` stays the
+register it was, high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set. A rise and
+a write of 1 in the same cycle leave the bit set, as for ``SCAN``.
+
+The change adds four flops, all on ``hclk`` with an asynchronous reset to 0 on the
+fabric reset, and nothing else:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - holds
+   * - ``cfg_history_n``
+     - ``CFG_SYNCED`` one cycle back, inverted
+   * - ``cfg_history2_n``
+     - ``CFG_SYNCED`` two cycles back, inverted
+   * - ``cfg_status``
+     - ``IRQ_STATUS.CFG``
+   * - ``cfg_enable``
+     - ``IRQ_ENABLE.CFG``
+
+A single cycle of ``CFG_SYNCED`` sets nothing. The acknowledge and valid synchronizers
+take inputs that change together, and they can resolve one cycle apart. When a core
+reset falls just after a capture and the valid synchronizer resolves last,
+``CFG_SYNCED`` reads 1 for the one cycle between the two falls.
+
+The history must read 1 after a fabric reset, so that the release of ``hresetn`` is no
+rise. The spare flops reset to 0, so the history is stored inverted.
+
+Synthesized with the frozen top's script and settings (``make metal-synth-top``), the
+patched top has 34,078 cells and 8,068 flip-flops, against 34,013 and 8,064 for the
+frozen top at the same thread count. The four new flops are ``dfrtp_1`` cells under
+their RTL names. The rest of the netlist is mapped afresh and differs from the frozen
+one throughout, so the change on the routed top cannot be read from a comparison of
+the two netlists.
+
+Testbench
+~~~~~~~~~
+
+The patched bench keeps every run of the locked bench under its own name. Two of them
+read ``IRQ_STATUS`` or ``IRQ_ENABLE`` after a transfer and now expect ``CFG`` there:
+
+* ``registers``: the first transfer after the resets sets ``CFG``, a write of
+  0xFFFFFFFE to ``IRQ_ENABLE`` reads back 0x2, and ``IRQ_STATUS`` reads 0x3 after each
+  scan start and 0x2 after the write of 1 to ``SCAN``.
+* ``jitter``: ``IRQ_STATUS`` reads 0x3 after the scan start.
+
+The new runs are listed below. Every one starts with both resets and the first
+transfer, with no spokes except in ``cfg_cut``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - drives
+     - checks
+   * - ``cfg_write``
+     - three ``THRESHOLD`` writes with ``CFG`` cleared before each, then two
+       ``DECAY_STEP`` writes in a row with ``CFG`` still set
+     - ``STATUS`` 0 right after a write, ``CFG`` clear while ``STATUS`` reads 0,
+       ``CFG`` set and ``irq`` high once ``STATUS`` reads 1 twice; ``CFG`` stays set
+       through the next transfer
+   * - ``cfg_core_reset``
+     - two core resets of 48 cycles, with ``IRQ_ENABLE.CFG`` set
+     - ``STATUS``, ``CFG`` and ``irq`` low during the reset and while the core asks
+       again; ``CFG`` and ``irq`` set once the configuration is back, and still set
+       after the tile-age clear
+   * - ``cfg_pulse``
+     - the valid synchronizer one ``hclk`` cycle late; a core reset 0 to 6 ``hclk``
+       cycles after a ``THRESHOLD`` write, before the transfer could end
+     - ``CFG`` clear during every reset; one or more resets make a one-cycle high of
+       ``CFG_SYNCED`` (4 of the 7 do); ``CFG`` set once the configuration is back
+   * - ``cfg_fabric_reset``
+     - two fabric resets with the core at the reset values, two with ``THRESHOLD``
+       0x60 in the core, then a write
+     - ``STATUS`` 1 and ``CFG`` clear after the first two, ``STATUS`` 0 and no
+       transfer after the others, 16 and 32 cycles on; the write sets ``CFG``
+   * - ``cfg_cut``
+     - a write of 0x10 (the reset value) to ``THRESHOLD`` over a core that holds
+       0x60, cut by a fabric reset 0.5 ns after the request rises and at least 3 ns
+       before the next ``clk`` edge; a spoke of 48 samples of 0x50
+     - ``STATUS`` 1, ``CFG`` clear, and the image as for threshold 0x60 (no entries);
+       the same write again reaches the core and sets ``CFG``
+   * - ``cfg_clear``
+     - the write of 1 to ``IRQ_STATUS.CFG`` at -2 to +2 cycles from the set edge of a
+       first transfer, each transfer started at the same phase of ``hclk`` against
+       ``clk`` (within 0.04 ns)
+     - from ``irq``, where each clear fell: before or with the rise, ``CFG`` stays set;
+       after it, ``CFG`` clears and ``irq`` falls one cycle later; one clear falls in
+       the cycle of the rise
+   * - ``cfg_enable``
+     - ``IRQ_ENABLE`` at 0, ``SCAN``, ``CFG`` and both; writes of 0 and of ``SCAN`` to
+       ``IRQ_STATUS``; the clear of ``CFG``; a new transfer
+     - ``irq`` only with ``IRQ_ENABLE.CFG``, one cycle after each change of the enable
+       or the bit; ``CFG`` kept by the other writes
+   * - ``cfg_reset_access``
+     - reads of ``IRQ_STATUS`` and ``IRQ_ENABLE``, each first in turn, in the first
+       ``hclk`` cycle after each reset ends; a write of ``IRQ_ENABLE`` there after a
+       fabric reset
+     - reset values after ``hresetn`` with the core at the reset values, kept values
+       after ``rst_n``, the write taken
+
+``cfg_pulse`` is the only run that reaches into the design. It needs
+``tb/psc_tb_late_sync.sv``, which forces the output of the register block's valid
+synchronizer to a copy one cycle behind and counts the one-cycle highs of
+``synced``. The patched ``tb/files.f`` lists it after the partition watch's binding.
+A sign-off configuration of the patched bench must leave out both files and the
+``cfg_pulse`` run, which fails without the module.
+
+Running
+~~~~~~~
+
+The bench is built in Verilator from the patched ``tb/files.f``, as sign-off's bench
+check builds it. The bench's main process compiles to one C++ function of some 70,000
+lines, which takes two to three minutes with optimization, so ``metal_src.mk`` builds
+it at -O0 in about 30 to 50 s. The runs then take three to seven times as long as in an
+optimized build.
+
+* ``make metal-bench`` runs every run of the locked bench, the workload at
+  ``+alarm_level=96`` included, and the new runs, and fails if any fails.
+* ``make metal-bench-bit`` runs the new runs alone, in about a minute from a clean
+  build folder.
+* ``make metal-bench-fault`` plants each fault below in a copy of the patched RTL and
+  passes only when the new runs fail on it with the line given.
+
+Results
+~~~~~~~
+
+Every run passed on the patched RTL and bench. The times are from one serial
+``make metal-bench`` on a machine with a load average of about 5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - seconds
+   * - ``cfg_write``
+     - 0.13
+   * - ``cfg_core_reset``
+     - 0.86
+   * - ``cfg_pulse``
+     - 0.45
+   * - ``cfg_fabric_reset``
+     - 0.16
+   * - ``cfg_cut``
+     - 0.67
+   * - ``cfg_clear``
+     - 0.66
+   * - ``cfg_enable``
+     - 0.10
+   * - ``cfg_reset_access``
+     - 0.16
+   * - the 13 runs of the locked bench
+     - 133 together, ``workload`` the longest at 24.8
+
+.. list-table::
+   :header-rows: 1
+
+   * - planted fault
+     - new runs that fail
+     - line that the target looks for
+   * - the bit is never set (``if (1'b0)`` for ``if (cfg_rise)``)
+     - all 8
+     - cfg_write: end of the transfer: register 01c reads 00000000
+   * - a write of 1 wins over a rise in the same cycle
+     - ``cfg_clear``
+     - cfg_clear: offset 0, irq never rose after the transfer
+
+We also tried two other faults by hand in a scratch copy. A rise taken from a single
+cycle of ``CFG_SYNCED`` fails ``cfg_pulse``, where ``CFG`` is set during the resets 3
+and 5 cycles after the write, and also ``cfg_write`` and ``cfg_core_reset``. A history
+stored without the inversion, so that the release of ``hresetn`` reads as a rise,
+fails ``cfg_fabric_reset``, ``cfg_cut`` and ``cfg_reset_access``. Neither copy is
+kept.
+
+Notes on the interface
+~~~~~~~~~~~~~~~~~~~~~~
+
+In ``cfg_cut`` the held copy is loaded at the edge that raises the request, and the
+fabric reset clears the request before the core samples it. The held copy has no
+reset, so it then equals the reset registers, and ``CFG_SYNCED`` reads 1 while the
+core keeps threshold 0x60. This contradicts the statement in "Nikawiy-PSC interface",
+section "Registers", that after a fabric reset alone ``CFG_SYNCED`` reads 1 only if the
+core's configuration equals the reset values. ``CFG_SYNCED`` is formed as in the frozen
+RTL, which therefore behaves the same. No rise
+is seen, so ``CFG`` stays clear, and the next write to a configuration register brings
+the core in line.
