@@ -408,6 +408,7 @@ clean-top:
 include ci.mk
 -include checks.mk
 include eco.mk
+include metal_src.mk
 include metal.mk
 -include flat.mk
 include spares.mk

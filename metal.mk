@@ -2,7 +2,6 @@
 # The CFG interrupt, made on the routed top of the design after the
 # guard-zone change by reconnecting its spare cells. The partitions are
 # those of the guard-zone change, untouched.
-METAL_TOP := $(BUILD)/psc_metal_eco
 METAL_PATCH := flow/top/metal_patch.tcl
 
 $(METAL_TOP)/final.odb: FLOW_ENV = $(TOP_ENV) LIBS='$(LIB_SLOW) $(SRAM_LIBS) $(ECO_ENGINE)/views/psc_engine_ss_100C_1v60.lib' \
@@ -32,10 +31,8 @@ $(METAL_TOP)/final.gds: $(STAMPS)/metal-top-gds
 
 metal-top: $(METAL_TOP)/final.odb $(METAL_TOP)/final.gds
 metal: metal-synth-top metal-top
-clean-metal:
-	rm -rf $(METAL_TOP) $(STAMPS)/metal-*
 
-.PHONY: metal metal-top clean-metal
+.PHONY: metal metal-top
 
 # SCAN AFTER THE METAL-ONLY CHANGE
 # The routed top after the change, with the partition of the guard-zone
