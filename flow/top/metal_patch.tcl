@@ -29,22 +29,23 @@ set metal_flops {
 # tie:high is the tie net of the gate's own cluster.
 #
 # CFG_SYNCED exists in the frozen netlist only inside the STATUS read, where
-# synthesis folded the index decode into its AND tree (remap42987, a nand4
-# whose input C carries the decode through remap42014 and remap42012), so it
-# is built again from that tree's other inputs. The write strobes and index
-# decodes are those of IRQ_STATUS's clear (_52185_), IRQ_ENABLE's write
-# (_52187_) and its read (_29181_, _29171_).
+# synthesis folded the index decode into its AND tree (remap43912, a nand4
+# whose input C carries the decode through remap57346, another nand4, at its
+# input C), so it is built again from that tree's six other inputs. The write
+# strobes and index decodes are those of IRQ_STATUS's clear (_37995_,
+# _29188_), IRQ_ENABLE's write (_52187_) and its read (_29181_, _29171_).
 set metal_gates {
-    sync_ab      nand2  {A remap42987/A B remap42987/B}
-    sync_cd      nand2  {A remap42987/D B remap42014/A}
+    sync_ab      nand2  {A remap43912/A B remap43912/B}
+    sync_cd      nand2  {A remap43912/D B remap57346/A}
+    sync_ef      nand2  {A remap57346/B B remap57346/D}
     sync_abcd    nor2   {A sync_ab B sync_cd}
-    sync_ready   inv    {A remap42012/B}
-    sync_n       nand2  {A sync_abcd B sync_ready}
+    sync_ef_and  inv    {A sync_ef}
+    sync_n       nand2  {A sync_abcd B sync_ef_and}
 
     rise_first   nor2   {A sync_n B history}
     rise_n       nand2  {A rise_first B history2}
 
-    write7       nor2   {A _52185_/A1 B _52185_/A2}
+    write7       nor2   {A _37995_/Y B _29188_/Y}
     clear_n      nand2  {A write7 B in:ahb_hwdata[1]}
     status_kept  nand2  {A cfg_status B clear_n}
     status_next  nand2  {A rise_n B status_kept}
@@ -55,7 +56,7 @@ set metal_gates {
     irq_next     inv    {A irq_or_n}
 
     read7_mapped_n nand2 {A cfg_status B reg:u_ahb_regs.data_mapped}
-    read7_high   nor2   {A read7_mapped_n B _52185_/A2}
+    read7_high   nor2   {A read7_mapped_n B _29188_/Y}
     read7_low    nor2   {A _29171_/A B _29171_/B}
     read7_n      nand2  {A read7_high B read7_low}
     read8_index_n nand2 {A _29181_/Y B _29171_/X}
@@ -66,8 +67,8 @@ set metal_gates {
 
 # The cells named above, with the kind that the patch was written against.
 set metal_expected {
-    remap42987 nand4  remap42014 nand2  remap42012 nor2
-    _52185_ o31ai  _52187_ nand4  _52343_ and2  _29171_ and2  _29181_ nor2
+    remap43912 nand4  remap57346 nand4
+    _37995_ nand3  _29188_ nand2  _52187_ nand4  _52343_ and2  _29171_ and2  _29181_ nor2
 }
 
 # RECONNECTIONS
