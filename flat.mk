@@ -220,11 +220,29 @@ endef
 # signoff_config: name, configuration; the verdict is the run's last SIGNOFF line
 define signoff_config
 	@echo "== signoff: $(1)"
-	signoff run signoff/$(2).toml -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOGS)/$(2).log || true
+	signoff run signoff/$(2).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$(2).log 2>&1 || true
+	@grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF) ' $(SIGNOFF_LOGS)/$(2).log | sed 's/^/  $(2): /' || true
 	@verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_LOGS)/$(2).log | tail -1); \
 	  echo "$${verdict:-no verdict line for $(2)}" >> $(SIGNOFF_VERDICTS); \
 	  case "$$verdict" in "SIGNOFF PASS "*) ;; *) echo "$(1): $${verdict:-no verdict line}" >> $(SIGNOFF_MISSES);; esac
 endef
+
+# CONFIGURATIONS
+# Each partition is signed off ahead of the tops that use it. Two runs go
+# side by side, since one top run takes about 13 GB.
+SIGNOFF_JOBS := 2
+SIGNOFF_THREADS := 6
+signoff-psc_engine:
+	$(call signoff_config,sign-off of the partition,psc_engine)
+signoff-psc: signoff-psc_engine
+	$(call signoff_config,sign-off of the top,psc)
+signoff-psc_engine_eco: signoff-psc_engine
+	$(call signoff_config,sign-off of the partition's ECO,psc_engine_eco)
+signoff-psc_eco: signoff-psc_engine_eco
+	$(call signoff_config,sign-off of the top with the ECO,psc_eco)
+signoff-psc_metal_eco: signoff-psc_engine_eco
+	$(call signoff_config,sign-off of the top after the metal-only change,psc_metal_eco)
+SIGNOFF_CONFIGS := signoff-psc_engine signoff-psc signoff-psc_engine_eco signoff-psc_eco signoff-psc_metal_eco
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
@@ -235,22 +253,20 @@ signoff:
 	$(call signoff_step,metal-only change on the top,$(MAKE) metal)
 	$(call signoff_check,own checks,$(MAKE) checks)
 	$(call signoff_check,own checks after the ECO,$(MAKE) checks-eco)
+	$(call signoff_check,own checks after the metal-only change,$(MAKE) checks-metal)
 	$(call signoff_check,flat timing,$(MAKE) flat-timing)
 	$(call signoff_check,SRAM read hold,$(MAKE) sram-hold)
 	$(call signoff_check,flat timing after the ECO,$(MAKE) flat-timing-eco)
 	$(call signoff_check,SRAM read hold after the ECO,$(MAKE) sram-hold-eco)
-	$(call signoff_check,own checks after the metal-only change,$(MAKE) checks-metal)
 	$(call signoff_check,flat timing after the metal-only change,$(MAKE) flat-timing-metal)
 	$(call signoff_check,SRAM read hold after the metal-only change,$(MAKE) sram-hold-metal)
 	$(call signoff_check,spare cells of both levels,$(MAKE) spare-check-engine spare-check-top)
-	$(call signoff_config,sign-off of the partition,psc_engine)
-	$(call signoff_config,sign-off of the top,psc)
-	$(call signoff_config,sign-off of the partition's ECO,psc_engine_eco)
-	$(call signoff_config,sign-off of the top with the ECO,psc_eco)
-	$(call signoff_config,sign-off of the top after the metal-only change,psc_metal_eco)
+	$(MAKE) -j $(SIGNOFF_JOBS) --no-print-directory $(SIGNOFF_CONFIGS)
 	@echo "signoff: verdicts"
 	@sed 's/^/  /' $(SIGNOFF_VERDICTS)
+	@test $$(grep -c '^SIGNOFF ' $(SIGNOFF_VERDICTS)) -eq $(words $(SIGNOFF_CONFIGS)) \
+	  || { echo "signoff: $(words $(SIGNOFF_CONFIGS)) verdicts expected"; exit 1; }
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "signoff: failed:"; sed 's/^/  /' $(SIGNOFF_MISSES); exit 1; fi
 	@echo "signoff: every level built, checked and SIGNOFF PASS"
 
-.PHONY: flat-timing sram-hold flat-timing-eco sram-hold-eco flat-timing-metal sram-hold-metal flat-timing-fault sram-hold-fault signoff
+.PHONY: $(SIGNOFF_CONFIGS) flat-timing sram-hold flat-timing-eco sram-hold-eco flat-timing-metal sram-hold-metal flat-timing-fault sram-hold-fault signoff

@@ -653,6 +653,9 @@ for {set round 1} {$round <= $eco_setup_rounds && ($slack < $eco_setup_aim || [l
     puts "eco: setup on the extracted wires after round $round [format %.3f $slack] ns, $sized clock leaf drivers\
         sized up, [llength $slow] clock leaves over the slew limit"
 }
+if {$slack < 0.0} {
+    error "eco: setup missed on the extracted wires by [format %.3f [expr {-$slack}]] ns after $eco_setup_rounds rounds"
+}
 report_worst_slack -min -digits 3
 
 check_placement -verbose
