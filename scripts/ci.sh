@@ -52,9 +52,11 @@ check top-early signoff run signoff/psc.toml --early build/psc/synth.v \
 # outside CI.
 check engine-floorplan make floorplan-check-engine ENGINE_PLACED=build/psc_engine/4_place_global.odb
 
-# SPARE CELLS
-# The grid check on its own cases; the layouts it reads are built outside CI.
+# SPARE CELLS AND THE METAL-ONLY CHANGE
+# The grid check on its own cases, since the layouts it reads are built
+# outside CI, and the patched testbench's runs of the CFG interrupt.
 check spare-cases make spare-check-cases
+check metal-bench make metal-bench-bit
 
 echo
 for name in "${failures[@]}"; do

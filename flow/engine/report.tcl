@@ -46,7 +46,9 @@ while {[llength $nets]} {
             if {$output eq "NULL"} {
                 set output [$inst findITerm Y]
             }
-            lappend nets [$output getNet]
+            if {[$output getNet] ne "NULL"} {
+                lappend nets [$output getNet]
+            }
         }
     }
 }
