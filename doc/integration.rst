@@ -361,3 +361,33 @@ decodes 12 address bits, so the chip's decoder gives it a 4 KiB window, and it h
 no ``HBURST``, ``HPROT`` or ``HMASTLOCK`` inputs. ``irq`` is an active-high level
 on ``hclk`` and goes to the chip's interrupt controller without further
 synchronization when that runs on ``hclk``.
+
+The CFG bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` (bit 1) exists only in the block
+after the metal-only change, configuration ``psc_metal_eco`` of release 1.1. In
+``psc`` and ``psc_eco`` bit 1 of both registers reads 0 and is not writable, as in
+releases 1.0 and 1.0.1 ("Nikawiy-PSC interface", "Interrupts", gives both versions).
+Software that must run on both reads bit 1 of ``IRQ_ENABLE`` back after writing 1 to
+it to learn which block it has.
+
+Spare cells and late changes
+----------------------------
+
+From release 1.1 both levels carry spare cells, so a later functional fix can be
+made in the metal and via masks alone. In run R11 the top has 222 clusters (2,446
+cells, 18,210 um2) and each partition 12 (132 cells, 975.9 um2), every register within
+87.5 um of a cluster. A cluster holds two ``nand2_1``, two ``nor2_1``, two ``inv_2``, a
+``mux2_1``, an ``a21oi_1`` or ``o21ai_1``, a ``buf_4``, a ``conb_1`` tie cell and one
+``sdfrtp_1`` scan flop for each clock domain of its square. Every spare cell is named
+``spare_cNNN_*``, so the chip's own tools can find them in the block's DEF and netlist.
+The spare flops sit on their domain's clock tree and scan chains, with D tied low,
+and spare gates have every input tied low and their outputs open. Fifteen ``hclk``
+spare flops lie within 100 um of the AHB block.
+
+The block of ``psc_metal_eco`` differs from that of ``psc_eco`` in metal and vias
+only: cells, places, fill, the partitions, pins, outline and ports are unchanged,
+which sign-off's frozen check holds against ``psc_eco``'s routed DEF. In run R11 the
+change routes 55 nets anew (23 of them new) near the AHB block, with wires on ``li1``
+and met1 to met5 and the contacts and vias between them (``mcon``, ``via`` to ``via4``),
+so those are the masks that it alters. The base layers (diffusion, wells, implants,
+poly and ``licon``) are those of ``psc_eco``, so a wafer held before ``li1`` can take
+either version.

@@ -1131,28 +1131,27 @@ Later stages
 Counts
 ~~~~~~
 
-In build SP2 (commit efbb046) the spares are:
+In the release 1.1 build (run R11) the spares are:
 
 =========================  ========  ===========  ==========  ===================
 level                      clusters  spare cells  area (um2)  spare flops
 =========================  ========  ===========  ==========  ===================
 partition (each of four)   12        132          975.9       12 on ``clk``
-top                        219       2,413        17,958.5    209 on ``clk``, 14 on ``hclk``
+top                        222       2,446        18,210.0    211 on ``clk``, 15 on ``hclk``
 =========================  ========  ===========  ==========  ===================
 
-Fifteen clusters and 14 ``hclk`` spare flops lie within 100 um of the AHB block's
+Fifteen clusters and 15 ``hclk`` spare flops lie within 100 um of the AHB block's
 registers, so no cluster had to be added there. The areas are those of the final
-layouts, where repair has sized 16 of the top's spare flops up. The block carries
-2,941 spare cells in all (four partitions and the top). Cell tables count spare
+layouts, where repair has sized some of the top's spare flops up. The block carries
+2,974 spare cells in all (four partitions and the top). Cell tables count spare
 cells apart from function cells, and the block's size of about 73,000 placed cells
 counts function cells only.
 
 The largest distance from a register to its nearest cluster is measured on the
 routed layout by the project's own check (``make spare-check-engine``, ``make
 spare-check-top``), which fails above 100 um, and at the top also with fewer than
-four ``hclk`` spare flops within 100 um of the AHB block's registers. In build SP2
-the largest distance is 76.5 um in the partition and 90.6 um at the top, where 14
-``hclk`` spare flops are within reach of the AHB block.
+four ``hclk`` spare flops within 100 um of the AHB block's registers. In run R11
+the largest distance is 74.3 um in the partition and 87.5 um at the top.
 
 Metal-only change
 -----------------
