@@ -413,3 +413,4 @@ include metal.mk
 -include flat.mk
 include spares.mk
 include handoff.mk
+include pictures.mk
