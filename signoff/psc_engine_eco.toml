@@ -103,8 +103,8 @@ reason = "scan chains are stitched by the flow after global placement"
 # but for the frozen cells that it lists as removed, resized or moved, each
 # kind with its reason.
 [[goal]]
-figure = "cells_added"         # 426 in E9, with repair and antenna cells, and 10% in hand
-max = 470
+figure = "cells_added"         # 532 in the release 1.1 build (R11b), with repair and antenna cells, and 10% in hand
+max = 590
 
 [[goal]]
 figure = "cells_removed"       # 89 swept

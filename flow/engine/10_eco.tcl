@@ -487,6 +487,22 @@ proc frozen_held {block frozen cells} {
     return $untouched
 }
 
+# ports_held: the port nets, set dont_touch, since setup repair with its
+# margin above the frozen pixel read-data paths' slack put a buffer on
+# pix_dout1[15] 25 um from its pin, and the port's net went over its 10 fF
+# (run R11a)
+proc ports_held {block} {
+    set nets {}
+    foreach port [$block getBTerms] {
+        set net [$port getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
 proc frozen_released {untouched} {
     foreach object $untouched {
         $object setDoNotTouch 0
@@ -503,8 +519,10 @@ estimate_parasitics -placement
 set untouched [frozen_held $block $frozen 0]
 repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
 frozen_released $untouched
+set port_nets [ports_held $block]
 repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization \
     -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+frozen_released $port_nets
 set untouched [frozen_held $block $frozen 1]
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 frozen_released $untouched
@@ -586,6 +604,7 @@ proc places {block} {
 proc slow_leaves {leaves} {
     lmap net $leaves {expr {[leaf_slew $net] > $::eco_leaf_slew ? $net : [continue]}}
 }
+set port_nets [ports_held $block]
 set slack [extracted_slack routed]
 set slow [slow_leaves [dict keys $leaf_sinks]]
 puts "eco: setup on the extracted wires [format %.3f $slack] ns, [llength $slow] clock leaves over the slew limit"
@@ -653,6 +672,7 @@ for {set round 1} {$round <= $eco_setup_rounds && ($slack < $eco_setup_aim || [l
     puts "eco: setup on the extracted wires after round $round [format %.3f $slack] ns, $sized clock leaf drivers\
         sized up, [llength $slow] clock leaves over the slew limit"
 }
+frozen_released $port_nets
 if {$slack < 0.0} {
     error "eco: setup missed on the extracted wires by [format %.3f [expr {-$slack}]] ns after $eco_setup_rounds rounds"
 }
