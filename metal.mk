@@ -5,7 +5,7 @@
 METAL_PATCH := flow/top/metal_patch.tcl
 
 $(METAL_TOP)/final.odb: FLOW_ENV = $(TOP_ENV) LIBS='$(LIB_SLOW) $(SRAM_LIBS) $(ECO_ENGINE)/views/psc_engine_ss_100C_1v60.lib' \
-  METAL_PATCH=$(METAL_PATCH) DB_IN=$(ECO_TOP)/final.odb DB_OUT=$(METAL_TOP)/final.odb DEF_OUT=$(METAL_TOP)/final.def \
+  METAL_PATCH=$(METAL_PATCH) RC_RULES=$(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre DB_IN=$(ECO_TOP)/final.odb DB_OUT=$(METAL_TOP)/final.odb DEF_OUT=$(METAL_TOP)/final.def \
   NETLIST_OUT=$(METAL_TOP)/final.v REPORT_DIR=$(METAL_TOP)/reports
 $(STAMPS)/metal-top: $(ECO_TOP)/final.odb $(ECO_ENGINE)/views/psc_engine_ss_100C_1v60.lib flow/top/metal_eco.tcl \
   $(METAL_PATCH) flow/common/spares.tcl $(TOP_COMMON) FORCE
