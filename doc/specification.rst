@@ -1204,7 +1204,11 @@ As a metal-only change it adds no cell. Its four flops (the CFG bits of
 flops near the AHB block, and its gates are spare gates. The patch
 (``flow/top/metal_patch.tcl``) names every net that it reads by the pin it sits on.
 No net of the frozen netlist equals ``CFG_SYNCED``, because synthesis merged it with
-the ``STATUS`` select, so the patch builds it again from the other inputs of the AND
-tree that holds it. The stage takes the nearest free spares of each kind to the
-cells the patch reads and logs which spare stands for which register. A fabric reset after a cut
+the ``STATUS`` select in the AND tree that holds it. The patch moves the select out of
+that tree, by reconnecting one input of the tree's gate to the net of another of its
+inputs, so that the tree's output carries ``~CFG_SYNCED``, and a spare ``mux2`` puts
+the select back in front of the ``STATUS`` read. The patch gives the spare that each of
+its cells takes, chosen so that every pin stays within its slew limit at the slow
+corner; the stage fails if its own extraction finds a pin over a slew, load or fanout
+limit, and it logs which spare stands for which register. A fabric reset after a cut
 transfer sets no CFG bit ("CFG_SYNCED after a cut transfer").

@@ -1,5 +1,5 @@
-Metal-only change: the CFG interrupt (runs M1 to M3, release build R11)
-======================================================================
+Metal-only change: the CFG interrupt (runs M1 to M7)
+====================================================
 
 The CFG interrupt ("Nikawiy-PSC specification", "Metal-only change") is made on
 the routed top of ``psc_eco`` by ``flow/top/metal_eco.tcl``, from the patch in
@@ -16,10 +16,11 @@ gives no patch. We wrote it by hand from the frozen netlist's cones, which
 showed two things:
 
 * No net of the frozen netlist equals ``CFG_SYNCED``. Synthesis folded the
-  ``STATUS`` select (``data_index`` = 6) into the AND tree of the 44-bit compare,
-  so the patch builds ``~CFG_SYNCED`` again from the tree's six other inputs
-  (two ``nand4`` cells, ``remap43912`` and ``remap57346``) with four ``nand2``, a
-  ``nor2`` and an inverter.
+  ``STATUS`` select (``data_index`` = 6) into the AND tree of the 44-bit compare
+  (two ``nand4`` cells, ``remap43912`` and ``remap57346``, the select at
+  ``remap57346/C``). Up to run M3 the patch built ``~CFG_SYNCED`` again from the
+  tree's six other inputs; from run M5 it moves the select out of the tree
+  instead (below).
 * The write strobes and decodes that the patch needs exist as synthesis nets:
   the clear of ``IRQ_STATUS`` (``_37995_``, ``_29188_``), the write of
   ``IRQ_ENABLE`` (``_52187_``), its read select (``_29181_``, ``_29171_``) and
@@ -27,9 +28,11 @@ showed two things:
   register, so ``read_bit``, a ``mux2``, goes in front of the output buffer of
   ``ahb_hrdata[1]``.
 
-The patch uses 23 spare gates (12 ``nand2``, 5 ``nor2``, 2 ``inv``, 3 ``mux2``
-and 1 ``a21oi``) and four ``hclk`` spare flops, and it names the kind of
-every cell it reads, so the stage stops on another database before it edits.
+Up to run M3 the patch used 23 spare gates (12 ``nand2``, 5 ``nor2``, 2 ``inv``,
+3 ``mux2`` and 1 ``a21oi``) and four ``hclk`` spare flops. From run M7 it uses 20
+spare gates (8 ``nand2``, 4 ``nor2``, 1 ``inv``, 4 ``mux2``, 1 ``a21oi`` and 2
+``buf_4``) and the four flops. It names the kind of every cell it reads, so the
+stage stops on another database before it edits.
 
 Runs
 ----
@@ -62,3 +65,74 @@ The used spares lie 41 to 123 um from the anchor. The detailed router left no
 violation, and the one antenna fault was mended by a jumper, in metal. Between
 ``psc_eco``'s DEF and this one, 55 nets differ (23 new), with wires on ``li1`` and
 met1 to met5.
+
+Sign-off of M3 failed its electrical check at the slow corner: 36 pins over the
+0.5 ns slew limit, the worst 1.029 ns at ``spare_c159_nand2_1_0/A`` and
+``remap43912/D`` (5 pins at the typical corner, worst 0.586 ns). The stage had
+taken the spares nearest one anchor, the centre of all the cells the patch
+reads, so gates that read the AND tree sat 100 to 140 um from it, on nets driven
+by ``xnor2_1`` and ``xor2_1`` cells sized for a few microns of wire. Every other
+check of that run passed.
+
+Slew repair by choice of spares (runs M4 to M7)
+-----------------------------------------------
+
+A metal-only change cannot resize a driver, so each run changed where the patch's
+cells sit, or which nets they read, and read the slews from the stage's own
+extraction (the kit's maximum RC rules, slow corner), which put M3's worst pin at
+1.06 ns against sign-off's 1.029 ns. All ran on a rebuild of 4b799e2's layout,
+identical to R11's (66,715 cells, 2,446 spare cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - pins over 0.5 ns
+     - worst pin
+   * - M4
+     - each cell on the spare that keeps its nets shortest, weighted by the
+       driver's strength, by moves and swaps from the nearest spare
+     - 19
+     - 0.59 ns, ``remap57319/Y`` (``xnor2_1``, 53 um away)
+   * - M5
+     - the select moved out of the tree; index 7's decode (``_29188_``) read
+       through one spare ``buf_4``; ``IRQ_ENABLE``'s write strobe read after its
+       buffer (``rebuffer58136``)
+     - 0
+     - 0.494 ns, ``cfg_enable``'s spare flop, read in three clusters
+   * - M6
+     - a ``buf_4`` after each new register bit, and costs that grow faster than
+       length, with a budget per driver; moves and swaps, then annealing
+     - 4 to 11
+     - 0.50 to 0.70 ns: ``nor2_1`` outputs across the gap between clusters, and
+       ``_37995_/Y`` (``nand3_1``) read 60 um away
+   * - M7
+     - the spare of every cell given in the patch
+     - 0
+     - 0.449 ns, ``_37995_/Y`` (``nand3_1``)
+
+The tree's select: ``remap57346/C`` moves onto the net of ``remap57346/A``, which makes
+``remap57346`` a ``nand3`` of its three terms, so ``remap43912``, and after two
+inverters ``rebuffer29399``, now carry ``~CFG_SYNCED``. A spare ``mux2`` gives
+``_29175_/A1`` a 1 while the select (``remap42597/Y``) is low and the tree's output while
+it is high, the value it had before. The history flop and the rise gate read
+``rebuffer29399``, an ``inv_2`` that drove 117 um of wire already, so no small XOR gate
+of the tree carries an added load.
+
+M6 showed that a weighted sum of lengths does not rank the patch's choices well
+enough: moves that shorten a long ``nor2_1`` output lengthen another net, and the
+search settles where one net is over the limit. In M7 the patch gives each cell's
+spare, from the positions of the clusters around the AHB block: the pair south of
+its decode (``c159``, ``c174``, about 50 um) takes the status and enable bits and
+the writes, the pair north of it (``c175``, ``c160``, about 60 um) the read of bit 1,
+and the pair near the tree's output (``c158``, ``c173``) the history. A ``nor2``
+output stays in its cluster, and the runs between clusters are driven by ``nand2``,
+``mux2``, ``inv_2`` and ``buf_4``. The stage keeps its own choice for a cell that the
+patch leaves out, and it now fails when its extraction finds a pin over a slew,
+load or fanout limit. From M7's log::
+
+    metal: 24 spare cells used, 47 nets touched, no cell added, removed, resized or moved
+    metal:   0.449 ns at spare_c174_nor2_1_2/A
+    metal:   0.418 ns at spare_c175_nand2_1_0/A
+    metal: largest slew on the touched nets at the slow corner 0.449 ns, at spare_c174_nor2_1_2/A
