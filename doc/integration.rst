@@ -10,7 +10,11 @@ the budgets and the floorplan are in "Nikawiy-PSC specification".
 
 Every figure below names the run that made it. The runs are those of the run table
 in "Runs". The partition's figures come from run E5 (E9 after the late change), and
-the top's from run T23, built with 48 open bins. Figures that rest on the SRAMs'
+the top's from run T23, built with 48 open bins: these are the layouts of release
+1.0.1. Release 1.1 (run R11) adds spare cells and places and routes both levels
+again, so its pins, outline, ports and budgets are those below, but its clock-tree
+delays, chain lengths, IR drop and power are R11's, given in "Spare cells and late
+changes" where we have them; its hand-off views (``make handoff``) carry the rest. Figures that rest on the SRAMs'
 views are marked as estimates, because the SRAMs come with typical-corner timing
 only and their power is taken at 5 mW each.
 

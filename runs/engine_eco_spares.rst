@@ -195,3 +195,37 @@ Open items
   and ``psc_eco``), flat timing and SRAM read hold after the ECO, the top's scan
   check, the merge rate and decay lag runs, and the GDS checks (drc, lvs). The
   README and the integration notes still quote E9's clock figures.
+
+Run E11: the partition of the release build
+-------------------------------------------
+
+The release 1.1 flow places the spare cells after the timing-driven placement
+(``runs/spares.rst``), so the partition that the late change starts from is not
+E10's. On it (build SP3) the E10 settings left setup short in the stage's own
+rounds, and the stage carried on::
+
+    eco: setup on the extracted wires -0.056 ns, 3 clock leaves over the slew limit
+    eco: setup on the extracted wires after round 1 -0.080 ns, 2 clock leaf drivers sized up, ...
+    eco: setup on the extracted wires after round 2 -0.098 ns, 0 clock leaf drivers sized up, ...
+
+Flat timing of the top with that partition failed by the same amount, on
+``u_engine2/u_load.read_pointer[2]`` to ``u_load.write_data[30]`` through the
+patched decay gates, whose capture leaf sits 0.47 ns ahead of its launch. The
+stage now stops when setup is still missed after its rounds, and it repairs
+harder: a placement margin of 0.6 ns (0.4), an aim of 0.30 ns (0.15) on the
+extracted wires and three rounds (two).
+
+The higher aim lies above the slack of the frozen pixel read-data paths, and the
+first release build (R11a) showed the cost: repair put a buffer on
+``pix_dout1[15]`` 25 um from its pin, and sign-off's electrical check failed on
+that port's net at 10.73 fF against 10 fF. The port nets are now held as routed
+through both setup repairs (R11b)::
+
+    eco: setup on the extracted wires after round 3 0.014 ns, 0 clock leaf drivers sized up, 1 clock leaves over the slew limit
+    eco: after routing: cells added 532, removed 86, resized 4, moved 2
+    eco: clock arrival on the extracted wires 1.600 to 1.842 ns, mean 1.693 ns, skew 0.243 ns; ...
+
+A sign-off subset on R11b (``--only electrical,frozen,slack,clocks``) passed, with
+setup +0.162 ns and hold +0.052 ns. Flat timing of the top with it reads +0.487 ns
+setup at ss and +0.119 ns hold at ff. The cells-added bound of the configuration
+follows the new count (590, for 532).

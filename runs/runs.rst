@@ -287,3 +287,61 @@ cell area after repair.
      - 0 (router)
      - 80,000
      - :doc:`engine_eco_spares`
+   * - SP1
+     - both
+     - 8ec5c70
+     - routed and streamed, with spare cells on a grid over the first placement
+     - top +0.732 (after the routed ECO stage)
+     - 0
+     - not recorded
+     - not recorded
+     - not checked
+     - not recorded
+     - :doc:`spares`
+   * - SP2
+     - both
+     - efbb046
+     - routed, spares after the timing-driven placement; sign-off of ``psc``
+       (failed crossings, levels, record)
+     - top +0.530 (flow, after the tree)
+     - 0
+     - +0.100 (flow)
+     - not recorded
+     - 0 (sign-off drc)
+     - 630,900 (sign-off)
+     - :doc:`spares`
+   * - SP3
+     - both
+     - f36443d, e73772c
+     - routed with the review's fixes, the late change and the metal-only change;
+       sign-off subset of ``psc_metal_eco``; own checks
+     - flat -0.099 after the late change (failed)
+     - -0.395 (flat)
+     - +0.116 (flat, ff)
+     - not recorded
+     - not checked
+     - not recorded
+     - :doc:`spares`, :doc:`metal_eco`
+   * - E11
+     - psc_engine
+     - 4b799e2
+     - late change on the partition of R11, setup aim 0.30 ns over three rounds,
+       port nets held
+     - +0.162 (sign-off subset, ss)
+     - 0
+     - +0.052 (sign-off subset, ff)
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - :doc:`engine_eco_spares`
+   * - M3
+     - psc_metal_eco
+     - 4b799e2
+     - metal-only change of the CFG interrupt on the routed top of R11
+     - see R11
+     - see R11
+     - see R11
+     - not recorded
+     - 0 (router)
+     - as R11's top
+     - :doc:`metal_eco`
