@@ -4,68 +4,86 @@ psc,bench_decay128_pixel,0
 psc,bench_density_samples_per_cycle,0.543
 psc,bench_entry_percent,6.36
 psc,bench_samples_per_cycle,2
-psc,cell_area_um2,602518
+psc,cell_area_um2,644541
 psc,core_area_um2,9.54205e+06
 psc,die_area_um2,9.68e+06
 psc,excepted_endpoints,198
 psc,exceptions,11
-psc,hold_slack_ns,0.152447
+psc,hold_slack_ns,0.186829
 psc,max_delays_ns,17.5
 psc,period_ns,12.5
-psc,power_mw,110.4
-psc,setup_slack_ns,0.964461
+psc,power_mw,113.45
+psc,setup_slack_ns,0.745644
 psc,synth_cells,34013
-psc,timed_endpoints,35961
-psc,wire_length_um,4.95339e+06
+psc,timed_endpoints,36639
+psc,wire_length_um,5.0879e+06
 psc_eco,bench_cycles,68555
 psc_eco,bench_decay128_pixel,200
 psc_eco,bench_density_samples_per_cycle,0.543
 psc_eco,bench_entry_percent,6.36
 psc_eco,bench_samples_per_cycle,2
-psc_eco,cell_area_um2,602518
+psc_eco,cell_area_um2,644541
 psc_eco,core_area_um2,9.54205e+06
 psc_eco,die_area_um2,9.68e+06
 psc_eco,excepted_endpoints,198
 psc_eco,exceptions,11
-psc_eco,hold_slack_ns,0.152447
+psc_eco,hold_slack_ns,0.186829
 psc_eco,max_delays_ns,17.5
 psc_eco,period_ns,12.5
-psc_eco,power_mw,111.34
-psc_eco,setup_slack_ns,0.964461
+psc_eco,power_mw,114.353
+psc_eco,setup_slack_ns,0.745644
 psc_eco,synth_cells,34013
-psc_eco,timed_endpoints,36025
-psc_eco,wire_length_um,4.95339e+06
+psc_eco,timed_endpoints,36703
+psc_eco,wire_length_um,5.0879e+06
 psc_engine,bench_cycles,68555
 psc_engine,bench_decay128_pixel,0
 psc_engine,bench_density_samples_per_cycle,0.543
 psc_engine,bench_entry_percent,6.36
 psc_engine,bench_samples_per_cycle,2
-psc_engine,cell_area_um2,73690.7
+psc_engine,cell_area_um2,74779.2
 psc_engine,core_area_um2,107536
 psc_engine,die_area_um2,111620
 psc_engine,excepted_endpoints,0
 psc_engine,exceptions,4
-psc_engine,hold_slack_ns,0.091885
+psc_engine,hold_slack_ns,0.089923
 psc_engine,period_ns,12.5
-psc_engine,power_mw,2.33616
-psc_engine,setup_slack_ns,0.237573
+psc_engine,power_mw,2.48572
+psc_engine,setup_slack_ns,0.151929
 psc_engine,synth_cells,4245
-psc_engine,timed_endpoints,7814
-psc_engine,wire_length_um,214277
+psc_engine,timed_endpoints,7850
+psc_engine,wire_length_um,216392
 psc_engine_eco,bench_cycles,68555
 psc_engine_eco,bench_decay128_pixel,200
 psc_engine_eco,bench_density_samples_per_cycle,0.543
 psc_engine_eco,bench_entry_percent,6.36
 psc_engine_eco,bench_samples_per_cycle,2
-psc_engine_eco,cell_area_um2,77090.2
+psc_engine_eco,cell_area_um2,78771.8
 psc_engine_eco,core_area_um2,107536
 psc_engine_eco,die_area_um2,111620
 psc_engine_eco,excepted_endpoints,0
 psc_engine_eco,exceptions,4
-psc_engine_eco,hold_slack_ns,0.07362
+psc_engine_eco,hold_slack_ns,0.052286
 psc_engine_eco,period_ns,12.5
-psc_engine_eco,power_mw,2.57079
-psc_engine_eco,setup_slack_ns,0.247393
+psc_engine_eco,power_mw,2.71101
+psc_engine_eco,setup_slack_ns,0.162123
 psc_engine_eco,synth_cells,4488
-psc_engine_eco,timed_endpoints,7982
-psc_engine_eco,wire_length_um,241245
+psc_engine_eco,timed_endpoints,8018
+psc_engine_eco,wire_length_um,247363
+psc_metal_eco,bench_cycles,68555
+psc_metal_eco,bench_decay128_pixel,200
+psc_metal_eco,bench_density_samples_per_cycle,0.543
+psc_metal_eco,bench_entry_percent,6.36
+psc_metal_eco,bench_samples_per_cycle,2
+psc_metal_eco,cell_area_um2,644541
+psc_metal_eco,core_area_um2,9.54205e+06
+psc_metal_eco,die_area_um2,9.68e+06
+psc_metal_eco,excepted_endpoints,198
+psc_metal_eco,exceptions,11
+psc_metal_eco,hold_slack_ns,0.175783
+psc_metal_eco,max_delays_ns,17.5
+psc_metal_eco,period_ns,12.5
+psc_metal_eco,power_mw,114.354
+psc_metal_eco,setup_slack_ns,0.745644
+psc_metal_eco,synth_cells,34078
+psc_metal_eco,timed_endpoints,36711
+psc_metal_eco,wire_length_um,5.08939e+06
