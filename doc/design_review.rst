@@ -644,11 +644,14 @@ Where the fix is a flow change, it is in build SP3 and later.
        not end.
      - serious
      - The added clusters stop after eight with an error. The metal-only stage
-       takes the nearest spares to the cells that the patch reads and reports
-       each distance, so a far flop shows in its log.
-     - the metal-only stage's log: the four flops stand 22 to 43 um from the
-       patch's cells (build SP2). No own check bounds that distance, which is
-       listed as open.
+       logs the spare and place of each cell of the patch, so a far flop shows in
+       its log, and it fails when its extraction at the slow corner finds a pin
+       over its slew, load or fanout limit, which a far flop's wires would reach.
+       Since run M7 the patch gives each cell's spare.
+     - the metal-only stage's log: the four flops stood 22 to 43 um from the
+       patch's cells in build SP2; in M7 each stands 21 to 35 um from the gate
+       that drives its D. No own check bounds that distance, which is listed as
+       open.
    * - 7
      - A fabric reset inside the handshake sets CFG. The core has sampled
        ``request`` and raised its acknowledge when ``hresetn`` clears ``request``.

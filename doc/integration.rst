@@ -11,9 +11,9 @@ the budgets and the floorplan are in "Nikawiy-PSC specification".
 Every figure below names the run that made it. The runs are those of the run table
 in "Runs". The partition's figures come from run E5 (E9 after the late change), and
 the top's from run T23, built with 48 open bins: these are the layouts of release
-1.0.1. Release 1.1 (run R11) adds spare cells and places and routes both levels
+1.0.1. Release 1.1 (run R12, whose frozen and guard-zone layouts are those of R11) adds spare cells and places and routes both levels
 again, so its pins, outline, ports and budgets are those below, but its clock-tree
-delays, chain lengths, IR drop and power are R11's, given in "Spare cells and late
+delays, chain lengths, IR drop and power are R12's, given in "Spare cells and late
 changes" where we have them; its hand-off views (``make handoff``) carry the rest. Figures that rest on the SRAMs'
 views are marked as estimates, because the SRAMs come with typical-corner timing
 only and their power is taken at 5 mW each.
@@ -377,7 +377,7 @@ Spare cells and late changes
 ----------------------------
 
 From release 1.1 both levels carry spare cells, so a later functional fix can be
-made in the metal and via masks alone. In run R11 the top has 222 clusters (2,446
+made in the metal and via masks alone. In run R12 the top has 222 clusters (2,446
 cells, 18,210 um2) and each partition 12 (132 cells, 975.9 um2), every register within
 87.5 um of a cluster. A cluster holds two ``nand2_1``, two ``nor2_1``, two ``inv_2``, a
 ``mux2_1``, an ``a21oi_1`` or ``o21ai_1``, a ``buf_4``, a ``conb_1`` tie cell and one
@@ -389,9 +389,11 @@ spare flops lie within 100 um of the AHB block.
 
 The block of ``psc_metal_eco`` differs from that of ``psc_eco`` in metal and vias
 only: cells, places, fill, the partitions, pins, outline and ports are unchanged,
-which sign-off's frozen check holds against ``psc_eco``'s routed DEF. In run R11 the
-change routes 55 nets anew (23 of them new) near the AHB block, with wires on ``li1``
-and met1 to met5 and the contacts and vias between them (``mcon``, ``via`` to ``via4``),
-so those are the masks that it alters. The base layers (diffusion, wells, implants,
+which sign-off's frozen check holds against ``psc_eco``'s routed DEF. In run R12 the
+change gives 47 nets other pins (20 of them new, from ``make pictures``; sign-off counts
+50 nets rerouted) near the AHB block, and takes 24 spare cells of six clusters, with
+wires on ``li1`` and met1 to met4 and the contacts and vias between them (``mcon``,
+``via`` to ``via3``), before and after the change, so those are the masks that it
+alters; met5 and ``via4`` are untouched in R12 (R11's change also used them). The base layers (diffusion, wells, implants,
 poly and ``licon``) are those of ``psc_eco``, so a wafer held before ``li1`` can take
 either version.

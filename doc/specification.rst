@@ -1131,7 +1131,7 @@ Later stages
 Counts
 ~~~~~~
 
-In the release 1.1 build (run R11) the spares are:
+In the release 1.1 build (runs R11 and R12, the same layouts) the spares are:
 
 =========================  ========  ===========  ==========  ===================
 level                      clusters  spare cells  area (um2)  spare flops
@@ -1150,7 +1150,7 @@ counts function cells only.
 The largest distance from a register to its nearest cluster is measured on the
 routed layout by the project's own check (``make spare-check-engine``, ``make
 spare-check-top``), which fails above 100 um, and at the top also with fewer than
-four ``hclk`` spare flops within 100 um of the AHB block's registers. In run R11
+four ``hclk`` spare flops within 100 um of the AHB block's registers. In run R12
 the largest distance is 74.3 um in the partition and 87.5 um at the top.
 
 Metal-only change

@@ -136,3 +136,31 @@ load or fanout limit. From M7's log::
     metal:   0.449 ns at spare_c174_nor2_1_2/A
     metal:   0.418 ns at spare_c175_nand2_1_0/A
     metal: largest slew on the touched nets at the slow corner 0.449 ns, at spare_c174_nor2_1_2/A
+
+Release build R12
+-----------------
+
+R12 (80016d3, ``runs/release.rst``) built the change from a clean clone with the
+patch of M7 and gave the same layout as M7, byte for byte. Sign-off of
+``psc_metal_eco`` passed with 31 checks, with ``[frozen]`` taken from ``psc_eco``'s
+routed DEF::
+
+    PASS  frozen       5 of 5 items passed      (ports, pins, outline, placement, base_layers: 0 changes)
+    cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=50
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        42 of 42 items passed
+    figures: ... setup_slack_ns=0.74564 hold_slack_ns=0.17578 ...
+    SIGNOFF PASS psc_metal_eco: 31 passed; not applicable: rebuilt, faults, record
+
+Its worst hold path is the change's own: ``ahb_hwdata[1]`` to ``spare_c174_ff_hclk``
+(``IRQ_ENABLE.CFG``) at +0.176 ns at ff, through the spare ``mux2`` of
+``enable_next``. The DEFs before and after differ in 47 nets' pins (20 new nets, from
+``make pictures``; sign-off counts 50 nets rerouted), whose wires lie on ``li1`` and
+met1 to met4 before and after the change, with ``mcon`` and ``via`` to ``via3``.
+
+.. image:: psc_metal_change.png
+   :width: 600
+   :alt: The AHB block's area after the metal-only change, with its 24 used spare cells
+         in six clusters, 20 new nets and 27 other touched nets

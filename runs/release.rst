@@ -1,6 +1,120 @@
 Release runs
 ============
 
+Release 1.1
+-----------
+
+Release 1.1 rests on one run of ``make signoff SIGNOFF_FLAGS=--record`` (run R12) in
+a clean clone of commit 80016d3 with an empty build folder, at ``THREADS=8``. It
+built the partition with its spare cells, the top with its spare cells, the
+guard-zone change on the partition (``make eco``) and the metal-only change on the
+routed top (``make metal``), all to GDS, ran the own checks, and then the sign-off
+command (1.6d) on the five configurations, two at a time, each with ``--record``. The
+run took 80 minutes and ended::
+
+    signoff: verdicts
+      SIGNOFF PASS psc_engine: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+      SIGNOFF PASS psc: 30 passed; not applicable: frozen, rebuilt, faults, record
+      SIGNOFF PASS psc_engine_eco: 29 passed; not applicable: macros, rebuilt, levels, faults, record
+      SIGNOFF PASS psc_eco: 31 passed; not applicable: rebuilt, faults, record
+      SIGNOFF PASS psc_metal_eco: 31 passed; not applicable: rebuilt, faults, record
+    signoff: every level built, checked and SIGNOFF PASS
+
+``runs/signoff.csv`` is the record that the run wrote. The frozen partition, the top
+and the guard-zone change are the layouts of R11 (the same DEFs, byte for byte, as a
+rebuild of 4b799e2); only the metal-only change differs, by the patch of runs M5 to
+M7 (``runs/metal_eco.rst``). Each configuration was then run again with
+``--release``, each with an output folder of its own, on the same build::
+
+    SIGNOFF PASS psc_engine: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS psc: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS psc_engine_eco: 30 passed; not applicable: macros, rebuilt, levels, faults
+    SIGNOFF PASS psc_eco: 32 passed; not applicable: rebuilt, faults
+    SIGNOFF PASS psc_metal_eco: 32 passed; not applicable: rebuilt, faults
+
+The ``--release`` runs read the same slack, hold and bench figures as the
+``--record`` runs, except the bench time, 21.6 to 29.4 s.
+
+Own checks of the same run, all passing::
+
+    spare check: all 1 rules met        (partition: 12 clusters, 132 cells, 975.9 um2, largest distance 74.3 um)
+    spare check: all 2 rules met        (top: 222 clusters, 2,446 cells, 18,210.0 um2, largest distance 87.5 um,
+                                         15 hclk spare flops within 100 um of the AHB block)
+    scan: all 4 chains pass
+    scan: all 21 chains pass
+    reset check: passes, 2296 clk and 1434 hclk samples, 264 requests, no unknown control output
+    latency check: passes, 1536 entries, 8 to 8 cycles from bin read to pixel write, bound 8
+    floorplan check: all 5 targets met
+    floorplan check: all 10 targets met
+    merge rate: 2.000 entries a cycle, at least 2.0, passes
+    flat timing: func  ss_100C_1v60  setup wns   0.640 ...  hold wns   0.562 ...  passes
+    flat timing: func  ff_n40C_1v95  setup wns   3.919 ...  hold wns   0.116 ...  passes
+    flat timing: shift ss_100C_1v60  setup wns   4.544 ...  hold wns   0.562 ...  passes
+    flat timing: shift ff_n40C_1v95  setup wns   4.840 ...  hold wns   0.116 ...  passes
+    sram read hold: ff_n40C_1v95  200 outputs of 7 macros ... worst slack 0.224 ... passes
+
+After the guard-zone change (``make checks-eco``, ``flat-timing-eco``, ``sram-hold-eco``)::
+
+    scan: all 4 chains pass
+    scan: all 21 chains pass
+    merge rate: 2.000 entries a cycle, at least 2.0, passes
+    decay lag: no pixel decayed in the cycle of its buffer's take or the cycle after, in 3 runs
+    flat timing: func  ss_100C_1v60  setup wns   0.487 ...  hold wns   0.574 ...  passes
+    flat timing: func  ff_n40C_1v95  setup wns   3.924 ...  hold wns   0.119 ...  passes
+    sram read hold: ff_n40C_1v95  200 outputs of 7 macros ... worst slack 0.224 ... passes
+
+After the metal-only change (``make checks-metal``, ``flat-timing-metal``, ``sram-hold-metal``)::
+
+    scan: all 21 chains pass
+    reset check: passes, 2296 clk and 1434 hclk samples, 264 requests, no unknown control output
+    latency check: passes, 1536 entries, 8 to 8 cycles from bin read to pixel write, bound 8
+    merge rate: 2.000 entries a cycle, at least 2.0, passes
+    flat timing: func  ss_100C_1v60  setup wns   0.487 ...  hold wns   0.574 ...  passes
+    flat timing: func  ff_n40C_1v95  setup wns   3.924 ...  hold wns   0.119 ...  passes
+    sram read hold: ff_n40C_1v95  200 outputs of 7 macros ... worst slack 0.224 ... passes
+
+The SRAM read hold figures rest on the SRAMs' typical-only views and are estimates.
+The metal-only stage's own extraction read its worst pin at 0.449 ns at the slow
+corner, and sign-off's electrical check passed 19 of 19.
+
+Worst paths in sign-off, ``func`` mode, from each configuration's ``setup.rpt`` at
+ss_100C_1v60 and ``hold.rpt`` at ff_n40C_1v95::
+
+    psc_engine      setup +0.152 ns  pix_dout1[20] (input) -> pix_rdata[20]$_DFF_P_
+    psc_engine      hold  +0.090 ns  entry_data[19] (input) -> entry[19]$_DFF_P_
+    psc_engine_eco  setup +0.162 ns  pix_dout1[20] (input) -> pix_rdata[20]$_DFF_P_
+    psc_engine_eco  hold  +0.052 ns  desc_mask[1] (input) -> take_mask[1]$_DFF_P_
+    psc             setup +0.746 ns  u_scheduler.u_stream.order[2]$_DFF_PP1_ -> u_scheduler.u_stream.cursor_chunk[33]$_DFFE_PP_
+    psc             hold  +0.187 ns  u_fb_arbiter.hold_word[3]$_DFFE_PP_ -> u_fb_arbiter.hold_write[3]$_DFFE_PP_
+    psc_eco         setup +0.746 ns  (as psc)
+    psc_eco         hold  +0.187 ns  (as psc)
+    psc_metal_eco   setup +0.746 ns  (as psc)
+    psc_metal_eco   hold  +0.176 ns  ahb_hwdata[1] (input, hclk) -> spare_c174_ff_hclk (IRQ_ENABLE.CFG)
+
+The metal-only change in sign-off (``psc_metal_eco``, ``[frozen]`` from ``psc_eco``'s
+routed DEF)::
+
+    PASS  frozen       5 of 5 items passed      ports, pins, outline, placement, base_layers: 0 changes
+    cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=50
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  bench        16 of 16 items passed
+
+The partition after the guard-zone change, against the frozen partition (sign-off
+figures): clock skew 0.237 ns against 0.159 ns (+0.078 ns), skew at the ports 0.157
+ns against 0.080 ns (+0.077 ns), clock-leaf slew 136.8 ps at tt (79.4 ps frozen). The
+aims are skew within 0.10 ns of the frozen partition's and leaf slew at most 140 ps.
+
+Sign-off's bench time (its figure ``rtl_simulation_s``) read 20.9 s (``psc_engine``), 24.2 s (``psc``), 18.8 s
+(``psc_engine_eco``), 22.4 s (``psc_eco``) and 20.4 s (``psc_metal_eco``) in the
+``--record`` runs, inside its 40 s budget, and sign-off noted no overrun. The tops'
+DRC took 33 to 35 minutes.
+
+``make handoff`` on the same build passed 32 of 32 checks for each of the five view
+sets (``psc_engine``, ``psc``, ``psc_engine_eco``, ``psc_eco``, ``psc_metal_eco``), in 2
+minutes. CI passed in a fresh clone of 80016d3 with an empty ``HOME`` (10 passed, 0
+failed, 935 s, at low priority beside the sign-off runs).
+
 Release 1.0.1
 -------------
 

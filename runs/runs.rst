@@ -345,3 +345,41 @@ cell area after repair.
      - 0 (router)
      - as R11's top
      - :doc:`metal_eco`
+   * - R11
+     - all five
+     - 4b799e2
+     - release build: ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone;
+       ``psc_metal_eco`` failed electrical (36 slew pins at ss, worst 1.029 ns),
+       the other four passed
+     - top +0.746, partition +0.152 (+0.162 after the late change) (sign-off)
+     - 0
+     - top +0.187, partition +0.090 (+0.052) (sign-off)
+     - 47 tracks at placement
+     - 0 (sign-off)
+     - 644,541 (sign-off)
+     - :doc:`spares`, :doc:`metal_eco`
+   * - M4 to M7
+     - psc_metal_eco
+     - 2d0036e (M7)
+     - metal-only change on a rebuild of R11's top, slew repaired by the choice of
+       spares and a change of the patch; own extraction at ss
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0 (router)
+     - as R11's top
+     - :doc:`metal_eco`
+   * - R12
+     - all five
+     - 80016d3
+     - release 1.1: ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone, all five
+       SIGNOFF PASS; then ``--release`` on each
+     - top +0.746, partition +0.152 (+0.162 after the late change) (sign-off)
+     - 0
+     - top +0.187 (+0.176 after the metal-only change), partition +0.090 (+0.052)
+       (sign-off)
+     - 47 tracks at placement
+     - 0 (sign-off)
+     - 644,541 (sign-off)
+     - :doc:`release`
