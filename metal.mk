@@ -4,9 +4,11 @@
 # those of the guard-zone change, untouched.
 METAL_PATCH := flow/top/metal_patch.tcl
 
-$(METAL_TOP)/final.odb: FLOW_ENV = $(TOP_ENV) LIBS='$(LIB_SLOW) $(SRAM_LIBS) $(ECO_ENGINE)/views/psc_engine_ss_100C_1v60.lib' \
-  METAL_PATCH=$(METAL_PATCH) RC_RULES=$(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre DB_IN=$(ECO_TOP)/final.odb DB_OUT=$(METAL_TOP)/final.odb DEF_OUT=$(METAL_TOP)/final.def \
-  NETLIST_OUT=$(METAL_TOP)/final.v REPORT_DIR=$(METAL_TOP)/reports
+# metal_env: the stage's settings, writing into the given folder
+metal_env = $(TOP_ENV) LIBS='$(LIB_SLOW) $(SRAM_LIBS) $(ECO_ENGINE)/views/psc_engine_ss_100C_1v60.lib' \
+  METAL_PATCH=$(METAL_PATCH) RC_RULES=$(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre DB_IN=$(ECO_TOP)/final.odb \
+  DB_OUT=$(1)/final.odb DEF_OUT=$(1)/final.def NETLIST_OUT=$(1)/final.v REPORT_DIR=$(1)/reports
+$(METAL_TOP)/final.odb: FLOW_ENV = $(call metal_env,$(METAL_TOP))
 $(STAMPS)/metal-top: $(ECO_TOP)/final.odb $(ECO_ENGINE)/views/psc_engine_ss_100C_1v60.lib flow/top/metal_eco.tcl \
   $(METAL_PATCH) flow/common/spares.tcl $(TOP_COMMON) FORCE
 	$(stamp)
@@ -28,6 +30,22 @@ $(METAL_TOP)/final.gds: $(STAMPS)/metal-top-gds
 	  -rd lefs='$(abspath $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(ECO_ENGINE_LEF))' \
 	  -rd cell_gds='$(CELL_GDS) $(SRAM_GDS)' -rd partition=psc_engine -rd partition_gds=$(ECO_ENGINE)/final.gds \
 	  -rd tech=$(LAYOUT_TECH) -rd gds_out=$@ > $(METAL_TOP)/logs/gds.log 2>&1 || { tail -20 $(METAL_TOP)/logs/gds.log; exit 1; }
+
+# REACH OF THE SPARE FLOPS
+# The stage holds each spare flop it takes within 100 um of its logic. With
+# the bound set to 15 um the stage must stop on the release's patch, whose
+# flops lie 22 to 35 um from their logic; it stops before it routes.
+METAL_REACH_FAULT := $(FAULTS)/metal_reach
+metal-reach-fault: FLOW_ENV = $(call metal_env,$(METAL_REACH_FAULT)) METAL_FLOP_REACH=15
+metal-reach-fault:
+	$(call require,$(ECO_TOP)/final.odb $(ECO_ENGINE)/views/psc_engine_ss_100C_1v60.lib)
+	@mkdir -p $(METAL_REACH_FAULT)/reports
+	$(FLOW_ENV) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(call check_layout,flow/top/metal_eco.tcl,$(METAL_REACH_FAULT)/metal_eco.log) \
+	  > /dev/null 2>&1; echo $$? > $(METAL_REACH_FAULT)/metal_eco.log.status
+	$(call refuted,$(METAL_REACH_FAULT)/metal_eco.log,metal: spare flops farther than 15.0 um from their logic)
+
+.PHONY: metal-reach-fault
+checks-fault: metal-reach-fault
 
 metal-top: $(METAL_TOP)/final.odb $(METAL_TOP)/final.gds
 metal: metal-synth-top metal-top

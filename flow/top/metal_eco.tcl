@@ -597,6 +597,48 @@ foreach name $names {
     }
 }
 
+# REACH OF THE SPARE FLOPS
+# Each spare flop that the patch takes must lie within the spares' reach
+# (spare_reach, the distance that the grid keeps every register within) of
+# the gate that drives its D and of each of the patch's cells that reads it,
+# measured between cell centres along x and y. The scan chain on its output
+# does not count, since the chain was stitched at placement. METAL_FLOP_REACH sets
+# another bound, for the fault run that shows the check failing.
+set flop_reach [expr {[info exists ::env(METAL_FLOP_REACH)] ? $::env(METAL_FLOP_REACH) : $spare_reach}]
+set patch_insts [dict values $used]
+set far {}
+foreach {name d} $metal_flops {
+    set flop [dict get $used $name]
+    lassign [spare_centre $flop] fx fy
+    set links {}
+    set driver [[[$flop findITerm D] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+        error "metal: the D of $name has no driver"
+    }
+    lappend links "D from" [$driver getInst]
+    foreach term [[[$flop findITerm Q] getNet] getITerms] {
+        if {[$term isOutputSignal] || [$term getInst] ni $patch_insts} continue
+        if {[[$term getMTerm] getName] eq "SCD"} continue
+        lappend links "Q to" [$term getInst]
+    }
+    set farthest 0
+    foreach {role inst} $links {
+        lassign [spare_centre $inst] x y
+        set distance [expr {(abs($x - $fx) + abs($y - $fy)) / double($dbu)}]
+        if {$distance > $farthest} {
+            set farthest $distance
+            set farthest_link "$role [$inst getName]"
+        }
+        if {$distance > $flop_reach} {
+            lappend far "$name ($role [$inst getName], [format %.1f $distance] um)"
+        }
+    }
+    puts "metal: $name on [$flop getName], farthest link [format %.1f $farthest] um, $farthest_link"
+}
+if {[llength $far]} {
+    error "metal: spare flops farther than [format %.1f $flop_reach] um from their logic: [join $far {; }]"
+}
+
 # CELLS UNCHANGED
 set after [where $block]
 if {$after ne $before} {
