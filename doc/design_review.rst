@@ -647,11 +647,14 @@ Where the fix is a flow change, it is in build SP3 and later.
        logs the spare and place of each cell of the patch, so a far flop shows in
        its log, and it fails when its extraction at the slow corner finds a pin
        over its slew, load or fanout limit, which a far flop's wires would reach.
-       Since run M7 the patch gives each cell's spare.
+       Since run M7 the patch gives each cell's spare, and the stage stops when a
+       spare flop it takes lies farther than the spares' reach (100 um, along x
+       and y between cell centres) from the gate that drives its D or from a
+       cell of the patch that reads it.
      - the metal-only stage's log: the four flops stood 22 to 43 um from the
-       patch's cells in build SP2; in M7 each stands 21 to 35 um from the gate
-       that drives its D. No own check bounds that distance, which is listed as
-       open.
+       patch's cells in build SP2; in M7 the farthest link of each flop is 22.0,
+       22.0, 22.5 and 35.3 um. ``make metal-reach-fault`` runs the stage with a
+       bound of 15 um, and it stops, as it must.
    * - 7
      - A fabric reset inside the handshake sets CFG. The core has sampled
        ``request`` and raised its acknowledge when ``hresetn`` clears ``request``.

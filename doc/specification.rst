@@ -1210,5 +1210,6 @@ inputs, so that the tree's output carries ``~CFG_SYNCED``, and a spare ``mux2`` 
 the select back in front of the ``STATUS`` read. The patch gives the spare that each of
 its cells takes, chosen so that every pin stays within its slew limit at the slow
 corner; the stage fails if its own extraction finds a pin over a slew, load or fanout
-limit, and it logs which spare stands for which register. A fabric reset after a cut
+limit, or if a spare flop that it takes lies more than the spares' reach (100 um) from
+its logic, and it logs which spare stands for which register. A fabric reset after a cut
 transfer sets no CFG bit ("CFG_SYNCED after a cut transfer").

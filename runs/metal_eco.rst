@@ -137,6 +137,19 @@ load or fanout limit. From M7's log::
     metal:   0.418 ns at spare_c175_nand2_1_0/A
     metal: largest slew on the touched nets at the slow corner 0.449 ns, at spare_c174_nor2_1_2/A
 
+After R12 the stage also bounds the reach of the spare flops it takes (design
+review row 6): each must lie within the spares' reach, 100 um along x and y
+between cell centres, of the gate that drives its D and of each cell of the patch
+that reads it. On M7's patch it logs (the layout is unchanged, byte for byte)::
+
+    metal: history on spare_c173_ff_hclk, farthest link 22.0 um, Q to spare_c158_ff_hclk
+    metal: history2 on spare_c158_ff_hclk, farthest link 22.0 um, D from spare_c173_ff_hclk
+    metal: cfg_status on spare_c159_ff_hclk, farthest link 22.5 um, D from spare_c159_nand2_1_1
+    metal: cfg_enable on spare_c174_ff_hclk, farthest link 35.3 um, D from spare_c159_mux2_1_6
+
+``make metal-reach-fault`` runs the stage with a bound of 15 um, and it stops
+before it routes, as it must.
+
 Release build R12
 -----------------
 
