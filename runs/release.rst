@@ -35,6 +35,13 @@ M7 (``runs/metal_eco.rst``). Each configuration was then run again with
 The ``--release`` runs read the same slack, hold and bench figures as the
 ``--record`` runs, except the bench time, 21.6 to 29.4 s.
 
+After the release, commit 0843acf added the metal-only stage's bound on the reach of
+its spare flops (``runs/metal_eco.rst``). On the working tree's build at 7d56221, whose
+metal-only layout equals R12's byte for byte, sign-off then passed ``psc_engine_eco``
+(SIGNOFF PASS, 30 checks) and ``psc_metal_eco`` (SIGNOFF PASS, 32 checks), without
+``--record``, so that the record check compared against R12's figures. CI passed in a
+fresh clone of 7d56221 with an empty ``HOME`` (10 passed, 0 failed, 534 s).
+
 Own checks of the same run, all passing::
 
     spare check: all 1 rules met        (partition: 12 clusters, 132 cells, 975.9 um2, largest distance 74.3 um)
