@@ -57,9 +57,13 @@ repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 # The SRAMs' views launch read data from the falling edge, so no repair sees
 # that an output may change right after the rising edge, when the next access
 # starts. Each loaded output is launched once more from the rising edge at its
-# clock pin, with no clock-to-output time, for one more hold repair. Without
-# it the bin SRAMs' reads into the stream unit missed by 0.020 ns at the fast
-# corner (run T20). The SDC is read anew by the next stage.
+# clock pin, with no clock-to-output time and an early arrival of
+# sram_hold_extra, so that the repair keeps that much more hold on these paths
+# alone. Without it the bin SRAMs' reads into the stream unit missed by 0.020
+# ns at the fast corner (run T20). The SDC is read anew by the next stage.
+if {[info exists ::env(SRAM_HOLD_EXTRA)]} {
+    set sram_hold_extra $::env(SRAM_HOLD_EXTRA)
+}
 set sram_outputs 0
 foreach cell [get_cells -hier -filter "ref_name =~ sky130_sram_*"] {
     foreach port {0 1} {
@@ -72,12 +76,12 @@ foreach cell [get_cells -hier -filter "ref_name =~ sky130_sram_*"] {
         }
         if {![llength $pins]} continue
         set clock_pin [get_pins [get_full_name $cell]/clk$port]
-        set_input_delay -min 0.0 -clock [get_property $clock_pin clocks] -reference_pin $clock_pin $pins
+        set_input_delay -min [expr {-$sram_hold_extra}] -clock [get_property $clock_pin clocks] -reference_pin $clock_pin $pins
         incr sram_outputs [llength $pins]
     }
 }
-puts "sram read hold: $sram_outputs outputs launched from the rising edge too"
-repair_timing -hold -hold_margin $sram_hold_margin -max_utilization $max_utilization
+puts "sram read hold: $sram_outputs outputs launched from the rising edge too, $sram_hold_extra ns early"
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 detailed_placement
 
 # An incremental update of the nets that repair touched ran many of them
