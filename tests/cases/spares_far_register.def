@@ -12,4 +12,12 @@ COMPONENTS 4 ;
     - u_core.far_q sky130_fd_sc_hd__dfxtp_1 + PLACED ( 500460 200000 ) N ;
 END COMPONENTS
 
+PINS 1 ;
+    - clk + NET clk + DIRECTION INPUT + USE CLOCK ;
+END PINS
+
+NETS 1 ;
+    - clk ( PIN clk ) ( spare_c000_ff_clk CLK ) ( u_core.near_q CLK ) ( u_core.far_q CLK ) + USE CLOCK ;
+END NETS
+
 END DESIGN

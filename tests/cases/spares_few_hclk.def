@@ -28,4 +28,17 @@ COMPONENTS 17 ;
     - u_ahb_regs_shadow.q_reg sky130_fd_sc_hd__dfxtp_1 + PLACED ( 80000 120000 ) N ;
 END COMPONENTS
 
+PINS 2 ;
+    - clk + NET clk + DIRECTION INPUT + USE CLOCK ;
+    - hclk + NET hclk + DIRECTION INPUT + USE CLOCK ;
+END PINS
+
+NETS 2 ;
+    - clk ( PIN clk ) ( spare_c000_ff_clk CLK ) ( spare_c001_ff_clk CLK ) ( u_core.state_q\[0\] CLK )
+      ( u_ahb_regs_shadow.q_reg CLK ) + USE CLOCK ;
+    - hclk ( PIN hclk ) ( u_ahb_regs.ctrl_q\[3\]$_DFFE_PP0P_ CLK ) ( u_ahb_regs/status_q CLK )
+      ( spare_c001_ff_hclk CLK ) ( spare_c001_extra0_ff_hclk CLK ) ( spare_c001_extra1_ff_hclk CLK )
+      ( spare_c002_ff_hclk CLK ) + USE CLOCK ;
+END NETS
+
 END DESIGN
