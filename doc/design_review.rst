@@ -689,10 +689,14 @@ Where the fix is a flow change, it is in build SP3 and later.
        Manhattan, and the check takes the nearest cluster of any domain, so a
        ``clk`` register beside an ``hclk``-only cluster passes.
      - moderate
-     - The specification states that the check measures the straight line between
-       cell centres to the nearest cluster. A check by domain was not written and
-       is listed as open.
-     - the spare check, as defined
+     - The check measures the straight line between cell centres from each
+       register to the nearest spare flop of its own clock domain, traced from its
+       clock pin through the clock tree to the port. A register or spare flop that
+       reaches no port, or a spare flop whose clock differs from its name, fails.
+     - ``spare-check-cases``: a ``clk`` register 2.7 um from an ``hclk``-only
+       cluster fails at 221.8 um. On R12's layouts the top's worst ``clk``
+       register is 100.8 um from a ``clk`` spare flop, so ``spare-check-top``
+       fails and the layout stays open.
    * - 11
      - The partition's grid has five columns, not four: 404 um at 100 um leaves a
        4 um strip, where 20 small cells could earn a cluster of their own.

@@ -1043,11 +1043,14 @@ nearest row, so one whose centroid falls into a notch or onto a macro stands at 
 edge of the rows beside it. The number of spares follows from the pitch and the
 placed logic rather than from a share of the area.
 
-We aim to have every register within about 100 um of a cluster, to keep the wires of
-a fix short. The distance is the straight line between cell centres, to the nearest
-cluster of either domain. A cluster at the centre of a square of pitch p is within p/√2 of every
-point of the square, which allows p up to 141 um. Legalization and repair move
-registers after the insertion, so the margin below 100 um is kept for them. Both levels therefore take a pitch well below 141 um:
+We aim to have every register within about 100 um of a spare flop of its own clock
+domain, to keep the wires of a fix short. The distance is the straight line between
+the centres of the register and the spare flop. A cluster at the centre of a square of
+pitch p is within p/√2 of every point of the square, which allows p up to 141 um.
+Legalization and repair move registers after the insertion, and a spare flop stands
+off its cluster's centre (11 to 25 um in the layouts of run R12), so the margin below
+100 um is kept for both.
+Both levels therefore take a pitch well below 141 um:
 
 =========  =======  ====================
 level      pitch    centre to corner
@@ -1147,11 +1150,31 @@ layouts, where repair has sized some of the top's spare flops up. The block carr
 cells apart from function cells, and the block's size of about 73,000 placed cells
 counts function cells only.
 
-The largest distance from a register to its nearest cluster is measured on the
-routed layout by the project's own check (``make spare-check-engine``, ``make
-spare-check-top``), which fails above 100 um, and at the top also with fewer than
-four ``hclk`` spare flops within 100 um of the AHB block's registers. In run R12
-the largest distance is 74.3 um in the partition and 87.5 um at the top.
+The project's own check (``make spare-check-engine``, ``make spare-check-top``)
+measures each register of the routed layout to the nearest spare flop of its own
+clock domain and fails above 100 um. The domain of a register is the clock port that
+its clock pin traces back to through the clock tree's buffers, inverters and clock
+gates. A spare flop is traced the same way, and its domain must be the one in its
+name. A register or spare flop whose clock reaches no port fails the check, as does
+the top with fewer than four ``hclk`` spare flops within 100 um of the AHB block's
+registers. Registers inside the partitions are checked with the partition.
+
+On the routed layouts of run R12 the check gives:
+
+=========  ======  =========  ===========  ========  ==================================================  =====================
+level      domain  registers  spare flops  largest   register                                            spare flop
+=========  ======  =========  ===========  ========  ==================================================  =====================
+partition  clk     1,834      12           86.6 um   ``u_load.g_slot[16].word[26]$_DFF_P_``              ``spare_c000_ff_clk``
+top        clk     7,945      211          100.8 um  ``u_binner.gen_directory[8].tile_q[3]$_DFF_P_``     ``spare_c008_ff_clk``
+top        hclk    119        15           82.6 um   ``u_ahb_regs.toggle_last$_DFF_P_``                  ``spare_c170_ff_hclk``
+=========  ======  =========  ===========  ========  ==================================================  =====================
+
+At the top that ``clk`` register is the only one beyond the limit, so ``make
+spare-check-top`` fails on release 1.1. The register is 87.5 um from the centre of cluster ``c008``, the
+figure that R12 reported when the check still measured to the nearest cluster of
+either domain, and the cluster's flop stands 16.5 um from that centre. The top's
+``clk`` count includes the 50 ``clk`` registers of the AHB block, which lie within
+62.2 um of a ``clk`` spare flop.
 
 Metal-only change
 -----------------
