@@ -330,8 +330,27 @@ proc spare_cluster {block name cx cy domains registers enable_net site_width mix
     foreach master [concat $::spare_tie [lmap choice $::spare_gates { lindex $choice 0 }] [lrepeat [llength $domains] $::spare_flop]] {
         incr width [[[ord::get_db] findMaster $master] getWidth]
     }
-    set x [spare_start $row $cx $width]
+    set flops_width [expr {[llength $domains] * [[[ord::get_db] findMaster $::spare_flop] getWidth]}]
+
+    # Where the grid check measures registers to the spare flops of their own
+    # domain, the flops stand first, across the cluster's centre.
+    set flops_centred [expr {[info exists ::spare_flops_centred] && $::spare_flops_centred}]
+    set flops {}
+    if {$flops_centred} {
+        set x [spare_start $row [expr {$cx - $flops_width / 2}] $width]
+        foreach clock $domains {
+            lappend flops [spare_flop_at $block ${name}_ff_$clock $x $y $orient $clock $registers $enable_net ""]
+            set x [expr {$x + [[[ord::get_db] findMaster $::spare_flop] getWidth]}]
+            dict incr mix $::spare_flop
+            dict incr flops_of $clock
+        }
+    } else {
+        set x [spare_start $row $cx $width]
+    }
     lassign [spare_tie_nets $block $name $x $y $orient] tie low high
+    foreach flop $flops {
+        [$flop findITerm D] connect $low
+    }
     dict incr mix $::spare_tie
     set x [expr {$x + [[$tie getMaster] getWidth]}]
     set index [scan [string range $name 1 end] %d]
@@ -350,11 +369,13 @@ proc spare_cluster {block name cx cy domains registers enable_net site_width mix
         dict incr mix $master
         incr count
     }
-    foreach clock $domains {
-        spare_flop_at $block ${name}_ff_$clock $x $y $orient $clock $registers $enable_net $low
-        set x [expr {$x + [[[ord::get_db] findMaster $::spare_flop] getWidth]}]
-        dict incr mix $::spare_flop
-        dict incr flops_of $clock
+    if {!$flops_centred} {
+        foreach clock $domains {
+            spare_flop_at $block ${name}_ff_$clock $x $y $orient $clock $registers $enable_net $low
+            set x [expr {$x + [[[ord::get_db] findMaster $::spare_flop] getWidth]}]
+            dict incr mix $::spare_flop
+            dict incr flops_of $clock
+        }
     }
     $low setDoNotTouch 1
     $high setDoNotTouch 1
@@ -378,7 +399,9 @@ proc spare_flop_at {block name x y orient clock registers enable_net low} {
         error "spares: no $clock register with a reset for $name"
     }
     [$flop findITerm RESET_B] connect [[$near findITerm RESET_B] getNet]
-    [$flop findITerm D] connect $low
+    if {$low ne ""} {
+        [$flop findITerm D] connect $low
+    }
     [$flop findITerm SCE] connect $enable_net
     [$flop findITerm SCD] connect $enable_net
     return $flop
