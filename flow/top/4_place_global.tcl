@@ -104,8 +104,10 @@ stitch_chains $fabric_flops $fabric_chains $scan_input $scan_output $scan_output
 
 # TIMING-DRIVEN PLACEMENT
 # The region then goes: repair and legalization would keep every new
-# buffer out of it.
-global_placement -timing_driven -incremental -density $place_density {*}[layout_placement_options $place_seed]
+# buffer out of it. Of the placer's two repair passes only the later one, at
+# an overflow of 0.18, is kept: buffers of the first pass stayed on nets that
+# the placement then drew together.
+global_placement -timing_driven -incremental -keep_resize_below_overflow 0.2 -density $place_density {*}[layout_placement_options $place_seed]
 odb::dbGroup_destroy $group
 odb::dbRegion_destroy $region
 
