@@ -91,8 +91,10 @@ define metal_summary
 	  echo "bench: $$passed passed, $$failed failed"; test $$failed -eq 0
 endef
 
+# The marker of the patched sources holds only the patches' names, so the
+# patches themselves are listed to rebuild the bench when one changes.
 $(STAMPS)/metal-bench: FLOW_ENV = $(METAL_BENCH_OPTIONS) $(METAL_BENCH_VERSION)
-$(STAMPS)/metal-bench: $(METAL_SRC)/patched FORCE
+$(STAMPS)/metal-bench: $(METAL_SRC)/patched $(ECO_PATCHES) $(METAL_PATCHES) FORCE
 	$(stamp)
 
 $(METAL_BENCH)/obj/Vpsc_tb: $(STAMPS)/metal-bench
