@@ -59,7 +59,8 @@ METAL_RUN_SECONDS := 300
 # Runs of the locked bench, with the guard-zone change's level for the workload
 METAL_LOCKED_RUNS := workload workload_alarm96 density merge loadstall core_reset fabric_reset \
   jitter quiet_sea decay128 widening registers floor
-METAL_BIT_RUNS := cfg_write cfg_core_reset cfg_pulse cfg_fabric_reset cfg_cut cfg_clear cfg_enable cfg_reset_access
+METAL_BIT_RUNS := cfg_write cfg_core_reset cfg_pulse cfg_fabric_reset cfg_cut cfg_clear cfg_enable cfg_reset_access \
+  cfg_reset_handshake
 
 # metal_bench_build: source folder, object folder
 define metal_bench_build
@@ -142,16 +143,25 @@ metal_sed_clear_wins := s/^      if (cfg_rise) begin$$/      if (cfg_rise \& !($
 metal_planted_clear_wins := if (cfg_rise & !($(metal_clear))) begin
 metal_failure_clear_wins := cfg_clear: offset 0, irq never rose
 
+# A fabric reset leaves IRQ_ENABLE.CFG set, so that a CFG set by the reset's
+# handshake would raise irq before software clears it.
+metal_sed_enable_kept := s/^      cfg_enable <= 1'b0;$$/      cfg_enable <= cfg_enable;/
+metal_planted_enable_kept := cfg_enable <= cfg_enable;
+metal_failure_enable_kept := cfg_reset_handshake: reset at edge 1 after the acknowledge: after the release: register 020 reads 00000002
+
 metal-bench-fault-never-set: $(METAL_SRC)/patched
 	$(call metal_fault,never_set)
 
 metal-bench-fault-clear-wins: $(METAL_SRC)/patched
 	$(call metal_fault,clear_wins)
 
-metal-bench-fault: metal-bench-fault-never-set metal-bench-fault-clear-wins
+metal-bench-fault-enable-kept: $(METAL_SRC)/patched
+	$(call metal_fault,enable_kept)
+
+metal-bench-fault: metal-bench-fault-never-set metal-bench-fault-clear-wins metal-bench-fault-enable-kept
 
 clean-metal:
 	rm -rf $(METAL) $(METAL_TOP) $(STAMPS)/metal-*
 
 .PHONY: metal-src metal-synth-top metal-bench metal-bench-bit metal-bench-fault metal-bench-fault-never-set \
-  metal-bench-fault-clear-wins clean-metal
+  metal-bench-fault-clear-wins metal-bench-fault-enable-kept clean-metal

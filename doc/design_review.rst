@@ -665,8 +665,10 @@ Where the fix is a flow change, it is in build SP3 and later.
        has not sampled, says that a reset inside the handshake can leave CFG set,
        and gives software the order: write the configuration, clear CFG, then
        enable it.
-     - the text. The patched testbench covers the cut before the core samples
-       the request, not the reset inside the handshake.
+     - ``cfg_reset_handshake`` in the patched testbench, which fails: after a
+       reset of four ``hclk`` cycles ``acknowledge_sync`` is already 0 at the
+       release, so ``CFG_SYNCED`` reads 1 from then on and CFG is not set. The
+       software order passes.
    * - 8
      - ``STATUS.CFG_SYNCED`` still shows the one-cycle pulse of row 1, so a
        polling driver that stops on the first 1 stops while the core has no

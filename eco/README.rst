@@ -115,13 +115,23 @@ transfer, with no spokes except in ``cfg_cut``.
        fabric reset
      - reset values after ``hresetn`` with the core at the reset values, kept values
        after ``rst_n``, the write taken
+   * - ``cfg_reset_handshake``
+     - a write of 0x10 (the reset value) to ``THRESHOLD`` over a core that holds
+       0x20, and a fabric reset of four ``hclk`` cycles at the first, second and
+       third ``hclk`` edge after the core raises its acknowledge; then the five
+       registers written, ``CFG`` cleared and enabled
+     - as the specification states: ``acknowledge_sync`` 1 and ``CFG_SYNCED`` 0 at
+       the release, then ``CFG`` set once ``CFG_SYNCED`` reads 1, with ``irq`` low and
+       the reset values read back; after the writes, ``CFG`` clear until the transfer
+       ends, then ``CFG`` set, ``irq`` high and the new threshold in the core
 
-``cfg_pulse`` is the only run that reaches into the design. It needs
-``tb/psc_tb_late_sync.sv``, which forces the output of the register block's valid
-synchronizer to a copy one cycle behind and counts the one-cycle highs of
-``synced``. The patched ``tb/files.f`` lists it after the partition watch's binding.
-A sign-off configuration of the patched bench must leave out both files and the
-``cfg_pulse`` run, which fails without the module.
+``cfg_pulse`` and ``cfg_reset_handshake`` are the only runs that reach into the
+design. They need ``tb/psc_tb_late_sync.sv``, which forces the output of the register
+block's valid synchronizer to a copy one cycle behind, counts the one-cycle highs of
+``synced``, and copies ``request``, ``acknowledge_sync``, ``synced``, the core's
+acknowledge and its threshold into the bench. The patched ``tb/files.f`` lists it
+after the partition watch's binding. A sign-off configuration of the patched bench
+must leave out both files and both runs, which fail without the module.
 
 Running
 ~~~~~~~
@@ -142,8 +152,10 @@ optimized build.
 Results
 ~~~~~~~
 
-Every run passed on the patched RTL and bench. The times are from one serial
-``make metal-bench`` on a machine with a load average of about 5.
+Every run but ``cfg_reset_handshake`` passed on the patched RTL and bench, 21 of 22.
+``cfg_reset_handshake`` fails at every one of its three reset points and stays in as a
+miss (see "Notes on the interface"). The times are from one serial ``make
+metal-bench`` on a machine with a load average of about 5 to 8.
 
 .. list-table::
    :header-rows: 1
@@ -151,23 +163,25 @@ Every run passed on the patched RTL and bench. The times are from one serial
    * - run
      - seconds
    * - ``cfg_write``
-     - 0.13
+     - 0.10
    * - ``cfg_core_reset``
      - 0.86
    * - ``cfg_pulse``
-     - 0.45
+     - 0.32
    * - ``cfg_fabric_reset``
-     - 0.16
+     - 0.15
    * - ``cfg_cut``
-     - 0.67
+     - 0.75
    * - ``cfg_clear``
-     - 0.66
+     - 0.62
    * - ``cfg_enable``
      - 0.10
    * - ``cfg_reset_access``
-     - 0.16
+     - 0.19
+   * - ``cfg_reset_handshake``
+     - 0.20 (fails)
    * - the 13 runs of the locked bench
-     - 133 together, ``workload`` the longest at 24.8
+     - 140 together, ``workload_alarm96`` the longest at 23.9
 
 .. list-table::
    :header-rows: 1
@@ -176,11 +190,19 @@ Every run passed on the patched RTL and bench. The times are from one serial
      - new runs that fail
      - line that the target looks for
    * - the bit is never set (``if (1'b0)`` for ``if (cfg_rise)``)
-     - all 8
+     - all 9
      - cfg_write: end of the transfer: register 01c reads 00000000
    * - a write of 1 wins over a rise in the same cycle
      - ``cfg_clear``
      - cfg_clear: offset 0, irq never rose after the transfer
+   * - a fabric reset leaves ``IRQ_ENABLE.CFG`` set
+     - ``cfg_reset_access``, ``cfg_reset_handshake``
+     - cfg_reset_handshake: reset at edge 1 after the acknowledge: after the
+       release: register 020 reads 00000002
+
+``cfg_reset_handshake`` fails on every fault, as on the patched RTL, and is counted
+above only where it prints lines that the patched RTL does not. The line for the kept
+enable is one of those.
 
 We also tried two other faults by hand in a scratch copy. A rise taken from a single
 cycle of ``CFG_SYNCED`` fails ``cfg_pulse``, where ``CFG`` is set during the resets 3
@@ -201,3 +223,17 @@ core's configuration equals the reset values. ``CFG_SYNCED`` is formed as in the
 RTL, which therefore behaves the same. No rise
 is seen, so ``CFG`` stays clear, and the next write to a configuration register brings
 the core in line.
+
+``cfg_reset_handshake`` disagrees with "CFG_SYNCED after a cut transfer" in the
+specification, which has ``acknowledge_sync`` still 1 after a fabric reset that falls
+after the core raised its acknowledge, and the following rise set ``CFG``. The reset
+clears ``request`` at once. The core sees it low two ``clk`` edges later and drops the
+acknowledge at the third, and ``acknowledge_sync`` follows two ``hclk`` edges after
+that, at most 77.5 ns after the reset falls. A reset of the four ``hclk`` cycles that
+the specification asks for therefore ends with ``acknowledge_sync`` at 0. In the run
+the acknowledge fell 28.0, 24.5 and 1.0 ns after the reset, ``CFG_SYNCED`` read 1 from
+the release on, since the held copy equals the reset registers, and ``CFG`` was never
+set. The writes, clear and enable that follow behave as specified. In a scratch copy
+with resets of one to three ``hclk`` cycles, shorter than the specification allows,
+``acknowledge_sync`` was still 1 at the release at some reset points, and there the
+rise set ``CFG``. The RTL is unchanged.

@@ -62,7 +62,7 @@ diff -ruN a/tb/psc_tb.sv b/tb/psc_tb.sv
      expect_register(REG_SCAN_COUNT, 32'h2, "second scan start");
      if (irq !== 1'b0) miss("irq high while disabled");
      ahb_write(REG_IRQ_ENABLE, 32'h1);
-@@ -1907,6 +1907,471 @@
+@@ -1907,6 +1907,568 @@
      check_image("registers");
    endtask
  
@@ -72,6 +72,13 @@ diff -ruN a/tb/psc_tb.sv b/tb/psc_tb.sv
 +  int late_sync_bound = 0;
 +  bit late_valid = 1'b0;                 // valid synchronizer resolves one hclk cycle late
 +  int synced_pulses = 0;                 // CFG_SYNCED high for exactly one hclk cycle
++
++  // Handshake, copied by the late synchronizer module
++  logic       fabric_request = 1'b0;
++  logic       fabric_acknowledge = 1'b0;  // acknowledge_sync
++  logic       fabric_synced = 1'b0;
++  logic       core_acknowledge = 1'b0;
++  logic [7:0] core_threshold = 8'h00;
 +
 +  // irq after each hclk edge, read between edges
 +  longint hclk_edge = 0;
@@ -531,10 +538,100 @@ diff -ruN a/tb/psc_tb.sv b/tb/psc_tb.sv
 +    expect_register(REG_IRQ_STATUS, IRQ_CFG, "cfg_reset_access: configuration back after rst_n");
 +  endtask
 +
++  // A fabric reset of four hclk cycles falls after the core has captured a write of
++  // THRESHOLD back to its reset value and raised its acknowledge, at the first to third
++  // hclk edge after the rise. acknowledge_sync is then still 1 after the release, so
++  // CFG_SYNCED reads 0 and then 1 once the acknowledge drops, and that rise sets CFG.
++  // Software then writes the configuration, clears CFG and enables it, and the end of
++  // that transfer sets CFG again.
++  task automatic run_cfg_reset_handshake();
++    string   label;
++    realtime reset_time;
++    realtime fall_time;
++    logic    request_high;
++    int      waited;
++
++    watchdog_cycles = 30000;
++    bring_up(2, 12'h000, 8, 100, 100);
++    if (late_sync_bound == 0) begin
++      miss("cfg_reset_handshake: no late synchronizer bound, the run cannot see the handshake");
++      return;
++    end
++    configure(12'h000, 8'h20, 8'd1, 8'd8, 8'd0);
++
++    for (int k = 0; k <= 2; k++) begin
++      label = $sformatf("cfg_reset_handshake: reset at edge %0d after the acknowledge", k + 1);
++      clear_cfg(label);
++      ahb_write(REG_IRQ_ENABLE, IRQ_CFG);
++
++      // Capture of the reset values
++      ahb_write(REG_THRESHOLD, 32'h10);
++      waited = 0;
++      while (core_acknowledge !== 1'b1 && waited < 64) begin
++        @(posedge clk);
++        waited++;
++      end
++      if (core_acknowledge !== 1'b1) begin
++        miss($sformatf("%s: the core never raised its acknowledge", label));
++        return;
++      end
++      if (core_threshold !== 8'h10) miss($sformatf("%s: the core took threshold %h", label, core_threshold));
++
++      // Reset inside the handshake
++      repeat (k) @(posedge hclk);
++      fabric_reset_assert();
++      reset_time = $realtime;
++      request_high = fabric_request;
++      if (core_acknowledge !== 1'b1) miss($sformatf("%s: the acknowledge fell before the reset", label));
++      fork
++        begin
++          wait (core_acknowledge !== 1'b1);
++          fall_time = $realtime;
++        end
++        fabric_reset_release(4);
++      join
++      $display("%s: request %b at the reset, acknowledge falls %0.1f ns after it, acknowledge_sync %b at the release",
++               label, request_high, fall_time - reset_time, fabric_acknowledge);
++      if (fabric_acknowledge !== 1'b1 || fabric_synced !== 1'b0)
++        miss($sformatf("%s: at the release acknowledge_sync is %b and CFG_SYNCED %b, expected 1 and 0",
++                       label, fabric_acknowledge, fabric_synced));
++
++      // Rise after the release
++      expect_register(REG_THRESHOLD, 32'h10, {label, ": after the release"});
++      expect_register(REG_IRQ_ENABLE, 32'h0, {label, ": after the release"});
++      wait_synced();
++      repeat (2) @(posedge hclk);
++      expect_register(REG_IRQ_STATUS, IRQ_CFG, {label, ": CFG_SYNCED back after the release"});
++      expect_irq(1'b0, {label, ": CFG not enabled after the release"});
++      if (core_threshold !== 8'h10) miss($sformatf("%s: the core holds threshold %h after the release", label, core_threshold));
++
++      // Software order after a fabric reset
++      ahb_write(REG_FB_BASE, 32'h0);
++      ahb_write(REG_THRESHOLD, 32'h40 + k);
++      ahb_write(REG_DECAY_STEP, 32'h01);
++      ahb_write(REG_ALARM_LEVEL, 32'h0);
++      ahb_write(REG_PASS_SPOKES, 32'h08);
++      clear_cfg({label, ": clear after the writes"});
++      ahb_write(REG_IRQ_ENABLE, IRQ_CFG);
++      repeat (2) @(posedge hclk);
++      expect_irq(1'b0, {label, ": enabled after the clear"});
++      wait_synced_unset({label, ": transfer after the reset"}, waited);
++      repeat (2) @(posedge hclk);
++      expect_register(REG_STATUS, 32'h1, {label, ": end of the transfer"});
++      expect_register(REG_IRQ_STATUS, IRQ_CFG, {label, ": end of the transfer"});
++      expect_irq(1'b1, {label, ": end of the transfer"});
++      if (core_threshold !== 8'(32'h40 + k)) miss($sformatf("%s: the core holds threshold %h", label, core_threshold));
++
++      // Threshold 0x20 in the core again
++      ahb_write(REG_THRESHOLD, 32'h20);
++      wait_synced();
++    end
++  endtask
++
    // WATCHDOG
  
    initial begin
-@@ -1947,6 +2412,14 @@
+@@ -1947,6 +2509,15 @@
        "floor":        run_floor();
        "widening":     run_widening();
        "registers":    run_registers();
@@ -546,14 +643,15 @@ diff -ruN a/tb/psc_tb.sv b/tb/psc_tb.sv
 +      "cfg_clear":        run_cfg_clear();
 +      "cfg_enable":       run_cfg_enable();
 +      "cfg_reset_access": run_cfg_reset_access();
++      "cfg_reset_handshake": run_cfg_reset_handshake();
        default:        miss($sformatf("unknown run %s", test_name));
      endcase
  
 diff -ruN a/tb/psc_tb_late_sync.sv b/tb/psc_tb_late_sync.sv
 --- /dev/null
 +++ b/tb/psc_tb_late_sync.sv
-@@ -0,0 +1,31 @@
-+// Late valid synchronizer and synced pulse count in the register block, for the project's own runs.
+@@ -0,0 +1,40 @@
++// Late valid synchronizer and copies of the register block's handshake, for the project's own runs.
 +module psc_tb_late_sync;
 +
 +  logic       stage;
@@ -579,6 +677,15 @@ diff -ruN a/tb/psc_tb_late_sync.sv b/tb/psc_tb_late_sync.sv
 +  always @(posedge psc_tb.hclk) begin
 +    if (synced_history == 2'b01 && !psc_tb.dut.u_ahb_regs.synced) psc_tb.synced_pulses++;
 +    synced_history <= {synced_history[0], psc_tb.dut.u_ahb_regs.synced};
++  end
++
++  // HANDSHAKE
++  always @* begin
++    psc_tb.fabric_request = psc_tb.dut.u_ahb_regs.request;
++    psc_tb.fabric_acknowledge = psc_tb.dut.u_ahb_regs.acknowledge_sync;
++    psc_tb.fabric_synced = psc_tb.dut.u_ahb_regs.synced;
++    psc_tb.core_acknowledge = psc_tb.dut.u_ahb_regs.acknowledge;
++    psc_tb.core_threshold = psc_tb.dut.u_ahb_regs.cfg_threshold;
 +  end
 +
 +endmodule
