@@ -661,14 +661,20 @@ Where the fix is a flow change, it is in build SP3 and later.
        After the release ``acknowledge_sync`` is 1, so ``CFG_SYNCED`` reads 0, then
        1 once the acknowledge drops, and that rise sets CFG.
      - moderate
-     - The specification defines a cut transfer as one whose request the core
-       has not sampled, says that a reset inside the handshake can leave CFG set,
-       and gives software the order: write the configuration, clear CFG, then
-       enable it.
-     - ``cfg_reset_handshake`` in the patched testbench, which fails: after a
-       reset of four ``hclk`` cycles ``acknowledge_sync`` is already 0 at the
-       release, so ``CFG_SYNCED`` reads 1 from then on and CFG is not set. The
-       software order passes.
+     - No RTL change. The case needs a reset shorter than the four ``hclk``
+       cycles that the specification requires. The acknowledge drops at the third
+       ``clk`` edge after ``hresetn`` falls and ``acknowledge_sync`` two ``hclk``
+       edges later, at most 77.5 ns after the fall, so a reset of the required
+       length sets no CFG. "CFG_SYNCED after a cut transfer" now derives this,
+       gives ``CFG_SYNCED`` after such a reset (1 where the core took the reset
+       values, else 0 until the next write), says that a shorter reset can set
+       CFG, and keeps the software order: write the configuration, clear CFG,
+       then enable it.
+     - ``cfg_reset_handshake`` in the patched testbench: 16 resets of four
+       ``hclk`` cycles inside the handshake, over a transfer of the reset values
+       and one of threshold 0x30, and two resets of one cycle.
+       It passes. ``make metal-bench-fault-history-unreset`` shows it catching a
+       history register without reset, which no other run sees.
    * - 8
      - ``STATUS.CFG_SYNCED`` still shows the one-cycle pulse of row 1, so a
        polling driver that stops on the first 1 stops while the core has no

@@ -676,15 +676,33 @@ the transfer before the core captures it.
 * ``IRQ_STATUS.CFG`` (release 1.1) is not set. Its history registers also read 1
   after the reset, and a fabric reset makes no rise.
 
-A transfer is cut in this sense only if the core has not sampled ``request``. If
-the fabric reset falls inside the handshake, after the core has taken the values
-and raised its acknowledge, ``acknowledge_sync`` is 1 after the release, so
-``CFG_SYNCED`` reads 0 and then 1 once the acknowledge drops. That is a rise, and
-it sets ``IRQ_STATUS.CFG``, although software did not write since the reset.
-Software that waits for the bit after a fabric reset must therefore write the
-configuration, then clear CFG by writing 1, and only then enable it. The write
-holds ``CFG_SYNCED`` at 0 through its own transfer, so no older rise can follow the
-clear.
+A transfer is cut in this sense only if the core has not sampled ``request``. A fabric
+reset can also fall inside the handshake, after the core has taken the values and
+raised its acknowledge. The reset clears ``request`` at once. The core's request
+synchronizer takes the 0 at the first ``clk`` edge and passes it on at the second, and
+the acknowledge drops at the third, at most 37.5 ns after ``hresetn`` falls (earlier
+if the fabric had already dropped ``request``). ``acknowledge_sync`` follows at the
+second ``hclk`` edge after that, so it is 0 at most 3 × 12.5 + 2 × 20 = 77.5 ns after
+``hresetn`` falls. The worst case is a reset that falls just after a ``clk`` edge and
+2.5 ns after an ``hclk`` edge. Because three ``clk`` cycles are shorter than two
+``hclk`` cycles, ``acknowledge_sync`` is 0 by the fourth ``hclk`` edge inside the reset
+at the latest. The 2.5 ns left over must cover the delay from ``hresetn`` through
+``request`` to its synchronizer, the acknowledge's clock-to-output delay and the setup
+of the acknowledge synchronizer.
+
+A fabric reset of at least four ``hclk`` cycles with both clocks running, as required
+in "CFG interrupt", therefore ends with the acknowledge dropped and through its
+synchronizer. The reset makes no rise of ``CFG_SYNCED``, and ``IRQ_STATUS.CFG`` is not
+set by it. After the release ``CFG_SYNCED`` reads as after any fabric reset. It is 1
+when the values that the core took are the reset values. Otherwise it is 0 until
+software writes the configuration again, and the end of that transfer sets CFG.
+
+Software that waits for the bit after a fabric reset writes the configuration, then
+clears CFG by writing 1, and only then enables it. The write holds ``CFG_SYNCED`` at 0
+through its own transfer, so no older rise can follow the clear. A shorter reset,
+which this specification does not allow, can release with ``acknowledge_sync`` still
+at 1. ``CFG_SYNCED`` then reads 0 at the release, and where the held copy equals the
+reset values it rises once the acknowledge has crossed back, which sets CFG.
 
 Had another register differed from its reset value when the cut transfer started,
 the held copy would differ from the registers after the reset, and ``CFG_SYNCED``
@@ -1211,5 +1229,5 @@ the select back in front of the ``STATUS`` read. The patch gives the spare that 
 its cells takes, chosen so that every pin stays within its slew limit at the slow
 corner; the stage fails if its own extraction finds a pin over a slew, load or fanout
 limit, or if a spare flop that it takes lies more than the spares' reach (100 um) from
-its logic, and it logs which spare stands for which register. A fabric reset after a cut
-transfer sets no CFG bit ("CFG_SYNCED after a cut transfer").
+its logic, and it logs which spare stands for which register. A fabric reset sets no CFG bit, whether
+it cuts a transfer or falls inside its handshake ("CFG_SYNCED after a cut transfer").
