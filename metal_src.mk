@@ -143,11 +143,18 @@ metal_sed_clear_wins := s/^      if (cfg_rise) begin$$/      if (cfg_rise \& !($
 metal_planted_clear_wins := if (cfg_rise & !($(metal_clear))) begin
 metal_failure_clear_wins := cfg_clear: offset 0, irq never rose
 
-# A fabric reset leaves IRQ_ENABLE.CFG set, so that a CFG set by the reset's
-# handshake would raise irq before software clears it.
+# A fabric reset leaves IRQ_ENABLE.CFG set.
 metal_sed_enable_kept := s/^      cfg_enable <= 1'b0;$$/      cfg_enable <= cfg_enable;/
 metal_planted_enable_kept := cfg_enable <= cfg_enable;
-metal_failure_enable_kept := cfg_reset_handshake: reset at edge 1 after the acknowledge: after the release: register 020 reads 00000002
+metal_failure_enable_kept := cfg_reset_handshake: reset values, reset at edge 1 after the acknowledge: after the release: register 020 reads 00000002
+
+# The first history register follows CFG_SYNCED through a fabric reset, as a spare
+# flop with its reset pin left on the tie net would. Where acknowledge_sync falls at
+# the last hclk edge of the reset, it holds the 0 of CFG_SYNCED before that edge, and
+# the release is taken as a rise. Only the resets at the latest phase show it.
+metal_sed_history_unreset := s/^      cfg_history_n <= 1'b0;$$/      cfg_history_n <= !synced;/
+metal_planted_history_unreset := cfg_history_n <= !synced;
+metal_failure_history_unreset := cfg_reset_handshake: reset values, reset at edge 2 after the acknowledge: after the release: register 01c reads 00000002
 
 metal-bench-fault-never-set: $(METAL_SRC)/patched
 	$(call metal_fault,never_set)
@@ -158,10 +165,14 @@ metal-bench-fault-clear-wins: $(METAL_SRC)/patched
 metal-bench-fault-enable-kept: $(METAL_SRC)/patched
 	$(call metal_fault,enable_kept)
 
-metal-bench-fault: metal-bench-fault-never-set metal-bench-fault-clear-wins metal-bench-fault-enable-kept
+metal-bench-fault-history-unreset: $(METAL_SRC)/patched
+	$(call metal_fault,history_unreset)
+
+metal-bench-fault: metal-bench-fault-never-set metal-bench-fault-clear-wins metal-bench-fault-enable-kept \
+  metal-bench-fault-history-unreset
 
 clean-metal:
 	rm -rf $(METAL) $(METAL_TOP) $(STAMPS)/metal-*
 
 .PHONY: metal-src metal-synth-top metal-bench metal-bench-bit metal-bench-fault metal-bench-fault-never-set \
-  metal-bench-fault-clear-wins metal-bench-fault-enable-kept clean-metal
+  metal-bench-fault-clear-wins metal-bench-fault-enable-kept metal-bench-fault-history-unreset clean-metal

@@ -116,14 +116,20 @@ transfer, with no spokes except in ``cfg_cut``.
      - reset values after ``hresetn`` with the core at the reset values, kept values
        after ``rst_n``, the write taken
    * - ``cfg_reset_handshake``
-     - a write of 0x10 (the reset value) to ``THRESHOLD`` over a core that holds
-       0x20, and a fabric reset of four ``hclk`` cycles at the first, second and
-       third ``hclk`` edge after the core raises its acknowledge; then the five
-       registers written, ``CFG`` cleared and enabled
-     - as the specification states: ``acknowledge_sync`` 1 and ``CFG_SYNCED`` 0 at
-       the release, then ``CFG`` set once ``CFG_SYNCED`` reads 1, with ``irq`` low and
-       the reset values read back; after the writes, ``CFG`` clear until the transfer
-       ends, then ``CFG`` set, ``irq`` high and the new threshold in the core
+     - a write of ``THRESHOLD`` over a core that holds 0x20, of 0x10 (the reset
+       value) or of 0x30, and a fabric reset of four ``hclk`` cycles after the core
+       raises its acknowledge: 4.3 ns after the first, second and third ``hclk``
+       edge, and for 0x10 also 0.3 ns after the ``clk`` edge that shows the
+       acknowledge, at ten phases of the write; then the five registers written,
+       ``CFG`` cleared and enabled. Last, a reset of one ``hclk`` cycle for each
+       value
+     - the acknowledge down within three ``clk`` cycles of the reset and
+       ``acknowledge_sync`` within two ``hclk`` cycles after it, 0 at the release;
+       ``CFG_SYNCED`` 1 for 0x10 and 0 for 0x30, ``CFG`` and ``IRQ_ENABLE`` 0 and no
+       transfer 32 cycles on; after the writes, ``CFG`` clear until the transfer
+       ends, then set with ``irq``; at least one ``acknowledge_sync`` fall in the last
+       ``hclk`` cycle of a reset. After the short resets ``acknowledge_sync`` is 1 at
+       the release, and ``CFG`` is set for 0x10 only
 
 ``cfg_pulse`` and ``cfg_reset_handshake`` are the only runs that reach into the
 design. They need ``tb/psc_tb_late_sync.sv``, which forces the output of the register
@@ -152,10 +158,8 @@ optimized build.
 Results
 ~~~~~~~
 
-Every run but ``cfg_reset_handshake`` passed on the patched RTL and bench, 21 of 22.
-``cfg_reset_handshake`` fails at every one of its three reset points and stays in as a
-miss (see "Notes on the interface"). The times are from one serial ``make
-metal-bench`` on a machine with a load average of about 5 to 8.
+Every run passed on the patched RTL and bench, 22 of 22. The times are from one
+serial ``make metal-bench`` on a machine with a load average of about 5.5.
 
 .. list-table::
    :header-rows: 1
@@ -163,25 +167,25 @@ metal-bench`` on a machine with a load average of about 5 to 8.
    * - run
      - seconds
    * - ``cfg_write``
-     - 0.10
+     - 0.13
    * - ``cfg_core_reset``
-     - 0.86
+     - 0.93
    * - ``cfg_pulse``
-     - 0.32
+     - 0.46
    * - ``cfg_fabric_reset``
-     - 0.15
+     - 0.18
    * - ``cfg_cut``
-     - 0.75
+     - 0.71
    * - ``cfg_clear``
-     - 0.62
+     - 0.50
    * - ``cfg_enable``
-     - 0.10
+     - 0.08
    * - ``cfg_reset_access``
-     - 0.19
+     - 0.16
    * - ``cfg_reset_handshake``
-     - 0.20 (fails)
+     - 2.10
    * - the 13 runs of the locked bench
-     - 140 together, ``workload_alarm96`` the longest at 23.9
+     - 131 together, ``workload_alarm96`` the longest at 22.8
 
 .. list-table::
    :header-rows: 1
@@ -197,19 +201,30 @@ metal-bench`` on a machine with a load average of about 5 to 8.
      - cfg_clear: offset 0, irq never rose after the transfer
    * - a fabric reset leaves ``IRQ_ENABLE.CFG`` set
      - ``cfg_reset_access``, ``cfg_reset_handshake``
-     - cfg_reset_handshake: reset at edge 1 after the acknowledge: after the
-       release: register 020 reads 00000002
+     - cfg_reset_handshake: reset values, reset at edge 1 after the acknowledge:
+       after the release: register 020 reads 00000002
+   * - ``cfg_history_n`` follows ``CFG_SYNCED`` through a fabric reset, as a spare
+       flop with its reset pin on the tie net would
+     - ``cfg_reset_handshake``
+     - cfg_reset_handshake: reset values, reset at edge 2 after the acknowledge:
+       after the release: register 01c reads 00000002
 
-``cfg_reset_handshake`` fails on every fault, as on the patched RTL, and is counted
-above only where it prints lines that the patched RTL does not. The line for the kept
-enable is one of those.
+The history fault shows only where ``acknowledge_sync`` falls at the last ``hclk`` edge
+of the reset. The register then holds the 0 of ``CFG_SYNCED`` from before that edge, and
+the release reads as a rise. In ``cfg_reset_handshake`` the fault sets ``CFG`` at exactly
+those 8 of the 16 resets, at edge 2 and in the phase sweep, and at none of the others.
 
-We also tried two other faults by hand in a scratch copy. A rise taken from a single
-cycle of ``CFG_SYNCED`` fails ``cfg_pulse``, where ``CFG`` is set during the resets 3
-and 5 cycles after the write, and also ``cfg_write`` and ``cfg_core_reset``. A history
-stored without the inversion, so that the release of ``hresetn`` reads as a rise,
-fails ``cfg_fabric_reset``, ``cfg_cut`` and ``cfg_reset_access``. Neither copy is
-kept.
+We also tried other faults by hand in scratch copies, none of which is kept:
+
+* A rise taken from a single cycle of ``CFG_SYNCED`` fails ``cfg_pulse``, where
+  ``CFG`` is set during the resets 3 and 5 cycles after the write, and also
+  ``cfg_write`` and ``cfg_core_reset``.
+* A history stored without the inversion, so that the release of ``hresetn`` reads
+  as a rise, fails ``cfg_fabric_reset``, ``cfg_cut`` and ``cfg_reset_access``.
+* Both history registers holding their values through a fabric reset fail ``cfg_cut``
+  and ``cfg_reset_handshake``.
+* Both history registers without reset fail ``cfg_reset_handshake`` alone, at 12 of
+  its 13 resets of the reset values.
 
 Notes on the interface
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -224,16 +239,18 @@ RTL, which therefore behaves the same. No rise
 is seen, so ``CFG`` stays clear, and the next write to a configuration register brings
 the core in line.
 
-``cfg_reset_handshake`` disagrees with "CFG_SYNCED after a cut transfer" in the
-specification, which has ``acknowledge_sync`` still 1 after a fabric reset that falls
-after the core raised its acknowledge, and the following rise set ``CFG``. The reset
-clears ``request`` at once. The core sees it low two ``clk`` edges later and drops the
-acknowledge at the third, and ``acknowledge_sync`` follows two ``hclk`` edges after
-that, at most 77.5 ns after the reset falls. A reset of the four ``hclk`` cycles that
-the specification asks for therefore ends with ``acknowledge_sync`` at 0. In the run
-the acknowledge fell 28.0, 24.5 and 1.0 ns after the reset, ``CFG_SYNCED`` read 1 from
-the release on, since the held copy equals the reset registers, and ``CFG`` was never
-set. The writes, clear and enable that follow behave as specified. In a scratch copy
-with resets of one to three ``hclk`` cycles, shorter than the specification allows,
-``acknowledge_sync`` was still 1 at the release at some reset points, and there the
-rise set ``CFG``. The RTL is unchanged.
+A fabric reset that falls inside the handshake, after the core has raised its
+acknowledge, clears ``request`` at once. The core sees it low two ``clk`` edges later and
+drops the acknowledge at the third, and ``acknowledge_sync`` follows two ``hclk`` edges
+after that, at most 77.5 ns after the reset falls and by the fourth ``hclk`` edge inside
+it. A reset of the four ``hclk`` cycles that the specification requires therefore ends
+with ``acknowledge_sync`` at 0 and sets no ``CFG``. An earlier text of "CFG_SYNCED after
+a cut transfer" had ``acknowledge_sync`` still 1 at the release and the following rise
+set ``CFG``, which only a shorter reset does. The section now gives the bound.
+
+In ``cfg_reset_handshake`` ``acknowledge_sync`` fell at most 76.0 ns after the reset, in
+the phase sweep with the reset 4.0 ns after an ``hclk`` edge and 12.2 ns before a ``clk``
+edge. It fell at the fourth ``hclk`` edge inside the reset in 8 of the 16 resets, each
+80.1 ns long. After the two resets of one ``hclk`` cycle ``acknowledge_sync`` was 1 at
+the release, and the rise that followed set ``CFG`` where the transfer carried the
+reset values. The RTL is unchanged.

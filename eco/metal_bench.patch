@@ -62,7 +62,7 @@ diff -ruN a/tb/psc_tb.sv b/tb/psc_tb.sv
      expect_register(REG_SCAN_COUNT, 32'h2, "second scan start");
      if (irq !== 1'b0) miss("irq high while disabled");
      ahb_write(REG_IRQ_ENABLE, 32'h1);
-@@ -1907,6 +1907,568 @@
+@@ -1907,6 +1907,685 @@
      check_image("registers");
    endtask
  
@@ -538,20 +538,123 @@ diff -ruN a/tb/psc_tb.sv b/tb/psc_tb.sv
 +    expect_register(REG_IRQ_STATUS, IRQ_CFG, "cfg_reset_access: configuration back after rst_n");
 +  endtask
 +
-+  // A fabric reset of four hclk cycles falls after the core has captured a write of
-+  // THRESHOLD back to its reset value and raised its acknowledge, at the first to third
-+  // hclk edge after the rise. acknowledge_sync is then still 1 after the release, so
-+  // CFG_SYNCED reads 0 and then 1 once the acknowledge drops, and that rise sets CFG.
-+  // Software then writes the configuration, clears CFG and enables it, and the end of
-+  // that transfer sets CFG again.
-+  task automatic run_cfg_reset_handshake();
-+    string   label;
++  // Last falls of the acknowledge and of acknowledge_sync
++  realtime acknowledge_fall = 0.0;
++  realtime acknowledge_sync_fall = 0.0;
++
++  always @(negedge core_acknowledge) acknowledge_fall = $realtime;
++  always @(negedge fabric_acknowledge) acknowledge_sync_fall = $realtime;
++
++  realtime hclk_rise = 0.0;              // last rising edge of hclk
++  always @(posedge hclk) hclk_rise = $realtime;
++
++  // Writes THRESHOLD and, once the core has captured it, resets the fabric for whole hclk
++  // cycles. The reset falls 4.3 ns after the given hclk edge after the acknowledge rose,
++  // or at edge 0 just after the clk edge at which the bench sees the acknowledge, the
++  // latest phase for the acknowledge's fall. A phase of 0 or more starts the write at
++  // that phase of hclk against clk. The acknowledge must fall at most three clk cycles
++  // after hresetn, and acknowledge_sync at most two hclk cycles after that. Gives the
++  // fall of acknowledge_sync and the release in ns after the reset, the fall as -1
++  // where acknowledge_sync is still 1 at the release.
++  task automatic reset_in_handshake(input logic [7:0] threshold, input int edge_after, input int cycles,
++                                    input real phase, input string label, output logic request_high,
++                                    output logic synced_high, output real sync_after, output real release_after);
 +    realtime reset_time;
-+    realtime fall_time;
-+    logic    request_high;
++    real     offset;
++    real     gap;
 +    int      waited;
 +
-+    watchdog_cycles = 30000;
++    request_high = 1'b0;
++    synced_high = 1'b0;
++    sync_after = -1.0;
++    release_after = 0.0;
++    clear_cfg(label);
++    ahb_write(REG_IRQ_ENABLE, IRQ_CFG);
++
++    // Capture
++    if (phase >= 0.0) begin
++      waited = 0;
++      do begin
++        @(posedge hclk);
++        waited++;
++      end while (phase_apart($realtime, phase) > 0.1 && waited < 1000);
++      #1;
++      ahb_drive_time = $realtime;
++    end
++    ahb_write(REG_THRESHOLD, {24'h0, threshold});
++    waited = 0;
++    while (core_acknowledge !== 1'b1 && waited < 64) begin
++      @(posedge clk);
++      waited++;
++    end
++    if (core_acknowledge !== 1'b1) begin
++      miss($sformatf("%s: the core never raised its acknowledge", label));
++      return;
++    end
++    if (core_threshold !== threshold) miss($sformatf("%s: the core took threshold %h", label, core_threshold));
++
++    // Reset
++    if (edge_after == 0) begin
++      #0.3;
++    end else begin
++      repeat (edge_after) @(posedge hclk);
++      #4.3;
++    end
++    hresetn = 1'b0;
++    reset_time = $realtime;
++    offset = reset_time - hclk_rise;
++    gap = clk_gap(reset_time);
++    request_high = fabric_request;
++    if (core_acknowledge !== 1'b1) miss($sformatf("%s: the acknowledge fell before the reset", label));
++    #(cycles * 2.0 * hclk_half_ns);
++    hresetn = 1'b1;
++    synced_high = fabric_synced;
++    release_after = $realtime - reset_time;
++
++    if (fabric_acknowledge === 1'b1) begin
++      $display("%s: request %b at the reset, %0.1f ns after an hclk edge and %0.1f ns before a clk edge, acknowledge_sync 1 at the release %0.1f ns after it",
++               label, request_high, offset, gap, release_after);
++      return;
++    end
++    sync_after = acknowledge_sync_fall - reset_time;
++    $display("%s: request %b at the reset, %0.1f ns after an hclk edge and %0.1f ns before a clk edge, acknowledge falls %0.1f ns and acknowledge_sync %0.1f ns after it, release at %0.1f ns",
++             label, request_high, offset, gap, acknowledge_fall - reset_time, sync_after, release_after);
++    if (acknowledge_fall < reset_time || acknowledge_fall - reset_time > 3.0 * clk_period_ns + 0.001)
++      miss($sformatf("%s: the acknowledge fell %0.3f ns after the reset, more than three clk cycles", label,
++                     acknowledge_fall - reset_time));
++    if (acknowledge_sync_fall < acknowledge_fall || acknowledge_sync_fall - acknowledge_fall > 4.0 * hclk_half_ns + 0.001)
++      miss($sformatf("%s: acknowledge_sync fell %0.3f ns after the acknowledge, more than two hclk cycles", label,
++                     acknowledge_sync_fall - acknowledge_fall));
++  endtask
++
++  // A fabric reset of four hclk cycles falls inside the handshake of a transfer, after
++  // the first to third hclk edge after the core raised its acknowledge, and, for ten
++  // phases of the write against clk, just after the clk edge at which the acknowledge
++  // is seen. The acknowledge has crossed back before the release, so the reset makes no
++  // rise of CFG_SYNCED and sets no CFG. CFG_SYNCED then reads 1 where the transfer
++  // carried the reset values, and 0 where it carried THRESHOLD 0x30, with no transfer
++  // until software writes the configuration, clears CFG and enables it, in that order.
++  // A reset of one hclk cycle, shorter than allowed, releases with acknowledge_sync at
++  // 1, and the rise that follows sets CFG where the held copy equals the reset values.
++  task automatic run_cfg_reset_handshake();
++    localparam int PHASES = 10;
++
++    string      label;
++    string      carried;
++    logic [7:0] threshold;
++    logic       reset_values;
++    logic       request_high;
++    logic       synced_high;
++    real        phase;
++    real        sync_after;
++    real        release_after;
++    real        latest;
++    int         edge_after;
++    int         request_cuts;
++    int         last_cycle;
++    int         polls;
++
++    watchdog_cycles = 60000;
 +    bring_up(2, 12'h000, 8, 100, 100);
 +    if (late_sync_bound == 0) begin
 +      miss("cfg_reset_handshake: no late synchronizer bound, the run cannot see the handshake");
@@ -559,70 +662,84 @@ diff -ruN a/tb/psc_tb.sv b/tb/psc_tb.sv
 +    end
 +    configure(12'h000, 8'h20, 8'd1, 8'd8, 8'd0);
 +
-+    for (int k = 0; k <= 2; k++) begin
-+      label = $sformatf("cfg_reset_handshake: reset at edge %0d after the acknowledge", k + 1);
-+      clear_cfg(label);
-+      ahb_write(REG_IRQ_ENABLE, IRQ_CFG);
++    latest = 0.0;
++    last_cycle = 0;
++    for (int held = 0; held < 2; held++) begin
++      reset_values = held == 0;
++      threshold = reset_values ? 8'h10 : 8'h30;
++      carried = reset_values ? "reset values" : "threshold 30";
++      request_cuts = 0;
++      for (int point = 0; point < (reset_values ? 3 + PHASES : 3); point++) begin
++        edge_after = point < 3 ? point + 1 : 0;
++        phase = point < 3 ? -1.0 : real'(point - 3) * clk_period_ns / PHASES;
++        if (point < 3)
++          label = $sformatf("cfg_reset_handshake: %s, reset at edge %0d after the acknowledge", carried, edge_after);
++        else
++          label = $sformatf("cfg_reset_handshake: %s, reset as the acknowledge is seen, write at phase %0.2f ns", carried,
++                            phase);
++        reset_in_handshake(threshold, edge_after, 4, phase, label, request_high, synced_high, sync_after, release_after);
++        if (request_high) request_cuts++;
++        if (sync_after > latest) latest = sync_after;
++        if (sync_after >= 0.0 && release_after - sync_after < 2.0 * hclk_half_ns) last_cycle++;
++        if (fabric_acknowledge !== 1'b0 || synced_high !== reset_values)
++          miss($sformatf("%s: at the release acknowledge_sync is %b and CFG_SYNCED %b, expected 0 and %b",
++                         label, fabric_acknowledge, synced_high, reset_values));
 +
-+      // Capture of the reset values
-+      ahb_write(REG_THRESHOLD, 32'h10);
-+      waited = 0;
-+      while (core_acknowledge !== 1'b1 && waited < 64) begin
-+        @(posedge clk);
-+        waited++;
-+      end
-+      if (core_acknowledge !== 1'b1) begin
-+        miss($sformatf("%s: the core never raised its acknowledge", label));
-+        return;
-+      end
-+      if (core_threshold !== 8'h10) miss($sformatf("%s: the core took threshold %h", label, core_threshold));
++        // No rise after the release
++        expect_register(REG_IRQ_ENABLE, 32'h0, {label, ": after the release"});
++        expect_register(REG_THRESHOLD, 32'h10, {label, ": after the release"});
++        expect_register(REG_STATUS, {31'h0, reset_values}, {label, ": after the release"});
++        expect_register(REG_IRQ_STATUS, 32'h0, {label, ": after the release"});
++        repeat (32) @(posedge hclk);
++        expect_register(REG_STATUS, {31'h0, reset_values}, {label, ": 32 cycles after the release"});
++        expect_register(REG_IRQ_STATUS, 32'h0, {label, ": 32 cycles after the release"});
++        expect_irq(1'b0, {label, ": 32 cycles after the release"});
++        if (core_threshold !== threshold) miss($sformatf("%s: a transfer after the release, the core holds threshold %h",
++                                                         label, core_threshold));
 +
-+      // Reset inside the handshake
-+      repeat (k) @(posedge hclk);
-+      fabric_reset_assert();
-+      reset_time = $realtime;
-+      request_high = fabric_request;
-+      if (core_acknowledge !== 1'b1) miss($sformatf("%s: the acknowledge fell before the reset", label));
-+      fork
-+        begin
-+          wait (core_acknowledge !== 1'b1);
-+          fall_time = $realtime;
-+        end
-+        fabric_reset_release(4);
-+      join
-+      $display("%s: request %b at the reset, acknowledge falls %0.1f ns after it, acknowledge_sync %b at the release",
-+               label, request_high, fall_time - reset_time, fabric_acknowledge);
-+      if (fabric_acknowledge !== 1'b1 || fabric_synced !== 1'b0)
++        // Software order after a fabric reset
++        ahb_write(REG_FB_BASE, 32'h0);
++        ahb_write(REG_THRESHOLD, 32'h40 + point);
++        ahb_write(REG_DECAY_STEP, 32'h01);
++        ahb_write(REG_ALARM_LEVEL, 32'h0);
++        ahb_write(REG_PASS_SPOKES, 32'h08);
++        clear_cfg({label, ": clear after the writes"});
++        ahb_write(REG_IRQ_ENABLE, IRQ_CFG);
++        repeat (2) @(posedge hclk);
++        expect_irq(1'b0, {label, ": enabled after the clear"});
++        wait_synced_unset({label, ": transfer after the reset"}, polls);
++        repeat (2) @(posedge hclk);
++        expect_register(REG_STATUS, 32'h1, {label, ": end of the transfer"});
++        expect_register(REG_IRQ_STATUS, IRQ_CFG, {label, ": end of the transfer"});
++        expect_irq(1'b1, {label, ": end of the transfer"});
++        if (core_threshold !== 8'(32'h40 + point)) miss($sformatf("%s: the core holds threshold %h", label, core_threshold));
++
++        // Threshold 0x20 in the core again
++        ahb_write(REG_THRESHOLD, 32'h20);
++        wait_synced();
++      end
++      if (request_cuts == 0) miss($sformatf("cfg_reset_handshake: %s, no reset fell with the request high", carried));
++    end
++
++    // The phases must reach the latest fall, in the last hclk cycle of the reset
++    $display("cfg_reset_handshake: acknowledge_sync fell at most %0.1f ns after the reset, %0d times in its last hclk cycle",
++             latest, last_cycle);
++    if (last_cycle == 0) miss("cfg_reset_handshake: acknowledge_sync never fell in the last hclk cycle of the reset");
++
++    // Resets shorter than allowed
++    for (int held = 0; held < 2; held++) begin
++      reset_values = held == 0;
++      threshold = reset_values ? 8'h10 : 8'h30;
++      label = $sformatf("cfg_reset_handshake: %s, reset of one hclk cycle", reset_values ? "reset values" : "threshold 30");
++      reset_in_handshake(threshold, 1, 1, -1.0, label, request_high, synced_high, sync_after, release_after);
++      if (fabric_acknowledge !== 1'b1 || synced_high !== 1'b0)
 +        miss($sformatf("%s: at the release acknowledge_sync is %b and CFG_SYNCED %b, expected 1 and 0",
-+                       label, fabric_acknowledge, fabric_synced));
-+
-+      // Rise after the release
-+      expect_register(REG_THRESHOLD, 32'h10, {label, ": after the release"});
-+      expect_register(REG_IRQ_ENABLE, 32'h0, {label, ": after the release"});
-+      wait_synced();
-+      repeat (2) @(posedge hclk);
-+      expect_register(REG_IRQ_STATUS, IRQ_CFG, {label, ": CFG_SYNCED back after the release"});
++                       label, fabric_acknowledge, synced_high));
++      repeat (32) @(posedge hclk);
++      expect_register(REG_STATUS, {31'h0, reset_values}, {label, ": 32 cycles after the release"});
++      expect_register(REG_IRQ_STATUS, reset_values ? IRQ_CFG : 32'h0, {label, ": 32 cycles after the release"});
 +      expect_irq(1'b0, {label, ": CFG not enabled after the release"});
-+      if (core_threshold !== 8'h10) miss($sformatf("%s: the core holds threshold %h after the release", label, core_threshold));
 +
-+      // Software order after a fabric reset
-+      ahb_write(REG_FB_BASE, 32'h0);
-+      ahb_write(REG_THRESHOLD, 32'h40 + k);
-+      ahb_write(REG_DECAY_STEP, 32'h01);
-+      ahb_write(REG_ALARM_LEVEL, 32'h0);
-+      ahb_write(REG_PASS_SPOKES, 32'h08);
-+      clear_cfg({label, ": clear after the writes"});
-+      ahb_write(REG_IRQ_ENABLE, IRQ_CFG);
-+      repeat (2) @(posedge hclk);
-+      expect_irq(1'b0, {label, ": enabled after the clear"});
-+      wait_synced_unset({label, ": transfer after the reset"}, waited);
-+      repeat (2) @(posedge hclk);
-+      expect_register(REG_STATUS, 32'h1, {label, ": end of the transfer"});
-+      expect_register(REG_IRQ_STATUS, IRQ_CFG, {label, ": end of the transfer"});
-+      expect_irq(1'b1, {label, ": end of the transfer"});
-+      if (core_threshold !== 8'(32'h40 + k)) miss($sformatf("%s: the core holds threshold %h", label, core_threshold));
-+
-+      // Threshold 0x20 in the core again
 +      ahb_write(REG_THRESHOLD, 32'h20);
 +      wait_synced();
 +    end
@@ -631,7 +748,7 @@ diff -ruN a/tb/psc_tb.sv b/tb/psc_tb.sv
    // WATCHDOG
  
    initial begin
-@@ -1947,6 +2509,15 @@
+@@ -1947,6 +2626,15 @@
        "floor":        run_floor();
        "widening":     run_widening();
        "registers":    run_registers();
