@@ -59,7 +59,8 @@ METAL_RUN_SECONDS := 300
 # Runs of the locked bench, with the guard-zone change's level for the workload
 METAL_LOCKED_RUNS := workload workload_alarm96 density merge loadstall core_reset fabric_reset \
   jitter quiet_sea decay128 widening registers floor
-METAL_BIT_RUNS := cfg_write cfg_core_reset cfg_pulse cfg_fabric_reset cfg_cut cfg_clear cfg_enable cfg_reset_access
+METAL_BIT_RUNS := cfg_write cfg_core_reset cfg_pulse cfg_fabric_reset cfg_cut cfg_clear cfg_enable cfg_reset_access \
+  cfg_reset_handshake
 
 # metal_bench_build: source folder, object folder
 define metal_bench_build
@@ -91,8 +92,10 @@ define metal_summary
 	  echo "bench: $$passed passed, $$failed failed"; test $$failed -eq 0
 endef
 
+# The marker of the patched sources holds only the patches' names, so the
+# patches themselves are listed to rebuild the bench when one changes.
 $(STAMPS)/metal-bench: FLOW_ENV = $(METAL_BENCH_OPTIONS) $(METAL_BENCH_VERSION)
-$(STAMPS)/metal-bench: $(METAL_SRC)/patched FORCE
+$(STAMPS)/metal-bench: $(METAL_SRC)/patched $(ECO_PATCHES) $(METAL_PATCHES) FORCE
 	$(stamp)
 
 $(METAL_BENCH)/obj/Vpsc_tb: $(STAMPS)/metal-bench
@@ -140,16 +143,36 @@ metal_sed_clear_wins := s/^      if (cfg_rise) begin$$/      if (cfg_rise \& !($
 metal_planted_clear_wins := if (cfg_rise & !($(metal_clear))) begin
 metal_failure_clear_wins := cfg_clear: offset 0, irq never rose
 
+# A fabric reset leaves IRQ_ENABLE.CFG set.
+metal_sed_enable_kept := s/^      cfg_enable <= 1'b0;$$/      cfg_enable <= cfg_enable;/
+metal_planted_enable_kept := cfg_enable <= cfg_enable;
+metal_failure_enable_kept := cfg_reset_handshake: reset values, reset at edge 1 after the acknowledge: after the release: register 020 reads 00000002
+
+# The first history register follows CFG_SYNCED through a fabric reset, as a spare
+# flop with its reset pin left on the tie net would. Where acknowledge_sync falls at
+# the last hclk edge of the reset, it holds the 0 of CFG_SYNCED before that edge, and
+# the release is taken as a rise. Only the resets at the latest phase show it.
+metal_sed_history_unreset := s/^      cfg_history_n <= 1'b0;$$/      cfg_history_n <= !synced;/
+metal_planted_history_unreset := cfg_history_n <= !synced;
+metal_failure_history_unreset := cfg_reset_handshake: reset values, reset at edge 2 after the acknowledge: after the release: register 01c reads 00000002
+
 metal-bench-fault-never-set: $(METAL_SRC)/patched
 	$(call metal_fault,never_set)
 
 metal-bench-fault-clear-wins: $(METAL_SRC)/patched
 	$(call metal_fault,clear_wins)
 
-metal-bench-fault: metal-bench-fault-never-set metal-bench-fault-clear-wins
+metal-bench-fault-enable-kept: $(METAL_SRC)/patched
+	$(call metal_fault,enable_kept)
+
+metal-bench-fault-history-unreset: $(METAL_SRC)/patched
+	$(call metal_fault,history_unreset)
+
+metal-bench-fault: metal-bench-fault-never-set metal-bench-fault-clear-wins metal-bench-fault-enable-kept \
+  metal-bench-fault-history-unreset
 
 clean-metal:
 	rm -rf $(METAL) $(METAL_TOP) $(STAMPS)/metal-*
 
 .PHONY: metal-src metal-synth-top metal-bench metal-bench-bit metal-bench-fault metal-bench-fault-never-set \
-  metal-bench-fault-clear-wins clean-metal
+  metal-bench-fault-clear-wins metal-bench-fault-enable-kept metal-bench-fault-history-unreset clean-metal

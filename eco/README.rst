@@ -115,13 +115,29 @@ transfer, with no spokes except in ``cfg_cut``.
        fabric reset
      - reset values after ``hresetn`` with the core at the reset values, kept values
        after ``rst_n``, the write taken
+   * - ``cfg_reset_handshake``
+     - a write of ``THRESHOLD`` over a core that holds 0x20, of 0x10 (the reset
+       value) or of 0x30, and a fabric reset of four ``hclk`` cycles after the core
+       raises its acknowledge: 4.3 ns after the first, second and third ``hclk``
+       edge, and for 0x10 also 0.3 ns after the ``clk`` edge that shows the
+       acknowledge, at ten phases of the write; then the five registers written,
+       ``CFG`` cleared and enabled. Last, a reset of one ``hclk`` cycle for each
+       value
+     - the acknowledge down within three ``clk`` cycles of the reset and
+       ``acknowledge_sync`` within two ``hclk`` cycles after it, 0 at the release;
+       ``CFG_SYNCED`` 1 for 0x10 and 0 for 0x30, ``CFG`` and ``IRQ_ENABLE`` 0 and no
+       transfer 32 cycles on; after the writes, ``CFG`` clear until the transfer
+       ends, then set with ``irq``; at least one ``acknowledge_sync`` fall in the last
+       ``hclk`` cycle of a reset. After the short resets ``acknowledge_sync`` is 1 at
+       the release, and ``CFG`` is set for 0x10 only
 
-``cfg_pulse`` is the only run that reaches into the design. It needs
-``tb/psc_tb_late_sync.sv``, which forces the output of the register block's valid
-synchronizer to a copy one cycle behind and counts the one-cycle highs of
-``synced``. The patched ``tb/files.f`` lists it after the partition watch's binding.
-A sign-off configuration of the patched bench must leave out both files and the
-``cfg_pulse`` run, which fails without the module.
+``cfg_pulse`` and ``cfg_reset_handshake`` are the only runs that reach into the
+design. They need ``tb/psc_tb_late_sync.sv``, which forces the output of the register
+block's valid synchronizer to a copy one cycle behind, counts the one-cycle highs of
+``synced``, and copies ``request``, ``acknowledge_sync``, ``synced``, the core's
+acknowledge and its threshold into the bench. The patched ``tb/files.f`` lists it
+after the partition watch's binding. A sign-off configuration of the patched bench
+must leave out both files and both runs, which fail without the module.
 
 Running
 ~~~~~~~
@@ -142,8 +158,8 @@ optimized build.
 Results
 ~~~~~~~
 
-Every run passed on the patched RTL and bench. The times are from one serial
-``make metal-bench`` on a machine with a load average of about 5.
+Every run passed on the patched RTL and bench, 22 of 22. The times are from one
+serial ``make metal-bench`` on a machine with a load average of about 5.5.
 
 .. list-table::
    :header-rows: 1
@@ -153,21 +169,23 @@ Every run passed on the patched RTL and bench. The times are from one serial
    * - ``cfg_write``
      - 0.13
    * - ``cfg_core_reset``
-     - 0.86
+     - 0.93
    * - ``cfg_pulse``
-     - 0.45
+     - 0.46
    * - ``cfg_fabric_reset``
-     - 0.16
+     - 0.18
    * - ``cfg_cut``
-     - 0.67
+     - 0.71
    * - ``cfg_clear``
-     - 0.66
+     - 0.50
    * - ``cfg_enable``
-     - 0.10
+     - 0.08
    * - ``cfg_reset_access``
      - 0.16
+   * - ``cfg_reset_handshake``
+     - 2.10
    * - the 13 runs of the locked bench
-     - 133 together, ``workload`` the longest at 24.8
+     - 131 together, ``workload_alarm96`` the longest at 22.8
 
 .. list-table::
    :header-rows: 1
@@ -176,18 +194,37 @@ Every run passed on the patched RTL and bench. The times are from one serial
      - new runs that fail
      - line that the target looks for
    * - the bit is never set (``if (1'b0)`` for ``if (cfg_rise)``)
-     - all 8
+     - all 9
      - cfg_write: end of the transfer: register 01c reads 00000000
    * - a write of 1 wins over a rise in the same cycle
      - ``cfg_clear``
      - cfg_clear: offset 0, irq never rose after the transfer
+   * - a fabric reset leaves ``IRQ_ENABLE.CFG`` set
+     - ``cfg_reset_access``, ``cfg_reset_handshake``
+     - cfg_reset_handshake: reset values, reset at edge 1 after the acknowledge:
+       after the release: register 020 reads 00000002
+   * - ``cfg_history_n`` follows ``CFG_SYNCED`` through a fabric reset, as a spare
+       flop with its reset pin on the tie net would
+     - ``cfg_reset_handshake``
+     - cfg_reset_handshake: reset values, reset at edge 2 after the acknowledge:
+       after the release: register 01c reads 00000002
 
-We also tried two other faults by hand in a scratch copy. A rise taken from a single
-cycle of ``CFG_SYNCED`` fails ``cfg_pulse``, where ``CFG`` is set during the resets 3
-and 5 cycles after the write, and also ``cfg_write`` and ``cfg_core_reset``. A history
-stored without the inversion, so that the release of ``hresetn`` reads as a rise,
-fails ``cfg_fabric_reset``, ``cfg_cut`` and ``cfg_reset_access``. Neither copy is
-kept.
+The history fault shows only where ``acknowledge_sync`` falls at the last ``hclk`` edge
+of the reset. The register then holds the 0 of ``CFG_SYNCED`` from before that edge, and
+the release reads as a rise. In ``cfg_reset_handshake`` the fault sets ``CFG`` at exactly
+those 8 of the 16 resets, at edge 2 and in the phase sweep, and at none of the others.
+
+We also tried other faults by hand in scratch copies, none of which is kept:
+
+* A rise taken from a single cycle of ``CFG_SYNCED`` fails ``cfg_pulse``, where
+  ``CFG`` is set during the resets 3 and 5 cycles after the write, and also
+  ``cfg_write`` and ``cfg_core_reset``.
+* A history stored without the inversion, so that the release of ``hresetn`` reads
+  as a rise, fails ``cfg_fabric_reset``, ``cfg_cut`` and ``cfg_reset_access``.
+* Both history registers holding their values through a fabric reset fail ``cfg_cut``
+  and ``cfg_reset_handshake``.
+* Both history registers without reset fail ``cfg_reset_handshake`` alone, at 12 of
+  its 13 resets of the reset values.
 
 Notes on the interface
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -201,3 +238,19 @@ core's configuration equals the reset values. ``CFG_SYNCED`` is formed as in the
 RTL, which therefore behaves the same. No rise
 is seen, so ``CFG`` stays clear, and the next write to a configuration register brings
 the core in line.
+
+A fabric reset that falls inside the handshake, after the core has raised its
+acknowledge, clears ``request`` at once. The core sees it low two ``clk`` edges later and
+drops the acknowledge at the third, and ``acknowledge_sync`` follows two ``hclk`` edges
+after that, at most 77.5 ns after the reset falls and by the fourth ``hclk`` edge inside
+it. A reset of the four ``hclk`` cycles that the specification requires therefore ends
+with ``acknowledge_sync`` at 0 and sets no ``CFG``. An earlier text of "CFG_SYNCED after
+a cut transfer" had ``acknowledge_sync`` still 1 at the release and the following rise
+set ``CFG``, which only a shorter reset does. The section now gives the bound.
+
+In ``cfg_reset_handshake`` ``acknowledge_sync`` fell at most 76.0 ns after the reset, in
+the phase sweep with the reset 4.0 ns after an ``hclk`` edge and 12.2 ns before a ``clk``
+edge. It fell at the fourth ``hclk`` edge inside the reset in 8 of the 16 resets, each
+80.1 ns long. After the two resets of one ``hclk`` cycle ``acknowledge_sync`` was 1 at
+the release, and the rise that followed set ``CFG`` where the transfer carried the
+reset values. The RTL is unchanged.
