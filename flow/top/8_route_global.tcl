@@ -53,14 +53,17 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 
-# SRAM READ HOLD
-# The SRAMs' views launch read data from the falling edge, so no repair sees
-# that an output may change right after the rising edge, when the next access
-# starts. Each loaded output is launched once more from the rising edge at its
-# clock pin, with no clock-to-output time and an early arrival of
-# sram_hold_extra, so that the repair keeps that much more hold on these paths
-# alone. Without it the bin SRAMs' reads into the stream unit missed by 0.020
-# ns at the fast corner (run T20). The SDC is read anew by the next stage.
+# HOLD MARGIN BY CLASS
+# Two classes of paths need more hold than the others keep. The SRAMs' views
+# launch read data from the falling edge, so no repair sees that an output
+# may change right after the rising edge, when the next access starts. Each
+# loaded output is launched once more from the rising edge at its clock pin,
+# with no clock-to-output time and an early arrival of sram_hold_extra.
+# Without it the bin SRAMs' reads into the stream unit missed by 0.020 ns at
+# the fast corner (run T20). The scan inputs reach the first flop of each
+# chain through a few microns of wire, and read worse on the extracted wires
+# than here, so they arrive scan_hold_extra early. The SDC is read anew by
+# the next stage.
 if {[info exists ::env(SRAM_HOLD_EXTRA)]} {
     set sram_hold_extra $::env(SRAM_HOLD_EXTRA)
 }
@@ -80,7 +83,10 @@ foreach cell [get_cells -hier -filter "ref_name =~ sky130_sram_*"] {
         incr sram_outputs [llength $pins]
     }
 }
-puts "sram read hold: $sram_outputs outputs launched from the rising edge too, $sram_hold_extra ns early"
+puts "hold by class: $sram_outputs SRAM outputs launched from the rising edge too, $sram_hold_extra ns early"
+set_input_delay {*}$core -min [expr {-$scan_hold_extra}] $core_scan_inputs
+set_input_delay {*}$fabric -min [expr {-$scan_hold_extra}] $fabric_scan_input
+puts "hold by class: [llength [concat $core_scan_inputs $fabric_scan_input]] scan inputs $scan_hold_extra ns early"
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 detailed_placement
 
