@@ -35,12 +35,16 @@ $(foreach corner,$(FLAT_CORNERS),\
 # read hold check.
 # flat_run: mode, corner, folder, top netlist, SDC, and for another pair of
 # levels than the frozen one, the partition's netlist and the flat run's folder
+# The SRAM read hold check fails an output whose slack at the rising-edge
+# launch is under the release's aim.
+SRAM_HOLD_AIM := 0.046
+
 define flat_run
 	@mkdir -p $(3)
 	SIGNOFF_MODE=$(1) CORNER=$(2) OUT_DIR=$(3) PARTITIONS='$(FLAT_PARTITIONS)' \
 	  LIBS='$(call flat_lib,$(2)) $(SRAM_LIBS)' ENGINE_NETLIST=$(or $(6),$(ENGINE)/final.v) TOP_NETLIST=$(4) \
 	  ENGINE_SPEF=$(or $(7),$(FLAT))/parasitics/psc_engine_$(2).spef TOP_SPEF=$(or $(7),$(FLAT))/parasitics/psc_$(2).spef \
-	  SDC=$(5) $(if $(filter func,$(1)),SRAM_HOLD=1) \
+	  SDC=$(5) $(if $(filter func,$(1)),SRAM_HOLD=1 SRAM_HOLD_AIM=$(SRAM_HOLD_AIM)) \
 	  $(call check_layout,scripts/flat_timing.tcl,$(3)/session.log) > /dev/null 2>&1 \
 	  || { tail -20 $(3)/session.log; echo "$@: the flat session stopped, log $(3)/session.log"; exit 1; }
 	@! grep '^\[ERROR' $(3)/session.log

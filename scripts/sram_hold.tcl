@@ -1,4 +1,8 @@
 set hold_report $out_dir/sram_hold.txt
+if {![info exists ::env(SRAM_HOLD_AIM)] || ![string is double -strict $::env(SRAM_HOLD_AIM)]} {
+    error "sram read hold: no aim in SRAM_HOLD_AIM"
+}
+set aim $::env(SRAM_HOLD_AIM)
 
 # SETUP ROOM
 # Worst setup slack through each output on the half-cycle read, before the
@@ -111,7 +115,7 @@ foreach item $outputs {
     if {$worst eq "" || $slack < [lindex $worst 0]} {
         set worst [list $slack $name $endpoint]
     }
-    if {$slack < 0} {
+    if {$slack < $aim} {
         lappend failing [list $name $endpoint $slack [dict get $setup_room $name]]
     }
 }
@@ -127,12 +131,12 @@ puts $file ""
 foreach item $failing {
     lassign $item name endpoint slack room
     # Round the delay up to 10 ps, with the hold uncertainty already inside.
-    set delay [expr {ceil(-$slack * 100.0) / 100.0}]
-    puts $file [format "fix: %s misses hold by %.3f ns at %s; add %.2f ns of delay between it and %s (setup room %s ns here)" \
-        $name [expr {-$slack}] $corner $delay $endpoint $room]
+    set delay [expr {ceil(($aim - $slack) * 100.0) / 100.0}]
+    puts $file [format "fix: %s misses the aim of %.3f ns by %.3f ns at %s; add %.2f ns of delay between it and %s (setup room %s ns here)" \
+        $name $aim [expr {$aim - $slack}] $corner $delay $endpoint $room]
 }
 set macros [llength [lsort -unique [lmap item $outputs { lindex [split [get_full_name [lindex $item 0]] /] 0 }]]]
-puts $file [format "sram read hold: %-13s %d outputs of %d macros (%d without a load), worst slack %.3f at %s to %s, %d failing, %s" \
-    $corner [llength $outputs] $macros $unloaded {*}$worst [llength $failing] \
+puts $file [format "sram read hold: %-13s %d outputs of %d macros (%d without a load), worst slack %.3f at %s to %s, %d under the aim of %.3f ns, %s" \
+    $corner [llength $outputs] $macros $unloaded {*}$worst [llength $failing] $aim \
     [expr {[llength $failing] ? "FAILS" : "passes"}]]
 close $file
