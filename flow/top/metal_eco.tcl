@@ -198,7 +198,8 @@ proc weight {master} {
         {^(buf|clkbuf)}                    { set base 1.9 }
         default                            { set base 1.6 }
     }
-    expr {$base / $size}
+    # A size-0 cell (and2_0, o21ai_0) drives about half as hard as size 1.
+    expr {$base / max($size, 0.5)}
 }
 
 # stretch: a net's slew grows faster than its length, as the wire's own
