@@ -177,3 +177,88 @@ met1 to met4 before and after the change, with ``mcon`` and ``via`` to ``via3``.
    :width: 600
    :alt: The AHB block's area after the metal-only change, with its 24 used spare cells
          in six clusters, 20 new nets and 27 other touched nets
+
+Release 1.2 patch (runs M8 to M11)
+----------------------------------
+
+The release 1.2 top keeps the synthesis netlist of 1.1 but has a new placement
+and new repairs, so the cells named ``remap*`` and ``rebuffer*`` are new. M8 ran
+the patch of M7 on it, and the stage stopped at its first check::
+
+    metal: remap43912 is nand2, not nand4; the patch was written for another database
+
+In the new netlist the ``CFG_SYNCED`` tree ends in ``remap42933`` (``nand3_2``),
+whose output passes ``rebuffer41262`` (``clkinv_2``) and ``rebuffer41263``
+(``inv_4``) to ``remap42935/A1`` (``a21oi_4``). Only the decode of
+``data_index[1:0]`` is folded into the tree, at ``remap42897/C`` (``nand3_1``),
+from ``remap42894``. ``data_index[3:2]`` and ``data_mapped`` act outside it.
+``_29175_`` and ``rebuffer58136`` are gone, and ``_52343_`` is now an ``and2_0``.
+The strobes and decodes ``_37995_``, ``_29188_``, ``_52187_``, ``_29171_`` and
+``_29181_`` kept their names and functions. The patch now moves
+``remap42897/C`` onto the net of its input A and ``remap42935/A1`` onto the
+select mux. The history reads ``rebuffer41263/Y``, and the read of index 7
+takes ``remap28651/Y`` (``~data_index[3] & data_index[2]``).
+
+Only four clusters lie within 100 um of the AHB block's decode: ``c109`` among
+its cells, ``c108`` and ``c121`` about 65 um south by the tree's output, and
+``c122`` 60 um north (``c107`` and ``c120`` lie 130 um away). They hold one mux
+and two ``nand2`` each, against six muxes and eight ``nand2`` in the clusters
+that 1.1 used. So three of the 1.1 gates were rebuilt. irq's old term is
+buffered in ``c109`` and goes to an ``a21oi`` in ``c108``. Bit 1 of the read
+data is ``read_new_n ? old : 1`` from one ``a21oi``, which replaces the ``mux2``
+of index 8. An ``o21ai`` with A1 and A2 tied serves as a ``nand2``. The patch
+takes 27 spares: 3 ``mux2``, 6 ``nand2``, 4 ``nor2``, 1 ``o21ai``, 2 ``a21oi``,
+4 ``inv``, 3 ``buf_4`` and the four ``hclk`` flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - result
+   * - M8
+     - the patch of M7
+     - stops on ``remap43912``'s kind
+   * - M9
+     - the patch for the 1.2 top
+     - stops before choosing spares: ``domain error``, because the cost weight
+       divides by the driver's size, which is 0 for ``_52343_`` (``and2_0``).
+       The stage now weighs a size-0 cell as half of a size-1 cell
+   * - M10
+     - the same patch, 25 spares
+     - 0.580 ns at ``_29181_/Y`` (``nor2_1``), read by the ``o21ai`` 27 um away.
+       Next worst 0.458 ns at ``_52187_/Y``
+   * - M11
+     - index 8's decode on the ``nand2`` 12 um from ``_29181_``, and index 7's
+       decode on the ``o21ai`` with a local inverter, then inverted again in
+       ``c122``
+     - passes, 27 spares, 48 nets touched
+
+From M11's log::
+
+    metal: history on spare_c108_ff_hclk, farthest link 80.5 um, Q to spare_c109_ff_hclk
+    metal: history2 on spare_c109_ff_hclk, farthest link 80.5 um, D from spare_c108_ff_hclk
+    metal: cfg_status on spare_c121_ff_hclk, farthest link 29.6 um, Q to spare_c121_buf_4_8
+    metal: cfg_enable on spare_c122_ff_hclk, farthest link 73.6 um, D from spare_c109_mux2_1_6
+    metal: 27 spare cells used, 48 nets touched, no cell added, removed, resized or moved
+    metal: largest slew on the touched nets at the slow corner 0.478 ns, at _29181_/Y
+
+The history flops sit in ``c108`` and ``c109``, because the two southern flops
+are the only ones near the tree. This puts the history link at 80.5 um, the
+longest of the patch. The stage repeated M11 unchanged after a comment-only
+edit of the patch. Sign-off subset of ``psc_metal_eco`` on M11 (``--only
+design,frozen,equiv,rtl,structure,electrical,slack -j 4``)::
+
+    PASS  design       14 of 14 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  frozen       5 of 5 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        42 of 42 items passed
+    figures: period_ns=12.5 setup_slack_ns=0.53376 hold_slack_ns=0.12502
+
+Frozen counts 0 cells added, removed, resized or moved and 49 nets rerouted.
+At sign-off's extraction the worst slew lies on an SRAM address pin (0.439 ns
+at ss), not on the patch's nets. The slow corner's largest slew on the patch
+is 0.478 ns, 22 ps inside the limit.
