@@ -34,7 +34,7 @@ $(METAL_TOP)/final.gds: $(STAMPS)/metal-top-gds
 # REACH OF THE SPARE FLOPS
 # The stage holds each spare flop it takes within 100 um of its logic. With
 # the bound set to 15 um the stage must stop on the release's patch, whose
-# flops lie 22 to 35 um from their logic; it stops before it routes.
+# flops lie 30 to 81 um from their logic; it stops before it routes.
 METAL_REACH_FAULT := $(FAULTS)/metal_reach
 metal-reach-fault: FLOW_ENV = $(call metal_env,$(METAL_REACH_FAULT)) METAL_FLOP_REACH=15
 metal-reach-fault:

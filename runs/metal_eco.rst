@@ -262,3 +262,12 @@ Frozen counts 0 cells added, removed, resized or moved and 49 nets rerouted.
 At sign-off's extraction the worst slew lies on an SRAM address pin (0.439 ns
 at ss), not on the patch's nets. The slow corner's largest slew on the patch
 is 0.478 ns, 22 ps inside the limit.
+
+On M11's layout ``make checks-metal flat-timing-metal sram-hold-metal`` passed.
+All 21 scan chains shift, and the reset, latency and merge-rate checks pass.
+Flat timing gives 0.487 ns of setup and 0.241 ns of hold at ss, and 0.095 ns of
+hold at ff (func). The worst SRAM read hold is 0.080 ns at ff. ``make
+metal-reach-fault`` failed at the 15 um bound as it must. The first of its
+misses is ``history (D from rebuffer41263, 44.3 um)``, and the stage stopped
+before it routed. The other sign-off checks of ``psc_metal_eco`` were not run
+on this patch.
