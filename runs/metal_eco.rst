@@ -181,8 +181,10 @@ met1 to met4 before and after the change, with ``mcon`` and ``via`` to ``via3``.
 Release 1.2 patch (runs M8 to M11)
 ----------------------------------
 
-The release 1.2 top keeps the synthesis netlist of 1.1 but has a new placement
-and new repairs, so the cells named ``remap*`` and ``rebuffer*`` are new. M8 ran
+Runs M8 to M11 were made on the top of run P5 of the area recovery
+(``runs/area_recovery.rst``), and M12 on that of P6, the release 1.2 settings.
+That top keeps the synthesis netlist of 1.1 but has a new placement and new
+repairs, so the cells named ``remap*`` and ``rebuffer*`` are new. M8 ran
 the patch of M7 on it, and the stage stopped at its first check::
 
     metal: remap43912 is nand2, not nand4; the patch was written for another database
@@ -271,3 +273,15 @@ metal-reach-fault`` failed at the 15 um bound as it must. The first of its
 misses is ``history (D from rebuffer41263, 44.3 um)``, and the stage stopped
 before it routed. The other sign-off checks of ``psc_metal_eco`` were not run
 on this patch.
+
+M12 ran the patch of M11 unchanged on the top of P6, whose hold repair keeps
+less margin and so differs in a few hundred hold buffers and the cells around
+them. The patch's cells and spares are the same, with 27 spares, 48 nets
+touched and the same reaches of the four flops. The stage's own extraction read
+0.499 ns at ``_29183_/A1`` (the net of ``_29181_/Y``), 1 ps inside the limit,
+against 0.478 ns on P5. Sign-off's ``electrical`` and ``slack`` checks of
+``psc_metal_eco`` passed on it (19 of 19 and 42 of 42), with the worst slew at ss
+on an SRAM address pin, 0.4006 ns, so sign-off's extraction reads the patch's
+nets under that. Flat timing after the change gives +0.487 ns of setup at ss and
++0.081 ns of hold at ff (func), and SRAM read hold +0.367 ns at ff.
+
