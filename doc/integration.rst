@@ -16,7 +16,9 @@ again, so its pins, outline, ports and budgets are those below, but its clock-tr
 delays, chain lengths, IR drop and power are R12's, given in "Spare cells and late
 changes" where we have them; its hand-off views (``make handoff``) carry the rest. Figures that rest on the SRAMs'
 views are marked as estimates, because the SRAMs come with typical-corner timing
-only and their power is taken at 5 mW each.
+only and their power is taken at 5 mW each. Release 1.2 (run R13) places and repairs
+the top again, with the same pins, outline, ports, budgets and partitions; the
+figures that this changes are in "Release 1.2".
 
 Pins
 ----
@@ -237,6 +239,36 @@ after ECO                0.0036% (0.064 mV) on ``VGND``           change)
 Power with the workload's activity is 2.34 mW a partition (E5; 2.57 mW after the
 late change, E9) and 110.4 mW for the block with its partitions and SRAMs (T23). The block's figure is an estimate, since
 each active SRAM is taken at 5 mW.
+
+Release 1.2
+-----------
+
+Release 1.2 keeps the block's RTL, pins and partitions and recovers area and power
+at the top (``runs/area_recovery.rst``). Its clock tree is new, so the top's clock
+latency grows, and the chip's tree must allow for it as the hand-off views give it.
+
+=====================================  ==========================  ==========================
+figure (run)                           release 1.1 (R12)           release 1.2 (R13)
+=====================================  ==========================  ==========================
+mean ``clk`` arrival, ss / tt / ff     4.90 / 2.72 / 1.80 ns       6.00 / 3.31 / 2.20 ns
+mean ``hclk`` arrival, ss / tt / ff    1.02 / 0.59 / 0.40 ns       0.77 / 0.44 / 0.31 ns
+top clock-pin slew at tt               77.7 ps                     118.1 ps
+top setup / hold, sign-off             +0.746 / +0.187 ns          +0.575 / +0.098 ns
+flat setup / hold, ``func``            +0.640 / +0.116 ns          +0.601 / +0.081 ns
+after the late change                  +0.487 / +0.119 ns          +0.487 / +0.081 ns
+SRAM read hold at ff (estimate)        +0.224 ns                   +0.367 ns
+power of ``psc`` (estimate)            113.5 mW                    107.6 mW
+with the late change (estimate)        114.4 mW                    108.5 mW
+top static drop, worst rail            0.066%                      0.066%
+top function cells, cell area          66,715, 644,541 um2         56,207, 564,239 um2
+top spare cells                        2,446 in 222 clusters       1,673 in 152 clusters
+=====================================  ==========================  ==========================
+
+In R13 every register lies within 83.4 um of a spare flop of its own domain, and
+eight ``hclk`` spare flops lie within 100 um of the AHB block. The metal-only change
+of release 1.2 takes 27 spare cells of four clusters near the AHB block, gives 48
+nets other pins (23 of them new; sign-off counts 49 nets rerouted), and alters the
+same masks as in R12: ``li1``, met1 to met4, ``mcon`` and ``via`` to ``via3``.
 
 Hand-off views
 --------------

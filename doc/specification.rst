@@ -1066,8 +1066,11 @@ domain, to keep the wires of a fix short. The distance is the straight line betw
 the centres of the register and the spare flop. A cluster at the centre of a square of
 pitch p is within p/√2 of every point of the square, which allows p up to 141 um.
 Legalization and repair move registers after the insertion, and a spare flop stands
-off its cluster's centre (11 to 25 um in the layouts of run R12), so the margin below
-100 um is kept for both.
+off its cluster's centre, so the margin below 100 um is kept for both. In the
+partition the flops close the cluster's row of cells, 11 to 25 um from the centre in
+the layouts of run R12. From release 1.2 the top's clusters put their flops first,
+across the centre, since 16.5 um of that offset took one ``clk`` register of release
+1.1 over the limit (below).
 Both levels therefore take a pitch well below 141 um:
 
 =========  =======  ====================
@@ -1152,19 +1155,23 @@ Later stages
 Counts
 ~~~~~~
 
-In the release 1.1 build (runs R11 and R12, the same layouts) the spares are:
+In the release 1.1 build (runs R11 and R12, the same layouts) and the release 1.2
+build (run R13) the spares are:
 
-=========================  ========  ===========  ==========  ===================
-level                      clusters  spare cells  area (um2)  spare flops
-=========================  ========  ===========  ==========  ===================
-partition (each of four)   12        132          975.9       12 on ``clk``
-top                        222       2,446        18,210.0    211 on ``clk``, 15 on ``hclk``
-=========================  ========  ===========  ==========  ===================
+===============================  ========  ===========  ==========  ===================
+level                            clusters  spare cells  area (um2)  spare flops
+===============================  ========  ===========  ==========  ===================
+partition (each of four)         12        132          975.9       12 on ``clk``
+top, release 1.1                 222       2,446        18,210.0    211 on ``clk``, 15 on ``hclk``
+top, release 1.2                 152       1,673        12,421.9    145 on ``clk``, 8 on ``hclk``
+===============================  ========  ===========  ==========  ===================
 
-Fifteen clusters and 15 ``hclk`` spare flops lie within 100 um of the AHB block's
-registers, so no cluster had to be added there. The areas are those of the final
-layouts, where repair has sized some of the top's spare flops up. The block carries
-2,974 spare cells in all (four partitions and the top). Cell tables count spare
+In release 1.1, fifteen clusters and 15 ``hclk`` spare flops lie within 100 um of the
+AHB block's registers, and in release 1.2 eight, so no cluster had to be added there.
+The release 1.2 top places its logic as one block (density 0.65), which covers fewer
+squares of the grid. The areas are those of the final layouts, where repair has sized
+some of the top's spare flops up. The block carries 2,974 spare cells in all in
+release 1.1 and 2,201 in release 1.2 (four partitions and the top). Cell tables count spare
 cells apart from function cells, and the block's size of about 73,000 placed cells
 counts function cells only.
 
@@ -1177,7 +1184,7 @@ name. A register or spare flop whose clock reaches no port fails the check, as d
 the top with fewer than four ``hclk`` spare flops within 100 um of the AHB block's
 registers. Registers inside the partitions are checked with the partition.
 
-On the routed layouts of run R12 the check gives:
+On the routed layouts of run R12, those of release 1.1, the check gives:
 
 =========  ======  =========  ===========  ========  ==================================================  =====================
 level      domain  registers  spare flops  largest   register                                            spare flop
@@ -1193,6 +1200,13 @@ figure that R12 reported when the check still measured to the nearest cluster of
 either domain, and the cluster's flop stands 16.5 um from that centre. The top's
 ``clk`` count includes the 50 ``clk`` registers of the AHB block, which lie within
 62.2 um of a ``clk`` spare flop.
+
+On the routed layouts of run R13 (release 1.2), where the top's spare flops stand at
+their clusters' centres, every rule holds. The partition's figure is that of R12,
+since its layout is unchanged. At the top the largest distance on ``clk`` is 83.4 um
+(``u_binner.gen_contents[34].tail1_q[1]$_DFF_P_`` to ``spare_c058_ff_clk``), on ``hclk``
+51.4 um (``u_ahb_regs.error_second$_DFF_PP0_`` to ``spare_c122_ff_hclk``), and eight
+``hclk`` spare flops lie within 100 um of the AHB block's registers.
 
 Metal-only change
 -----------------

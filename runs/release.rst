@@ -1,6 +1,128 @@
 Release runs
 ============
 
+Release 1.2
+-----------
+
+Release 1.2 rests on one run of ``make signoff SIGNOFF_FLAGS=--record`` (run R13) on
+commit 93712a8 at ``THREADS=8``. The build was made from an empty build folder by a
+clean clone of 93712a8. In that clone's place the sign-off command's lock check did
+not apply, so its first sign-off runs were stopped, and a second clean clone of the
+same commit, in the place where the lock check applies, ran ``make signoff
+SIGNOFF_FLAGS=--record`` on that build. It rebuilt no layout, ran every own check and
+then the sign-off command (1.6d) on the five configurations, two at a time, in 72
+minutes::
+
+    signoff: verdicts
+      SIGNOFF PASS psc_engine: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+      SIGNOFF PASS psc_engine_eco: 29 passed; not applicable: macros, rebuilt, levels, faults, record
+      SIGNOFF PASS psc: 30 passed; not applicable: frozen, rebuilt, faults, record
+      SIGNOFF PASS psc_eco: 31 passed; not applicable: rebuilt, faults, record
+      SIGNOFF PASS psc_metal_eco: 31 passed; not applicable: rebuilt, faults, record
+    signoff: every level built, checked and SIGNOFF PASS
+
+``runs/signoff.csv`` is the record that the run wrote. The top is that of run P6 and
+the metal-only change that of M12, byte for byte in their DEFs
+(``runs/area_recovery.rst``, ``runs/metal_eco.rst``). Both partitions equal those of
+R12 in their DEFs, Liberty views and abstracts, byte for byte; their GDS files differ
+only in the time stamps of their structures. Each configuration was then run again
+with ``--release``, each with an output folder of its own, on the same build::
+
+    SIGNOFF PASS psc_engine: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS psc: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS psc_engine_eco: 30 passed; not applicable: macros, rebuilt, levels, faults
+    SIGNOFF PASS psc_eco: 32 passed; not applicable: rebuilt, faults
+    SIGNOFF PASS psc_metal_eco: 32 passed; not applicable: rebuilt, faults
+
+The ``--release`` runs read the same slack, hold and power figures as the
+``--record`` runs, and bench times of 21.1 to 28.9 s.
+
+Own checks of the same run, all passing::
+
+    spare check: all 2 rules met        (partition: clk, largest distance 86.6 um to a spare flop of its domain)
+    spare check: all 4 rules met        (top: 152 clusters, 1,673 cells, 12,421.9 um2; clk 83.4 um, hclk 51.4 um;
+                                         8 hclk spare flops within 100 um of the AHB block)
+    scan: all 4 chains pass
+    scan: all 21 chains pass
+    reset check: passes, 2296 clk and 1434 hclk samples, 264 requests, no unknown control output
+    latency check: passes, 1536 entries, 8 to 8 cycles from bin read to pixel write, bound 8
+    floorplan check: all 5 targets met
+    floorplan check: all 10 targets met
+    merge rate: 2.000 entries a cycle, at least 2.0, passes
+    flat timing: func  ss_100C_1v60  setup wns   0.601 ...  hold wns   0.233 ...  passes
+    flat timing: func  ff_n40C_1v95  setup wns   3.899 ...  hold wns   0.081 ...  passes
+    flat timing: shift ss_100C_1v60  setup wns   4.672 ...  hold wns   0.283 ...  passes
+    flat timing: shift ff_n40C_1v95  setup wns   4.882 ...  hold wns   0.100 ...  passes
+    sram read hold: ff_n40C_1v95  200 outputs of 7 macros ... worst slack 0.367 ... 0 under the aim of 0.046 ns, passes
+
+After the guard-zone change (``make checks-eco``, ``flat-timing-eco``, ``sram-hold-eco``)::
+
+    scan: all 4 chains pass
+    scan: all 21 chains pass
+    merge rate: 2.000 entries a cycle, at least 2.0, passes
+    decay lag: no pixel decayed in the cycle of its buffer's take or the cycle after, in 3 runs
+    flat timing: func  ss_100C_1v60  setup wns   0.487 ...  hold wns   0.233 ...  passes
+    flat timing: func  ff_n40C_1v95  setup wns   3.905 ...  hold wns   0.081 ...  passes
+    sram read hold: ff_n40C_1v95  200 outputs of 7 macros ... worst slack 0.367 ... passes
+
+After the metal-only change (``make checks-metal``, ``flat-timing-metal``, ``sram-hold-metal``)::
+
+    scan: all 21 chains pass
+    reset check: passes, 2296 clk and 1434 hclk samples, 264 requests, no unknown control output
+    latency check: passes, 1536 entries, 8 to 8 cycles from bin read to pixel write, bound 8
+    merge rate: 2.000 entries a cycle, at least 2.0, passes
+    flat timing: func  ss_100C_1v60  setup wns   0.487 ...  hold wns   0.234 ...  passes
+    flat timing: func  ff_n40C_1v95  setup wns   3.905 ...  hold wns   0.081 ...  passes
+    sram read hold: ff_n40C_1v95  200 outputs of 7 macros ... worst slack 0.367 ... passes
+
+The SRAM read hold figures rest on the SRAMs' typical-only views and are estimates.
+The metal-only stage's own extraction read its worst pin at 0.499 ns at the slow
+corner, on the net of ``_29181_/Y``; sign-off's electrical check passed 19 of 19, with
+its worst slew at ss on an SRAM address pin (0.4006 ns).
+
+Worst paths in sign-off, ``func`` mode, from each configuration's ``setup.rpt`` at
+ss_100C_1v60 and ``hold.rpt`` at ff_n40C_1v95::
+
+    psc_engine      setup +0.152 ns  pix_dout1[20] (input) -> pix_rdata[20]$_DFF_P_
+    psc_engine      hold  +0.090 ns  entry_data[19] (input) -> entry[19]$_DFF_P_
+    psc_engine_eco  setup +0.162 ns  pix_dout1[20] (input) -> pix_rdata[20]$_DFF_P_
+    psc_engine_eco  hold  +0.052 ns  desc_mask[1] (input) -> take_mask[1]$_DFF_P_
+    psc             setup +0.575 ns  fb_req_ready (input) -> u_fb_arbiter.skid_wdata[8]$_DFFE_PP_
+    psc             hold  +0.098 ns  hresetn (input, hclk) -> u_ahb_regs.alarm_level[3]$_DFFE_PP0P_ (removal)
+    psc_eco         setup +0.575 ns  (as psc)
+    psc_eco         hold  +0.098 ns  (as psc)
+    psc_metal_eco   setup +0.575 ns  (as psc)
+    psc_metal_eco   hold  +0.100 ns  hresetn (input, hclk) -> u_ahb_regs.alarm_level[3]$_DFFE_PP0P_ (removal)
+
+The metal-only change in sign-off (``psc_metal_eco``, ``[frozen]`` from ``psc_eco``'s
+routed DEF)::
+
+    PASS  frozen       5 of 5 items passed      ports, pins, outline, placement, base_layers: 0 changes
+    cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=49
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  bench        16 of 16 items passed
+
+It takes 27 spare cells of four clusters (``c108``, ``c109``, ``c121``, ``c122``), gives
+48 nets other pins (23 of them new, from ``make pictures``), and has wires on ``li1``
+and met1 to met4 and the contacts and vias between them (``mcon``, ``via`` to
+``via3``) where it differs from ``psc_eco``, so those are the masks that it alters.
+
+Top figures against R12 (sign-off, ``psc``): function cells 56,207 against 66,715,
+cell area 564,239 against 644,541 um2, wire 4.17 against 5.09 m, power 107.64 against
+113.45 mW (estimate, partitions counted at 2.486 mW each), clock power 15.05 against
+20.02 mW, clock-pin slew 118.1 against 77.7 ps at tt, port skew 0.111 against 0.188
+ns at ss. With the guard-zone change the power reads 108.54 mW, with the metal-only
+change 108.54 mW.
+
+Sign-off's bench time (its figure ``rtl_simulation_s``) read 23.4 s (``psc_engine``),
+20.9 s (``psc``), 22.4 s (``psc_engine_eco``), 19.3 s (``psc_eco``) and 21.6 s
+(``psc_metal_eco``) in the ``--record`` runs, inside its 40 s budget. The tops' DRC took
+32 to 33 minutes.
+
+``make handoff`` on the same build passed 32 of 32 checks for each of the five view
+sets, in 2 minutes. @CI@
+
 Release 1.1
 -----------
 

@@ -383,3 +383,53 @@ cell area after repair.
      - 0 (sign-off)
      - 644,541 (sign-off)
      - :doc:`release`
+   * - P1 to P6
+     - psc
+     - 388cbce (P1), 6b26b54 (P2 to P5), e327227 (P6)
+     - area and power recovery of the top, same RTL and partitions: hold margin by
+       class, density 0.65, the placer's later repair pass, clock slew 0.18 ns;
+       routed with the ECO stage
+     - +0.36 to +0.78 (own extraction at ss); sign-off +0.575 (P6)
+     - 0
+     - sign-off +0.076 to +0.125 (P3 to P6); +0.098 (P6)
+     - 47 (P1) to 1,900 (P2) tracks at placement; 489 (P6)
+     - 0 (router)
+     - 564,239 (P6), from 623,891 (P1)
+     - :doc:`area_recovery`
+   * - A2 to A12
+     - psc
+     - not committed
+     - trials of the area recovery, each against one row of the cause table
+     - not recorded
+     - not recorded
+     - not recorded
+     - 1,301 to 1,635 tracks where measured
+     - 0 (router), A5 and A12 stopped in the ECO stage
+     - not recorded
+     - :doc:`area_recovery`
+   * - M8 to M12
+     - psc_metal_eco
+     - f943a39, 45ccea6 (M11), 93712a8 (M12)
+     - the metal-only patch written again for the top of P5 (M8 to M11) and run on
+       that of P6 (M12); own extraction at ss
+     - sign-off +0.534 (M11)
+     - 0
+     - sign-off +0.125 (M11)
+     - as P5 and P6
+     - 0 (router)
+     - as the top
+     - :doc:`metal_eco`
+
+   * - R13
+     - all five
+     - 93712a8
+     - release 1.2: ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone's build,
+       all five SIGNOFF PASS; then ``--release`` on each
+     - top +0.575, partition +0.152 (+0.162 after the late change) (sign-off)
+     - 0
+     - top +0.098 (+0.100 after the metal-only change), partition +0.090 (+0.052)
+       (sign-off)
+     - 489 tracks at placement
+     - 0 (sign-off)
+     - 564,239 (sign-off)
+     - :doc:`release`, :doc:`area_recovery`

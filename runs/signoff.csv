@@ -4,37 +4,37 @@ psc,bench_decay128_pixel,0
 psc,bench_density_samples_per_cycle,0.543
 psc,bench_entry_percent,6.36
 psc,bench_samples_per_cycle,2
-psc,cell_area_um2,644541
+psc,cell_area_um2,564239
 psc,core_area_um2,9.54205e+06
 psc,die_area_um2,9.68e+06
 psc,excepted_endpoints,198
 psc,exceptions,11
-psc,hold_slack_ns,0.186829
+psc,hold_slack_ns,0.098276
 psc,max_delays_ns,17.5
 psc,period_ns,12.5
-psc,power_mw,113.45
-psc,setup_slack_ns,0.745644
+psc,power_mw,107.639
+psc,setup_slack_ns,0.574927
 psc,synth_cells,34013
-psc,timed_endpoints,36639
-psc,wire_length_um,5.0879e+06
+psc,timed_endpoints,36420
+psc,wire_length_um,4.17137e+06
 psc_eco,bench_cycles,68555
 psc_eco,bench_decay128_pixel,200
 psc_eco,bench_density_samples_per_cycle,0.543
 psc_eco,bench_entry_percent,6.36
 psc_eco,bench_samples_per_cycle,2
-psc_eco,cell_area_um2,644541
+psc_eco,cell_area_um2,564239
 psc_eco,core_area_um2,9.54205e+06
 psc_eco,die_area_um2,9.68e+06
 psc_eco,excepted_endpoints,198
 psc_eco,exceptions,11
-psc_eco,hold_slack_ns,0.186829
+psc_eco,hold_slack_ns,0.098276
 psc_eco,max_delays_ns,17.5
 psc_eco,period_ns,12.5
-psc_eco,power_mw,114.353
-psc_eco,setup_slack_ns,0.745644
+psc_eco,power_mw,108.541
+psc_eco,setup_slack_ns,0.574927
 psc_eco,synth_cells,34013
-psc_eco,timed_endpoints,36703
-psc_eco,wire_length_um,5.0879e+06
+psc_eco,timed_endpoints,36484
+psc_eco,wire_length_um,4.17137e+06
 psc_engine,bench_cycles,68555
 psc_engine,bench_decay128_pixel,0
 psc_engine,bench_density_samples_per_cycle,0.543
@@ -74,16 +74,16 @@ psc_metal_eco,bench_decay128_pixel,200
 psc_metal_eco,bench_density_samples_per_cycle,0.543
 psc_metal_eco,bench_entry_percent,6.36
 psc_metal_eco,bench_samples_per_cycle,2
-psc_metal_eco,cell_area_um2,644541
+psc_metal_eco,cell_area_um2,564239
 psc_metal_eco,core_area_um2,9.54205e+06
 psc_metal_eco,die_area_um2,9.68e+06
 psc_metal_eco,excepted_endpoints,198
 psc_metal_eco,exceptions,11
-psc_metal_eco,hold_slack_ns,0.175783
+psc_metal_eco,hold_slack_ns,0.100013
 psc_metal_eco,max_delays_ns,17.5
 psc_metal_eco,period_ns,12.5
-psc_metal_eco,power_mw,114.354
-psc_metal_eco,setup_slack_ns,0.745644
+psc_metal_eco,power_mw,108.542
+psc_metal_eco,setup_slack_ns,0.574927
 psc_metal_eco,synth_cells,34078
-psc_metal_eco,timed_endpoints,36711
-psc_metal_eco,wire_length_um,5.08939e+06
+psc_metal_eco,timed_endpoints,36492
+psc_metal_eco,wire_length_um,4.17269e+06
