@@ -51,6 +51,10 @@ buffers. The clock tree is half of the top's own power: 2,099 buffers of the
 ``buf`` family, 24 levels deep, over 220 mm of wire, because the registers were
 spread over the whole arm and its leaves were held to 0.12 ns of slew at ss.
 
+``runs/psc_roles_r12.png`` was drawn by ``make roles`` on the rebuild of R12's
+settings (its routed DEF equal to R12's), and ``runs/psc_roles.png`` by ``make
+pictures-runs`` on the build of R13, whose top is that of P6.
+
 .. image:: psc_roles_r12.png
    :width: 600
    :alt: R12's top with its cells coloured by role
