@@ -121,7 +121,8 @@ Sign-off's bench time (its figure ``rtl_simulation_s``) read 23.4 s (``psc_engin
 32 to 33 minutes.
 
 ``make handoff`` on the same build passed 32 of 32 checks for each of the five view
-sets, in 2 minutes. @CI@
+sets, in 2 minutes. CI passed in a fresh clone of 61a1986 with an empty ``HOME`` (10
+passed, 0 failed, 476 s).
 
 Release 1.1
 -----------
