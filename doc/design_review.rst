@@ -704,7 +704,8 @@ Where the fix is a flow change, it is in build SP3 and later.
      - ``spare-check-cases``: a ``clk`` register 2.7 um from an ``hclk``-only
        cluster fails at 221.8 um. On R12's layouts the top's worst ``clk``
        register is 100.8 um from a ``clk`` spare flop, so ``spare-check-top``
-       fails and the layout stays open.
+       fails there. Release 1.2 puts each top cluster's flops at its centre, and
+       on R13's layouts the check passes (83.4 um on ``clk``, 51.4 um on ``hclk``).
    * - 11
      - The partition's grid has five columns, not four: 404 um at 100 um leaves a
        4 um strip, where 20 small cells could earn a cluster of their own.
