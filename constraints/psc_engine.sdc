@@ -101,6 +101,7 @@ set_input_delay {*}$outside -clock_fall -min 0.30 $pixel_inputs
 
 # The SRAM's output changes again shortly after its own rising edge, and the
 # top's tree may clock the SRAM up to 0.7 ns before this partition's registers.
-# Hold is therefore also checked against a change at that earlier rising edge,
-# which costs nothing at setup, where the read has about 4 ns to spare.
+# Hold is therefore also checked against a change at that earlier rising edge.
+# The window is not free at setup: the hold delay that repair adds inside took
+# the read's setup slack at ss from +1.654 to +0.238 ns, about 1.4 ns (run E4).
 set_input_delay {*}$outside -min -0.70 -add_delay $pixel_inputs
