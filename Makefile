@@ -47,10 +47,21 @@ endef
 
 FORCE:
 
+# LEVEL SETTINGS
+# Constraints and settings of both levels. The 90 MHz grade runs the same
+# rules with its own files and build folders (grade.mk).
+ENGINE_SDC := constraints/psc_engine.sdc
+TOP_SDC := constraints/psc.sdc
+ENGINE_CONFIG := flow/engine/config
+TOP_CONFIG := flow/top/config
+ENGINE_SETTINGS := $(ENGINE_CONFIG)
+TOP_SETTINGS := $(TOP_CONFIG)
+
 # RTL
 WRAPPERS := rtl/psc_clock_gate.sv rtl/psc_sync.sv rtl/psc_reset_sync.sv
 ENGINE_RTL := $(sort $(wildcard rtl/psc_engine*.sv))
 TOP_RTL := $(filter-out $(ENGINE_RTL) $(WRAPPERS),$(sort $(wildcard rtl/psc*.sv)))
+ENGINE_PORTS_RTL := rtl/psc_engine.sv
 
 # SYNTHESIS
 # count_cells: standard cells of a netlist, fill, taps and decaps left out,
@@ -63,7 +74,7 @@ count_cells = awk '$$1 ~ /^sky130_fd_sc_hd__/ && $$1 !~ /__(fill|tap|decap)/ && 
 ENGINE := $(BUILD)/psc_engine
 TOP := $(BUILD)/psc
 
-$(STAMPS)/synth-engine: $(ENGINE_RTL) $(WRAPPERS) constraints/psc_engine.sdc tools/synth.tcl tools/tools.mk $(SRAM_LIBS) FORCE
+$(STAMPS)/synth-engine: $(ENGINE_RTL) $(WRAPPERS) $(ENGINE_SDC) tools/synth.tcl tools/tools.mk $(SRAM_LIBS) FORCE
 	$(stamp)
 
 # A stamp takes FLOW_ENV from the target that asks for it; the synthesis
@@ -73,17 +84,17 @@ $(STAMPS)/synth-engine $(STAMPS)/synth-top $(STAMPS)/engine-gds $(STAMPS)/top-gd
 
 $(ENGINE)/synth.v: $(STAMPS)/synth-engine
 	@test -n '$(ENGINE_RTL)' || { echo 'no rtl/psc_engine*.sv yet'; exit 1; }
-	$(call synthesize,psc_engine,$(ENGINE_RTL) $(WRAPPERS),,constraints/psc_engine.sdc,$@,$(ENGINE)/reports)
+	$(call synthesize,psc_engine,$(ENGINE_RTL) $(WRAPPERS),,$(ENGINE_SDC),$@,$(ENGINE)/reports)
 	@$(call count_cells,$@) > $(ENGINE)/reports/synth_count.txt
 	@cat $(ENGINE)/reports/synth_count.txt
 
 # The top reads the partition's RTL for its ports alone.
-$(STAMPS)/synth-top: $(TOP_RTL) $(WRAPPERS) rtl/psc_engine.sv constraints/psc.sdc tools/synth.tcl tools/tools.mk $(SRAM_LIBS) FORCE
+$(STAMPS)/synth-top: $(TOP_RTL) $(WRAPPERS) $(ENGINE_PORTS_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk $(SRAM_LIBS) FORCE
 	$(stamp)
 
 $(TOP)/synth.v: $(STAMPS)/synth-top
 	@test -f rtl/psc.sv || { echo 'no rtl/psc.sv yet'; exit 1; }
-	$(call synthesize,psc,$(TOP_RTL) $(WRAPPERS) rtl/psc_engine.sv,psc_engine,constraints/psc.sdc,$@,$(TOP)/reports)
+	$(call synthesize,psc,$(TOP_RTL) $(WRAPPERS) $(ENGINE_PORTS_RTL),psc_engine,$(TOP_SDC),$@,$(TOP)/reports)
 	@$(call count_cells,$@) > $(TOP)/reports/synth_count.txt
 	@cat $(TOP)/reports/synth_count.txt
 
@@ -97,7 +108,7 @@ LAYOUT_DONT_USE := sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* \
   sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__dlr* \
   sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlclkp*
 
-ENGINE_ENV = DESIGN=psc_engine CONFIG=flow/engine/config SDC=constraints/psc_engine.sdc \
+ENGINE_ENV = DESIGN=psc_engine CONFIG=$(ENGINE_CONFIG) SDC=$(ENGINE_SDC) \
   PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
   DONT_USE='$(LAYOUT_DONT_USE)'
 
@@ -106,7 +117,7 @@ PIXEL_SRAM_LEF := $(SRAM_DIR)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
 $(ENGINE)/1_floorplan.odb: FLOW_ENV = $(ENGINE_ENV) LIBS='$(LIB_SLOW) $(SRAM_LIBS)' PIXEL_SRAM_LEF=$(PIXEL_SRAM_LEF) \
   NETLIST=$(ENGINE)/synth.v DB_OUT=$(ENGINE)/1_floorplan.odb DEF_OUT=$(ENGINE)/1_floorplan.def
-$(STAMPS)/engine-1_floorplan: $(ENGINE)/synth.v $(PIXEL_SRAM_LEF) flow/engine/1_floorplan.tcl flow/common/open.tcl $(LAYOUT_HOOKS) flow/common/save.tcl flow/engine/config FORCE
+$(STAMPS)/engine-1_floorplan: $(ENGINE)/synth.v $(PIXEL_SRAM_LEF) flow/engine/1_floorplan.tcl flow/common/open.tcl $(LAYOUT_HOOKS) flow/common/save.tcl $(ENGINE_SETTINGS) FORCE
 	$(stamp)
 
 # Stages from the clock tree on load the fast corner too, and those behind
@@ -117,7 +128,7 @@ ENGINE_TREE = $(ENGINE_TWO_CORNERS) CLOCK_TREE_BUILT=1
 define engine_stage
 $(ENGINE)/$(1).odb: FLOW_ENV = $$(ENGINE_ENV) LIBS='$$(LIB_SLOW) $$(SRAM_LIBS)' $(3) \
   DB_IN=$(ENGINE)/$(2).odb DB_OUT=$(ENGINE)/$(1).odb DEF_OUT=$(ENGINE)/$(1).def REPORT_DIR=$(ENGINE)/reports
-$(STAMPS)/engine-$(1): $(ENGINE)/$(2).odb flow/engine/$(1).tcl flow/common/open.tcl $(LAYOUT_HOOKS) flow/common/save.tcl flow/common/scan.tcl flow/common/spares.tcl flow/engine/config constraints/psc_engine.sdc FORCE
+$(STAMPS)/engine-$(1): $(ENGINE)/$(2).odb flow/engine/$(1).tcl flow/common/open.tcl $(LAYOUT_HOOKS) flow/common/save.tcl flow/common/scan.tcl flow/common/spares.tcl $(ENGINE_SETTINGS) $(ENGINE_SDC) FORCE
 	$$(stamp)
 endef
 $(eval $(call engine_stage,2_power,1_floorplan))
@@ -154,7 +165,7 @@ $(ENGINE)/final.gds: $(STAMPS)/engine-gds
 # REPORTS
 # Setup at the slow corner and hold at the fast one, each in its own session.
 ENGINE_PLACED := $(ENGINE)/6_place_detail.odb
-ENGINE_READS := $(ENGINE_PLACED) flow/common/open.tcl $(LAYOUT_HOOKS) flow/engine/config constraints/psc_engine.sdc
+ENGINE_READS := $(ENGINE_PLACED) flow/common/open.tcl $(LAYOUT_HOOKS) $(ENGINE_SETTINGS) $(ENGINE_SDC)
 ENGINE_REPORTS := $(ENGINE)/reports/placed_ss.txt $(ENGINE)/reports/placed_ff.txt \
   $(ENGINE)/reports/congestion.txt $(ENGINE)/reports/placed.png \
   $(ENGINE)/reports/routed_ss.txt $(ENGINE)/reports/routed_tt.txt $(ENGINE)/reports/routed_ff.txt
@@ -167,7 +178,7 @@ $(ENGINE)/reports/placed_%.txt: $(STAMPS)/engine-report-%
 	$(call run_layout,flow/engine/report.tcl,$(ENGINE)/logs/report_$*.log)
 
 # The routed partition at each corner, with the kit's RC rules of that side.
-ENGINE_ROUTED_READS := $(ENGINE)/final.odb flow/common/open.tcl $(LAYOUT_HOOKS) flow/engine/config constraints/psc_engine.sdc
+ENGINE_ROUTED_READS := $(ENGINE)/final.odb flow/common/open.tcl $(LAYOUT_HOOKS) $(ENGINE_SETTINGS) $(ENGINE_SDC)
 RC_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
 $(STAMPS)/engine-routed-%: $(ENGINE_ROUTED_READS) flow/engine/report.tcl FORCE
 	$(stamp)
@@ -212,7 +223,7 @@ $(ENGINE)/views/psc_engine_ff_n40C_1v95.lib: VIEW_RC = min
 $(ENGINE)/views/psc_engine_%.lib: FLOW_ENV = $(ENGINE_ENV) LIBS='$(VIEW_LIB)' SDC_NO_DRIVERS=1 CLOCK_TREE_BUILT=1 \
   RC_RULES=$(RC_RULES_DIR)/rules.openrcx.sky130A.$(VIEW_RC).calibre \
   CORNER=$(patsubst $(ENGINE)/views/psc_engine_%.lib,%,$@) DB_IN=$(ENGINE_FINAL) VIEW=$@
-$(STAMPS)/engine-view-%: $(ENGINE_FINAL) flow/common/open.tcl $(LAYOUT_HOOKS) flow/engine/config constraints/psc_engine.sdc flow/engine/views.tcl FORCE
+$(STAMPS)/engine-view-%: $(ENGINE_FINAL) flow/common/open.tcl $(LAYOUT_HOOKS) $(ENGINE_SETTINGS) $(ENGINE_SDC) flow/engine/views.tcl FORCE
 	$(stamp)
 $(ENGINE)/views/%: $(STAMPS)/engine-view-%
 	@mkdir -p $(@D)
@@ -237,10 +248,10 @@ ENGINE_LEF := $(ENGINE)/views/psc_engine.lef
 TOP_LIBS_SLOW := $(LIB_SLOW) $(SRAM_LIBS) $(ENGINE)/views/psc_engine_ss_100C_1v60.lib
 TOP_LIBS_FAST := $(LIB_FAST) $(SRAM_LIBS) $(ENGINE)/views/psc_engine_ff_n40C_1v95.lib
 
-TOP_ENV = DESIGN=psc CONFIG=flow/top/config SDC=constraints/psc.sdc \
+TOP_ENV = DESIGN=psc CONFIG=$(TOP_CONFIG) SDC=$(TOP_SDC) \
   PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
   MACRO_LEFS='$(SRAM_LEFS) $(ENGINE_LEF)' DONT_USE='$(LAYOUT_DONT_USE)'
-TOP_COMMON := flow/common/open.tcl $(LAYOUT_HOOKS) flow/common/save.tcl flow/top/config constraints/psc.sdc
+TOP_COMMON := flow/common/open.tcl $(LAYOUT_HOOKS) flow/common/save.tcl $(TOP_SETTINGS) $(TOP_SDC)
 
 $(TOP)/1_floorplan.odb: FLOW_ENV = $(TOP_ENV) LIBS='$(TOP_LIBS_SLOW)' \
   NETLIST=$(TOP)/synth.v DB_OUT=$(TOP)/1_floorplan.odb DEF_OUT=$(TOP)/1_floorplan.def
@@ -303,7 +314,7 @@ $(TOP)/final.gds: $(STAMPS)/top-gds
 # The congestion check counts every edge over the share of tracks left to
 # global routing, also those that the router still finds free tracks on.
 TOP_PLACED := $(TOP)/6_place_detail.odb
-TOP_READS := $(TOP_PLACED) flow/common/open.tcl $(LAYOUT_HOOKS) flow/top/config constraints/psc.sdc
+TOP_READS := $(TOP_PLACED) flow/common/open.tcl $(LAYOUT_HOOKS) $(TOP_SETTINGS) $(TOP_SDC)
 TOP_REPORTS := $(TOP)/reports/placed_ss.txt $(TOP)/reports/placed_ff.txt \
   $(TOP)/reports/congestion.txt $(TOP)/reports/placed.png
 

@@ -136,10 +136,10 @@ latency-check-fault:
 
 # FLOORPLAN AND SCAN TARGETS
 # One session a level on the placed database, or on a DEF for the fault runs.
-ENGINE_FLOORPLAN_ENV = LEVEL=engine CONFIG=flow/engine/config SDC=constraints/psc_engine.sdc \
+ENGINE_FLOORPLAN_ENV = LEVEL=engine CONFIG=$(ENGINE_CONFIG) SDC=$(ENGINE_SDC) \
   LIBS='$(LIB_SLOW) $(SRAM_LIBS)' SYNTH_NETLIST=$(ENGINE)/synth.v \
   TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF)
-TOP_FLOORPLAN_ENV = LEVEL=top CONFIG=flow/top/config SDC=constraints/psc.sdc LIBS='$(TOP_LIBS_SLOW)' \
+TOP_FLOORPLAN_ENV = LEVEL=top CONFIG=$(TOP_CONFIG) SDC=$(TOP_SDC) LIBS='$(TOP_LIBS_SLOW)' \
   TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS='$(SRAM_LEFS) $(ENGINE_LEF)'
 
 # floorplan_run: environment, report, log

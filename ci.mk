@@ -7,9 +7,9 @@ ENGINE_CI_DB := $(ENGINE)/4_place_global.odb
 # Constraints read strictly in functional mode, every endpoint timed, legal
 # macros and every supply pin on the grid's nets.
 ENGINE_CI_CHECK := $(ENGINE)/reports/placed_check
-$(ENGINE_CI_CHECK).pass: FLOW_ENV = SIGNOFF_MODE=func CONFIG=flow/engine/config SDC=constraints/psc_engine.sdc \
+$(ENGINE_CI_CHECK).pass: FLOW_ENV = SIGNOFF_MODE=func CONFIG=$(ENGINE_CONFIG) SDC=$(ENGINE_SDC) \
   PLATFORM_DIR=$(PLATFORM_DIR) LIBS='$(LIB_SLOW) $(SRAM_LIBS)' DB_IN=$(ENGINE_CI_DB) REPORT=$(ENGINE_CI_CHECK).txt
-$(STAMPS)/engine-placed-check: $(ENGINE_CI_DB) scripts/placed_check.tcl flow/engine/config constraints/psc_engine.sdc FORCE
+$(STAMPS)/engine-placed-check: $(ENGINE_CI_DB) scripts/placed_check.tcl $(ENGINE_SETTINGS) $(ENGINE_SDC) FORCE
 	$(stamp)
 $(ENGINE_CI_CHECK).pass: $(STAMPS)/engine-placed-check
 	@mkdir -p $(@D)

@@ -54,11 +54,11 @@ endef
 # flat_session: mode, corner
 define flat_session
 $(STAMPS)/flat-$(1)-$(2): scripts/flat_timing.tcl scripts/sram_hold.tcl $(FLAT)/parasitics/psc_engine_$(2).spef \
-  $(FLAT)/parasitics/psc_$(2).spef $(SRAM_LIBS) constraints/psc.sdc FORCE
+  $(FLAT)/parasitics/psc_$(2).spef $(SRAM_LIBS) $(TOP_SDC) FORCE
 	$$(call check_stamp,$(ENGINE)/final.v $(TOP)/final.v $(call flat_lib,$(2)))
 
 $(FLAT)/$(1)_$(2)/summary.txt: $(STAMPS)/flat-$(1)-$(2)
-	$$(call flat_run,$(1),$(2),$(FLAT)/$(1)_$(2),$(TOP)/final.v,constraints/psc.sdc)
+	$$(call flat_run,$(1),$(2),$(FLAT)/$(1)_$(2),$(TOP)/final.v,$(TOP_SDC))
 endef
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_session,$(mode),$(corner)))))
 
