@@ -425,3 +425,5 @@ include metal.mk
 include spares.mk
 include handoff.mk
 include pictures.mk
+include grade_src.mk
+include grade.mk

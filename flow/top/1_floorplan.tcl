@@ -261,6 +261,38 @@ if {[llength $unplaced]} {
     error "floorplan: ports without a pin: $unplaced"
 }
 
+# PORT CLUSTERS
+# Registers that a port's ready or valid input enables are held at that
+# port's pins through global placement, in a box as wide as the pin row.
+if {[info exists port_clusters]} {
+    foreach cluster $port_clusters {
+        lassign $cluster name patterns ports depth
+        set xs {}
+        foreach port [get_ports $ports] {
+            foreach pin [[$block findBTerm [get_full_name $port]] getBPins] {
+                foreach shape [$pin getBoxes] {
+                    lappend xs [$shape xMin] [$shape xMax]
+                }
+            }
+        }
+        set xs [lsort -integer $xs]
+        set box [list [lindex $xs 0] [expr {round(($m + $halo) * $dbu)}] [lindex $xs end] [expr {round(($m + $depth) * $dbu)}]]
+        set region [odb::dbRegion_create $block $name]
+        $region setRegionType INCLUSIVE
+        odb::dbBox_create $region {*}$box
+        set group [odb::dbGroup_create $region $name]
+        foreach inst [$block getInsts] {
+            foreach pattern $patterns {
+                if {[string match $pattern [$inst getName]]} {
+                    $group addInst $inst
+                    break
+                }
+            }
+        }
+        puts "floorplan: region $name holds [llength [$group getInsts]] cells"
+    }
+}
+
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_cell -halo_width_x $halo -halo_width_y $halo
 

@@ -110,6 +110,12 @@ stitch_chains $fabric_flops $fabric_chains $scan_input $scan_output $scan_output
 global_placement -timing_driven -incremental -keep_resize_below_overflow 0.2 -density $place_density {*}[layout_placement_options $place_seed]
 odb::dbGroup_destroy $group
 odb::dbRegion_destroy $region
+if {[info exists port_clusters]} {
+    foreach cluster $port_clusters {
+        odb::dbGroup_destroy [$block findGroup [lindex $cluster 0]]
+        odb::dbRegion_destroy [$block findRegion [lindex $cluster 0]]
+    }
+}
 
 # SPARE CELLS
 # Clusters on a grid over the logic where the timing-driven placement left
