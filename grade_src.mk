@@ -1,0 +1,96 @@
+# 90 MHZ GRADE SOURCES
+# The grade's function is release 1.2's as shipped, the copy under
+# build/metal/src, with the grade's own RTL patch applied to a copy of that
+# copy under build/grade/src. Every check of the grade reads this copy.
+GRADE_DIR := $(BUILD)/grade
+GRADE_SRC := $(GRADE_DIR)/src
+GRADE_STAMPS := $(GRADE_DIR)/stamps
+GRADE_PATCHES := grade/rtl.patch
+GRADE_PERIOD_NS := 11.111
+
+# PATCHED SOURCES
+$(GRADE_STAMPS)/src: FLOW_ENV =
+$(GRADE_STAMPS)/src: $(ECO_SOURCES) $(ECO_PATCHES) $(METAL_PATCHES) $(GRADE_PATCHES) FORCE
+	$(stamp)
+
+$(GRADE_SRC)/patched: $(GRADE_STAMPS)/src $(METAL_SRC)/patched
+	@rm -rf $(GRADE_SRC)
+	@mkdir -p $(GRADE_SRC)
+	cp -r $(METAL_SRC)/rtl $(METAL_SRC)/tb $(METAL_SRC)/tests $(GRADE_SRC)/
+	@for patch in $(GRADE_PATCHES); do \
+	  echo "applying $$patch"; patch -p1 --no-backup-if-mismatch -d $(GRADE_SRC) < $$patch || exit 1; done
+	@! find $(GRADE_SRC) -name '*.rej' | grep .
+	@printf '%s\n' $(ECO_PATCHES) $(METAL_PATCHES) $(GRADE_PATCHES) > $@
+
+grade-src: $(GRADE_SRC)/patched
+
+# The names are taken without their folder, so that they stay the same in a
+# make that overrides ENGINE_RTL, TOP_RTL and WRAPPERS with the grade's copies.
+GRADE_ENGINE_RTL := $(addprefix $(GRADE_SRC)/rtl/,$(notdir $(ENGINE_RTL)))
+GRADE_TOP_RTL := $(addprefix $(GRADE_SRC)/rtl/,$(notdir $(TOP_RTL)))
+GRADE_WRAPPERS := $(addprefix $(GRADE_SRC)/rtl/,$(notdir $(WRAPPERS)))
+GRADE_ENGINE_PORTS_RTL := $(GRADE_SRC)/rtl/$(notdir $(ENGINE_PORTS_RTL))
+$(sort $(GRADE_ENGINE_RTL) $(GRADE_TOP_RTL) $(GRADE_WRAPPERS) $(GRADE_ENGINE_PORTS_RTL)): $(GRADE_SRC)/patched ;
+
+# BENCH
+# The patched bench of psc_metal_eco, built from the grade's copy with the
+# options of metal_src.mk. Every run takes the grade's clock period, since
+# some runs bound times in clk periods, and its log must show that period.
+GRADE_BENCH := $(GRADE_DIR)/bench
+GRADE_RUNS := $(METAL_LOCKED_RUNS) $(METAL_BIT_RUNS)
+
+# grade_run: bench, run name, log folder
+grade_run = $(call metal_run,$(1) +period_ns=$(GRADE_PERIOD_NS),$(2),$(3))
+
+# grade_period: log folder, run names. One shell command, which fails on the
+# first log without the grade's period.
+grade_period = for run in $(2); do grep -q '^run .*, clk period $(GRADE_PERIOD_NS) ns$$' $(1)/$$run.log \
+  || { echo "$$run: no run at clk period $(GRADE_PERIOD_NS) ns in $(1)/$$run.log"; exit 1; }; done; \
+  echo "bench: every run at clk period $(GRADE_PERIOD_NS) ns"
+
+$(GRADE_STAMPS)/bench: FLOW_ENV = $(METAL_BENCH_OPTIONS) $(METAL_BENCH_VERSION)
+$(GRADE_STAMPS)/bench: $(GRADE_SRC)/patched $(filter rtl/% tb/%,$(ECO_SOURCES)) $(ECO_PATCHES) $(METAL_PATCHES) \
+  $(GRADE_PATCHES) FORCE
+	$(stamp)
+
+$(GRADE_BENCH)/obj/Vpsc_tb: $(GRADE_STAMPS)/bench
+	$(call metal_bench_build,$(GRADE_SRC),$(GRADE_BENCH)/obj)
+
+GRADE_RUN_LOGS := $(foreach run,$(GRADE_RUNS),$(GRADE_BENCH)/runs/$(run).log)
+$(GRADE_RUN_LOGS): $(GRADE_BENCH)/runs/%.log: $(GRADE_BENCH)/obj/Vpsc_tb FORCE
+	@$(call grade_run,$<,$*,$(@D))
+
+grade-bench: $(GRADE_RUN_LOGS)
+	$(call metal_summary,$(GRADE_BENCH)/runs,$(GRADE_RUNS))
+	@$(call grade_period,$(GRADE_BENCH)/runs,$(GRADE_RUNS))
+
+# PLANTED FAULTS
+# A run at release 1.2's period must fail the period check.
+GRADE_PERIOD_FAULT := $(GRADE_DIR)/faults/period
+
+grade-bench-fault-period: $(GRADE_BENCH)/obj/Vpsc_tb
+	@rm -rf $(GRADE_PERIOD_FAULT)
+	@$(call metal_run,$<,registers,$(GRADE_PERIOD_FAULT))
+	@if ( $(call grade_period,$(GRADE_PERIOD_FAULT),registers) ); then \
+	  echo "$@: the period check passed a run at 12.5 ns"; exit 1; fi
+	@echo "$@: the check failed on the planted fault, as it must"
+
+# The skid takes a beat only along with the port register, when it is not
+# used, and so sends a stale beat whenever the memory holds the port. The
+# loadstall run, whose memory takes 60 % of requests, must fail on it.
+GRADE_SKID_FAULT := $(GRADE_DIR)/faults/skid_stale
+
+grade-bench-fault-skid: $(GRADE_SRC)/patched
+	@rm -rf $(GRADE_SKID_FAULT)
+	@mkdir -p $(GRADE_SKID_FAULT)
+	cp -r $(GRADE_SRC)/rtl $(GRADE_SRC)/tb $(GRADE_SKID_FAULT)/
+	sed -i 's/^    if (granted) begin$$/    if (out_load \& granted) begin/' $(GRADE_SKID_FAULT)/rtl/psc_fb_arbiter.sv
+	@grep -q '^    if (out_load & granted) begin$$' $(GRADE_SKID_FAULT)/rtl/psc_fb_arbiter.sv \
+	  || { echo "$@: the fault was not planted"; exit 1; }
+	$(call metal_bench_build,$(GRADE_SKID_FAULT),$(GRADE_SKID_FAULT)/obj)
+	@$(call grade_run,$(GRADE_SKID_FAULT)/obj/Vpsc_tb,loadstall,$(GRADE_SKID_FAULT)/runs)
+	$(call refuted,$(GRADE_SKID_FAULT)/runs/loadstall.log,load response with no load outstanding)
+
+grade-bench-fault: grade-bench-fault-period grade-bench-fault-skid
+
+.PHONY: grade-src grade-bench grade-bench-fault grade-bench-fault-period grade-bench-fault-skid
