@@ -94,3 +94,34 @@ grade-bench-fault-skid: $(GRADE_SRC)/patched
 grade-bench-fault: grade-bench-fault-period grade-bench-fault-skid
 
 .PHONY: grade-src grade-bench grade-bench-fault grade-bench-fault-period grade-bench-fault-skid
+
+# LOAD RATE
+# A 128-beat load of one engine through the arbiter, with the memory model
+# at read latencies up to and past the stated bound. Up to the bound the load
+# must take its full-rate time exactly, and past it longer. The planted
+# fault gives the engine 12 read credits, which lowers the bound to 14 cycles.
+GRADE_LOAD_RATE := $(GRADE_DIR)/load_rate
+
+# load_rate_run: RTL folder, log folder
+define load_rate_run
+	@mkdir -p $(2)
+	$(call check_sim,load_rate_tb,$(addprefix $(1)/,$(notdir $(ENGINE_RTL) $(WRAPPERS)) psc_fb_arbiter.sv psc_sram_512x32.sv) \
+	  $(SRAM_SIM) $(addprefix $(GRADE_SRC)/,$(CLOCK_GATE_SIM) tb/psc_tb_pkg.sv tb/psc_tb_memory.sv) tests/load_rate_tb.sv \
+	  +period_ns=$(GRADE_PERIOD_NS),,) > $(2)/sim.log 2>&1; echo $$? > $(2)/sim.log.status
+endef
+
+grade-load-rate-check: $(GRADE_SRC)/patched tests/load_rate_tb.sv
+	$(call load_rate_run,$(GRADE_SRC)/rtl,$(GRADE_LOAD_RATE))
+	@grep '^load rate: latency' $(GRADE_LOAD_RATE)/sim.log | tail -3
+	$(call passed,$(GRADE_LOAD_RATE)/sim.log,^load rate: full rate up to .* passes)
+
+grade-load-rate-check-fault: $(GRADE_SRC)/patched tests/load_rate_tb.sv
+	@rm -rf $(GRADE_LOAD_RATE)/fault
+	@mkdir -p $(GRADE_LOAD_RATE)/fault/rtl
+	cp $(GRADE_SRC)/rtl/*.sv $(GRADE_LOAD_RATE)/fault/rtl/
+	sed -i "s/^      credits <= 5'd16;$$/      credits <= 5'd12;/" $(GRADE_LOAD_RATE)/fault/rtl/psc_engine_load.sv
+	@grep -q "credits <= 5'd12;" $(GRADE_LOAD_RATE)/fault/rtl/psc_engine_load.sv || { echo "$@: the fault was not planted"; exit 1; }
+	$(call load_rate_run,$(GRADE_LOAD_RATE)/fault/rtl,$(GRADE_LOAD_RATE)/fault)
+	$(call refuted,$(GRADE_LOAD_RATE)/fault/sim.log,load rate: .* FAILS)
+
+.PHONY: grade-load-rate-check grade-load-rate-check-fault
