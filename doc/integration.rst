@@ -429,3 +429,71 @@ wires on ``li1`` and met1 to met4 and the contacts and vias between them (``mcon
 alters; met5 and ``via4`` are untouched in R12 (R11's change also used them). The base layers (diffusion, wells, implants,
 poly and ``licon``) are those of ``psc_eco``, so a wafer held before ``li1`` can take
 either version.
+
+
+90 MHz grade
+------------
+
+Frame-buffer load rate at 90 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A visit loads its tile as 128 read beats and writes it into the pixel SRAM one 32-bit
+word a cycle, so a load at full rate writes 256 words in 256 cycles. Each engine has
+16 read credits, one for each beat of its response buffer, and a credit returns only
+when the engine has written both words of its beat. We count the memory's read
+latency L from the ``clk`` edge that accepts a read to the edge that takes its
+response, for a response that ``fb_rsp_ready`` does not hold back. A credit spent at
+edge 0 can be spent again at edge L + 10:
+
+=========  ==========================================================================
+edge       step
+=========  ==========================================================================
+0          the engine's request register takes the read and spends a credit
+1, 2       the arbiter's hold register takes it, and its grant loads the port register
+3          the memory accepts it
+3 + L      the arbiter takes the response
+4 + L      the arbiter sends word 0 to the engine (word 1 follows a cycle later)
+5 + L      the engine's input register takes word 0
+6 + L      word 0 enters the response buffer
+7 + L      word 0 leaves the buffer for the pixel SRAM
+8 + L      word 1 leaves the buffer, and ``fb_rsp_credit`` is set
+9 + L      the credit counters of the engine and the arbiter count it back
+10 + L     the next read takes the credit
+=========  ==========================================================================
+
+A load needs a credit every two cycles, so 16 credits keep it at full rate while
+L + 10 is at most 32 cycles. The grade's bound is therefore 22 cycles, 244.4 ns at
+11.111 ns. The arbiter's read-order FIFO (64 reads) and its two-beat response capture
+do not limit a single load, because one engine has at most 16 reads outstanding and
+the capture passes a beat every two cycles, the load's own rate. The first 16
+responses of a load wait in the memory behind ``fb_rsp_ready`` without costing the
+load a cycle. Up to the bound a load takes 267 + L cycles from the edge that takes
+its descriptor to the edge that writes its last pixel word. Beyond it the engine gets
+16 beats per L + 10 cycles, and the load takes about seven cycles longer for each
+cycle of latency over the bound.
+
+The loop is release 1.2's, and the same testbench on its RTL at 12.5 ns gives the
+same cycles, so the bound is 22 cycles there too (275 ns), and the "about 20 cycles"
+of "Frame-buffer memory" is this bound rounded down. The bench's memory model
+(``tb/psc_tb_memory.sv``) counts its latency to the edge after which it offers the
+response, one cycle less than L, so the bound is its latency setting of 21.
+
+We keep the 16-beat response buffer. A memory that answers in 250 ns takes 23 cycles
+at 90 MHz, and its loads take 7 cycles (2.4%) longer than at full rate.
+
+``make grade-load-rate-check`` runs ``tests/load_rate_tb.sv`` on the grade's
+partition and frame-buffer arbiter with the bench's memory model at 11.111 ns, for
+every latency from 1 to 22 cycles and at 23 and 25. It fails unless every load up to
+the bound takes exactly 267 + L cycles and every load beyond takes longer. With the
+planted fault of 12 credits (``make grade-load-rate-check-fault``) the loads at 15 to
+22 cycles miss their time and the check fails.
+
+================  ==========================  ====================  ==================
+latency           load time                   cycles without a      full-rate time
+                                              pixel word
+================  ==========================  ====================  ==================
+1 to 21 cycles    268 to 288 cycles           0                     267 + L
+22 (244.4 ns)     289 cycles (3,211.1 ns)     0                     289 cycles
+23 (255.6 ns)     297 cycles (3,300.0 ns)     7                     290 cycles
+25 (277.8 ns)     313 cycles (3,477.7 ns)     21                    292 cycles
+================  ==========================  ====================  ==================
