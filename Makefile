@@ -427,3 +427,4 @@ include handoff.mk
 include pictures.mk
 include grade_src.mk
 include grade.mk
+include release.mk
