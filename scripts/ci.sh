@@ -58,6 +58,12 @@ check engine-floorplan make floorplan-check-engine ENGINE_PLACED=build/psc_engin
 check spare-cases make spare-check-cases
 check metal-bench make metal-bench-bit
 
+# RELEASE 1.2 NETLISTS
+# The frozen levels are synthesized above, so only the two patched netlists
+# are new here (about a minute).
+check release-netlists make release-netlist-check
+check release-netlists-fault make release-netlist-check-fault
+
 echo
 for name in "${failures[@]}"; do
   echo "failed: $name"
