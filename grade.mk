@@ -30,8 +30,17 @@ $(STUDY)/engine.txt: FLOW_ENV = LEVEL=engine $(ENGINE_ENV) SDC=constraints/psc_e
 $(STUDY)/top.txt: FLOW_ENV = LEVEL=top $(TOP_ENV) SDC=constraints/psc_90mhz.sdc LIBS='$(TOP_LIBS_SLOW)' \
   CORNER=ss_100C_1v60 CLOCK_TREE_BUILT=1 RC_RULES=$(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre \
   DB_IN=$(TOP)/final.odb REPORT=$(STUDY)/top.txt
+ifdef STUDY_PLACED
+$(STUDY)/engine.txt: FLOW_ENV = LEVEL=engine $(ENGINE_ENV) SDC=constraints/psc_engine_90mhz.sdc LIBS='$(LIB_SLOW)' \
+  CORNER=ss_100C_1v60 DB_IN=$(ENGINE_PLACED) REPORT=$(STUDY)/engine.txt
+$(STUDY)/top.txt: FLOW_ENV = LEVEL=top $(TOP_ENV) SDC=constraints/psc_90mhz.sdc LIBS='$(TOP_LIBS_SLOW)' \
+  CORNER=ss_100C_1v60 DB_IN=$(TOP_PLACED) REPORT=$(STUDY)/top.txt
+$(STUDY)/engine.txt: $(ENGINE_PLACED) constraints/psc_engine_90mhz.sdc scripts/timing_classes.tcl
+$(STUDY)/top.txt: $(TOP_PLACED) $(ENGINE_VIEWS) constraints/psc_90mhz.sdc scripts/timing_classes.tcl
+else
 $(STUDY)/engine.txt: $(ENGINE)/final.odb constraints/psc_engine_90mhz.sdc scripts/timing_classes.tcl
 $(STUDY)/top.txt: $(TOP)/final.odb $(ENGINE_VIEWS) constraints/psc_90mhz.sdc scripts/timing_classes.tcl
+endif
 $(STUDY)/engine.txt $(STUDY)/top.txt:
 	@mkdir -p $(STUDY)
 	$(call run_layout,scripts/timing_classes.tcl,$(STUDY)/$(basename $(@F)).log)
@@ -39,6 +48,14 @@ $(STUDY)/engine.txt $(STUDY)/top.txt:
 	@cat $@
 
 grade-timing-study: $(STUDY)/engine.txt $(STUDY)/top.txt
+
+# The same table on the grade's own levels, routed and placed. Placed levels
+# have wires estimated from placement and ideal clocks.
+grade-routed-classes: $(GRADE_SRC)/patched
+	$(GRADE_MAKE) STUDY=$(BUILD)/grade/routed $(BUILD)/grade/routed/engine.txt $(BUILD)/grade/routed/top.txt
+
+grade-placed-classes: $(GRADE_SRC)/patched
+	$(GRADE_MAKE) STUDY=$(BUILD)/grade/placed STUDY_PLACED=1 $(BUILD)/grade/placed/engine.txt $(BUILD)/grade/placed/top.txt
 
 # PIXEL READ CLOCK
 # Each pixel SRAM's read clock against its partition's registers in the
@@ -116,5 +133,5 @@ grade-signoff: $(GRADE_SRC)/patched
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "grade signoff: failed:"; sed 's/^/  /' $(SIGNOFF_MISSES); exit 1; fi
 	@echo "grade signoff: both levels built, checked and SIGNOFF PASS"
 
-.PHONY: grade-timing-study pixel-skew-release pixel-skew-grade reset-check-grade latency-check-grade \
+.PHONY: grade-timing-study grade-routed-classes grade-placed-classes pixel-skew-release pixel-skew-grade reset-check-grade latency-check-grade \
   merge-rate-check-grade grade-rtl-checks grade-signoff grade-signoff-psc_engine_90mhz grade-signoff-psc_90mhz

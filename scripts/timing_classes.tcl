@@ -3,9 +3,13 @@ source flow/common/open.tcl
 
 set report $::env(REPORT)
 set level $::env(LEVEL)
-extract_parasitics -ext_model_file $::env(RC_RULES)
-write_spef $report.spef
-read_spef $report.spef
+if {[info exists ::env(RC_RULES)]} {
+    extract_parasitics -ext_model_file $::env(RC_RULES)
+    write_spef $report.spef
+    read_spef $report.spef
+} else {
+    estimate_parasitics -placement
+}
 
 # CLASSES
 proc port_name {pin} {

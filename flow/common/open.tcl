@@ -33,6 +33,7 @@ if {[info exists ::env(DB_IN)]} {
 # The layout tool's own options come from its hooks.
 source $::env(LAYOUT_HOOKS)
 source $::env(CONFIG)
+layout_repair_settings
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE)
 # Behind the clock tree the port budgets count from the registers' mean
