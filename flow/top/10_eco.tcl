@@ -195,8 +195,14 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 }
 check_placement -verbose
 report_tns -digits 3
-if {[tcl::mathop::+ {*}$left] > 0 || $slack < 0.0} {
+# A level's settings may let a first pass go on to sign-off with setup
+# missed, which is then reported here and judged there.
+set setup_allowed [expr {[info exists eco_allow_setup_miss] && $eco_allow_setup_miss}]
+if {[tcl::mathop::+ {*}$left] > 0 || ($slack < 0.0 && !$setup_allowed)} {
     error "eco: limits or setup still missed on the extracted wires: $left, [format %.3f $slack] ns"
+}
+if {$slack < 0.0} {
+    puts "eco: setup missed by [format %.3f [expr {-$slack}]] ns on the extracted wires, left to sign-off"
 }
 
 source flow/common/save.tcl
