@@ -82,6 +82,22 @@ pixel-skew-grade: $(SRAM_LIBS)
 	$(call pixel_skew,ff_n40C_1v95,$(BUILD)/flat_90mhz,$(GRADE_TOP)/final.v,$(GRADE_ENGINE)/final.v,$(BUILD)/flat_90mhz/pixel_skew_ff.txt,constraints/psc_90mhz.sdc)
 	$(call pixel_skew,ss_100C_1v60,$(BUILD)/flat_90mhz,$(GRADE_TOP)/final.v,$(GRADE_ENGINE)/final.v,$(BUILD)/flat_90mhz/pixel_skew_ss.txt,constraints/psc_90mhz.sdc)
 
+# PICTURES
+# The routed partition and the routed top of the grade, and their committed
+# copies.
+GRADE_PICTURES := $(BUILD)/grade/pictures
+$(GRADE_PICTURES)/psc_engine_90mhz.png: FLOW_ENV = $(ENGINE_ENV) DEF_IN=$(GRADE_ENGINE)/final.def IMAGE=$@
+$(GRADE_PICTURES)/psc_engine_90mhz.png: $(GRADE_ENGINE)/final.def flow/common/picture.tcl
+	$(call draw_layout,flow/common/picture.tcl,$(GRADE_PICTURES)/logs/engine.log)
+	@test -s $@ || { echo 'no picture in $@'; exit 1; }
+
+runs/psc_engine_90mhz_layout.png: $(GRADE_PICTURES)/psc_engine_90mhz.png
+	cp $< $@
+runs/psc_90mhz_layout.png: $(GRADE_TOP)/reports/routed.png
+	cp $< $@
+
+grade-pictures-runs: runs/psc_engine_90mhz_layout.png runs/psc_90mhz_layout.png
+
 # RTL CHECKS
 # Reset, entry latency and merge rate on the grade's sources and bench.
 GRADE_RTL_SIM = $(addprefix $(GRADE_SRC)/,$(RTL_SIM))
@@ -133,5 +149,5 @@ grade-signoff: $(GRADE_SRC)/patched
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "grade signoff: failed:"; sed 's/^/  /' $(SIGNOFF_MISSES); exit 1; fi
 	@echo "grade signoff: both levels built, checked and SIGNOFF PASS"
 
-.PHONY: grade-timing-study grade-routed-classes grade-placed-classes pixel-skew-release pixel-skew-grade reset-check-grade latency-check-grade \
+.PHONY: grade-pictures-runs grade-timing-study grade-routed-classes grade-placed-classes pixel-skew-release pixel-skew-grade reset-check-grade latency-check-grade \
   merge-rate-check-grade grade-rtl-checks grade-signoff grade-signoff-psc_engine_90mhz grade-signoff-psc_90mhz
