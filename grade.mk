@@ -86,9 +86,9 @@ pixel-skew-grade: $(SRAM_LIBS)
 # The routed partition and the routed top of the grade, and their committed
 # copies.
 GRADE_PICTURES := $(BUILD)/grade/pictures
-$(GRADE_PICTURES)/psc_engine_90mhz.png: FLOW_ENV = $(ENGINE_ENV) DEF_IN=$(GRADE_ENGINE)/final.def IMAGE=$@
-$(GRADE_PICTURES)/psc_engine_90mhz.png: $(GRADE_ENGINE)/final.def flow/common/picture.tcl
-	$(call draw_layout,flow/common/picture.tcl,$(GRADE_PICTURES)/logs/engine.log)
+$(GRADE_PICTURES)/psc_engine_90mhz.png: FLOW_ENV = $(ENGINE_ENV) MACRO_LEFS= DEF_IN=$(GRADE_ENGINE)/final.def IMAGE=$@ IMAGE_WIDTH=800
+$(GRADE_PICTURES)/psc_engine_90mhz.png: $(GRADE_ENGINE)/final.def flow/top/picture.tcl
+	$(call draw_layout,flow/top/picture.tcl,$(GRADE_PICTURES)/logs/engine.log)
 	@test -s $@ || { echo 'no picture in $@'; exit 1; }
 
 runs/psc_engine_90mhz_layout.png: $(GRADE_PICTURES)/psc_engine_90mhz.png
