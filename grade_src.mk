@@ -5,7 +5,7 @@
 GRADE_DIR := $(BUILD)/grade
 GRADE_SRC := $(GRADE_DIR)/src
 GRADE_STAMPS := $(GRADE_DIR)/stamps
-GRADE_PATCHES := grade/rtl.patch
+GRADE_PATCHES := grade/rtl.patch grade/link_prefetch.patch
 GRADE_PERIOD_NS := 11.111
 
 # PATCHED SOURCES
