@@ -106,6 +106,37 @@ proc tie_nets {block} {
     return $nets
 }
 
+# CLOCK DRIVERS
+# repair_design leaves clock nets alone. Where a level's settings give the
+# clock cells' sizes, a tree buffer or inverter with a pin of its net over
+# the check's limit on the extracted wires takes the next size up, and the
+# round routes its nets again.
+proc size_up_clock_drivers {limit} {
+    set sized 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} continue
+        set output [$inst getFirstOutput]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set worst 0.0
+        foreach term [[$output getNet] getITerms] {
+            if {![$term isInputSignal]} continue
+            set slew [get_property [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]] slew_max]
+            set worst [expr {max($worst, $slew)}]
+        }
+        if {$worst <= $limit || ![regexp {^(.*_)(\d+)$} [[$inst getMaster] getName] -> family size]} continue
+        foreach larger $::eco_clock_sizes {
+            if {$larger <= $size} continue
+            set master [[ord::get_db] findMaster $family$larger]
+            if {$master ne "NULL"} {
+                $inst swapMaster $master
+                incr sized
+                break
+            }
+        }
+    }
+    return $sized
+}
+
 # REPAIR ROUNDS
 # Each round repairs slew and load on the extracted wires against the SDC's
 # limit less the margin, and setup where a repair cost it, routes again only
@@ -116,6 +147,10 @@ proc tie_nets {block} {
 set aim [expr {$slew_limit * (1.0 - $eco_slew_margin / 100.0)}]
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     set before [where $block]
+    if {[info exists eco_clock_sizes]} {
+        set limit [expr {$slew_limit * (1.0 - $eco_check_margin / 100.0)}]
+        puts "eco: round $round, [size_up_clock_drivers $limit] clock drivers one size up"
+    }
     global_route -start_incremental
     if {$round == 1} {
         set removed 0
