@@ -91,9 +91,26 @@ grade-bench-fault-skid: $(GRADE_SRC)/patched
 	@$(call grade_run,$(GRADE_SKID_FAULT)/obj/Vpsc_tb,loadstall,$(GRADE_SKID_FAULT)/runs)
 	$(call refuted,$(GRADE_SKID_FAULT)/runs/loadstall.log,load response with no load outstanding)
 
-grade-bench-fault: grade-bench-fault-period grade-bench-fault-skid
+# Each cursor's link register follows the table only while its engine is
+# not live, so the second step of a half reads a stale link. The assertion
+# on the step must stop the density run, whose halves span three chunks.
+GRADE_LINK_FAULT := $(GRADE_DIR)/faults/link_stale
 
-.PHONY: grade-src grade-bench grade-bench-fault grade-bench-fault-period grade-bench-fault-skid
+grade-bench-fault-link: $(GRADE_SRC)/patched
+	@rm -rf $(GRADE_LINK_FAULT)
+	@mkdir -p $(GRADE_LINK_FAULT)
+	cp -r $(GRADE_SRC)/rtl $(GRADE_SRC)/tb $(GRADE_LINK_FAULT)/
+	sed -i 's/^        cursor_link\[e\]\[h\] <= link_next\[h\]\[e\];$$/        if (!live[e]) cursor_link[e][h] <= link_next[h][e];/' \
+	  $(GRADE_LINK_FAULT)/rtl/psc_scheduler_stream.sv
+	@grep -q '^        if (!live\[e\]) cursor_link' $(GRADE_LINK_FAULT)/rtl/psc_scheduler_stream.sv \
+	  || { echo "$@: the fault was not planted"; exit 1; }
+	$(call metal_bench_build,$(GRADE_LINK_FAULT),$(GRADE_LINK_FAULT)/obj)
+	@$(call grade_run,$(GRADE_LINK_FAULT)/obj/Vpsc_tb,density,$(GRADE_LINK_FAULT)/runs)
+	$(call refuted,$(GRADE_LINK_FAULT)/runs/density.log,psc_scheduler_stream.sv:27)
+
+grade-bench-fault: grade-bench-fault-period grade-bench-fault-skid grade-bench-fault-link
+
+.PHONY: grade-src grade-bench grade-bench-fault grade-bench-fault-period grade-bench-fault-skid grade-bench-fault-link
 
 # LOAD RATE
 # A 128-beat load of one engine through the arbiter, with the memory model
