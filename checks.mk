@@ -46,7 +46,10 @@ endef
 # SCAN NETLISTS
 # Written from the placed database, with the chain lengths that the
 # stitching reported.
-$(CHECKS)/%/scan_netlist.v: FLOW_ENV = DB_IN=$(BUILD)/$*/6_place_detail.odb NETLIST_OUT=$@
+# level_dir: the build folder of a level by its module name
+level_dir = $(if $(filter psc_engine,$(1)),$(ENGINE),$(TOP))
+
+$(CHECKS)/%/scan_netlist.v: FLOW_ENV = DB_IN=$(call level_dir,$*)/6_place_detail.odb NETLIST_OUT=$@
 $(CHECKS)/%/scan_netlist.v: $(STAMPS)/check-netlist-%
 	@mkdir -p $(@D)
 	$(FLOW_ENV) $(call check_layout,scripts/scan_netlist.tcl,$(CHECKS)/$*/scan_netlist.log) > /dev/null 2>&1 \
@@ -54,7 +57,7 @@ $(CHECKS)/%/scan_netlist.v: $(STAMPS)/check-netlist-%
 	@test -s $@ || { echo "no netlist in $@"; exit 1; }
 
 $(STAMPS)/check-netlist-%: scripts/scan_netlist.tcl FORCE
-	$(call check_stamp,$(BUILD)/$*/6_place_detail.odb)
+	$(call check_stamp,$(call level_dir,$*)/6_place_detail.odb)
 
 $(CHECKS)/psc_engine/scan_lengths.args: scripts/scan_lengths.py FORCE
 	@mkdir -p $(@D)
