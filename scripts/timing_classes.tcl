@@ -71,5 +71,18 @@ foreach class [lsort [dict keys $classes]] {
     lassign [dict get $classes $class] count worst worst_start worst_end
     puts $out [format "%-40s %6d %8.3f  %s -> %s" $class $count $worst $worst_start $worst_end]
 }
+
+# FRAME-BUFFER PORT
+# The ready and valid inputs, failing or not.
+if {$level eq "top"} {
+    foreach port {fb_req_ready fb_rsp_valid} {
+        set path [lindex [find_timing_paths -from [get_ports $port] -path_delay max] 0]
+        if {$path eq ""} {
+            error "timing classes: no path from $port"
+        }
+        puts $out [format "worst from %-12s %8.3f  -> %s" $port [get_property $path slack] \
+            [get_full_name [get_property $path endpoint]]]
+    }
+}
 close $out
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 3 > $report.paths
