@@ -64,6 +64,15 @@ check metal-bench make metal-bench-bit
 check release-netlists make release-netlist-check
 check release-netlists-fault make release-netlist-check-fault
 
+# 90 MHZ GRADE
+# The grade's bench at 11.111 ns, its link assertion on a planted fault, and
+# the load rate at the stated memory latency bound. Its layouts and sign-off
+# run outside CI (make grade-signoff).
+check grade-bench make grade-bench
+check grade-bench-fault-link make grade-bench-fault-link
+check grade-load-rate make grade-load-rate-check
+check grade-load-rate-fault make grade-load-rate-check-fault
+
 echo
 for name in "${failures[@]}"; do
   echo "failed: $name"
