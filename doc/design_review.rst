@@ -760,3 +760,84 @@ Where the fix is a flow change, it is in build SP3 and later.
        four flops in the patch. Two spare flops behind one flop join in the order
        of their names.
      - the text and the metal-only stage's log
+
+Review of the release 2.0 plan (a 90 MHz grade)
+-----------------------------------------------
+
+The plan adds a 90 MHz grade of the same function, laid out again from RTL beside
+release 1.2. Its review kept five findings, numbered on from the rows above, each
+shown by a failing case. "Nikawiy-PSC specification", section "90 MHz grade", and
+"Nikawiy-PSC integration notes", section "90 MHz grade", carry the fixes, and
+"Nikawiy-PSC 90 MHz grade runs" the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 29 20
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - run
+   * - 21
+     - The half-cycle pixel read leaves about 3.0 ns inside the partition at
+       90 MHz (due 7.306 ns after the rising edge, 0.35 ns of uncertainty,
+       0.45 ns of setup), and release 1.2's path takes about 3.55 ns, mostly the
+       hold delay for its 0.70 ns window. Timed at 11.111 ns it misses by
+       0.518 ns on 28 ends.
+     - serious
+     - The SRAM-to-capture-register clock was measured on release 1.2's layout
+       at ff with OCV: the read clock came at most 0.143 ns before the
+       partition's mean register arrival. The top's tree, which already takes
+       each partition's ``clk`` pin with its insertion delay, is kept, and the
+       partition's window is 0.30 ns. No ``pix_clk`` tap is needed.
+     - G1 (``make pixel-skew-release``); the grade's partition met setup by
+       +0.745 ns routed; the SRAM read hold check passes on the grade
+       (``make grade-sram-hold``), where the window came to 0.088 ns at ff
+   * - 22
+     - ``fb_req_ready`` enables the 95-flop port register and the 95-flop skid.
+       With 6.5 ns of input delay, 4.26 ns are left on our side, and release
+       1.2's path into ``u_fb_arbiter.skid_wdata`` misses by 0.871 ns at
+       11.111 ns.
+     - serious
+     - The skid loads on ``granted`` alone, which already needs an empty skid, so
+       the ready input enables only the port register. The port register and
+       ``fb_rsp_valid``'s loads are held in a box under the frame-buffer pins
+       through global placement.
+     - G1 (the class at -0.871 ns); G5: ``fb_req_ready`` +1.351 ns placed and
+       +0.962 ns routed, ``fb_rsp_valid`` +1.753 and +1.009 ns
+       (``make grade-routed-classes``); ``make grade-bench-fault-skid`` shows the
+       bench catching a skid that loads only with the port register
+   * - 23
+     - A define set only by the grade's synthesis would put the grade's lines
+       into the frozen RTL, and the bench, equivalence and RTL proofs would read
+       the RTL without it. With row 22's change the proofs would fail, or pass
+       on the wrong design.
+     - serious
+     - ``rtl/`` and ``eco/`` stay byte for byte. The grade's RTL is
+       ``build/grade/src``, the patched copy of release 1.2 with the grade's
+       patches (``grade/``), and every check of the grade reads it.
+     - ``make release-netlist-check`` (the five netlists of release 1.2 equal
+       to run R13's; ``release-netlist-check-fault``); equiv and rtl in the
+       sign-off of both grade configurations
+   * - 24
+     - 16 read credits keep a load at full rate while the memory's latency is
+       within about 20 cycles, 250 ns at 80 MHz but 222 ns at 90 MHz. A 250 ns
+       memory slows every load.
+     - minor
+     - The integration notes state the bound at 90 MHz: 22 cycles (244.4 ns),
+       where a 128-beat load takes 289 cycles. A 250 ns memory costs a load 7
+       cycles. The response buffer stays at 16 beats.
+     - ``make grade-load-rate-check`` (every latency from 1 to 22 cycles, and 23
+       and 25); ``grade-load-rate-check-fault`` with 12 credits
+   * - 25
+     - Release 1.2's top SDC scales its functional port budgets with the period,
+       so at 11.111 ns the frame-buffer port would get 5.78 ns and the spoke port
+       3.91 ns, under the required 6.5 and 4.4 ns, and the crossings a bound of
+       12.5 ns.
+     - minor
+     - Each level of the grade has its own SDC. The top's gives the functional
+       budgets in ns, keeps the shift budgets of release 1.2 on 40 ns and bounds
+       the crossings by 11.111 ns; the partition's keeps 40/20/40 on 11.111 ns.
+       The specification derives both ("Grade budgets").
+     - sign-off's ``sdc`` check on ``psc_90mhz`` and ``psc_engine_90mhz``

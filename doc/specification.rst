@@ -1268,3 +1268,137 @@ corner; the stage fails if its own extraction finds a pin over a slew, load or f
 limit, or if a spare flop that it takes lies more than the spares' reach (100 um) from
 its logic, and it logs which spare stands for which register. A fabric reset sets no CFG bit, whether
 it cuts a transfer or falls inside its handshake ("CFG_SYNCED after a cut transfer").
+
+90 MHz grade
+------------
+
+The grade is the same function at 90 MHz (``clk`` at 11.111 ns at ss_100C_1v60), laid
+out again from RTL as ``psc_engine_90mhz`` and ``psc_90mhz`` beside release 1.2. Its
+RTL is release 1.2's as shipped, the guard-zone change and the CFG interrupt
+included, with two changes of its own below. Modules, instances, clocks, modes and
+ports are release 1.2's. ``hclk`` stays at 20 ns and the ``shift`` mode at 40 ns,
+with the same uncertainty and 5% OCV.
+
+Grade RTL changes
+~~~~~~~~~~~~~~~~~
+
+Each change answers a path that placement could not meet
+("Nikawiy-PSC 90 MHz grade runs", runs G1 to G3).
+
+================================  ==========================================  ==========================================
+path                              change                                      effect on function
+================================  ==========================================  ==========================================
+``fb_req_ready`` to the skid      The skid register of ``psc_fb_arbiter``     None. A grant needs an empty skid, so the
+register (-0.871 ns in G1)        loads every granted beat, not only those    skid's contents are read only after a
+                                  that the port register cannot take.         beat that the port register did not take.
+                                                                              ``fb_req_ready`` now enables only the
+                                                                              95-flop port register.
+the scheduler's chain step,       Each stream cursor keeps the next chunk     None, cycle for cycle. A cursor steps at
+``order`` through the pair        of its chunk in a register, read from the   index 15, at least 15 cycles after it
+selection and the binner's link   link table in the cycle after the cursor    moves, and the links of a closed bin do
+table to ``cursor_chunk``         moves. The link table gives one read per    not change. An assertion checks at each
+(-0.909 ns placed in G2)          engine in each half (``link_chunkN`` and    step that the register equals the table.
+                                  ``link_nextN`` are ``[3:0][4:0]``).
+================================  ==========================================  ==========================================
+
+The 8-cycle bin-SRAM-to-pixel chain, the merge stage's one-cycle loop and both rates
+of two a cycle are unchanged.
+
+Grade budgets
+~~~~~~~~~~~~~
+
+The parts across the spoke, frame-buffer and AHB ports keep their own timing at any
+``clk``, so the grade's top SDC (``constraints/psc_90mhz.sdc``) gives the required
+budgets in ns rather than in shares of the period. A budget in the table is the
+external delay, so our side keeps the period less the budget and the 0.35 ns
+uncertainty.
+
+================================  ==============  ============  ============  ============
+ports                             clock           func (ns)     our side      shift (ns)
+================================  ==============  ============  ============  ============
+``spoke_*`` in, ``spoke_ready``   ``clk``         4.4           6.36          14.08
+``fb_*`` in and out               ``clk``         6.5           4.26          20.8
+``ahb_*``, ``hresetn``            ``hclk``        9.0           10.65         18.0
+``irq``                           ``hclk``        8.0           11.65         16.0
+``scan_*`` (chains 0 to 19)       ``clk``         2.778         8.0           10.0
+``scan_in[20]``, ``scan_out[20]`` ``hclk``        5.0           14.65         10.0
+================================  ==============  ============  ============  ============
+
+The ``shift`` budgets are release 1.2's, the same shares of 12.5 and 20 ns on the
+40 ns period. The scan ports keep a quarter of their period. The crossings between
+``clk`` and ``hclk`` are bounded by one ``clk`` period, 11.111 ns.
+
+The partition keeps the 40/20/40 rule on 11.111 ns: 6.667 ns of external delay and
+4.444 ns inside for the descriptor, entry, done and frame-buffer pins, 2.222 ns of
+top wire and skew, 2.222 ns for ``rst_n``, and 2.372 ns for the ``pix_`` outputs
+(the top's share and 0.15 ns of SRAM setup). The longest top wire, engine 0 to the
+arbiter, takes about 1.6 ns of the 2.222 ns.
+
+Pixel read at 90 MHz
+~~~~~~~~~~~~~~~~~~~~
+
+``pix_dout1`` is due 1.75 ns after the falling edge, 7.306 ns after the rising edge.
+After 0.35 ns of uncertainty and about 0.45 ns of setup, about 3.0 ns are left inside
+the partition, against about 3.55 ns that release 1.2's path takes with its hold
+delay for a 0.70 ns window.
+
+The window is set from a measurement. On release 1.2's routed layout, timed flat
+with OCV (run G1), each pixel SRAM's read clock came this much before its
+partition's mean register arrival (window), and before its latest capture register
+(skew):
+
+==========  ======================  ======================
+corner      window (ns)             skew (ns)
+==========  ======================  ======================
+ff          0.058 to 0.143          0.155 to 0.242
+ss          0.079 to 0.454          0.404 to 0.789
+==========  ======================  ======================
+
+The top's tree already takes each partition's ``clk`` pin as a sink with its
+insertion delay, so the SRAMs and the capture registers are clocked together, and
+the grade keeps that scheme. A ``pix_clk`` tap from the partition's tree is not
+needed. The partition checks hold against a change 0.30 ns before its mean clock
+arrival, the worst window at ff with 0.16 ns left for a new tree. Hold delay
+scales with the corner by about 2.3, so a path that holds 0.30 ns at ff holds about
+0.7 ns at ss, more than the 0.454 ns measured there. The flat SRAM read hold check
+judges both corners on the grade's own layout, where the window came to 0.088 ns at
+ff and 0.254 ns at ss (run G4).
+
+Frame-buffer port at 90 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Our side of the port has 4.26 ns. ``fb_req_ready`` enables the 95-flop port
+register and ``fb_rsp_valid`` the 128-flop response buffer and its count. The
+grade's floorplan holds these registers in a 60 um deep box under the frame-buffer
+pins through global placement (``port_clusters`` in ``flow/top/config_90mhz``). The
+load rate and its memory latency bound at 90 MHz are in "Nikawiy-PSC integration
+notes".
+
+Grade floorplan
+~~~~~~~~~~~~~~~
+
+The partition's outline comes from the grade's synthesized partition, 56,603 um2 of
+cells, at 50% starting utilization and 1.5:1: a core of 412.079 x 274.719 um and a
+die of 416.079 x 278.719 um (115,969 um2). The top keeps the L at H = 2.2 mm with
+the larger partitions, pins and macros placed as in release 1.2, and every channel
+beside a partition at most 40 um (the pixel SRAM to its partition is 40 um, 50 um in
+release 1.2). Spare clusters follow the rules of "Spare cells" in both levels.
+
+Grade RTL freeze
+~~~~~~~~~~~~~~~~
+
+The grade's RTL is frozen from its first full pass at both levels (run G5), with
+the two changes above (``grade/rtl.patch`` and ``grade/link_prefetch.patch`` on
+release 1.2's patched copy). From then on a change to the grade's RTL needs a
+reason from a report, a review or a failing test, and its commit names that
+reason.
+
+==============================  ==========  ==========  ============  ====================
+level                           cells       registers   area (um2)    outline (um)
+==============================  ==========  ==========  ============  ====================
+``psc_engine`` (grade)          4,502       1,876       56,603.0      416.079 x 278.719
+``psc`` (grade)                 35,733      8,108       2,261,460.6   the L at H = 2.2 mm
+==============================  ==========  ==========  ============  ====================
+
+The counts are synthesis's at 11.111 ns. The top's area counts the seven SRAMs
+(1,910,504 um2) but not the partitions, so its own cells take 350,957 um2.
