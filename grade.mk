@@ -96,7 +96,15 @@ runs/psc_engine_90mhz_layout.png: $(GRADE_PICTURES)/psc_engine_90mhz.png
 runs/psc_90mhz_layout.png: $(GRADE_TOP)/reports/routed.png
 	cp $< $@
 
+# The cells by role, as make roles draws them for release 1.2.
 grade-pictures-runs: runs/psc_engine_90mhz_layout.png runs/psc_90mhz_layout.png
+	$(GRADE_MAKE) ROLES_NAME=psc_90mhz roles
+	cp $(BUILD)/pictures_90mhz/psc_roles.png runs/psc_90mhz_roles.png
+
+# The table of cells by role with sign-off's power of each, after a sign-off
+# run of psc_90mhz.
+grade-roles-power: $(GRADE_SRC)/patched
+	$(GRADE_MAKE) ROLES_NAME=psc_90mhz ROLES_POWER=$(BUILD)/signoff/psc_90mhz/power/instances.tsv roles-power
 
 # RTL CHECKS
 # Reset, entry latency and merge rate on the grade's sources and bench.
@@ -149,5 +157,5 @@ grade-signoff: $(GRADE_SRC)/patched
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "grade signoff: failed:"; sed 's/^/  /' $(SIGNOFF_MISSES); exit 1; fi
 	@echo "grade signoff: both levels built, checked and SIGNOFF PASS"
 
-.PHONY: grade-pictures-runs grade-timing-study grade-routed-classes grade-placed-classes pixel-skew-release pixel-skew-grade reset-check-grade latency-check-grade \
+.PHONY: grade-pictures-runs grade-roles-power grade-timing-study grade-routed-classes grade-placed-classes pixel-skew-release pixel-skew-grade reset-check-grade latency-check-grade \
   merge-rate-check-grade grade-rtl-checks grade-signoff grade-signoff-psc_engine_90mhz grade-signoff-psc_90mhz
