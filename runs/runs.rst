@@ -433,3 +433,61 @@ cell area after repair.
      - 0 (sign-off)
      - 564,239 (sign-off)
      - :doc:`release`, :doc:`area_recovery`
+   * - G1
+     - psc_engine, psc (release 1.2 at 11.111 ns)
+     - 324991a
+     - R13's routed levels timed with the grade's SDCs, no new layout; pixel read
+       clock measured flat
+     - top -0.871, partition -0.749 (extracted, ss)
+     - not recorded
+     - not timed
+     - as R13
+     - as R13
+     - as R13
+     - :doc:`grade_90mhz`
+   * - G2
+     - psc_engine_90mhz, psc_90mhz
+     - 324991a
+     - partition routed; top placed, routed, stopped in the ECO stage
+     - partition +0.989 placed, +0.745 routed; top -0.909 placed, -0.905 routed
+     - top -22.182 placed
+     - partition +0.098 (ff)
+     - top 474 tracks at placement
+     - 0 (router)
+     - partition 78,448
+     - :doc:`grade_90mhz`
+   * - G3, G4
+     - psc_90mhz
+     - 67a607f, d4edb79
+     - G3: repair trading area for slack, stopped in the ECO stage; G4: on to GDS
+       and flat timing
+     - -0.156 placed, -0.337 routed, -0.473 flat
+     - -1.530 placed, -6.650 flat
+     - +0.093 flat (ff)
+     - 489 tracks at placement (G3)
+     - 0 (router)
+     - not recorded
+     - :doc:`grade_90mhz`
+   * - G5
+     - psc_engine_90mhz, psc_90mhz
+     - 9001987 (RTL), 5ee79e6
+     - link prefetch; both levels to GDS, own checks, flat timing, sign-off
+       ``--record``
+     - top +1.112 placed, +0.239 routed, +0.236 flat; partition +0.745 routed
+     - 0
+     - top +0.080 flat (ff), partition +0.098 (ff)
+     - top 1,600 tracks at placement
+     - 0 (router)
+     - top 604,151, partition 76,597 (sign-off)
+     - :doc:`grade_90mhz`
+   * - G6
+     - psc_90mhz
+     - not committed
+     - G5 without the repair's trade of area for slack
+     - +0.857 placed, +0.096 routed
+     - 0
+     - not recorded
+     - 1,891 tracks at placement
+     - 0 (router); the ECO stage stopped on six slew misses
+     - not recorded
+     - :doc:`grade_90mhz`

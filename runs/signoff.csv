@@ -17,6 +17,24 @@ psc,setup_slack_ns,0.574927
 psc,synth_cells,34013
 psc,timed_endpoints,36420
 psc,wire_length_um,4.17137e+06
+psc_90mhz,bench_cycles,68547
+psc_90mhz,bench_decay128_pixel,200
+psc_90mhz,bench_density_samples_per_cycle,0.543
+psc_90mhz,bench_entry_percent,6.36
+psc_90mhz,bench_samples_per_cycle,2
+psc_90mhz,cell_area_um2,604151
+psc_90mhz,core_area_um2,9.54205e+06
+psc_90mhz,die_area_um2,9.68e+06
+psc_90mhz,excepted_endpoints,198
+psc_90mhz,exceptions,11
+psc_90mhz,hold_slack_ns,0.103916
+psc_90mhz,max_delays_ns,16.111
+psc_90mhz,period_ns,11.111
+psc_90mhz,power_mw,117.252
+psc_90mhz,setup_slack_ns,0.388138
+psc_90mhz,synth_cells,35722
+psc_90mhz,timed_endpoints,36718
+psc_90mhz,wire_length_um,4.67177e+06
 psc_eco,bench_cycles,68555
 psc_eco,bench_decay128_pixel,200
 psc_eco,bench_density_samples_per_cycle,0.543
@@ -52,6 +70,23 @@ psc_engine,setup_slack_ns,0.151929
 psc_engine,synth_cells,4245
 psc_engine,timed_endpoints,7850
 psc_engine,wire_length_um,216392
+psc_engine_90mhz,bench_cycles,68547
+psc_engine_90mhz,bench_decay128_pixel,200
+psc_engine_90mhz,bench_density_samples_per_cycle,0.543
+psc_engine_90mhz,bench_entry_percent,6.36
+psc_engine_90mhz,bench_samples_per_cycle,2
+psc_engine_90mhz,cell_area_um2,76597.2
+psc_engine_90mhz,core_area_um2,111982
+psc_engine_90mhz,die_area_um2,115970
+psc_engine_90mhz,excepted_endpoints,0
+psc_engine_90mhz,exceptions,4
+psc_engine_90mhz,hold_slack_ns,0.108824
+psc_engine_90mhz,period_ns,11.111
+psc_engine_90mhz,power_mw,2.99461
+psc_engine_90mhz,setup_slack_ns,0.731067
+psc_engine_90mhz,synth_cells,4502
+psc_engine_90mhz,timed_endpoints,8018
+psc_engine_90mhz,wire_length_um,228670
 psc_engine_eco,bench_cycles,68555
 psc_engine_eco,bench_decay128_pixel,200
 psc_engine_eco,bench_density_samples_per_cycle,0.543
