@@ -793,7 +793,7 @@ shown by a failing case. "Nikawiy-PSC specification", section "90 MHz grade", an
        partition's window is 0.30 ns. No ``pix_clk`` tap is needed.
      - G1 (``make pixel-skew-release``); the grade's partition met setup by
        +0.745 ns routed; the SRAM read hold check passes on the grade
-       (``make grade-sram-hold``), where the window came to 0.088 ns at ff
+       (``make grade-sram-hold``), where the window came to 0.095 ns at ff (G5)
    * - 22
      - ``fb_req_ready`` enables the 95-flop port register and the 95-flop skid.
        With 6.5 ns of input delay, 4.26 ns are left on our side, and release

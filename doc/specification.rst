@@ -1313,16 +1313,16 @@ budgets in ns rather than in shares of the period. A budget in the table is the
 external delay, so our side keeps the period less the budget and the 0.35 ns
 uncertainty.
 
-================================  ==============  ============  ============  ============
-ports                             clock           func (ns)     our side      shift (ns)
-================================  ==============  ============  ============  ============
-``spoke_*`` in, ``spoke_ready``   ``clk``         4.4           6.36          14.08
-``fb_*`` in and out               ``clk``         6.5           4.26          20.8
-``ahb_*``, ``hresetn``            ``hclk``        9.0           10.65         18.0
-``irq``                           ``hclk``        8.0           11.65         16.0
-``scan_*`` (chains 0 to 19)       ``clk``         2.778         8.0           10.0
-``scan_in[20]``, ``scan_out[20]`` ``hclk``        5.0           14.65         10.0
-================================  ==============  ============  ============  ============
+====================================  ==========  ==========  ==========  ==========
+ports                                 clock       func (ns)   our side    shift (ns)
+====================================  ==========  ==========  ==========  ==========
+``spoke_*`` in, ``spoke_ready``       ``clk``     4.4         6.36        14.08
+``fb_*`` in and out                   ``clk``     6.5         4.26        20.8
+``ahb_*``, ``hresetn``                ``hclk``    9.0         10.65       18.0
+``irq``                               ``hclk``    8.0         11.65       16.0
+``scan_*`` (chains 0 to 19)           ``clk``     2.778       8.0         10.0
+``scan_in[20]``, ``scan_out[20]``     ``hclk``    5.0         14.65       10.0
+====================================  ==========  ==========  ==========  ==========
 
 The ``shift`` budgets are release 1.2's, the same shares of 12.5 and 20 ns on the
 40 ns period. The scan ports keep a quarter of their period. The crossings between
@@ -1361,8 +1361,8 @@ needed. The partition checks hold against a change 0.30 ns before its mean clock
 arrival, the worst window at ff with 0.16 ns left for a new tree. Hold delay
 scales with the corner by about 2.3, so a path that holds 0.30 ns at ff holds about
 0.7 ns at ss, more than the 0.454 ns measured there. The flat SRAM read hold check
-judges both corners on the grade's own layout, where the window came to 0.088 ns at
-ff and 0.254 ns at ss (run G4).
+judges both corners on the grade's own layout, where the window came to 0.095 ns at
+ff and 0.250 ns at ss (run G5).
 
 Frame-buffer port at 90 MHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
