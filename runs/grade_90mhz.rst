@@ -292,3 +292,11 @@ Open and not run
   grade may want more.
 * ``signoff run --release`` and ``make handoff`` were not run on the grade.
 * The SRAM figures rest on typical-only views and are estimates.
+
+CI
+--
+
+``.ci/run`` passed in a fresh clone of 4312657 with an empty HOME: 16 passed,
+0 failed, in 857 s, with the grade's bench (22 runs at 11.111 ns), its link
+assertion on the planted fault, the load-rate check and its fault, and the release
+1.2 netlist check and its fault among them.
