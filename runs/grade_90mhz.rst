@@ -300,3 +300,12 @@ CI
 0 failed, in 857 s, with the grade's bench (22 runs at 11.111 ns), its link
 assertion on the planted fault, the load-rate check and its fault, and the release
 1.2 netlist check and its fault among them.
+
+Release 1.2 beside the grade
+----------------------------
+
+``make signoff`` ran in clean checkouts of d989d2d (93 min) and bca0125 (92 min),
+each with an empty build folder. Both rebuilt every DEF and netlist of release 1.2
+byte for byte as run R13's, passed the own checks and ended "every level built,
+checked and SIGNOFF PASS": psc_engine 29, psc_engine_eco 30, psc 31, psc_eco 32 and
+psc_metal_eco 32 checks.
