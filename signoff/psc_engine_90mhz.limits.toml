@@ -20,3 +20,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.35]
+
+[[goal]]
+figure = "die_area_um2"        # grade partition outline at its RTL freeze, 416.079 x 278.719 um from 50% starting utilization
+max = 116000
