@@ -5,7 +5,7 @@
 GRADE_DIR := $(BUILD)/grade
 GRADE_SRC := $(GRADE_DIR)/src
 GRADE_STAMPS := $(GRADE_DIR)/stamps
-GRADE_PATCHES := grade/rtl.patch grade/link_prefetch.patch
+GRADE_PATCHES := grade/rtl.patch grade/link_rotation.patch
 GRADE_PERIOD_NS := 11.111
 
 # PATCHED SOURCES
@@ -91,26 +91,35 @@ grade-bench-fault-skid: $(GRADE_SRC)/patched
 	@$(call grade_run,$(GRADE_SKID_FAULT)/obj/Vpsc_tb,loadstall,$(GRADE_SKID_FAULT)/runs)
 	$(call refuted,$(GRADE_SKID_FAULT)/runs/loadstall.log,load response with no load outstanding)
 
-# Each cursor's link register follows the table only while its engine is
-# not live, so the second step of a half reads a stale link. The assertion
-# on the step must stop the density run, whose halves span three chunks.
-GRADE_LINK_FAULT := $(GRADE_DIR)/faults/link_stale
+# grade_bench_fault: fault folder, sed expression on the stream, text that
+# shows the fault planted, bench run, text that the run must fail with
+define grade_bench_fault
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	cp -r $(GRADE_SRC)/rtl $(GRADE_SRC)/tb $(1)/
+	sed -i '$(2)' $(1)/rtl/psc_scheduler_stream.sv
+	@grep -q '$(3)' $(1)/rtl/psc_scheduler_stream.sv || { echo "$@: the fault was not planted"; exit 1; }
+	$(call metal_bench_build,$(1),$(1)/obj)
+	@$(call grade_run,$(1)/obj/Vpsc_tb,$(4),$(1)/runs)
+	$(call refuted,$(1)/runs/$(4).log,$(5))
+endef
 
+# Each cursor's link register takes the shared read only while its engine
+# is not live, so the second step of a half reads a stale link. The value
+# check on the step must stop the density run, whose halves span three
+# chunks.
 grade-bench-fault-link: $(GRADE_SRC)/patched
-	@rm -rf $(GRADE_LINK_FAULT)
-	@mkdir -p $(GRADE_LINK_FAULT)
-	cp -r $(GRADE_SRC)/rtl $(GRADE_SRC)/tb $(GRADE_LINK_FAULT)/
-	sed -i 's/^        cursor_link\[e\]\[h\] <= link_next\[h\]\[e\];$$/        if (!live[e]) cursor_link[e][h] <= link_next[h][e];/' \
-	  $(GRADE_LINK_FAULT)/rtl/psc_scheduler_stream.sv
-	@grep -q '^        if (!live\[e\]) cursor_link' $(GRADE_LINK_FAULT)/rtl/psc_scheduler_stream.sv \
-	  || { echo "$@: the fault was not planted"; exit 1; }
-	$(call metal_bench_build,$(GRADE_LINK_FAULT),$(GRADE_LINK_FAULT)/obj)
-	@$(call grade_run,$(GRADE_LINK_FAULT)/obj/Vpsc_tb,density,$(GRADE_LINK_FAULT)/runs)
-	$(call refuted,$(GRADE_LINK_FAULT)/runs/density.log,psc_scheduler_stream.sv:27)
+	$(call grade_bench_fault,$(GRADE_DIR)/faults/link_stale,s/^      cursor_link\[link_turn\]\[h\] <= link_next\[h\];$$/      if (!live[link_turn]) cursor_link[link_turn][h] <= link_next[h];/,^      if (!live\[link_turn\]) cursor_link,density,link check: engine .* steps from chunk .* with link .* table)
 
-grade-bench-fault: grade-bench-fault-period grade-bench-fault-skid grade-bench-fault-link
+# The rotation skips engine 3, whose register then keeps the link of a chunk
+# that it left. The refresh check on the step must stop the density run.
+grade-bench-fault-rotation: $(GRADE_SRC)/patched
+	$(call grade_bench_fault,$(GRADE_DIR)/faults/rotation_skip,s/^      link_turn <= link_turn + 2'"'"'d1;$$/      link_turn <= (link_turn == 2'"'"'d2) ? 2'"'"'d0 : link_turn + 2'"'"'d1;/,link_turn == 2.d2,density,no link read since its last move)
 
-.PHONY: grade-src grade-bench grade-bench-fault grade-bench-fault-period grade-bench-fault-skid grade-bench-fault-link
+grade-bench-fault: grade-bench-fault-period grade-bench-fault-skid grade-bench-fault-link grade-bench-fault-rotation
+
+.PHONY: grade-src grade-bench grade-bench-fault grade-bench-fault-period grade-bench-fault-skid grade-bench-fault-link \
+  grade-bench-fault-rotation
 
 # LOAD RATE
 # A 128-beat load of one engine through the arbiter, with the memory model
