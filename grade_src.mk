@@ -128,26 +128,87 @@ grade-bench-fault: grade-bench-fault-period grade-bench-fault-skid grade-bench-f
 # fault gives the engine 12 read credits, which lowers the bound to 14 cycles.
 GRADE_LOAD_RATE := $(GRADE_DIR)/load_rate
 
-# load_rate_run: RTL folder, log folder
+# load_rate_run: source folder, RTL folder, log folder, clk period (ns),
+# engines that load at once
 define load_rate_run
-	@mkdir -p $(2)
-	$(call check_sim,load_rate_tb,$(addprefix $(1)/,$(notdir $(ENGINE_RTL) $(WRAPPERS)) psc_fb_arbiter.sv psc_sram_512x32.sv) \
-	  $(SRAM_SIM) $(addprefix $(GRADE_SRC)/,$(CLOCK_GATE_SIM) tb/psc_tb_pkg.sv tb/psc_tb_memory.sv) tests/load_rate_tb.sv \
-	  +period_ns=$(GRADE_PERIOD_NS),,) > $(2)/sim.log 2>&1; echo $$? > $(2)/sim.log.status
+	@mkdir -p $(3)
+	$(call check_sim,load_rate_tb,$(addprefix $(2)/,$(notdir $(ENGINE_RTL) $(WRAPPERS)) psc_fb_arbiter.sv psc_sram_512x32.sv) \
+	  $(SRAM_SIM) $(addprefix $(1)/,$(CLOCK_GATE_SIM) tb/psc_tb_pkg.sv tb/psc_tb_memory.sv) tests/load_rate_tb.sv \
+	  +period_ns=$(4) +engines=$(5),,) > $(3)/sim.log 2>&1; echo $$? > $(3)/sim.log.status
+endef
+
+# plant_credits: RTL folder, fault folder; a copy of the RTL whose engines
+# start with 12 read credits
+define plant_credits
+	@rm -rf $(2)
+	@mkdir -p $(2)/rtl
+	cp $(1)/*.sv $(2)/rtl/
+	sed -i "s/^      credits <= 5'd16;$$/      credits <= 5'd12;/" $(2)/rtl/psc_engine_load.sv
+	@grep -q "credits <= 5'd12;" $(2)/rtl/psc_engine_load.sv || { echo "$@: the fault was not planted"; exit 1; }
 endef
 
 grade-load-rate-check: $(GRADE_SRC)/patched tests/load_rate_tb.sv
-	$(call load_rate_run,$(GRADE_SRC)/rtl,$(GRADE_LOAD_RATE))
+	$(call load_rate_run,$(GRADE_SRC),$(GRADE_SRC)/rtl,$(GRADE_LOAD_RATE),$(GRADE_PERIOD_NS),1)
 	@grep '^load rate: latency' $(GRADE_LOAD_RATE)/sim.log | tail -3
-	$(call passed,$(GRADE_LOAD_RATE)/sim.log,^load rate: full rate up to .* passes)
+	$(call passed,$(GRADE_LOAD_RATE)/sim.log,^load rate: full rate up to 22 cycles .* at $(GRADE_PERIOD_NS) ns, passes)
 
 grade-load-rate-check-fault: $(GRADE_SRC)/patched tests/load_rate_tb.sv
-	@rm -rf $(GRADE_LOAD_RATE)/fault
-	@mkdir -p $(GRADE_LOAD_RATE)/fault/rtl
-	cp $(GRADE_SRC)/rtl/*.sv $(GRADE_LOAD_RATE)/fault/rtl/
-	sed -i "s/^      credits <= 5'd16;$$/      credits <= 5'd12;/" $(GRADE_LOAD_RATE)/fault/rtl/psc_engine_load.sv
-	@grep -q "credits <= 5'd12;" $(GRADE_LOAD_RATE)/fault/rtl/psc_engine_load.sv || { echo "$@: the fault was not planted"; exit 1; }
-	$(call load_rate_run,$(GRADE_LOAD_RATE)/fault/rtl,$(GRADE_LOAD_RATE)/fault)
+	$(call plant_credits,$(GRADE_SRC)/rtl,$(GRADE_LOAD_RATE)/fault)
+	$(call load_rate_run,$(GRADE_SRC),$(GRADE_LOAD_RATE)/fault/rtl,$(GRADE_LOAD_RATE)/fault,$(GRADE_PERIOD_NS),1)
 	$(call refuted,$(GRADE_LOAD_RATE)/fault/sim.log,load rate: .* FAILS)
 
-.PHONY: grade-load-rate-check grade-load-rate-check-fault
+# FOUR ENGINES
+# All four engines load at once through the arbiter, at the same latencies.
+# The port must take a read every cycle of the loads, each engine every
+# fourth one, and each load must take its exact shared time. Two planted
+# faults: a rotation that grants engine 3 only when no other engine asks,
+# and a grant that waits for an empty port register, which halves the port.
+GRADE_LOAD_SHARE := $(GRADE_DIR)/load_share
+
+# plant_arbiter: fault folder, sed expression on the arbiter, text that shows
+# the fault planted
+define plant_arbiter
+	@rm -rf $(1)
+	@mkdir -p $(1)/rtl
+	cp $(GRADE_SRC)/rtl/*.sv $(1)/rtl/
+	sed -i '$(2)' $(1)/rtl/psc_fb_arbiter.sv
+	@grep -q '$(3)' $(1)/rtl/psc_fb_arbiter.sv || { echo "$@: the fault was not planted"; exit 1; }
+endef
+
+GRADE_ARBITER_GRANT := ^      if (!granted \& !skid_valid \& candidate\[engine\]) begin$$
+
+grade-load-share-check: $(GRADE_SRC)/patched tests/load_rate_tb.sv
+	$(call load_rate_run,$(GRADE_SRC),$(GRADE_SRC)/rtl,$(GRADE_LOAD_SHARE),$(GRADE_PERIOD_NS),4)
+	@grep '^load share: latency' $(GRADE_LOAD_SHARE)/sim.log | tail -3
+	$(call passed,$(GRADE_LOAD_SHARE)/sim.log,^load share: four engines at 1 beat a cycle, .* at $(GRADE_PERIOD_NS) ns, passes)
+
+grade-load-share-check-fault-starve: $(GRADE_SRC)/patched tests/load_rate_tb.sv
+	$(call plant_arbiter,$(GRADE_LOAD_SHARE)/starve,s/$(GRADE_ARBITER_GRANT)/      if (!granted \& !skid_valid \& candidate[engine] \& ((engine != 2'"'"'d3) | (candidate[2:0] == 3'"'"'d0))) begin/,candidate\[2:0\] == 3)
+	$(call load_rate_run,$(GRADE_SRC),$(GRADE_LOAD_SHARE)/starve/rtl,$(GRADE_LOAD_SHARE)/starve,$(GRADE_PERIOD_NS),4)
+	$(call refuted,$(GRADE_LOAD_SHARE)/starve/sim.log,engine 3 (place [0-9]) load took [0-9]* cycles)
+
+grade-load-share-check-fault-port: $(GRADE_SRC)/patched tests/load_rate_tb.sv
+	$(call plant_arbiter,$(GRADE_LOAD_SHARE)/port,s/$(GRADE_ARBITER_GRANT)/      if (!granted \& !skid_valid \& !fb_req_valid \& candidate[engine]) begin/,!skid_valid \& !fb_req_valid)
+	$(call load_rate_run,$(GRADE_SRC),$(GRADE_LOAD_SHARE)/port/rtl,$(GRADE_LOAD_SHARE)/port,$(GRADE_PERIOD_NS),4)
+	$(call refuted,$(GRADE_LOAD_SHARE)/port/sim.log,port took [0-9]* reads in [0-9]* cycles)
+
+grade-load-share-check-fault: grade-load-share-check-fault-starve grade-load-share-check-fault-port
+
+# RELEASE 1.2 AT 80 MHZ
+# The one-engine check on release 1.2's patched copy at 12.5 ns. It passes
+# only where the bound there is the grade's 22 cycles.
+METAL_LOAD_RATE := $(METAL)/load_rate
+METAL_PERIOD_NS := 12.500
+
+metal-load-rate-check: $(METAL_SRC)/patched tests/load_rate_tb.sv
+	$(call load_rate_run,$(METAL_SRC),$(METAL_SRC)/rtl,$(METAL_LOAD_RATE),$(METAL_PERIOD_NS),1)
+	@grep '^load rate: latency' $(METAL_LOAD_RATE)/sim.log | tail -3
+	$(call passed,$(METAL_LOAD_RATE)/sim.log,^load rate: full rate up to 22 cycles .* at $(METAL_PERIOD_NS) ns, passes)
+
+metal-load-rate-check-fault: $(METAL_SRC)/patched tests/load_rate_tb.sv
+	$(call plant_credits,$(METAL_SRC)/rtl,$(METAL_LOAD_RATE)/fault)
+	$(call load_rate_run,$(METAL_SRC),$(METAL_LOAD_RATE)/fault/rtl,$(METAL_LOAD_RATE)/fault,$(METAL_PERIOD_NS),1)
+	$(call refuted,$(METAL_LOAD_RATE)/fault/sim.log,load rate: .* FAILS)
+
+.PHONY: grade-load-rate-check grade-load-rate-check-fault grade-load-share-check grade-load-share-check-fault \
+  grade-load-share-check-fault-starve grade-load-share-check-fault-port metal-load-rate-check metal-load-rate-check-fault

@@ -66,12 +66,17 @@ check release-netlists-fault make release-netlist-check-fault
 
 # 90 MHZ GRADE
 # The grade's bench at 11.111 ns, its link assertion on a planted fault, and
-# the load rate at the stated memory latency bound. Its layouts and sign-off
-# run outside CI (make grade-signoff).
+# the load rate at the stated memory latency bound, of one engine and of all
+# four at once, and of release 1.2 at 12.5 ns. Its layouts and sign-off run
+# outside CI (make grade-signoff).
 check grade-bench make grade-bench
 check grade-bench-fault-link make grade-bench-fault-link
 check grade-load-rate make grade-load-rate-check
 check grade-load-rate-fault make grade-load-rate-check-fault
+check grade-load-share make grade-load-share-check
+check grade-load-share-fault make grade-load-share-check-fault
+check metal-load-rate make metal-load-rate-check
+check metal-load-rate-fault make metal-load-rate-check-fault
 
 echo
 for name in "${failures[@]}"; do
