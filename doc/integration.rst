@@ -472,28 +472,98 @@ its descriptor to the edge that writes its last pixel word. Beyond it the engine
 16 beats per L + 10 cycles, and the load takes about seven cycles longer for each
 cycle of latency over the bound.
 
-The loop is release 1.2's, and the same testbench on its RTL at 12.5 ns gives the
-same cycles, so the bound is 22 cycles there too (275 ns), and the "about 20 cycles"
-of "Frame-buffer memory" is this bound rounded down. The bench's memory model
-(``tb/psc_tb_memory.sv``) counts its latency to the edge after which it offers the
-response, one cycle less than L, so the bound is its latency setting of 21.
+The loop is release 1.2's. ``make metal-load-rate-check`` runs the same testbench on
+release 1.2's patched sources (``build/metal/src``) at 12.5 ns and gives the same
+cycles at every latency, so the bound there is also 22 cycles (275.0 ns), and the
+"about 20 cycles" of "Frame-buffer memory" is this bound rounded down. The bench's
+memory model (``tb/psc_tb_memory.sv``) counts its latency to the edge after which it
+offers the response, one cycle less than L, so the bound is its latency setting of 21.
 
 We keep the 16-beat response buffer. A memory that answers in 250 ns takes 23 cycles
 at 90 MHz, and its loads take 7 cycles (2.4%) longer than at full rate.
 
-``make grade-load-rate-check`` runs ``tests/load_rate_tb.sv`` on the grade's
-partition and frame-buffer arbiter with the bench's memory model at 11.111 ns, for
-every latency from 1 to 22 cycles and at 23 and 25. It fails unless every load up to
-the bound takes exactly 267 + L cycles and every load beyond takes longer. With the
-planted fault of 12 credits (``make grade-load-rate-check-fault``) the loads at 15 to
-22 cycles miss their time and the check fails.
+Four engines on the frame-buffer port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When all four engines load together, the port is the limit. The arbiter grants one
+read a cycle in rotation, so each engine gets a read every fourth cycle and drains at
+half its full rate. An engine then needs a credit every four cycles, and its 16
+credits keep the port busy while L + 10 is at most 64 cycles, up to 54 cycles
+(600.0 ns). The arbiter's response capture keeps pace, because successive responses
+go to different engines.
+
+We number an engine's place p in the rotation from 0, the engine of the load's first
+read, to 3. Counted from the edge that takes the four descriptors, the first read
+loads the port register at cycle 7 (edge 2 of the table above), and read b of the
+engine at place p at cycle 7 + 4b + p. The second word of a read is written to the
+pixel SRAM 6 + L cycles after its grant, so the load at place p ends at cycle
+7 + 4 x 127 + p + 6 + L and takes 521 + L + p cycles. A lone load writes its first
+word at cycle 12 + L and the rest on successive cycles, hence 267 + L.
+
+At the bound of 22 cycles the four loads take 543 to 546 cycles (6,033 to 6,067 ns),
+against 289 cycles for a lone load. The port carries a 64-bit beat every cycle,
+720 MB/s at 90 MHz, and each engine gets 180 MB/s.
+
+Load-rate checks
+~~~~~~~~~~~~~~~~
+
+Each figure above comes from a make target that runs ``tests/load_rate_tb.sv`` on the
+engine RTL and the frame-buffer arbiter with the bench's memory model:
+
+===============================  ===========================================  ============================
+case                             result                                       make target
+===============================  ===========================================  ============================
+one engine, 11.111 ns            full rate up to 22 cycles (244.4 ns), a      ``grade-load-rate-check``
+                                 load in 267 + L cycles
+four engines, 11.111 ns          512 reads in 512 cycles up to 54 cycles      ``grade-load-share-check``
+                                 (600.0 ns), a load in 521 + L + p cycles
+one engine, 12.5 ns,             full rate up to 22 cycles (275.0 ns), a      ``metal-load-rate-check``
+release 1.2                      load in 267 + L cycles
+===============================  ===========================================  ============================
+
+The one-engine checks run every latency from 1 to 22 cycles and then 23 and 25. They
+fail unless every load up to the bound takes exactly 267 + L cycles and every load
+beyond takes longer. The four-engine check runs every latency from 1 to 54 cycles and
+then 55 and 57, with the descriptors taken on one edge. It fails unless, up to 54
+cycles, the port takes 512 reads in 512 cycles, the reads of each engine are exactly
+four cycles apart and each load takes 521 + L + p cycles, and unless beyond 54 cycles
+the port and every load are slower.
+
+Each check fails on a planted fault:
+
+* 12 read credits (``grade-load-rate-check-fault``, ``metal-load-rate-check-fault``).
+  The loads at 15 to 22 cycles miss their time, for a bound of 14 cycles.
+* A rotation that grants engine 3 only when no other engine asks
+  (``grade-load-share-check-fault-starve``). Engine 3's load takes 1,019 cycles at a
+  latency of 1 cycle, not 525.
+* A grant that waits for an empty port register (``grade-load-share-check-fault-port``).
+  The port takes 512 reads in 1,023 cycles.
+
+``make grade-load-share-check-fault`` runs both arbiter faults. The measured times of
+one engine are the same at 11.111 and 12.5 ns:
 
 ================  ==========================  ====================  ==================
 latency           load time                   cycles without a      full-rate time
                                               pixel word
 ================  ==========================  ====================  ==================
 1 to 21 cycles    268 to 288 cycles           0                     267 + L
-22 (244.4 ns)     289 cycles (3,211.1 ns)     0                     289 cycles
-23 (255.6 ns)     297 cycles (3,300.0 ns)     7                     290 cycles
-25 (277.8 ns)     313 cycles (3,477.7 ns)     21                    292 cycles
+22                289 cycles                  0                     289 cycles
+23                297 cycles                  7                     290 cycles
+25                313 cycles                  21                    292 cycles
 ================  ==========================  ====================  ==================
+
+Four engines at 11.111 ns, the loads given in engine order:
+
+================  ====================  ========================  ==================
+latency           port, reads in        load time,                shared time
+                  cycles                engines 0 to 3            521 + L + p
+================  ====================  ========================  ==================
+1                 512 in 512            522 to 525 cycles         522 to 525 cycles
+22 (244.4 ns)     512 in 512            543 to 546 cycles         543 to 546 cycles
+54 (600.0 ns)     512 in 512            575 to 578 cycles         575 to 578 cycles
+55 (611.1 ns)     512 in 519            583 to 586 cycles         576 to 579 cycles
+57 (633.3 ns)     512 in 533            599 to 602 cycles         578 to 581 cycles
+================  ====================  ========================  ==================
+
+In every four-engine run the first read was engine 0's, so place and engine number
+agreed. A rotation that starts at another engine was not run.
