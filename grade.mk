@@ -129,6 +129,16 @@ merge-rate-check-grade: $(GRADE_SRC)/patched
 
 grade-rtl-checks: reset-check-grade latency-check-grade merge-rate-check-grade
 
+# HAND-OFF VIEWS
+# Both levels' views by release 1.2's rules in the grade's make, into
+# build/handoff/psc_engine_90mhz and build/handoff/psc_90mhz, each checked
+# against the grade's limits. The planted faults go to a folder of their own.
+grade-handoff:
+	$(GRADE_MAKE) handoff-frozen
+
+grade-handoff-fault:
+	$(GRADE_MAKE) HANDOFF_FAULTS=$(HANDOFF)/faults_90mhz handoff-fault
+
 # SIGN-OFF OF THE GRADE
 # As make signoff for release 1.2, on the grade's two levels. A failed check
 # or sign-off is reported and the rest still run.
@@ -157,5 +167,5 @@ grade-signoff: $(GRADE_SRC)/patched
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "grade signoff: failed:"; sed 's/^/  /' $(SIGNOFF_MISSES); exit 1; fi
 	@echo "grade signoff: both levels built, checked and SIGNOFF PASS"
 
-.PHONY: grade-pictures-runs grade-roles-power grade-timing-study grade-routed-classes grade-placed-classes pixel-skew-release pixel-skew-grade reset-check-grade latency-check-grade \
+.PHONY: grade-handoff grade-handoff-fault grade-pictures-runs grade-roles-power grade-timing-study grade-routed-classes grade-placed-classes pixel-skew-release pixel-skew-grade reset-check-grade latency-check-grade \
   merge-rate-check-grade grade-rtl-checks grade-signoff grade-signoff-psc_engine_90mhz grade-signoff-psc_90mhz
