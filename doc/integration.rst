@@ -273,12 +273,14 @@ same masks as in R12: ``li1``, met1 to met4, ``mcon`` and ``via`` to ``via3``.
 Hand-off views
 --------------
 
-``make handoff-frozen`` writes the views of both levels of the frozen design, and
-``make handoff-eco`` those of the design after the late change, each into its own
-folder. ``make handoff`` does both. The views are made from each level's final
-database as the build left it, and a view is made again only when its inputs
-change. Each level's views are checked against its DEF, GDS, netlist and locked
-limits, and the result is written beside them as ``check.txt``.
+``make handoff-frozen`` writes the views of both levels of the frozen design,
+``make handoff-eco`` those of the design after the late change, ``make handoff-metal``
+those of the top after the metal-only change, and ``make grade-handoff`` those of
+the 90 MHz grade, each into its own folder. ``make handoff`` makes them all. The
+views are made from each level's final database as the build left it, and a view is
+made again only when its inputs change. Each level's views are checked against its
+DEF, GDS, netlist and locked limits, and the result is written beside them as
+``check.txt``.
 
 ==================================  ================================
 folder                              level
@@ -287,6 +289,9 @@ folder                              level
 ``build/handoff/psc_engine``        partition, frozen
 ``build/handoff/psc_eco``           block after the late change
 ``build/handoff/psc_engine_eco``    partition after the late change
+``build/handoff/psc_metal_eco``     block after the metal-only change
+``build/handoff/psc_90mhz``         block, 90 MHz grade
+``build/handoff/psc_engine_90mhz``  partition, 90 MHz grade
 ==================================  ================================
 
 ===================================  ===============================================================
@@ -318,8 +323,8 @@ Notes on the views:
   timing is typical only, derated by 10%.
 * The SDC names its reference registers by their instance names in the netlist, so
   it is read with the block's own netlist and SPEF, or with flat timing.
-* The views are made by ``make handoff`` after ``make signoff``; the README gives
-  the result of the release run.
+* The views are made by ``make handoff`` after ``make signoff``, and the grade's
+  after ``make grade-signoff``. The README gives the result of the release run.
 
 The checks of each level compare:
 
@@ -433,6 +438,95 @@ either version.
 
 90 MHz grade
 ------------
+
+The 90 MHz grade is the same block laid out again from RTL with ``clk`` at 11.111 ns,
+as ``psc_90mhz`` with four ``psc_engine_90mhz`` partitions. Its figures are those of
+run G5 ("Nikawiy-PSC 90 MHz grade runs"). The chip sees the block of release 1.2 with
+a faster clock, the delays of a new clock tree, and a shorter memory latency for
+full-rate loads.
+
+What stays
+~~~~~~~~~~
+
+The grade's signal pins are those of "Pins", at the same places and on the same
+layers (G5's DEF), and the block keeps the L of 4.4 x 2.2 mm with its notch. Ports,
+protocols and registers are release 1.2's ("Nikawiy-PSC interface"), the CFG
+interrupt included. The grade's two RTL changes ("Nikawiy-PSC specification",
+section "Grade RTL changes") alter no cycle at any port. ``hclk`` stays at 20 ns,
+``shift`` at 40 ns for both clocks, and the uncertainty and derates are those of
+"Clocks". The reset order, the two modes and the 21 scan chains are as described
+above, with lengths that follow the grade's flops.
+
+What changes
+~~~~~~~~~~~~
+
+=========================================  ======================  ======================
+figure                                     release 1.2             grade (G5)
+=========================================  ======================  ======================
+``clk`` period in ``func``                 12.5 ns                 11.111 ns
+partition outline                          408.175 x 273.46 um     416.079 x 278.719 um
+``func`` budget of the ``clk`` scan ports  3.125 ns                2.778 ns
+memory read latency at full load rate      22 cycles, 275 ns       22 cycles, 244.4 ns
+power of ``psc`` (estimate)                108.5 mW (R13)          117.25 mW
+=========================================  ======================  ======================
+
+The partition's outline comes from the grade's synthesized partition at 50% starting
+utilization (``flow/engine/config_90mhz``). The latency bound is derived in
+"Frame-buffer load rate at 90 MHz" below. Release 1.2's power is that with the late
+change, which the grade's RTL includes.
+
+The external delays of the spoke, frame-buffer and AHB ports and of ``irq`` are
+absolute in the grade (``constraints/psc_90mhz.sdc``). They are release 1.2's
+figures in ns and do not shrink with the period, since the parts on the other side
+keep their own timing. The block's side of each spoke and frame-buffer port
+therefore has 1.389 ns less than in release 1.2. In ``shift`` each port keeps
+release 1.2's share of 12.5 or 20 ns on the 40 ns period, and the scan ports keep a
+quarter of their period. Minimum delays, drivers, loads and the 0.5 ns transition
+limit are those of "Port timing".
+
+============================================  ========  ============  =============
+ports                                         clock     ``func`` ns   ``shift`` ns
+============================================  ========  ============  =============
+``spoke_*`` inputs and ``spoke_ready``        ``clk``   4.4           14.08
+``fb_*``, in and out                          ``clk``   6.5           20.8
+``scan_in[19:0]``, ``scan_out[19:0]``         ``clk``   2.778         10.0
+``scan_en``, ``test_mode``                    ``clk``   2.778         10.0
+``ahb_*``, ``hresetn``                        ``hclk``  9.0           18.0
+``irq``                                       ``hclk``  8.0           16.0
+``scan_in[20]``, ``scan_out[20]``             ``hclk``  5.0           10.0
+``rst_n``, to the synchronizers               none      5.0           5.0
+============================================  ========  ============  =============
+
+The grade's clock tree is new. The chip must balance its own tree to the block's
+``clk`` pin with the grade's delays, which the grade's Liberty views carry. From the
+shortest to the longest clock-tree path of G5's views, at the lightest clock slew:
+
+=====================  ==============  ==============  ==============
+clock-tree path (ns)   ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
+=====================  ==============  ==============  ==============
+``psc``, ``clk``       3.87 to 4.49    2.11 to 2.43    1.40 to 1.62
+``psc``, ``hclk``      1.00 to 1.13    0.57 to 0.63    0.39 to 0.43
+=====================  ==============  ==============  ==============
+
+Hand-off views of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make grade-handoff``, which ``make handoff`` also runs, writes the grade's views
+into ``build/handoff/psc_engine_90mhz`` and ``build/handoff/psc_90mhz`` by the rules
+of "Hand-off views", with the grade's constraints and settings. Each folder holds
+the GDS, abstract and netlist of its level, a Liberty view and a SPEF at each of
+ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, and the SDCs of ``func`` and ``shift``.
+The files keep release 1.2's design names (cell and macro ``psc`` and
+``psc_engine``), so a chip reads release 1.2's views or the grade's, not both. Each
+Liberty view is written in a session that loads its own corner alone. The checks are
+those of release 1.2, with the SDCs' periods held to the grade's locked limits
+(``signoff/psc_engine_90mhz.limits.toml`` and ``signoff/psc_90mhz.limits.toml``). On
+G5's layouts both view sets passed 32 of 32 checks, and ``make grade-handoff-fault``
+saw the check fail on each planted fault in a copy of the grade's partition views.
+
+As in release 1.2, the arcs that start or end at an SRAM, the SRAM read hold and
+the power are estimates, because the SRAMs come with typical-corner timing only and
+their power is taken at 5 mW each.
 
 Frame-buffer load rate at 90 MHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -290,7 +290,8 @@ Open and not run
 * The top's routed slack is +0.239 ns by the flow's own extraction and +0.236 ns
   flat, on the scheduler's pair selection into ``cursor_chunk``. The closure of the
   grade may want more.
-* ``signoff run --release`` and ``make handoff`` were not run on the grade.
+* ``signoff run --release`` was not run on the grade. ``make grade-handoff`` made
+  both levels' views from G5's databases and passed 32 of 32 checks at each.
 * The SRAM figures rest on typical-only views and are estimates.
 
 CI
