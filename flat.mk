@@ -196,15 +196,17 @@ sram-hold-fault: $(FLAT_FAULT_READS)
 
 # SIGN-OFF
 # Every level from its RTL to GDS, the partition and its views ahead of the
-# top, and the late change as an ECO of both; then the project's own checks,
-# and sign-off of each level in full, frozen and ECO, the partition ahead of
-# its top. A build step that fails stops the run. A check or a sign-off that
-# fails is reported and the rest still run, and the run fails at the end.
-# SIGNOFF_FLAGS reaches every sign-off run, for example --release --record.
-# Each run's verdict line is printed at the end, and the run fails unless every
-# configuration is SIGNOFF PASS: OPEN, PARTIAL, FAIL, ERROR or no verdict line
-# is a miss.
+# top, the late change as an ECO of both, the metal-only change, and the
+# 90 MHz grade's two levels from their own sources (grade.mk); then the
+# project's own checks, and sign-off of each of the seven configurations, each
+# partition ahead of its tops. A build step that fails stops the run. A check
+# or a sign-off that fails is reported and the rest still run, and the run
+# fails at the end. SIGNOFF_FLAGS reaches every sign-off run, for example
+# --record. Each run's verdict line is printed at the end, and the run fails
+# unless every configuration is SIGNOFF PASS: OPEN, PARTIAL, FAIL, ERROR or no
+# verdict line is a miss.
 SIGNOFF_FLAGS :=
+SIGNOFF_OUT :=
 SIGNOFF_LOGS := $(BUILD)/signoff/logs
 SIGNOFF_MISSES := $(SIGNOFF_LOGS)/misses.txt
 SIGNOFF_VERDICTS := $(SIGNOFF_LOGS)/verdicts.txt
@@ -221,21 +223,64 @@ define signoff_check
 	$(2) || echo "$(1)" >> $(SIGNOFF_MISSES)
 endef
 
-# signoff_config: name, configuration; the verdict is the run's last SIGNOFF line
+# signoff_config: name, configuration; the verdict is the run's last SIGNOFF
+# line. With SIGNOFF_OUT set, each run writes to a folder of its own there in
+# place of build/signoff/NAME.
 define signoff_config
 	@echo "== signoff: $(1)"
-	signoff run signoff/$(2).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$(2).log 2>&1 || true
+	signoff run signoff/$(2).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)/$(2)) \
+	  > $(SIGNOFF_LOGS)/$(2).log 2>&1 || true
 	@grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF) ' $(SIGNOFF_LOGS)/$(2).log | sed 's/^/  $(2): /' || true
 	@verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_LOGS)/$(2).log | tail -1); \
 	  echo "$${verdict:-no verdict line for $(2)}" >> $(SIGNOFF_VERDICTS); \
 	  case "$$verdict" in "SIGNOFF PASS "*) ;; *) echo "$(1): $${verdict:-no verdict line}" >> $(SIGNOFF_MISSES);; esac
 endef
 
-# CONFIGURATIONS
-# Each partition is signed off ahead of the tops that use it. Two runs go
-# side by side, since one top run takes about 13 GB.
-SIGNOFF_JOBS := 2
+# signoff_runs: the configuration targets, run side by side as memory allows.
+# A make that stops is a miss too, so that the verdicts are still printed.
+define signoff_runs
+	@test -n '$(SIGNOFF_JOBS)' || { echo "$@: no MemTotal in /proc/meminfo, give SIGNOFF_JOBS=N"; exit 1; }
+	@echo "== signoff: $(words $(1)) configurations, $(SIGNOFF_JOBS) side by side"
+	$(MAKE) -j $(SIGNOFF_JOBS) --no-print-directory SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' SIGNOFF_OUT=$(SIGNOFF_OUT) \
+	  SIGNOFF_LOGS=$(SIGNOFF_LOGS) SIGNOFF_MISSES=$(SIGNOFF_MISSES) SIGNOFF_VERDICTS=$(SIGNOFF_VERDICTS) $(1) \
+	  || echo "the sign-off runs' make stopped" >> $(SIGNOFF_MISSES)
+endef
+
+# signoff_summary: label, configuration targets
+define signoff_summary
+	@echo "$(1): verdicts"
+	@touch $(SIGNOFF_VERDICTS)
+	@sed 's/^/  /' $(SIGNOFF_VERDICTS)
+	@count=$$(grep -c '^SIGNOFF ' $(SIGNOFF_VERDICTS)); [ "$$count" -eq $(words $(2)) ] \
+	  || echo "$$count verdict lines, $(words $(2)) expected" >> $(SIGNOFF_MISSES)
+	@if [ -s $(SIGNOFF_MISSES) ]; then echo "$(1): failed:"; sed 's/^/  /' $(SIGNOFF_MISSES); exit 1; fi
+endef
+
+# names of the levels for the closing line
+comma := ,
+empty :=
+space := $(empty) $(empty)
+signoff_names = $(subst $(space),$(comma)$(space),$(strip $(patsubst signoff-%,%,$(1))))
+
+# RUNS SIDE BY SIDE
+# Every run is counted at the peak of a top-level run, and as many go side by
+# side as MemTotal holds after SIGNOFF_RESERVE_KB for the system, at least
+# one. Three grade tops side by side on the 47 GB machine lost the router to
+# the out-of-memory killer. The peak is the grade top's (psc_90mhz, run G5's
+# layout), whose routing check runs beside DRC, LVS and IR drop: the routing
+# check alone (signoff run --only routing -j 4, on a copy of G5's build)
+# peaked at 12,810,228 kB over all its processes, the router 11,181,180 kB of
+# it (time -v), and G5's own DRC log reads 5,576 MB (5,709,824 kB) at its
+# peak, 18,520,052 kB together. LVS and IR drop were not measured and are
+# left to the reserve. On 49,487,516 kB this gives two runs.
+SIGNOFF_RUN_PEAK_KB := 18520000
+SIGNOFF_RESERVE_KB := 4000000
+SIGNOFF_JOBS := $(shell awk '/^MemTotal:/ { jobs = int(($$2 - $(SIGNOFF_RESERVE_KB)) / $(SIGNOFF_RUN_PEAK_KB)); \
+  print (jobs < 1 ? 1 : jobs) }' /proc/meminfo 2>/dev/null)
 SIGNOFF_THREADS := 6
+
+# CONFIGURATIONS
+# The grade's two stand in grade.mk.
 signoff-psc_engine:
 	$(call signoff_config,sign-off of the partition,psc_engine)
 signoff-psc: signoff-psc_engine
@@ -246,7 +291,8 @@ signoff-psc_eco: signoff-psc_engine_eco
 	$(call signoff_config,sign-off of the top with the ECO,psc_eco)
 signoff-psc_metal_eco: signoff-psc_engine_eco
 	$(call signoff_config,sign-off of the top after the metal-only change,psc_metal_eco)
-SIGNOFF_CONFIGS := signoff-psc_engine signoff-psc signoff-psc_engine_eco signoff-psc_eco signoff-psc_metal_eco
+SIGNOFF_CONFIGS := signoff-psc_engine signoff-psc_engine_eco signoff-psc signoff-psc_eco signoff-psc_metal_eco \
+  signoff-psc_engine_90mhz signoff-psc_90mhz
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
@@ -255,6 +301,7 @@ signoff:
 	$(call signoff_step,top to GDS,$(MAKE) synth-top top)
 	$(call signoff_step,late change as an ECO of both levels,$(MAKE) eco)
 	$(call signoff_step,metal-only change on the top,$(MAKE) metal)
+	+$(grade_signoff_build)
 	$(call signoff_check,own checks,$(MAKE) checks)
 	$(call signoff_check,own checks after the ECO,$(MAKE) checks-eco)
 	$(call signoff_check,own checks after the metal-only change,$(MAKE) checks-metal)
@@ -265,12 +312,31 @@ signoff:
 	$(call signoff_check,flat timing after the metal-only change,$(MAKE) flat-timing-metal)
 	$(call signoff_check,SRAM read hold after the metal-only change,$(MAKE) sram-hold-metal)
 	$(call signoff_check,spare cells of both levels,$(MAKE) spare-check-engine spare-check-top)
-	$(MAKE) -j $(SIGNOFF_JOBS) --no-print-directory $(SIGNOFF_CONFIGS)
-	@echo "signoff: verdicts"
-	@sed 's/^/  /' $(SIGNOFF_VERDICTS)
-	@test $$(grep -c '^SIGNOFF ' $(SIGNOFF_VERDICTS)) -eq $(words $(SIGNOFF_CONFIGS)) \
-	  || { echo "signoff: $(words $(SIGNOFF_CONFIGS)) verdicts expected"; exit 1; }
-	@if [ -s $(SIGNOFF_MISSES) ]; then echo "signoff: failed:"; sed 's/^/  /' $(SIGNOFF_MISSES); exit 1; fi
-	@echo "signoff: every level built, checked and SIGNOFF PASS"
+	+$(grade_signoff_checks)
+	+$(call signoff_runs,$(SIGNOFF_CONFIGS))
+	$(call signoff_summary,signoff,$(SIGNOFF_CONFIGS))
+	@echo "signoff: $(call signoff_names,$(SIGNOFF_CONFIGS)) built, checked and SIGNOFF PASS"
 
-.PHONY: $(SIGNOFF_CONFIGS) flat-timing sram-hold flat-timing-eco sram-hold-eco flat-timing-metal sram-hold-metal flat-timing-fault sram-hold-fault signoff
+# RELEASE BARS
+# The seven configurations again with --release, on the build as make signoff
+# left it, each in a folder of its own under build/signoff/release. The full
+# runs' reports stay where the tops' levels check reads them. The record check
+# holds each run to runs/signoff.csv, so the build must be the one whose
+# figures were recorded (make signoff SIGNOFF_FLAGS=--record).
+SIGNOFF_RELEASE := $(BUILD)/signoff/release
+
+# The flag is kept when SIGNOFF_FLAGS is given on the command line.
+signoff-release: override SIGNOFF_FLAGS := $(strip --release $(SIGNOFF_FLAGS))
+signoff-release: SIGNOFF_OUT := $(SIGNOFF_RELEASE)
+signoff-release: SIGNOFF_LOGS := $(SIGNOFF_RELEASE)/logs
+signoff-release: SIGNOFF_MISSES := $(SIGNOFF_RELEASE)/logs/misses.txt
+signoff-release: SIGNOFF_VERDICTS := $(SIGNOFF_RELEASE)/logs/verdicts.txt
+signoff-release:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(SIGNOFF_MISSES) $(SIGNOFF_VERDICTS)
+	+$(call signoff_runs,$(SIGNOFF_CONFIGS))
+	$(call signoff_summary,signoff-release,$(SIGNOFF_CONFIGS))
+	@echo "signoff-release: $(call signoff_names,$(SIGNOFF_CONFIGS)) SIGNOFF PASS with --release"
+
+.PHONY: $(SIGNOFF_CONFIGS) flat-timing sram-hold flat-timing-eco sram-hold-eco flat-timing-metal sram-hold-metal flat-timing-fault sram-hold-fault \
+  signoff signoff-release

@@ -130,32 +130,42 @@ merge-rate-check-grade: $(GRADE_SRC)/patched
 grade-rtl-checks: reset-check-grade latency-check-grade merge-rate-check-grade
 
 # SIGN-OFF OF THE GRADE
-# As make signoff for release 1.2, on the grade's two levels. A failed check
-# or sign-off is reported and the rest still run.
-GRADE_SIGNOFF_LOGS := $(BUILD)/signoff/logs_90mhz
-grade-signoff-psc_engine_90mhz:
-	$(call signoff_config,sign-off of the grade's partition,psc_engine_90mhz)
-grade-signoff-psc_90mhz: grade-signoff-psc_engine_90mhz
-	$(call signoff_config,sign-off of the grade's top,psc_90mhz)
-
-grade-signoff: SIGNOFF_LOGS := $(GRADE_SIGNOFF_LOGS)
-grade-signoff: SIGNOFF_MISSES := $(GRADE_SIGNOFF_LOGS)/misses.txt
-grade-signoff: SIGNOFF_VERDICTS := $(GRADE_SIGNOFF_LOGS)/verdicts.txt
-grade-signoff: $(GRADE_SRC)/patched
-	@mkdir -p $(SIGNOFF_LOGS)
-	@rm -f $(SIGNOFF_MISSES) $(SIGNOFF_VERDICTS)
+# The grade's build and own checks, which make signoff runs after release
+# 1.2's and make grade-signoff runs alone. The bench carries the link checks,
+# which sign-off's bench leaves out.
+define grade_signoff_build
+	$(call signoff_step,the grade's sources,$(MAKE) grade-src)
 	$(call signoff_step,grade to GDS,$(GRADE_MAKE) synth-engine engine synth-top top)
+endef
+
+define grade_signoff_checks
 	$(call signoff_check,own checks on the grade's layouts,$(GRADE_MAKE) scan-check-engine scan-check-top floorplan-check)
 	$(call signoff_check,own checks on the grade's RTL,$(MAKE) grade-rtl-checks)
+	$(call signoff_check,the grade's bench with its link checks,$(MAKE) grade-bench)
+	$(call signoff_check,load rate of the grade,$(MAKE) grade-load-rate-check)
 	$(call signoff_check,flat timing of the grade,$(GRADE_MAKE) flat-timing)
 	$(call signoff_check,SRAM read hold of the grade,$(GRADE_MAKE) sram-hold)
 	$(call signoff_check,spare cells of the grade,$(GRADE_MAKE) spare-check-engine spare-check-top)
-	$(MAKE) --no-print-directory SIGNOFF_LOGS=$(SIGNOFF_LOGS) SIGNOFF_MISSES=$(SIGNOFF_MISSES) \
-	  SIGNOFF_VERDICTS=$(SIGNOFF_VERDICTS) grade-signoff-psc_90mhz
-	@echo "grade signoff: verdicts"
-	@sed 's/^/  /' $(SIGNOFF_VERDICTS)
-	@if [ -s $(SIGNOFF_MISSES) ]; then echo "grade signoff: failed:"; sed 's/^/  /' $(SIGNOFF_MISSES); exit 1; fi
+endef
+
+signoff-psc_engine_90mhz:
+	$(call signoff_config,sign-off of the grade's partition,psc_engine_90mhz)
+signoff-psc_90mhz: signoff-psc_engine_90mhz
+	$(call signoff_config,sign-off of the grade's top,psc_90mhz)
+GRADE_SIGNOFF_CONFIGS := signoff-psc_engine_90mhz signoff-psc_90mhz
+
+GRADE_SIGNOFF_LOGS := $(BUILD)/signoff/logs_90mhz
+grade-signoff: SIGNOFF_LOGS := $(GRADE_SIGNOFF_LOGS)
+grade-signoff: SIGNOFF_MISSES := $(GRADE_SIGNOFF_LOGS)/misses.txt
+grade-signoff: SIGNOFF_VERDICTS := $(GRADE_SIGNOFF_LOGS)/verdicts.txt
+grade-signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(SIGNOFF_MISSES) $(SIGNOFF_VERDICTS)
+	+$(grade_signoff_build)
+	+$(grade_signoff_checks)
+	+$(call signoff_runs,$(GRADE_SIGNOFF_CONFIGS))
+	$(call signoff_summary,grade signoff,$(GRADE_SIGNOFF_CONFIGS))
 	@echo "grade signoff: both levels built, checked and SIGNOFF PASS"
 
 .PHONY: grade-pictures-runs grade-roles-power grade-timing-study grade-routed-classes grade-placed-classes pixel-skew-release pixel-skew-grade reset-check-grade latency-check-grade \
-  merge-rate-check-grade grade-rtl-checks grade-signoff grade-signoff-psc_engine_90mhz grade-signoff-psc_90mhz
+  merge-rate-check-grade grade-rtl-checks grade-signoff signoff-psc_engine_90mhz signoff-psc_90mhz
