@@ -1,26 +1,39 @@
 # RELEASE NETLISTS
-# The synthesized netlists of release 1.2's five sign-off configurations must
-# stay as they were while later grades are added. Each is built by its own
-# rule and compared by sha256 with the list taken from the release run.
+# The synthesized netlists of a release's sign-off configurations must stay as
+# they were while later work is added. Each is built by its own rule and
+# compared by sha256 with the list taken from the release run. Release 1.2 has
+# five; release 2.0 adds the 90 MHz grade's two, and its list is written by
+# make release-netlist-record from its release run (see below). Until then
+# RELEASE stays 1.2, and make release-netlist-check RELEASE=2.0 builds all
+# seven and fails for want of a list.
 RELEASE := 1.2
 RELEASE_NETLIST_LIST := tests/cases/release_$(subst .,_,$(RELEASE))_netlists.sha256
-RELEASE_NETLIST_FILES := $(ENGINE)/synth.v $(TOP)/synth.v $(ECO_ENGINE)/synth.v $(ECO_TOP)/synth.v $(METAL_TOP)/synth.v
+RELEASE_1.2_NETLIST_FILES := $(ENGINE)/synth.v $(TOP)/synth.v $(ECO_ENGINE)/synth.v $(ECO_TOP)/synth.v $(METAL_TOP)/synth.v
+RELEASE_2.0_NETLIST_FILES := $(RELEASE_1.2_NETLIST_FILES) $(GRADE_ENGINE)/synth.v $(GRADE_TOP)/synth.v
+RELEASE_NETLIST_FILES := $(RELEASE_$(RELEASE)_NETLIST_FILES)
 RELEASE_NETLISTS := $(patsubst $(BUILD)/%,%,$(RELEASE_NETLIST_FILES))
 RELEASE_CHECK := $(BUILD)/release
 
 # The ECO top's netlist is a copy of the frozen top's, which eco.mk reads as
 # it stands and never builds. The frozen top is therefore synthesized in a
-# make call of its own before the copy is made.
+# make call of its own before the copy is made. The grade's netlists come
+# from the grade's make, on its own sources and constraints.
+RELEASE_GRADE_FILES := $(filter $(GRADE_ENGINE)/synth.v $(GRADE_TOP)/synth.v,$(RELEASE_NETLIST_FILES))
+
 release-netlists:
-	$(MAKE) --no-print-directory $(filter-out $(ECO_TOP)/synth.v,$(RELEASE_NETLIST_FILES))
+	@test -n '$(RELEASE_NETLIST_FILES)' || { echo "$@: release.mk names no netlists of release $(RELEASE)"; exit 1; }
+	$(MAKE) --no-print-directory $(filter-out $(ECO_TOP)/synth.v $(RELEASE_GRADE_FILES),$(RELEASE_NETLIST_FILES))
 	$(MAKE) --no-print-directory $(ECO_TOP)/synth.v
+	$(if $(RELEASE_GRADE_FILES),$(MAKE) --no-print-directory grade-src)
+	$(if $(RELEASE_GRADE_FILES),$(GRADE_MAKE) $(RELEASE_GRADE_FILES))
 
 release-netlist-check: release-netlists
 	@mkdir -p $(RELEASE_CHECK)
 	@scripts/netlist_hashes.sh $(RELEASE_NETLIST_LIST) $(BUILD) $(RELEASE_NETLISTS) | tee $(RELEASE_CHECK)/check.log
 
 # Only for a new release: set RELEASE in this file, then give the run that
-# built it, as in make release-netlist-record RELEASE_RUN=R20.
+# built it, as in make release-netlist-record RELEASE_RUN=R20. The lists of
+# earlier releases stay.
 release-netlist-record:
 	@test -n '$(RELEASE_RUN)' || { echo "$@: name the release run, RELEASE_RUN=..."; exit 1; }
 	$(MAKE) --no-print-directory release-netlists
@@ -39,7 +52,7 @@ RELEASE_FAULT := $(RELEASE_CHECK)/faults
 RELEASE_COPIES := $(RELEASE_FAULT)/build
 RELEASE_COPIES_LIST := $(RELEASE_FAULT)/copies.sha256
 RELEASE_RENAMED := $(patsubst $(BUILD)/%,%,$(ENGINE)/synth.v)
-RELEASE_UNLISTED := $(patsubst $(BUILD)/%,%,$(METAL_TOP)/synth.v)
+RELEASE_UNLISTED := $(lastword $(RELEASE_NETLISTS))
 RELEASE_MISSING := $(patsubst $(BUILD)/%,%,$(ECO_TOP)/synth.v)
 
 # release_refuted: case, list, the netlist that must fail
@@ -55,7 +68,8 @@ release-netlist-check-fault: release-netlists
 	@rm -rf $(RELEASE_FAULT)
 	@mkdir -p $(RELEASE_COPIES)
 	cd $(BUILD) && cp --parents $(RELEASE_NETLISTS) $(abspath $(RELEASE_COPIES))/
-	{ head -1 $(RELEASE_NETLIST_LIST); cd $(RELEASE_COPIES) && sha256sum $(RELEASE_NETLISTS); } > $(RELEASE_COPIES_LIST)
+	{ echo "# sha256 of copies of the netlists of release $(RELEASE)"; \
+	  cd $(RELEASE_COPIES) && sha256sum $(RELEASE_NETLISTS); } > $(RELEASE_COPIES_LIST)
 	scripts/netlist_hashes.sh $(RELEASE_COPIES_LIST) $(RELEASE_COPIES) $(RELEASE_NETLISTS) > $(RELEASE_FAULT)/copies.log 2>&1 \
 	  || { cat $(RELEASE_FAULT)/copies.log; echo "$@: the unchanged copies failed"; exit 1; }
 
