@@ -113,13 +113,52 @@ grade-bench-fault-link: $(GRADE_SRC)/patched
 
 # The rotation skips engine 3, whose register then keeps the link of a chunk
 # that it left. The refresh check on the step must stop the density run.
+GRADE_ROTATION_SKIP = s/^      link_turn <= link_turn + 2'"'"'d1;$$/      link_turn <= (link_turn == 2'"'"'d2) ? 2'"'"'d0 : link_turn + 2'"'"'d1;/
+GRADE_ROTATION_SKIPPED := link_turn == 2.d2
+
 grade-bench-fault-rotation: $(GRADE_SRC)/patched
-	$(call grade_bench_fault,$(GRADE_DIR)/faults/rotation_skip,s/^      link_turn <= link_turn + 2'"'"'d1;$$/      link_turn <= (link_turn == 2'"'"'d2) ? 2'"'"'d0 : link_turn + 2'"'"'d1;/,link_turn == 2.d2,density,no link read since its last move)
+	$(call grade_bench_fault,$(GRADE_DIR)/faults/rotation_skip,$(GRADE_ROTATION_SKIP),$(GRADE_ROTATION_SKIPPED),density,no link read since its last move)
 
 grade-bench-fault: grade-bench-fault-period grade-bench-fault-skid grade-bench-fault-link grade-bench-fault-rotation
 
 .PHONY: grade-src grade-bench grade-bench-fault grade-bench-fault-period grade-bench-fault-skid grade-bench-fault-link \
   grade-bench-fault-rotation
+
+# LINK ROTATION
+# The stream alone, with a model of both halves' link tables and bin SRAMs
+# and the link checks instanced beside it. All four engines start in one
+# cycle, their cursors of one half also move at one edge, and two engines
+# step in one half a cycle apart. Every engine must read exactly its chains,
+# in order, and the checks must stay quiet. The planted fault is the rotation
+# of grade-bench-fault-rotation, which engine 3's chains must show.
+GRADE_LINK_ROTATION := $(GRADE_DIR)/link_rotation
+
+# link_rotation_run: stream RTL, log folder
+define link_rotation_run
+	@mkdir -p $(2)
+	$(call check_sim,link_rotation_tb,$(1) $(GRADE_SRC)/tb/psc_link_check.sv tests/link_rotation_tb.sv \
+	  +period_ns=$(GRADE_PERIOD_NS),,) > $(2)/sim.log 2>&1; echo $$? > $(2)/sim.log.status
+endef
+
+grade-link-rotation-check: $(GRADE_SRC)/patched tests/link_rotation_tb.sv
+	$(call link_rotation_run,$(GRADE_SRC)/rtl/psc_scheduler_stream.sv,$(GRADE_LINK_ROTATION))
+	@grep '^link rotation: [0-9]' $(GRADE_LINK_ROTATION)/sim.log
+	$(call passed,$(GRADE_LINK_ROTATION)/sim.log,^link rotation: PASS)
+
+grade-link-rotation-check-fault: $(GRADE_SRC)/patched tests/link_rotation_tb.sv
+	@rm -rf $(GRADE_LINK_ROTATION)/fault
+	@mkdir -p $(GRADE_LINK_ROTATION)/fault
+	cp $(GRADE_SRC)/rtl/psc_scheduler_stream.sv $(GRADE_LINK_ROTATION)/fault/
+	sed -i '$(GRADE_ROTATION_SKIP)' $(GRADE_LINK_ROTATION)/fault/psc_scheduler_stream.sv
+	@grep -q '$(GRADE_ROTATION_SKIPPED)' $(GRADE_LINK_ROTATION)/fault/psc_scheduler_stream.sv \
+	  || { echo "$@: the fault was not planted"; exit 1; }
+	$(call link_rotation_run,$(GRADE_LINK_ROTATION)/fault/psc_scheduler_stream.sv,$(GRADE_LINK_ROTATION)/fault)
+	@grep -e '^link rotation: [0-9]' -e 'link rotation: FAIL' $(GRADE_LINK_ROTATION)/fault/sim.log || true
+	@grep -q 'no link read since its last move' $(GRADE_LINK_ROTATION)/fault/sim.log \
+	  || { echo "$@: the link checks did not fire, log $(GRADE_LINK_ROTATION)/fault/sim.log"; exit 1; }
+	$(call refuted,$(GRADE_LINK_ROTATION)/fault/sim.log,engine 3 half [01] entry [0-9]* reads chunk)
+
+.PHONY: grade-link-rotation-check grade-link-rotation-check-fault
 
 # LOAD RATE
 # A 128-beat load of one engine through the arbiter, with the memory model
