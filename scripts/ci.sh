@@ -65,11 +65,14 @@ check release-netlists make release-netlist-check
 check release-netlists-fault make release-netlist-check-fault
 
 # 90 MHZ GRADE
-# The grade's bench at 11.111 ns, its link assertion on a planted fault, and
-# the load rate at the stated memory latency bound. Its layouts and sign-off
-# run outside CI (make grade-signoff).
+# The grade's bench at 11.111 ns, its link assertion on a planted fault, the
+# stream's link reads on their own with the rotation fault, and the load rate
+# at the stated memory latency bound. Its layouts and sign-off run outside CI
+# (make grade-signoff).
 check grade-bench make grade-bench
 check grade-bench-fault-link make grade-bench-fault-link
+check grade-link-rotation make grade-link-rotation-check
+check grade-link-rotation-fault make grade-link-rotation-check-fault
 check grade-load-rate make grade-load-rate-check
 check grade-load-rate-fault make grade-load-rate-check-fault
 
