@@ -137,6 +137,38 @@ proc size_up_clock_drivers {limit} {
     return $sized
 }
 
+# LONG WIRES
+# A two-pin net that routes round the bin SRAM stack can read far slower on
+# its extracted wire than the repairs estimate, and they then leave it (run
+# G6: pins 811 um apart, 1,362 um of wire, 0.50 ns at the load behind a
+# buf_16). Where a level's settings name a split buffer, each such net over
+# the check's limit gets one halfway between its pins.
+proc split_slow_wires {block cell} {
+    with_output_to_variable text {
+        report_check_types -max_slew -violators
+    }
+    set split 0
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)/([^/\s]+)\s.*\(VIOLATED\)} $line -> name pin]} continue
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        set term [$inst findITerm $pin]
+        set net [$term getNet]
+        if {![$term isInputSignal] || $net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} continue
+        set dbu [$block getDbUnitsPerMicron]
+        lassign [[$driver getInst] getLocation] x0 y0
+        lassign [$inst getLocation] x1 y1
+        set x [expr {($x0 + $x1) / 2.0 / $dbu}]
+        set y [expr {($y0 + $y1) / 2.0 / $dbu}]
+        insert_buffer -buffer_cell $cell -load_pins [get_pins $name/$pin] -location [list $x $y] \
+            -buffer_name split -net_name split
+        incr split
+    }
+    return $split
+}
+
 # REPAIR ROUNDS
 # Each round repairs slew and load on the extracted wires against the SDC's
 # limit less the margin, and setup where a repair cost it, routes again only
@@ -150,6 +182,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     if {[info exists eco_clock_sizes]} {
         set limit [expr {$slew_limit * (1.0 - $eco_check_margin / 100.0)}]
         puts "eco: round $round, [size_up_clock_drivers $limit] clock drivers one size up"
+    }
+    if {$round > 1 && [info exists eco_split_buffer]} {
+        set_max_transition [expr {$slew_limit * (1.0 - $eco_check_margin / 100.0)}] [current_design]
+        puts "eco: round $round, [split_slow_wires $block $eco_split_buffer] slow two-pin wires split"
     }
     global_route -start_incremental
     if {$round == 1} {
@@ -230,14 +266,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 }
 check_placement -verbose
 report_tns -digits 3
-# A level's settings may let a first pass go on to sign-off with setup
-# missed, which is then reported here and judged there.
-set setup_allowed [expr {[info exists eco_allow_setup_miss] && $eco_allow_setup_miss}]
-if {[tcl::mathop::+ {*}$left] > 0 || ($slack < 0.0 && !$setup_allowed)} {
+if {[tcl::mathop::+ {*}$left] > 0 || $slack < 0.0} {
     error "eco: limits or setup still missed on the extracted wires: $left, [format %.3f $slack] ns"
-}
-if {$slack < 0.0} {
-    puts "eco: setup missed by [format %.3f [expr {-$slack}]] ns on the extracted wires, left to sign-off"
 }
 
 source flow/common/save.tcl
