@@ -1294,11 +1294,14 @@ register (-0.871 ns in G1)        loads every granted beat, not only those    sk
                                                                               ``fb_req_ready`` now enables only the
                                                                               95-flop port register.
 the scheduler's chain step,       Each stream cursor keeps the next chunk     None, cycle for cycle. A cursor steps at
-``order`` through the pair        of its chunk in a register, read from the   index 15, at least 15 cycles after it
-selection and the binner's link   link table in the cycle after the cursor    moves, and the links of a closed bin do
-table to ``cursor_chunk``         moves. The link table gives one read per    not change. An assertion checks at each
-(-0.909 ns placed in G2)          engine in each half (``link_chunkN`` and    step that the register equals the table.
-                                  ``link_nextN`` are ``[3:0][4:0]``).
+``order`` through the pair        of its chunk in ``cursor_link``. Each       index 15, at least 15 cycles after it
+selection and the binner's link   half's link table is read once a cycle      moves, and its register holds the table's
+table to ``cursor_chunk``         for the engine that a 2-bit rotation        link from at most five cycles after the
+(-0.909 ns placed in G2)          names, and the read loads that engine's     move. The links of a closed bin do not
+                                  register at the next edge. The read         change. Bound checks compare the register
+                                  address comes from registers, and the       at each step with the table at the
+                                  binner's link ports are release 1.2's.      cursor's own chunk, and check that it was
+                                                                              loaded after the cursor's last move.
 ================================  ==========================================  ==========================================
 
 The 8-cycle bin-SRAM-to-pixel chain, the merge stage's one-cycle loop and both rates
@@ -1388,17 +1391,27 @@ Grade RTL freeze
 ~~~~~~~~~~~~~~~~
 
 The grade's RTL is frozen from its first full pass at both levels (run G5), with
-the two changes above (``grade/rtl.patch`` and ``grade/link_prefetch.patch`` on
-release 1.2's patched copy). From then on a change to the grade's RTL needs a
-reason from a report, a review or a failing test, and its commit names that
-reason.
+the two changes above (``grade/rtl.patch`` and, since the freeze,
+``grade/link_rotation.patch`` on release 1.2's patched copy). From then on a
+change to the grade's RTL needs a reason from a report, a review or a failing test,
+and its commit names that reason.
+
+One change followed the freeze. In G5 each cursor had a read of its own, eight
+reads of each half's 32-entry table. Each of the 160 link flops then fanned out to
+four read trees, and the read buses crossed the bin channel. The top's placed
+congestion rose from 489 tracks (G3) to 1,600 (G5), 494 of them along the bin
+channel. The rotation above gives one read a half, as in release 1.2, and removes
+the bin channel's share ("Nikawiy-PSC 90 MHz grade closure").
 
 ==============================  ==========  ==========  ============  ====================
 level                           cells       registers   area (um2)    outline (um)
 ==============================  ==========  ==========  ============  ====================
 ``psc_engine`` (grade)          4,502       1,876       56,603.0      416.079 x 278.719
-``psc`` (grade)                 35,733      8,108       2,261,460.6   the L at H = 2.2 mm
+``psc`` (grade, G5)             35,722      8,108       2,261,460.6   the L at H = 2.2 mm
+``psc`` (grade, link rotation)  34,532      8,110       2,255,133.3   the L at H = 2.2 mm
 ==============================  ==========  ==========  ============  ====================
 
-The counts are synthesis's at 11.111 ns. The top's area counts the seven SRAMs
-(1,910,504 um2) but not the partitions, so its own cells take 350,957 um2.
+The counts are synthesis's standard cells at 11.111 ns, the SRAMs and partitions
+apart (release 1.2's top has 34,013). The top's area counts the seven SRAMs
+(1,910,504 um2) but not the partitions, so its own cells take 350,957 um2 in G5 and
+344,629 um2 with the link rotation.
