@@ -57,6 +57,14 @@ grade-routed-classes: $(GRADE_SRC)/patched
 grade-placed-classes: $(GRADE_SRC)/patched
 	$(GRADE_MAKE) STUDY=$(BUILD)/grade/placed STUDY_PLACED=1 $(BUILD)/grade/placed/engine.txt $(BUILD)/grade/placed/top.txt
 
+# PLACED CONGESTION BY REGION
+# The grade's placed top against release 1.2's, when its build is at hand:
+# make grade-congestion-regions RELEASE_MARKERS=.../congestion.txt.markers
+grade-congestion-regions: $(GRADE_SRC)/patched
+	$(GRADE_MAKE) $(GRADE_TOP)/reports/congestion.txt
+	scripts/congestion_regions.py psc_90mhz=$(GRADE_TOP)/reports/congestion.txt.markers \
+	  $(if $(RELEASE_MARKERS),psc=$(RELEASE_MARKERS))
+
 # PIXEL READ CLOCK
 # Each pixel SRAM's read clock against its partition's registers in the
 # flat design, at both corners. Release 1.2's layout (run G1) chose the
@@ -177,5 +185,5 @@ grade-signoff:
 	$(call signoff_summary,grade signoff,$(GRADE_SIGNOFF_CONFIGS))
 	@echo "grade signoff: both levels built, checked and SIGNOFF PASS"
 
-.PHONY: grade-handoff grade-handoff-fault grade-pictures-runs grade-roles-power grade-timing-study grade-routed-classes grade-placed-classes pixel-skew-release pixel-skew-grade reset-check-grade latency-check-grade \
+.PHONY: grade-congestion-regions grade-handoff grade-handoff-fault grade-pictures-runs grade-roles-power grade-timing-study grade-routed-classes grade-placed-classes pixel-skew-release pixel-skew-grade reset-check-grade latency-check-grade \
   merge-rate-check-grade grade-rtl-checks grade-signoff signoff-psc_engine_90mhz signoff-psc_90mhz
