@@ -6,7 +6,7 @@
 # make release-netlist-record from its release run (see below). Until then
 # RELEASE stays 1.2, and make release-netlist-check RELEASE=2.0 builds all
 # seven and fails for want of a list.
-RELEASE := 1.2
+RELEASE := 2.0
 RELEASE_NETLIST_LIST := tests/cases/release_$(subst .,_,$(RELEASE))_netlists.sha256
 RELEASE_1.2_NETLIST_FILES := $(ENGINE)/synth.v $(TOP)/synth.v $(ECO_ENGINE)/synth.v $(ECO_TOP)/synth.v $(METAL_TOP)/synth.v
 RELEASE_2.0_NETLIST_FILES := $(RELEASE_1.2_NETLIST_FILES) $(GRADE_ENGINE)/synth.v $(GRADE_TOP)/synth.v

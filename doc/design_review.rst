@@ -841,3 +841,72 @@ shown by a failing case. "Nikawiy-PSC specification", section "90 MHz grade", an
        the crossings by 11.111 ns; the partition's keeps 40/20/40 on 11.111 ns.
        The specification derives both ("Grade budgets").
      - sign-off's ``sdc`` check on ``psc_90mhz`` and ``psc_engine_90mhz``
+
+Review of the release 2.0 closure plan
+--------------------------------------
+
+The closure plan replaces the grade's per-cursor link reads by a rotation, fixes
+the top's ECO stage where it stalled without the repair's trade of area for slack,
+and sets the grade's aims for cells and power. Its review found no serious fault
+and kept five minor findings, each shown by a failing case. "Nikawiy-PSC 90 MHz
+grade closure" carries the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 29 20
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - run
+   * - 26
+     - With one read a half, ``link_next`` in a cycle is the table at the rotated
+       engine's chunk. Engine 0 at chunk 3 (link 9) steps while the rotation names
+       engine 1 at chunk 12 (link 20), so G5's assertion compares 9 with 20 and
+       fires on a correct design. G5's stale-link fault edits a line that is gone,
+       so its target fails for the wrong reason.
+     - minor
+     - A bound check compares the register at each step that more reads follow
+       with the table at the stepping cursor's own chunk, and a second one checks
+       that the register was loaded after the cursor's last move. The stale-link
+       fault is planted on the new lines, and a rotation that skips engine 3 is a
+       second fault.
+     - ``make grade-bench`` (22 runs); ``grade-link-rotation-check`` (four
+       engines of one half move at one edge); ``grade-bench-fault-link``,
+       ``grade-bench-fault-rotation`` and ``grade-link-rotation-check-fault``
+   * - 27
+     - G6 (no trade) stopped in the top's ECO stage on six slew misses of up to
+       0.50 ns, which the stage's own slew repair had already tried for four
+       rounds.
+     - minor
+     - Shown on G6's database: the stage's margin at 25% (M1) and the pre-route
+       repair's at 20% (M2) each left three misses. The misses sit on two-pin nets
+       that route round the bin SRAM stack (811 um apart, 1,362 um of wire behind a
+       ``buf_16``), which every repair estimates as straight. The stage now puts a
+       buffer halfway along such a net (M5: no miss after round 2).
+     - M1 to M5 on G6's database; the released grade's ECO stage
+   * - 28
+     - G6 without the trade read about +0.093 ns flat, under the +0.10 ns aim, and
+       the rotation does not change G5's worst path.
+     - minor
+     - The trade is dropped only on the released layout's flat timing. With the
+       rotation and the binner's padding the top met +0.440 ns flat without it
+       (T2), against +0.745 ns with it (T1), so G3's trade is dropped and the
+       cell and power aims are taken without it.
+     - T1, T2; the release run's flat timing
+   * - 29
+     - 107.64 x 90/80 = 121 mW scales the SRAMs' fixed 35 mW estimate with the
+       clock, so G5's 117.25 mW looked 3.9 mW under its reference.
+     - minor
+     - The reference scales only the logic and partition shares:
+       (107.64 - 35) x 90/80 + 35 = 116.7 mW, with the SRAMs' 35 mW given apart.
+     - the cell-role and power table of the release run
+   * - 30
+     - The cell aim's 1,216 cells counted only G2 to G5. From release 1.2's
+       synthesized top the grade added 1,709 standard cells in G5, 504 of them from
+       the skid change and synthesis at 11.111 ns.
+     - minor
+     - The aim counts from release 1.2's 34,013 synthesized cells and names both
+       shares. With the rotation the grade's top synthesizes to 34,532 (+519).
+     - the cell-role table of the release run against R13 and G5

@@ -491,3 +491,73 @@ cell area after repair.
      - 0 (router); the ECO stage stopped on six slew misses
      - not recorded
      - :doc:`grade_90mhz`
+   * - G7
+     - psc_90mhz
+     - c2537ce (RTL), G5's settings
+     - link reads by rotation; placed
+     - +1.088 placed
+     - 0
+     - not recorded
+     - 1,106 tracks at placement (1,355 at seed 2)
+     - not routed
+     - not recorded
+     - :doc:`grade_closure`
+   * - K1, K2
+     - psc_90mhz
+     - not committed
+     - G7 without the port cluster (K1), without the repair's trade (K2); placed
+     - +1.218 (K1), +0.942 (K2) placed
+     - 0
+     - not recorded
+     - 516 (K1), 554 (K2) tracks at placement
+     - not routed
+     - not recorded
+     - :doc:`grade_closure`
+   * - K3 to K5
+     - psc_90mhz
+     - not committed
+     - G7 with placement density 0.55 (K3), the binner padded by 4 sites (K4, seeds
+       1 to 3) and by 5 (K5); placed
+     - +0.823 (K3), +1.191 / +1.076 / +0.946 (K4), +1.054 (K5) placed
+     - 0
+     - not recorded
+     - 193 (K3), 176 / 127 / 169 (K4), 225 (K5) tracks at placement
+     - not routed
+     - not recorded
+     - :doc:`grade_closure`
+   * - M1 to M5
+     - psc_90mhz
+     - not committed; M5 as a125d1d
+     - the ECO stage on G6's routed database: stage margin 25% (M1), pre-route
+       margin 20% (M2), wires cut at 600 um (M3), the router's own repair (M4), slow
+       two-pin wires split halfway (M5)
+     - +0.097, +0.120, -0.001, +0.096, +0.096 (own extraction)
+     - not recorded
+     - not recorded
+     - as G6
+     - slew misses left: 3, 3, 3, 2, 0
+     - not recorded
+     - :doc:`grade_closure`
+   * - T1, T2
+     - psc_90mhz
+     - not committed
+     - K4 with G3's trade (T1) and without it (T2), to GDS and flat timing
+     - +1.191 / +0.948 placed, +0.694 / +0.444 routed, +0.745 / +0.440 flat
+     - 0
+     - +0.104 / +0.084 flat (ff)
+     - 176 / 151 tracks at placement
+     - 0 (router)
+     - not recorded
+     - :doc:`grade_closure`
+   * - G8
+     - psc_engine_90mhz, psc_90mhz
+     - 63f5270
+     - the grade as released: both levels to GDS, own checks, flat timing, sign-off
+       ``--record``
+     - top +0.948 placed, +0.444 routed, +0.536 sign-off, +0.440 flat; partition as G5
+     - 0
+     - top +0.089 sign-off, +0.084 flat (ff); partition +0.109
+     - top 151 tracks at placement
+     - 0 (router, sign-off)
+     - top 580,428, partition 76,597 (sign-off)
+     - :doc:`grade_closure`

@@ -22,19 +22,19 @@ psc_90mhz,bench_decay128_pixel,200
 psc_90mhz,bench_density_samples_per_cycle,0.543
 psc_90mhz,bench_entry_percent,6.36
 psc_90mhz,bench_samples_per_cycle,2
-psc_90mhz,cell_area_um2,604151
+psc_90mhz,cell_area_um2,580428
 psc_90mhz,core_area_um2,9.54205e+06
 psc_90mhz,die_area_um2,9.68e+06
 psc_90mhz,excepted_endpoints,198
 psc_90mhz,exceptions,11
-psc_90mhz,hold_slack_ns,0.103916
+psc_90mhz,hold_slack_ns,0.089338
 psc_90mhz,max_delays_ns,16.111
 psc_90mhz,period_ns,11.111
-psc_90mhz,power_mw,117.252
-psc_90mhz,setup_slack_ns,0.388138
-psc_90mhz,synth_cells,35722
-psc_90mhz,timed_endpoints,36718
-psc_90mhz,wire_length_um,4.67177e+06
+psc_90mhz,power_mw,116.754
+psc_90mhz,setup_slack_ns,0.535552
+psc_90mhz,synth_cells,34532
+psc_90mhz,timed_endpoints,36728
+psc_90mhz,wire_length_um,4.28087e+06
 psc_eco,bench_cycles,68555
 psc_eco,bench_decay128_pixel,200
 psc_eco,bench_density_samples_per_cycle,0.543
