@@ -441,7 +441,8 @@ either version.
 
 The 90 MHz grade is the same block laid out again from RTL with ``clk`` at 11.111 ns,
 as ``psc_90mhz`` with four ``psc_engine_90mhz`` partitions. Its figures are those of
-run G5 ("Nikawiy-PSC 90 MHz grade runs"). The chip sees the block of release 1.2 with
+run G8 ("Nikawiy-PSC 90 MHz grade closure"), which the release run R20 rebuilt. The
+chip sees the block of release 1.2 with
 a faster clock, the delays of a new clock tree, and a shorter memory latency for
 full-rate loads.
 
@@ -449,7 +450,7 @@ What stays
 ~~~~~~~~~~
 
 The grade's signal pins are those of "Pins", at the same places and on the same
-layers (G5's DEF), and the block keeps the L of 4.4 x 2.2 mm with its notch. Ports,
+layers (G8's DEF), and the block keeps the L of 4.4 x 2.2 mm with its notch. Ports,
 protocols and registers are release 1.2's ("Nikawiy-PSC interface"), the CFG
 interrupt included. The grade's two RTL changes ("Nikawiy-PSC specification",
 section "Grade RTL changes") alter no cycle at any port. ``hclk`` stays at 20 ns,
@@ -461,13 +462,13 @@ What changes
 ~~~~~~~~~~~~
 
 =========================================  ======================  ======================
-figure                                     release 1.2             grade (G5)
+figure                                     release 1.2             grade (G8)
 =========================================  ======================  ======================
 ``clk`` period in ``func``                 12.5 ns                 11.111 ns
 partition outline                          408.175 x 273.46 um     416.079 x 278.719 um
 ``func`` budget of the ``clk`` scan ports  3.125 ns                2.778 ns
 memory read latency at full load rate      22 cycles, 275 ns       22 cycles, 244.4 ns
-power of ``psc`` (estimate)                108.5 mW (R13)          117.25 mW
+power of ``psc`` (estimate)                108.5 mW (R13)          116.75 mW
 =========================================  ======================  ======================
 
 The partition's outline comes from the grade's synthesized partition at 50% starting
@@ -499,13 +500,13 @@ ports                                         clock     ``func`` ns   ``shift`` 
 
 The grade's clock tree is new. The chip must balance its own tree to the block's
 ``clk`` pin with the grade's delays, which the grade's Liberty views carry. From the
-shortest to the longest clock-tree path of G5's views, at the lightest clock slew:
+shortest to the longest clock-tree path of G8's views, at the lightest clock slew:
 
 =====================  ==============  ==============  ==============
 clock-tree path (ns)   ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
 =====================  ==============  ==============  ==============
-``psc``, ``clk``       3.87 to 4.49    2.11 to 2.43    1.40 to 1.62
-``psc``, ``hclk``      1.00 to 1.13    0.57 to 0.63    0.39 to 0.43
+``psc``, ``clk``       3.30 to 4.27    1.79 to 2.37    1.18 to 1.60
+``psc``, ``hclk``      0.91 to 1.15    0.51 to 0.65    0.35 to 0.45
 =====================  ==============  ==============  ==============
 
 Hand-off views of the grade
@@ -521,7 +522,7 @@ The files keep release 1.2's design names (cell and macro ``psc`` and
 Liberty view is written in a session that loads its own corner alone. The checks are
 those of release 1.2, with the SDCs' periods held to the grade's locked limits
 (``signoff/psc_engine_90mhz.limits.toml`` and ``signoff/psc_90mhz.limits.toml``). On
-G5's layouts both view sets passed 32 of 32 checks, and ``make grade-handoff-fault``
+G8's layouts both view sets passed 32 of 32 checks, and ``make grade-handoff-fault``
 saw the check fail on each planted fault in a copy of the grade's partition views.
 
 As in release 1.2, the arcs that start or end at an SRAM, the SRAM read hold and

@@ -1364,8 +1364,8 @@ needed. The partition checks hold against a change 0.30 ns before its mean clock
 arrival, the worst window at ff with 0.16 ns left for a new tree. Hold delay
 scales with the corner by about 2.3, so a path that holds 0.30 ns at ff holds about
 0.7 ns at ss, more than the 0.454 ns measured there. The flat SRAM read hold check
-judges both corners on the grade's own layout, where the window came to 0.095 ns at
-ff and 0.250 ns at ss (run G5).
+judges both corners on the grade's own layout, where the window came to 0.143 ns at
+ff and 0.300 ns at ss (run G8; 0.095 and 0.250 ns in G5).
 
 Frame-buffer port at 90 MHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
