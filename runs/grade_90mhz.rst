@@ -280,6 +280,9 @@ shows them.
 Open and not run
 ----------------
 
+These were the items open after G5. "Nikawiy-PSC 90 MHz grade closure" takes them up
+in runs G7 to G8, and release 2.0 (R20) signs the grade off with ``--release``.
+
 * The grade's placed congestion is 1,600 tracks over the router's held-back
   capacity (own aim 0; release 1.2 489, G3 489), in 1,225 markers; routing is
   clean. It rose with the link prefetch: 507 tracks lie in the binner's block

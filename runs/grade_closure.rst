@@ -262,3 +262,23 @@ function logic and 0.5 mW more in repair; the partitions and SRAMs the other
 .. image:: psc_engine_90mhz_layout.png
    :width: 400
    :alt: The grade's routed partition
+
+Weak points and what was not run
+--------------------------------
+
+* The placed congestion aim of no edge over the share is not met (151 tracks in G8,
+  best 127). The figure moves by tens of tracks from one placement seed to the next.
+* The regions of ``scripts/congestion_regions.py`` are fixed boxes on this
+  floorplan; they would need new bounds for another one.
+* The unit testbench of the link reads turns ``next_buffer`` in the cycle of a rise
+  while both buffers wait, which the dispatch never does, to make all four cursors
+  of a half move at one edge. The pair selection lets no more than two engines step
+  close together in one half.
+* The router's own repair on extracted wires (M4) was tried on G6 only, and left two
+  misses; it is not part of the flow.
+* Flat hold of the grade's top is +0.084 ns at ff against the +0.075 ns aim.
+* The four-engine load-rate bench starts the four loads on one edge and has no
+  scheduler in front of the engines.
+* The memory per sign-off run that pins two runs side by side adds the routing
+  check's measured peak (12.8 GB on G5's layout) and DRC's logged peak (5.7 GB); LVS
+  and IR drop beside them were not measured.

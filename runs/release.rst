@@ -1,6 +1,92 @@
 Release runs
 ============
 
+Release 2.0
+-----------
+
+Release 2.0 rests on one run of ``make signoff SIGNOFF_FLAGS=--release`` (run R20) on
+commit 9735818 at ``THREADS=8``, in a clean clone beside the project's other
+checkouts with an empty build folder. It built release 1.2's two levels with both late
+changes and the 90 MHz grade's two levels, ran the own checks of each, and then the
+sign-off command (1.6d) with its release bars on the seven configurations, two at a
+time (``SIGNOFF_JOBS`` from the machine's 47 GB), in 93 minutes::
+
+    signoff: verdicts
+      SIGNOFF PASS psc_engine: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+      SIGNOFF PASS psc_engine_90mhz: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+      SIGNOFF PASS psc_engine_eco: 30 passed; not applicable: macros, rebuilt, levels, faults
+      SIGNOFF PASS psc: 31 passed; not applicable: frozen, rebuilt, faults
+      SIGNOFF PASS psc_90mhz: 31 passed; not applicable: frozen, rebuilt, faults
+      SIGNOFF PASS psc_eco: 32 passed; not applicable: rebuilt, faults
+      SIGNOFF PASS psc_metal_eco: 32 passed; not applicable: rebuilt, faults
+    signoff: psc_engine, psc_engine_eco, psc, psc_eco, psc_metal_eco, psc_engine_90mhz, psc_90mhz built, checked and SIGNOFF PASS
+
+The record check of each run compared its figures with ``runs/signoff.csv``: release
+1.2's rows from R13 and the grade's from G8. Every DEF and final netlist of release
+1.2's five configurations is byte for byte R13's, and both grade levels are byte for
+byte G8's. ``make release-netlist-check`` in the same clone then compared the seven
+synthesized netlists with ``tests/cases/release_2_0_netlists.sha256`` ("netlists: 7 passed, 0 failed"),
+and ``make handoff`` built and checked the views of all seven (32 of 32 checks for each of the seven view sets).
+
+The check groups of the grade's top in R20 (``build/signoff/logs/psc_90mhz.log``)::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 7 s
+    PASS  structure    7 of 7 items passed, 34 s
+    PASS  equiv        6 of 6 items passed, 116 s
+    PASS  bench        16 of 16 items passed, 199 s
+    PASS  crossings    5 of 5 items passed, 244 s
+    PASS  rtl          6 of 6 items passed, 356 s
+    PASS  grid         7 of 7 items passed, 373 s
+    PASS  placement    4 of 4 items passed, 445 s
+    PASS  antenna      1 of 1 items passed, 582 s
+    PASS  power        4 of 4 items passed, 642 s
+    PASS  parasitics   3 of 3 items passed, 687 s
+    PASS  electrical   19 of 19 items passed, 688 s
+    PASS  corners      12 of 12 items passed, 688 s
+    PASS  slack        42 of 42 items passed, 688 s
+    PASS  ir           2 of 2 items passed, 888 s
+    PASS  constrained  19 of 19 items passed, 914 s
+    PASS  clocks       16 of 16 items passed, 914 s
+    PASS  exceptions   3 of 3 items passed, 914 s
+    PASS  sdc          21 of 21 items passed, 915 s
+    PASS  gatesim      24 of 24 items passed, 1080 s
+    PASS  coverage     3 of 3 items passed, 1082 s
+    PASS  routing      6 of 6 items passed, 1139 s
+    PASS  macros       15 of 15 items passed, 1140 s
+    PASS  lvs          12 of 12 items passed, 1155 s
+    PASS  mutants      2 of 2 items passed, 1463 s
+    PASS  drc          3 of 3 items passed, 1968 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS psc_90mhz: 31 passed; not applicable: frozen, rebuilt, faults
+
+Own checks of the same run, all passing. Release 1.2's lines are those of R13 below,
+figure for figure. The grade's::
+
+    scan: all 4 chains pass             (partition, 471 to 473 flops)
+    scan: all 21 chains pass            (top, 2,029 to 2,056 flops on clk, 132 on hclk)
+    floorplan check: all 5 targets met
+    floorplan check: all 10 targets met
+    reset check: passes, 2296 clk and 1434 hclk samples, 264 requests, no unknown control output
+    latency check: passes, 1536 entries, 8 to 8 cycles from bin read to pixel write, bound 8
+    merge rate: 2.000 entries a cycle, at least 2.0, passes
+    bench: 22 passed, 0 failed          (every run at clk period 11.111 ns, link checks bound in)
+    load rate: full rate up to 22 cycles (244.4 ns) of read latency at 11.111 ns, passes
+    flat timing: func  ss_100C_1v60  setup wns   0.440 ...  hold wns   0.498 ...  passes
+    flat timing: func  ff_n40C_1v95  setup wns   3.051 ...  hold wns   0.084 ...  passes
+    flat timing: shift ss_100C_1v60  setup wns   4.702 ...  hold wns   0.498 ...  passes
+    flat timing: shift ff_n40C_1v95  setup wns   4.904 ...  hold wns   0.084 ...  passes
+    sram read hold: ff_n40C_1v95  200 outputs of 7 macros ... worst slack 0.264 ... 0 under the aim of 0.046 ns, passes
+    sram read hold: ss_100C_1v60  200 outputs of 7 macros ... worst slack 0.988 ... passes
+    spare check: all 2 rules met
+    spare check: all 4 rules met
+
 Release 1.2
 -----------
 

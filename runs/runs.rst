@@ -561,3 +561,15 @@ cell area after repair.
      - 0 (router, sign-off)
      - top 580,428, partition 76,597 (sign-off)
      - :doc:`grade_closure`
+   * - R20
+     - all seven configurations
+     - 9735818
+     - release 2.0: ``make signoff SIGNOFF_FLAGS=--release`` from an empty build
+       folder, then ``make handoff`` and ``make release-netlist-check``
+     - release 1.2 as R13, grade as G8 (byte for byte)
+     - 0
+     - as R13 and G8
+     - as R13 and G8
+     - 0 (sign-off)
+     - as R13 and G8
+     - :doc:`release`
