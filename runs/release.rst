@@ -28,6 +28,9 @@ byte G8's. ``make release-netlist-check`` in the same clone then compared the se
 synthesized netlists with ``tests/cases/release_2_0_netlists.sha256`` ("netlists: 7 passed, 0 failed"),
 and ``make handoff`` built and checked the views of all seven (32 of 32 checks for each of the seven view sets).
 
+``.ci/run`` passed in a fresh clone of e1e2488 with an empty HOME: 22 passed, 0
+failed, in 13 min 15 s, the release netlist check of all seven netlists among them.
+
 The check groups of the grade's top in R20 (``build/signoff/logs/psc_90mhz.log``)::
 
     N/A   frozen       the configuration freezes nothing
