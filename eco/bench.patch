@@ -344,7 +344,7 @@ diff -ruN pt0/tb/psc_tb.sv pt/tb/psc_tb.sv
      u_memory.base = base;
      pass_spokes = pass;
    endtask
-@@ -785,6 +785,7 @@
+@@ -789,6 +789,7 @@
      int         spokes;
      int         cells;
      int         azimuth_step;
@@ -352,9 +352,9 @@ diff -ruN pt0/tb/psc_tb.sv pt/tb/psc_tb.sv
      int         beats_per_spoke;
      int         worst_first;
      longint     start;
-@@ -800,10 +801,11 @@
-     if (!$value$plusargs("spokes=%d", spokes)) spokes = 1024;
-     if (!$value$plusargs("cells=%d", cells)) cells = 128;
+@@ -804,10 +805,11 @@
+     if (!$value$plusargs("spokes=%d", spokes)) spokes = 192;
+     if (!$value$plusargs("cells=%d", cells)) cells = 724;
      if (!$value$plusargs("azimuth_step=%d", azimuth_step)) azimuth_step = 2;
 +    if (!$value$plusargs("alarm_level=%d", alarm_level)) alarm_level = 0;
      beats_per_spoke = cells / 2 + 1;
@@ -363,9 +363,9 @@ diff -ruN pt0/tb/psc_tb.sv pt/tb/psc_tb.sv
 -    configure(12'h1A4, 8'h50, 8'd2, 8'd8, 8'd0);
 +    configure(12'h1A4, 8'h50, 8'd2, 8'd8, 8'(alarm_level));
  
+     sea_permille = 160;
      measure_samples = 1'b1;
-     start = cycle;
-@@ -851,6 +853,8 @@
+@@ -856,6 +858,8 @@
               spokes, cells, scene_samples, scene_entries, model.scan_starts);
      if (offered_sample_cycles == 0) miss("workload: no sample beat was offered");
      if (model.scan_starts == 0) miss("workload: the scene never crosses a scan start");
@@ -374,7 +374,7 @@ diff -ruN pt0/tb/psc_tb.sv pt/tb/psc_tb.sv
      $display("workload: %0d of %0d offered sample beats waited a cycle",
               offered_sample_cycles - accepted_sample_beats, offered_sample_cycles);
      $display("FIGURE samples_per_cycle %0.3f", 2.0 * accepted_sample_beats / offered_sample_cycles);
-@@ -1289,7 +1293,7 @@
+@@ -1294,7 +1298,7 @@
  
    // Identifies the configuration that the core holds from a probe visit.
    task automatic probe_configuration(input logic [7:0] thresholds [3], input logic [7:0] steps [3],
@@ -383,7 +383,7 @@ diff -ruN pt0/tb/psc_tb.sv pt/tb/psc_tb.sv
      logic [7:0] samples [$];
      int         mismatches;
      psc_model   candidate;
-@@ -1298,7 +1302,7 @@
+@@ -1303,7 +1307,7 @@
      for (int i = 0; i < 3; i++) begin
        candidate = new();
        candidate.copy_from(model);
@@ -392,7 +392,7 @@ diff -ruN pt0/tb/psc_tb.sv pt/tb/psc_tb.sv
        candidates.push_back(candidate);
      end
      start_scan(12'd100);
-@@ -1340,6 +1344,7 @@
+@@ -1345,6 +1349,7 @@
    task automatic run_fabric_reset();
      logic [7:0]  thresholds [3];
      logic [7:0]  steps [3];
@@ -400,7 +400,7 @@ diff -ruN pt0/tb/psc_tb.sv pt/tb/psc_tb.sv
      string       names [3];
      int          found;
      int          k;
-@@ -1368,13 +1373,14 @@
+@@ -1373,13 +1378,14 @@
      // Fabric reset at each step of a transfer
      thresholds = '{8'h30, 8'h60, 8'h60};
      steps = '{8'd3, 8'd3, 8'd6};
@@ -416,7 +416,7 @@ diff -ruN pt0/tb/psc_tb.sv pt/tb/psc_tb.sv
        if (found >= 0) begin
          held[found]++;
          $display("fabric reset %0d hclk cycles into the transfer: core holds the %s configuration", step, names[found]);
-@@ -1383,9 +1389,11 @@
+@@ -1388,9 +1394,11 @@
      $display("fabric_reset: old %0d, threshold only %0d, new %0d", held[0], held[1], held[2]);
      if (held[0] == 0 || held[2] == 0) miss("fabric_reset: the sweep did not cover both outcomes");
  
@@ -429,7 +429,7 @@ diff -ruN pt0/tb/psc_tb.sv pt/tb/psc_tb.sv
      for (int step = 0; step < 12; step += 2) begin
        configure(12'h2B7, 8'h30, 8'd3, 8'd4, 8'h11);
        fabric_reset_during_transfer(step);
-@@ -1395,7 +1403,7 @@
+@@ -1400,7 +1408,7 @@
        ahb_write(REG_DECAY_STEP, 32'h05);
        ahb_write(REG_PASS_SPOKES, 32'h04);
        wait_synced();
@@ -438,7 +438,7 @@ diff -ruN pt0/tb/psc_tb.sv pt/tb/psc_tb.sv
        if (found != 0) miss($sformatf("fabric reset %0d hclk cycles into a transfer: the core misses the next one", step));
      end
      // A second transfer that carries two changes, cut around its start. The decay step is
-@@ -1405,6 +1413,7 @@
+@@ -1410,6 +1418,7 @@
      // cycles there. The probe's samples of 0x50 tell the thresholds apart.
      thresholds = '{8'h30, 8'h60, 8'h48};
      steps = '{8'd3, 8'd3, 8'd5};
@@ -446,7 +446,7 @@ diff -ruN pt0/tb/psc_tb.sv pt/tb/psc_tb.sv
      offsets = '{0.5, 4.3, 8.1, 11.9, 15.7};
      held = '{0, 0, 0};
      for (int step = 9; step < 11; step++) begin
-@@ -1423,7 +1432,7 @@
+@@ -1428,7 +1437,7 @@
            end
          join
          fabric_reset_release(2);
@@ -455,7 +455,7 @@ diff -ruN pt0/tb/psc_tb.sv pt/tb/psc_tb.sv
          if (found >= 0) held[found]++;
        end
      end
-@@ -1562,6 +1571,173 @@
+@@ -1567,6 +1576,173 @@
      if (value !== walked.pixel(12, 9)) miss("decay128: walked pixel differs from the model");
    endtask
  
@@ -629,7 +629,7 @@ diff -ruN pt0/tb/psc_tb.sv pt/tb/psc_tb.sv
    task automatic run_widening();
      logic [7:0] samples [$];
  
-@@ -1768,6 +1944,7 @@
+@@ -1773,6 +1949,7 @@
        "jitter":       run_jitter();
        "quiet_sea":    run_quiet_sea();
        "decay128":     run_decay128();

@@ -9,7 +9,7 @@ diff -ruN a/tb/files.f b/tb/files.f
 diff -ruN a/tb/psc_tb.sv b/tb/psc_tb.sv
 --- a/tb/psc_tb.sv
 +++ b/tb/psc_tb.sv
-@@ -1463,7 +1463,7 @@
+@@ -1468,7 +1468,7 @@
      foreach (sequence2[i]) send_scene_spoke(12'(sequence2[i]), 256);
      flush();
      expect_register(REG_SCAN_COUNT, 32'd1, "jitter across north");
@@ -18,7 +18,7 @@ diff -ruN a/tb/psc_tb.sv b/tb/psc_tb.sv
      check_image("jitter across north");
  
      // A core reset clears the rise flag
-@@ -1823,7 +1823,7 @@
+@@ -1828,7 +1828,7 @@
      expect_register(REG_DECAY_STEP, 32'h01, "reset");
      expect_register(REG_ALARM_LEVEL, 32'h0, "reset");
      expect_register(REG_PASS_SPOKES, 32'h08, "reset");
@@ -27,7 +27,7 @@ diff -ruN a/tb/psc_tb.sv b/tb/psc_tb.sv
      expect_register(REG_IRQ_ENABLE, 32'h0, "reset");
      expect_register(REG_SCAN_COUNT, 32'h0, "reset");
      wait_synced();
-@@ -1842,7 +1842,7 @@
+@@ -1847,7 +1847,7 @@
      ahb_write(REG_PASS_SPOKES, 32'h0000_013C);
      expect_register(REG_PASS_SPOKES, 32'h3C, "write");
      ahb_write(REG_IRQ_ENABLE, 32'hFFFF_FFFE);
@@ -36,7 +36,7 @@ diff -ruN a/tb/psc_tb.sv b/tb/psc_tb.sv
      wait_synced();
  
      // Read-only registers ignore writes
-@@ -1879,13 +1879,13 @@
+@@ -1884,13 +1884,13 @@
      start_scan(12'd50);
      wait_scan_count(1);
      repeat (4) @(posedge hclk);
@@ -53,7 +53,7 @@ diff -ruN a/tb/psc_tb.sv b/tb/psc_tb.sv
      repeat (2) @(posedge hclk);
      if (irq !== 1'b0) miss("irq high after the status was cleared");
  
-@@ -1893,7 +1893,7 @@
+@@ -1898,7 +1898,7 @@
      start_scan(12'd50);
      wait_scan_count(2);
      repeat (4) @(posedge hclk);
@@ -62,7 +62,7 @@ diff -ruN a/tb/psc_tb.sv b/tb/psc_tb.sv
      expect_register(REG_SCAN_COUNT, 32'h2, "second scan start");
      if (irq !== 1'b0) miss("irq high while disabled");
      ahb_write(REG_IRQ_ENABLE, 32'h1);
-@@ -1907,6 +1907,685 @@
+@@ -1912,6 +1912,685 @@
      check_image("registers");
    endtask
  
@@ -748,7 +748,7 @@ diff -ruN a/tb/psc_tb.sv b/tb/psc_tb.sv
    // WATCHDOG
  
    initial begin
-@@ -1947,6 +2626,15 @@
+@@ -1952,6 +2631,15 @@
        "floor":        run_floor();
        "widening":     run_widening();
        "registers":    run_registers();

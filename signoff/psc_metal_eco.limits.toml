@@ -60,5 +60,9 @@ figure = "bench_samples_per_cycle"   # binner acceptance on the workload run
 min = 2.0
 
 [[goal]]
+figure = "bench_entry_percent"       # workload scene: share of the samples in the image at or above the threshold
+min = 19.0
+
+[[goal]]
 figure = "die_area_um2"        # bounding box of the L at H = 2.2 mm (4.4 x 2.2 mm); the L itself is 7.26 mm2
 max = 9680000

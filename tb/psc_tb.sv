@@ -697,6 +697,7 @@ module psc_tb;
 
   int target_azimuths [16];
   int target_ranges [16];                // in 1/1024 of the spoke
+  int sea_permille = 0;                  // sea clutter over the whole range, per 1,000 samples
 
   function void place_targets();
     for (int target = 0; target < 16; target++) begin
@@ -730,6 +731,7 @@ module psc_tb;
       range = target_ranges[target] * cells / 1024;
       if (distance <= 12 && n >= range && n < range + 4) return 8'hC0 + hash[13:8];
     end
+    if (mix(azimuth, n, seed + 7) % 1000 < sea_permille) return 8'h60 + hash[21:16];
     return {3'b000, hash[4:0]};
   endfunction
 
@@ -777,9 +779,11 @@ module psc_tb;
     return (256.0 * full_visits + 1.78 * entries) / (real'(spokes) * beats_per_spoke);
   endfunction
 
-  // Harbour radar at a short range: 2,048 spokes a turn over 128 cells, from 64 spokes
-  // before north into the next scan. Three engines seldom merge at once in such a scene,
-  // so the run ends with a burst of four dense tiles that close together.
+  // Full-range scene of 2,048 spokes a turn over 724 cells (out to the image corners),
+  // from 64 spokes before north into the next scan, with sea clutter that puts about 20%
+  // of the samples in the image at or above the threshold. Three engines seldom merge at
+  // once in such a scene, so the run ends with a burst of four dense tiles that close
+  // together.
   task automatic run_workload();
     logic [7:0] samples [$];
     int         spokes;
@@ -797,14 +801,15 @@ module psc_tb;
     real        share;
     real        worst_share;
 
-    if (!$value$plusargs("spokes=%d", spokes)) spokes = 1024;
-    if (!$value$plusargs("cells=%d", cells)) cells = 128;
+    if (!$value$plusargs("spokes=%d", spokes)) spokes = 192;
+    if (!$value$plusargs("cells=%d", cells)) cells = 724;
     if (!$value$plusargs("azimuth_step=%d", azimuth_step)) azimuth_step = 2;
     beats_per_spoke = cells / 2 + 1;
     watchdog_cycles = 60000 + 3 * beats_per_spoke * spokes;
     bring_up(0, 12'h1A4, 16, 100, 100);
     configure(12'h1A4, 8'h50, 8'd2, 8'd8, 8'd0);
 
+    sea_permille = 160;
     measure_samples = 1'b1;
     start = cycle;
     for (int k = 0; k < spokes; k++) send_scene_spoke(12'(4096 - LOAD_WINDOW * azimuth_step + azimuth_step * k), cells);
