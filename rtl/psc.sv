@@ -109,6 +109,7 @@ module psc #(
   // SPOKE PATH
 
   logic        clear_done;
+  logic        scan_hold;
   logic        accept_enable;
   logic        azimuth_valid;
   logic        azimuth_ready;
@@ -139,7 +140,8 @@ module psc #(
     .beat_header   (beat_header),
     .beat_data     (beat_data),
     .scan          (scan),
-    .scan_start    (scan_start)
+    .scan_start    (scan_start),
+    .scan_hold     (scan_hold)
   );
 
   logic        pos_valid;
@@ -219,6 +221,9 @@ module psc #(
   logic [4:0]  free0_chunk;
   logic        free1_valid;
   logic [4:0]  free1_chunk;
+  logic [9:0]  probe_tile;
+  logic        probe_hit;
+  logic [7:0]  probe_scan;
 
   psc_binner #(
     .NUM_BINS (NUM_BINS)
@@ -267,7 +272,10 @@ module psc #(
     .free0_valid     (free0_valid),
     .free0_chunk     (free0_chunk),
     .free1_valid     (free1_valid),
-    .free1_chunk     (free1_chunk)
+    .free1_chunk     (free1_chunk),
+    .probe_tile      (probe_tile),
+    .probe_hit       (probe_hit),
+    .probe_scan      (probe_scan)
   );
 
   // Port 0 read data of every memory is never used
@@ -342,6 +350,10 @@ module psc #(
     .cfg_decay_step   (cfg_decay_step),
     .cfg_alarm_level  (cfg_alarm_level),
     .clear_done       (clear_done),
+    .scan_hold        (scan_hold),
+    .probe_tile       (probe_tile),
+    .probe_hit        (probe_hit),
+    .probe_scan       (probe_scan),
     .close_valid      (close_valid),
     .close_ready      (close_ready),
     .close_tile       (close_tile),

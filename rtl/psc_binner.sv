@@ -51,7 +51,11 @@ module psc_binner #(
   input  logic        free0_valid,
   input  logic [4:0]  free0_chunk,
   input  logic        free1_valid,
-  input  logic [4:0]  free1_chunk
+  input  logic [4:0]  free1_chunk,
+
+  input  logic [9:0]  probe_tile,
+  output logic        probe_hit,
+  output logic [7:0]  probe_scan
 );
 
   localparam logic [1:0] MODE_LRU = 2'd0;
@@ -636,13 +640,16 @@ module psc_binner #(
   assign need_close0 = stage2_pending[0] & (stage2_close[0] | full0 | (stage2_same & full1));
   assign need_close1 = stage2_pending[1] & ~stage2_same & (stage2_close[1] | full1);
 
-  assign port0 = need_close0 & queue_space;
-  assign port1 = need_close1 & queue_space & ~need_close0;
-  assign port_background = background_valid & queue_space & ~need_close0 & ~need_close1;
+  // The background register has closed its bin before any close that
+  // stage 2 still holds, and its slot is already free for a newer bin of the
+  // same tile, so it takes the queue first.
+  assign port_background = background_valid & queue_space;
+  assign port0 = need_close0 & queue_space & ~background_valid;
+  assign port1 = need_close1 & queue_space & ~background_valid & ~need_close0;
   assign background_take = port_background;
 
-  assign ready[0] = stage2_pending[0] & (~need_close0 | queue_space);
-  assign ready[1] = stage2_pending[1] & (stage2_same ? (~need_close0 | queue_space) : (~need_close1 | port1));
+  assign ready[0] = stage2_pending[0] & (~need_close0 | port0);
+  assign ready[1] = stage2_pending[1] & (stage2_same ? (~need_close0 | port0) : (~need_close1 | port1));
 
   assign fresh_now0 = stage2_fresh[0] | need_close0;
   assign fresh_now1 = stage2_fresh[1] | (stage2_same ? need_close0 : need_close1);
@@ -906,6 +913,35 @@ module psc_binner #(
       queue_count <= '0;
     end else begin
       queue_count <= queue_count + {1'b0, snapshot_push} - {1'b0, queue_pop};
+    end
+  end
+
+  // WALK PROBE
+  // A bin on its way to the scheduler has not yet set its tile's age, so
+  // the walk must not visit that tile. The probe looks for a bin of the
+  // walk's tile anywhere between stage 1 and the scheduler, and gives the
+  // scan of the spokes in stage 1 with it: a bin opened later belongs to
+  // that scan or a later one.
+  logic [NUM_BINS-1:0] probe_open;
+  logic                probe_closing;
+  logic                probe_queued;
+
+  for (genvar i = 0; i < NUM_BINS; i++) begin : gen_probe
+    assign probe_open[i] = slot_valid[i] & (slot_tile[i] == probe_tile);
+  end
+
+  assign probe_closing = (background_valid & (background_tile == probe_tile)) |
+                         ((|stage2_close) & (stage2_close_tile == probe_tile));
+  assign probe_queued = ((queue_count != 2'd0) & (queue_entry[0][CLOSE_BITS-1 -: 10] == probe_tile)) |
+                        ((queue_count == 2'd2) & (queue_entry[1][CLOSE_BITS-1 -: 10] == probe_tile));
+
+  always_ff @(posedge clk or negedge rst_eff_n) begin
+    if (!rst_eff_n) begin
+      probe_hit <= 1'b0;
+      probe_scan <= '0;
+    end else begin
+      probe_hit <= (|probe_open) | probe_closing | probe_queued;
+      probe_scan <= spoke_scan;
     end
   end
 

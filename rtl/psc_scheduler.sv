@@ -8,6 +8,11 @@ module psc_scheduler (
   input  logic [7:0]            cfg_decay_step,
   input  logic [7:0]            cfg_alarm_level,
   output logic                  clear_done,
+  output logic                  scan_hold,
+
+  output logic [9:0]            probe_tile,
+  input  logic                  probe_hit,
+  input  logic [7:0]            probe_scan,
 
   input  logic                  close_valid,
   output logic                  close_ready,
@@ -78,6 +83,10 @@ module psc_scheduler (
     .test_mode     (test_mode),
     .scan          (scan),
     .clear_done    (clear_done),
+    .scan_hold     (scan_hold),
+    .probe_tile    (probe_tile),
+    .probe_hit     (probe_hit),
+    .probe_scan    (probe_scan),
     .close_valid   (close_valid),
     .close_ready   (close_ready),
     .close_tile    (close_tile),

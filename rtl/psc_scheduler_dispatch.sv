@@ -6,6 +6,11 @@ module psc_scheduler_dispatch (
 
   input  logic [7:0]            scan,
   output logic                  clear_done,
+  output logic                  scan_hold,       // a scan may not start: the walk is behind
+
+  output logic [9:0]            probe_tile,
+  input  logic                  probe_hit,       // the tile has a bin on its way
+  input  logic [7:0]            probe_scan,
 
   input  logic                  close_valid,
   output logic                  close_ready,
@@ -62,8 +67,8 @@ module psc_scheduler_dispatch (
   logic [9:0]  candidate_tile;      // also the address counter of the age clear
   logic [7:0]  candidate_scan;
   logic        candidate_bin;
-  logic        head_blocked;
   logic [9:0]  walk_tile;
+  logic [7:0]  round_scan;
   logic        tile_busy;
   logic [7:0]  last_scan;
   logic        visit_full;
@@ -97,12 +102,13 @@ module psc_scheduler_dispatch (
   assign elapsed_raw = candidate_scan - last_scan;
   assign has_entries = (close_count0 != 8'd0) | (close_count1 != 8'd0);
 
-  // A bin older than the last visit counts as elapsed 0. A walk visits only
-  // tiles at least 128 scans old.
+  // Bins of one tile arrive in scan order and the walk leaves a tile alone
+  // while it has a bin on its way, so a bin is never older than its tile's
+  // age. A walk visits only tiles at least 128 scans old.
   always_comb begin
     if (candidate_bin) begin
-      decide_full = !elapsed_raw[7] & (elapsed_raw != 8'd0);
-      decide_elapsed = elapsed_raw[7] ? 8'd0 : elapsed_raw;
+      decide_full = elapsed_raw != 8'd0;
+      decide_elapsed = elapsed_raw;
       decide_visit = decide_full | has_entries;
     end else begin
       decide_full = elapsed_raw[7];
@@ -140,6 +146,18 @@ module psc_scheduler_dispatch (
 
   assign handshake = (state == OFFER) & desc_ready[engine_select];
 
+  // WALK ROUNDS
+  // Ages hold 8 bits. A round of the walk may span at most 16 scan starts,
+  // and the walk runs only while no closed bin waits, so that no age read by
+  // a bin or by the walk can be 256 scans old (specification, "Visits"). A
+  // scan start waits at the spoke FIFO until the round ends.
+
+  logic walk_skip;
+  logic walk_advance;
+
+  assign walk_skip = (state == CAPTURE) & !candidate_bin & (tile_busy | probe_hit);
+  assign walk_advance = walk_skip | ((state == DECIDE) & !candidate_bin);
+
   // STATE MACHINE
 
   always_ff @(posedge clk or negedge rst_eff_n) begin
@@ -148,8 +166,9 @@ module psc_scheduler_dispatch (
       candidate_tile <= 10'd0;
       candidate_scan <= 8'd0;
       candidate_bin <= 1'b0;
-      head_blocked <= 1'b0;
       walk_tile <= 10'd0;
+      round_scan <= 8'd0;
+      scan_hold <= 1'b0;
       tile_busy <= 1'b0;
       visit_full <= 1'b0;
       visit_elapsed <= 8'd0;
@@ -157,6 +176,14 @@ module psc_scheduler_dispatch (
       last_engine <= 2'd3;
       desc_valid <= 4'd0;
     end else begin
+      if (walk_advance) begin
+        walk_tile <= walk_tile + 10'd1;
+      end
+      if (walk_advance & (walk_tile == 10'd1023)) begin
+        round_scan <= scan;
+      end
+      scan_hold <= (scan - round_scan) >= 8'd16;
+
       case (state)
         CLEAR: begin
           candidate_tile <= candidate_tile + 10'd1;
@@ -166,15 +193,13 @@ module psc_scheduler_dispatch (
         end
 
         PICK: begin
-          if (close_valid & !head_blocked) begin
+          if (close_valid) begin
             candidate_bin <= 1'b1;
             candidate_tile <= close_tile;
             candidate_scan <= close_scan;
           end else begin
             candidate_bin <= 1'b0;
             candidate_tile <= walk_tile;
-            candidate_scan <= scan;
-            head_blocked <= 1'b0;
           end
           state <= LOOKUP;
         end
@@ -185,12 +210,10 @@ module psc_scheduler_dispatch (
         end
 
         CAPTURE: begin
-          if (tile_busy) begin
-            if (candidate_bin) begin
-              head_blocked <= 1'b1;
-            end else begin
-              walk_tile <= walk_tile + 10'd1;
-            end
+          if (!candidate_bin) begin
+            candidate_scan <= probe_scan;
+          end
+          if (tile_busy | walk_skip) begin
             state <= PICK;
           end else begin
             state <= DECIDE;
@@ -200,9 +223,6 @@ module psc_scheduler_dispatch (
         DECIDE: begin
           visit_full <= decide_full;
           visit_elapsed <= decide_elapsed;
-          if (!candidate_bin) begin
-            walk_tile <= walk_tile + 10'd1;
-          end
           if (decide_visit) begin
             state <= SELECT;
           end else if (candidate_bin) begin
@@ -248,6 +268,7 @@ module psc_scheduler_dispatch (
   end
 
   assign clear_done = (state != CLEAR);
+  assign probe_tile = candidate_tile;
   assign close_ready = (state == RELEASE) & candidate_bin;
 
   // AGE SRAM PORTS

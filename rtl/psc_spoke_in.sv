@@ -21,7 +21,8 @@ module psc_spoke_in (
   output logic [15:0] beat_data,       // header: bit 15 starts a scan, bits 11:0 azimuth
 
   output logic [7:0]  scan,
-  output logic        scan_start
+  output logic        scan_start,
+  input  logic        scan_hold
 );
 
   localparam int DEPTH = 32;
@@ -137,8 +138,10 @@ module psc_spoke_in (
     end
   end
 
+  // A header that starts a scan stays in the FIFO while the scheduler holds
+  // scan starts back.
   assign fifo_head = fifo_mem[read_pointer];
-  assign beat_valid = fifo_count != 6'd0;
+  assign beat_valid = (fifo_count != 6'd0) & ~(fifo_head[16] & fifo_head[15] & scan_hold);
   assign beat_header = fifo_head[16];
   assign beat_data = fifo_head[15:0];
 
