@@ -298,9 +298,21 @@ two samples of one beat in one tile                 one bin, one entry in each b
 two samples of one beat in two new tiles            two bins open in the same cycle
 a sample of a later scan in a tile with an open     the open bin closes as passed and a new
 bin of an earlier scan                              bin opens. The earlier scan's visit comes
-                                                    first
-the background walk and a bin reaching one tile     the age is looked up and updated in order,
-                                                    so the same scans are never decayed twice
+                                                    first, also where the earlier bin closed
+                                                    in the background and waits for queue
+                                                    space
+a tile touched 128 scans or more after its last     the bin's visit decays the tile by every
+visit, before the walk reaches it                   scan since that visit, then merges
+the background walk and a bin of one tile           the walk leaves the tile alone while the
+                                                    bin is open or on its way to the
+                                                    scheduler, and ages are looked up and
+                                                    updated in order, so the same scans are
+                                                    never decayed twice and none is missed
+scan starts faster than the background walk         a header that starts a scan waits in the
+                                                    spoke FIFO while the walk's round has
+                                                    spanned 16 scan starts, until the round
+                                                    ends; ``spoke_ready`` falls once the FIFO
+                                                    is full
 AHB write during a configuration transfer           the register takes the new value at once
                                                     and reads return it. The core gets it in
                                                     the next transfer, and ``CFG_SYNCED`` stays

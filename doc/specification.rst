@@ -167,13 +167,23 @@ in the same cycle. A beat whose two samples each need a bin closed first is spli
 sample 0 going a cycle ahead. The binner keeps a two-entry queue of closed bins in
 front of the scheduler. An entry is written to its bin SRAM before the closed bin can be seen by the scheduler.
 
+Bins of one tile enter the queue in the order they closed. A bin that closes in the
+background (passed by its header count, or the bin with most entries while an SRAM
+is low) leaves its slot at once and waits in the background register, so a later
+bin of the same tile can open and close behind it. The background register
+therefore takes a free queue place before any close that the binner's second stage
+holds, and the second stage waits. A bin is open for at most one scan plus
+``max(PASS_SPOKES, 1)`` headers after its last touch, which is at most 128 scan
+starts.
+
 Visits
 ~~~~~~
 
-The scheduler takes closed bins in the order they closed. For each it reads the
-tile's age ``last`` (the scan of its last visit) from the tile-age SRAM and computes
-``elapsed = bin_scan - last`` (8 bits, wrapping). An elapsed count of 128 or more
-means the bin is older than the last visit and is taken as 0.
+The scheduler takes closed bins in the order they leave the queue. For each it reads
+the tile's age ``last`` (the scan of its last visit) from the tile-age SRAM and
+computes ``elapsed = bin_scan - last`` (8 bits, wrapping). A bin is never older than
+its tile's age and an age is never 256 scans old (below), so ``elapsed`` is the
+number of scans since the last visit, 0 to 255.
 
 =========================  ===========================================================
 case                       visit
@@ -185,10 +195,28 @@ elapsed = 0, entries       partial: load, merge and store the 8 beats of each bl
 elapsed = 0, no entries    no visit; the bin's chunks (none) and slot are freed
 =========================  ===========================================================
 
-A background walk reads every tile's age in turn. A tile with
-``scan - last >= 128`` gets a decay-only full visit with ``elapsed = scan - last``,
-and its age becomes ``scan``, so ages never wrap. The walk skips a tile that is busy
-in an engine and comes back to it on its next round.
+A background walk looks at every tile's age in turn, while no closed bin waits in
+the queue. It leaves a tile alone, and comes back to it on its next round, while the
+tile is busy in an engine or has a bin anywhere between the binner's first stage and
+the scheduler (open, in the background register, closing in the second stage or in
+the queue). Otherwise, with ``w`` the scan of the spokes in the binner's first stage
+when the walk looks, a tile with ``w - last >= 128`` gets a decay-only full visit with
+``elapsed = w - last``, and its age becomes ``w``. A bin that opens after the look
+belongs to scan ``w`` or a later one, so no bin is older than the age that the walk
+leaves.
+
+Ages never wrap, because a round of the walk may span at most 16 scan starts. A
+header that would start a later scan waits at the head of the spoke FIFO until the
+round ends, and ``spoke_ready`` falls once the FIFO is full. The bound follows from
+three figures:
+
+* A tile that the walk looks at is looked at again within 32 scan starts, so its age
+  is at most 127 + 32 scans behind while it has no bin.
+* A bin is open for at most 128 scan starts after its own scan (see "Entries and
+  bins"), and waits at most 16 more until its visit, because the walk stops while it
+  waits.
+* So a bin's ``elapsed`` and the age that the walk reads are at most
+  128 + 16 + 32 = 176 scans, under 256.
 
 Age lookups and updates are made one at a time, in order, and a lookup of a tile
 whose update is still in flight sees the new age. A walk visit and a bin's visit of
@@ -204,8 +232,8 @@ Decay of a pixel ``p`` by ``d = elapsed * DECAY_STEP`` (a 16-bit product) is
 ``max(p - d, 0)``. Merging an entry sets each painted pixel to the larger of its value
 and the entry's intensity. Decay composes (decaying by ``d1`` and then ``d2`` equals
 decaying by ``d1 + d2``), and merges commute, so the image after a set of spokes is
-fully determined by the spokes, the configuration and the scan in which each tile
-was touched.
+fully determined by the spokes, the configuration, the scan in which each tile was
+touched and the scans at which the walk visited it.
 
 Reference result
 ~~~~~~~~~~~~~~~~
