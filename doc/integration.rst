@@ -580,12 +580,15 @@ at 90 MHz, and its loads take 7 cycles (2.4%) longer than at full rate.
 Four engines on the frame-buffer port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-When all four engines load together, the port is the limit. The arbiter grants one
-read a cycle in rotation, so each engine gets a read every fourth cycle and drains at
-half its full rate. An engine then needs a credit every four cycles, and its 16
-credits keep the port busy while L + 10 is at most 64 cycles, up to 54 cycles
-(600.0 ns). The arbiter's response capture keeps pace, because successive responses
-go to different engines.
+When all four engines load together, the port is the limit. Loads that the
+scheduler dispatches one after another keep the port at one read a cycle up to the
+lone load's bound of 22 cycles. The 54-cycle figure below holds for four descriptors
+taken on one edge, which only the load-rate check makes. The arbiter grants one read
+a cycle in rotation, so each engine gets a read every fourth cycle and drains at half
+its full rate. An engine then needs a credit every four cycles, and its 16 credits
+keep the port busy while L + 10 is at most 64 cycles, up to 54 cycles (600.0 ns).
+The arbiter's response capture keeps pace, because successive responses go to
+different engines.
 
 We number an engine's place p in the rotation from 0, the engine of the load's first
 read, to 3. Counted from the edge that takes the four descriptors, the first read
@@ -610,8 +613,8 @@ case                             result                                       ma
 ===============================  ===========================================  ============================
 one engine, 11.111 ns            full rate up to 22 cycles (244.4 ns), a      ``grade-load-rate-check``
                                  load in 267 + L cycles
-four engines, 11.111 ns          512 reads in 512 cycles up to 54 cycles      ``grade-load-share-check``
-                                 (600.0 ns), a load in 521 + L + p cycles
+four engines, 11.111 ns,         512 reads in 512 cycles up to 54 cycles      ``grade-load-share-check``
+descriptors on one edge          (600.0 ns), a load in 521 + L + p cycles
 one engine, 12.5 ns,             full rate up to 22 cycles (275.0 ns), a      ``metal-load-rate-check``
 release 1.2                      load in 267 + L cycles
 ===============================  ===========================================  ============================
