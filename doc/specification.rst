@@ -218,8 +218,10 @@ testbench compares every frame-buffer beat with it once the design is idle:
 * Process spokes in order. For each sample in the image, when the tile is first
   touched in scan ``s`` with ``s != last``, decay the tile by ``(s - last) *
   DECAY_STEP`` and set ``last = s``. Then, if the sample makes an entry, merge it.
-* At the end, decay every tile with ``scan - last >= 128`` by ``(scan - last) *
-  DECAY_STEP`` (the background walk).
+* At the end, a tile with ``scan - last >= 128`` has been decayed by the background
+  walk at a scan ``w`` from ``last + 128`` on. Decay it by ``(w - last) * DECAY_STEP``
+  and set ``last = w``, and repeat while ``scan - last >= 128``. ``w`` depends on the
+  walk's timing, so any such ``w`` is accepted, one for the whole tile.
 
 The model ignores bin boundaries because, by the rules above, they do not change
 the result.
