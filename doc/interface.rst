@@ -206,7 +206,8 @@ Each scan start in the core toggles a flag that is synchronized to ``hclk``. Eac
 change seen sets ``IRQ_STATUS.SCAN`` and adds 1 to ``SCAN_COUNT`` (8 bits,
 wrapping).
 
-* Scan starts closer together than four ``hclk`` cycles may count as one.
+* Scan starts are at least 16 ``clk`` cycles apart, one step vector a header, so each
+  one is counted.
 * A scan start and a write of 1 to ``IRQ_STATUS.SCAN`` in the same cycle leave the
   bit set.
 * A core reset counts no scan start, and neither does a fabric reset.
