@@ -160,9 +160,11 @@ described in "Nikawiy-PSC specification", section "Configuration crossing".
 configuration, and the last transfer carried the registers' present values. It is 0
 while the core asks for its configuration after a core reset. After a fabric reset
 alone it reads 1 only if the last transfer started carried the reset values. That is
-the core's configuration unless the reset cut the transfer before the core took it,
-so software writes the configuration again after a fabric reset ("Nikawiy-PSC
-specification", section "CFG_SYNCED after a cut transfer").
+the core's configuration unless the reset cut the transfer before the core took it
+("Nikawiy-PSC specification", section "CFG_SYNCED after a cut transfer"), so
+software writes the configuration again after a fabric reset, while no spokes flow,
+because the first write's transfer carries the reset values of the registers not yet
+written.
 
 The reference result holds for a configuration that stays constant during a run.
 The core uses a new configuration from the cycle it takes it: the threshold for the
@@ -317,7 +319,8 @@ core reset during a configuration transfer          the core does not use the cu
 fabric reset during a configuration transfer        the core keeps its old configuration or
                                                     takes the complete new one. ``CFG_SYNCED``
                                                     can read 1 on the old one, so software
-                                                    writes the configuration again
+                                                    writes the configuration again while
+                                                    no spokes flow
 core reset with reads outstanding                   the memory discards them, so no response
                                                     from before the reset reaches a later visit
 core reset in mid-spoke                             the spoke's remaining beats are dropped up

@@ -709,8 +709,9 @@ reset values it rises once the acknowledge has crossed back, which sets CFG.
 Had another register differed from its reset value when the cut transfer started,
 the held copy would differ from the registers after the reset, and ``CFG_SYNCED``
 would read 0 until the next write. In either case software must write the
-configuration again after a fabric reset. A write to any configuration register,
-whatever its value, starts a transfer of all five.
+configuration again after a fabric reset, while no spokes flow. A write to any
+configuration register, whatever its value, starts a transfer of all five, so the
+first write's transfer carries the reset values of the registers not yet written.
 
 Registers
 ~~~~~~~~~
