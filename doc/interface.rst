@@ -172,7 +172,8 @@ samples that follow, the decay step and alarm level for the descriptors that fol
 ``PASS_SPOKES`` for the headers that follow, and ``FB_BASE`` for every request that
 follows. A visit in flight when ``FB_BASE`` changes can therefore load from one
 image and store to the other, so ``FB_BASE`` is changed only while no spokes flow and
-the port is quiet, or while ``rst_n`` is low.
+the port is quiet, or while ``rst_n`` is low. A lowered ``PASS_SPOKES`` also closes
+the bins that have already counted that many headers, without waiting for another.
 
 Interrupts
 ----------
