@@ -232,12 +232,9 @@ Notes on the interface
 In ``cfg_cut`` the held copy is loaded at the edge that raises the request, and the
 fabric reset clears the request before the core samples it. The held copy has no
 reset, so it then equals the reset registers, and ``CFG_SYNCED`` reads 1 while the
-core keeps threshold 0x60. This contradicts the statement in "Nikawiy-PSC interface",
-section "Registers", that after a fabric reset alone ``CFG_SYNCED`` reads 1 only if the
-core's configuration equals the reset values. ``CFG_SYNCED`` is formed as in the frozen
-RTL, which therefore behaves the same. No rise
-is seen, so ``CFG`` stays clear, and the next write to a configuration register brings
-the core in line.
+core keeps threshold 0x60. ``CFG_SYNCED`` is formed as in the frozen RTL, which
+therefore behaves the same. No rise is seen, so ``CFG`` stays clear, and the next
+write to a configuration register brings the core in line.
 
 A fabric reset that falls inside the handshake, after the core has raised its
 acknowledge, clears ``request`` at once. The core sees it low two ``clk`` edges later and
