@@ -246,8 +246,10 @@ testbench compares every frame-buffer beat with it once the design is idle:
 * Process spokes in order. For each sample in the image, when the tile is first
   touched in scan ``s`` with ``s != last``, decay the tile by ``(s - last) *
   DECAY_STEP`` and set ``last = s``. Then, if the sample makes an entry, merge it.
-* At the end, decay every tile with ``scan - last >= 128`` by ``(scan - last) *
-  DECAY_STEP`` (the background walk).
+* At the end, a tile with ``scan - last >= 128`` has been decayed by the background
+  walk at a scan ``w`` from ``last + 128`` on. Decay it by ``(w - last) * DECAY_STEP``
+  and set ``last = w``, and repeat while ``scan - last >= 128``. ``w`` depends on the
+  walk's timing, so any such ``w`` is accepted, one for the whole tile.
 
 The model ignores bin boundaries because, by the rules above, they do not change
 the result.
@@ -735,8 +737,9 @@ reset values it rises once the acknowledge has crossed back, which sets CFG.
 Had another register differed from its reset value when the cut transfer started,
 the held copy would differ from the registers after the reset, and ``CFG_SYNCED``
 would read 0 until the next write. In either case software must write the
-configuration again after a fabric reset. A write to any configuration register,
-whatever its value, starts a transfer of all five.
+configuration again after a fabric reset, while no spokes flow. A write to any
+configuration register, whatever its value, starts a transfer of all five, so the
+first write's transfer carries the reset values of the registers not yet written.
 
 Registers
 ~~~~~~~~~
