@@ -428,3 +428,4 @@ include pictures.mk
 include grade_src.mk
 include grade.mk
 include release.mk
+include visit.mk
