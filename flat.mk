@@ -100,9 +100,9 @@ sram-hold-eco: $(FLAT_ECO_SRAM_HOLD)
 	  || { echo "sram-hold-eco: failed, tables in $(FLAT_ECO)/func_<corner>/sram_hold.txt"; exit 1; }
 	@echo "sram-hold-eco: passes"
 
-# AFTER THE METAL-ONLY CHANGE
-# The same sessions on the top after the metal-only change, with the
-# partition of the guard-zone change.
+# RELEASE TOP
+# The same sessions on the release's top, with the partition of the
+# guard-zone change.
 FLAT_METAL := $(BUILD)/flat_metal
 $(foreach corner,$(FLAT_CORNERS),\
   $(eval $(call flat_extraction,psc_engine,$(ECO_ENGINE)/final.odb,$(corner),$(FLAT_METAL)))\
@@ -196,8 +196,8 @@ sram-hold-fault: $(FLAT_FAULT_READS)
 
 # SIGN-OFF
 # Every level from its RTL to GDS, the partition and its views ahead of the
-# top, the late change as an ECO of both, the metal-only change, and the
-# 90 MHz grade's two levels from their own sources (grade.mk); then the
+# top, the late change as an ECO of both, the release's top laid out from its
+# own sources, and the 90 MHz grade's two levels from their own sources (grade.mk); then the
 # project's own checks, and sign-off of each of the seven configurations, each
 # partition ahead of its tops. A build step that fails stops the run. A check
 # or a sign-off that fails is reported and the rest still run, and the run
@@ -290,7 +290,7 @@ signoff-psc_engine_eco: signoff-psc_engine
 signoff-psc_eco: signoff-psc_engine_eco
 	$(call signoff_config,sign-off of the top with the ECO,psc_eco)
 signoff-psc_metal_eco: signoff-psc_engine_eco
-	$(call signoff_config,sign-off of the top after the metal-only change,psc_metal_eco)
+	$(call signoff_config,sign-off of the release top,psc_metal_eco)
 SIGNOFF_CONFIGS := signoff-psc_engine signoff-psc_engine_eco signoff-psc signoff-psc_eco signoff-psc_metal_eco \
   signoff-psc_engine_90mhz signoff-psc_90mhz
 
@@ -300,17 +300,17 @@ signoff:
 	$(call signoff_step,partition to GDS and views,$(MAKE) synth-engine engine)
 	$(call signoff_step,top to GDS,$(MAKE) synth-top top)
 	$(call signoff_step,late change as an ECO of both levels,$(MAKE) eco)
-	$(call signoff_step,metal-only change on the top,$(MAKE) metal)
+	$(call signoff_step,release top to GDS,$(MAKE) metal)
 	+$(grade_signoff_build)
 	$(call signoff_check,own checks,$(MAKE) checks)
 	$(call signoff_check,own checks after the ECO,$(MAKE) checks-eco)
-	$(call signoff_check,own checks after the metal-only change,$(MAKE) checks-metal)
+	$(call signoff_check,own checks of the release top,$(MAKE) checks-metal)
 	$(call signoff_check,flat timing,$(MAKE) flat-timing)
 	$(call signoff_check,SRAM read hold,$(MAKE) sram-hold)
 	$(call signoff_check,flat timing after the ECO,$(MAKE) flat-timing-eco)
 	$(call signoff_check,SRAM read hold after the ECO,$(MAKE) sram-hold-eco)
-	$(call signoff_check,flat timing after the metal-only change,$(MAKE) flat-timing-metal)
-	$(call signoff_check,SRAM read hold after the metal-only change,$(MAKE) sram-hold-metal)
+	$(call signoff_check,flat timing of the release top,$(MAKE) flat-timing-metal)
+	$(call signoff_check,SRAM read hold of the release top,$(MAKE) sram-hold-metal)
 	$(call signoff_check,spare cells of both levels,$(MAKE) spare-check-engine spare-check-top)
 	+$(grade_signoff_checks)
 	+$(call signoff_runs,$(SIGNOFF_CONFIGS))

@@ -1,61 +1,44 @@
-# METAL-ONLY CHANGE
-# The CFG interrupt, made on the routed top of the design after the
-# guard-zone change by reconnecting its spare cells. The partitions are
-# those of the guard-zone change, untouched.
-METAL_PATCH := flow/top/metal_patch.tcl
+# RELEASE TOP
+# The 80 MHz release's top: the late change, the CFG interrupt and the
+# binner and scheduler as rtl/ has them, laid out anew from the release's own
+# sources (metal_src.mk) by the frozen top's flow, constraints and settings,
+# with the partition of the late change. The make of the top finds the
+# partition's views through links in a folder of their own and reads them as
+# they stand (-o), so that nothing of the partition is built again.
+#
+# Release 1.2 made the CFG interrupt in metal alone, on its own routed top
+# after the late change (flow/top/metal_eco.tcl with flow/top/metal_patch.tcl,
+# which names that database's gates). Those scripts run at release 2.0 and
+# are not part of this build.
+METAL_STAMPS := $(BUILD)/stamps_metal
+METAL_CHECKS := $(BUILD)/checks_metal
+METAL_ENGINE := $(METAL)/engine
+METAL_VARS = TOP=$(METAL_TOP) ENGINE=$(METAL_ENGINE) STAMPS=$(METAL_STAMPS) CHECKS=$(METAL_CHECKS) \
+  PICTURES=$(BUILD)/pictures_metal TOP_RTL='$(addprefix $(METAL_SRC)/,$(TOP_RTL))' \
+  WRAPPERS='$(addprefix $(METAL_SRC)/,$(WRAPPERS))' ENGINE_PORTS_RTL=$(METAL_SRC)/$(ENGINE_PORTS_RTL)
+METAL_ENGINE_FILES := $(patsubst $(ECO_ENGINE)/%,%,$(ECO_ENGINE_VIEWS)) final.gds final.odb final.v
+METAL_MAKE = $(MAKE) --no-print-directory $(METAL_VARS) $(addprefix -o $(METAL_ENGINE)/,$(METAL_ENGINE_FILES))
 
-# metal_env: the stage's settings, writing into the given folder
-metal_env = $(TOP_ENV) LIBS='$(LIB_SLOW) $(SRAM_LIBS) $(ECO_ENGINE)/views/psc_engine_ss_100C_1v60.lib' \
-  METAL_PATCH=$(METAL_PATCH) RC_RULES=$(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre DB_IN=$(ECO_TOP)/final.odb \
-  DB_OUT=$(1)/final.odb DEF_OUT=$(1)/final.def NETLIST_OUT=$(1)/final.v REPORT_DIR=$(1)/reports
-$(METAL_TOP)/final.odb: FLOW_ENV = $(call metal_env,$(METAL_TOP))
-$(STAMPS)/metal-top: $(ECO_TOP)/final.odb $(ECO_ENGINE)/views/psc_engine_ss_100C_1v60.lib flow/top/metal_eco.tcl \
-  $(METAL_PATCH) flow/common/spares.tcl $(TOP_COMMON) FORCE
-	$(stamp)
-$(METAL_TOP)/final.odb: private THREADS = $(ECO_THREADS)
-$(METAL_TOP)/final.odb: $(STAMPS)/metal-top
-	@mkdir -p $(METAL_TOP)/reports
-	$(call run_layout,flow/top/metal_eco.tcl,$(METAL_TOP)/logs/metal_eco.log)
-$(METAL_TOP)/final.def $(METAL_TOP)/final.v: $(METAL_TOP)/final.odb ;
+metal-engine-links:
+	$(call require,$(addprefix $(ECO_ENGINE)/,$(METAL_ENGINE_FILES)))
+	@rm -rf $(METAL_ENGINE)
+	@mkdir -p $(METAL_ENGINE)/views
+	@for file in $(METAL_ENGINE_FILES); do ln -s $(abspath $(ECO_ENGINE))/$$file $(METAL_ENGINE)/$$file; done
 
-# GDS
-# As the top after the guard-zone change, from the changed DEF.
-$(STAMPS)/metal-top-gds: FLOW_ENV =
-$(STAMPS)/metal-top-gds: $(METAL_TOP)/final.def flow/top/gds.py $(CELL_GDS) $(SRAM_GDS) $(ECO_ENGINE)/final.gds $(SRAM_LEFS) \
-  $(ECO_ENGINE_LEF) $(LAYOUT_TECH) FORCE
-	$(stamp)
-$(METAL_TOP)/final.gds: $(STAMPS)/metal-top-gds
-	@mkdir -p $(METAL_TOP)/logs
-	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/top/gds.py -rd design=psc -rd def_in=$(METAL_TOP)/final.def \
-	  -rd lefs='$(abspath $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(ECO_ENGINE_LEF))' \
-	  -rd cell_gds='$(CELL_GDS) $(SRAM_GDS)' -rd partition=psc_engine -rd partition_gds=$(ECO_ENGINE)/final.gds \
-	  -rd tech=$(LAYOUT_TECH) -rd gds_out=$@ > $(METAL_TOP)/logs/gds.log 2>&1 || { tail -20 $(METAL_TOP)/logs/gds.log; exit 1; }
+metal-synth-top: $(METAL_SRC)/patched
+	$(METAL_MAKE) synth-top
 
-# REACH OF THE SPARE FLOPS
-# The stage holds each spare flop it takes within 100 um of its logic. With
-# the bound set to 15 um the stage must stop on the release's patch, whose
-# flops lie 30 to 81 um from their logic; it stops before it routes.
-METAL_REACH_FAULT := $(FAULTS)/metal_reach
-metal-reach-fault: FLOW_ENV = $(call metal_env,$(METAL_REACH_FAULT)) METAL_FLOP_REACH=15
-metal-reach-fault:
-	$(call require,$(ECO_TOP)/final.odb $(ECO_ENGINE)/views/psc_engine_ss_100C_1v60.lib)
-	@mkdir -p $(METAL_REACH_FAULT)/reports
-	$(FLOW_ENV) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(call check_layout,flow/top/metal_eco.tcl,$(METAL_REACH_FAULT)/metal_eco.log) \
-	  > /dev/null 2>&1; echo $$? > $(METAL_REACH_FAULT)/metal_eco.log.status
-	$(call refuted,$(METAL_REACH_FAULT)/metal_eco.log,metal: spare flops farther than 15.0 um from their logic)
+metal-top: $(METAL_SRC)/patched metal-engine-links
+	$(METAL_MAKE) top
 
-.PHONY: metal-reach-fault
-checks-fault: metal-reach-fault
-
-metal-top: $(METAL_TOP)/final.odb $(METAL_TOP)/final.gds
 metal: metal-synth-top metal-top
 
-.PHONY: metal metal-top
+.PHONY: metal metal-synth-top metal-top metal-engine-links
 
-# SCAN AFTER THE METAL-ONLY CHANGE
-# The routed top after the change, with the partition of the guard-zone
-# change; the used spare flops stay in their chains, so the lengths are the
-# frozen top's.
+# SCAN OF THE RELEASE TOP
+# The routed release top with the partition of the late change, with the
+# chain lengths that the top's stitching and the partition's ECO stage
+# reported.
 METAL_SCAN := $(CHECKS)/metal_scan
 $(METAL_SCAN)/psc_netlist.v: FLOW_ENV = DB_IN=$(METAL_TOP)/final.odb NETLIST_OUT=$@
 $(STAMPS)/metal-scan-netlist: scripts/scan_netlist.tcl FORCE
@@ -66,10 +49,23 @@ $(METAL_SCAN)/psc_netlist.v: $(STAMPS)/metal-scan-netlist
 	  || { tail -20 $(METAL_SCAN)/scan_netlist.log; exit 1; }
 	@test -s $@ || { echo "no netlist in $@"; exit 1; }
 
-scan-check-top-metal: $(ECO_SCAN_NETLIST) $(METAL_SCAN)/psc_netlist.v $(ECO_SCAN)/psc_lengths.args
-	$(call check_sim,scan_shift_tb,$(subst $(CHECKS)/psc/scan_netlist.v,$(METAL_SCAN)/psc_netlist.v,$(subst $(CHECKS)/psc_engine/scan_netlist.v,$<,$(TOP_SCAN_SIM))),$(CELL_DEFINES) SCAN_TOP,$(ECO_SCAN)/psc_lengths.args) \
+$(METAL_SCAN)/psc_lengths.args: scripts/scan_lengths.py FORCE
+	@mkdir -p $(@D)
+	python3 scripts/scan_lengths.py $(METAL_TOP)/logs/4_place_global.log --bits 21 \
+	  --partition-log $(ECO_ENGINE)/logs/10_eco.log --partitions 4 -o $@
+
+scan-check-top-metal: $(ECO_SCAN_NETLIST) $(METAL_SCAN)/psc_netlist.v $(METAL_SCAN)/psc_lengths.args
+	$(call check_sim,scan_shift_tb,$(subst $(CHECKS)/psc/scan_netlist.v,$(METAL_SCAN)/psc_netlist.v,$(subst $(CHECKS)/psc_engine/scan_netlist.v,$<,$(TOP_SCAN_SIM))),$(CELL_DEFINES) SCAN_TOP,$(METAL_SCAN)/psc_lengths.args) \
 	  > $(METAL_SCAN)/psc_shift.log 2>&1; echo $$? > $(METAL_SCAN)/psc_shift.log.status
 	$(call passed,$(METAL_SCAN)/psc_shift.log,^scan: all 21 chains pass)
+
+# FLOORPLAN AND SPARE CELLS OF THE RELEASE TOP
+# The top's own checks of checks.mk and spares.mk in the make of the top.
+floorplan-check-top-metal:
+	$(METAL_MAKE) floorplan-check-top
+
+spare-check-top-metal:
+	$(METAL_MAKE) spare-check-top
 
 # RESET, LATENCY AND MERGE RATE
 # The RTL checks of checks.mk on the patched RTL, and the merge run on the
@@ -92,6 +88,7 @@ merge-rate-check-metal: $(METAL_SRC)/patched
 	$(call merge_rate_run,$(METAL_RTL_SIM),$(CHECKS)/metal_merge_rate,$(METAL_SRC)/)
 	$(call passed,$(CHECKS)/metal_merge_rate/sim.log,^merge rate: .* passes)
 
-checks-metal: scan-check-top-metal reset-check-metal latency-check-metal merge-rate-check-metal
+checks-metal: scan-check-top-metal floorplan-check-top-metal spare-check-top-metal reset-check-metal latency-check-metal \
+  merge-rate-check-metal
 
-.PHONY: scan-check-top-metal reset-check-metal latency-check-metal merge-rate-check-metal checks-metal
+.PHONY: scan-check-top-metal floorplan-check-top-metal spare-check-top-metal reset-check-metal latency-check-metal merge-rate-check-metal checks-metal

@@ -27,21 +27,6 @@ metal-src: $(METAL_SRC)/patched
 METAL_TOP_RTL := $(addprefix $(METAL_SRC)/,$(TOP_RTL) $(WRAPPERS))
 $(METAL_TOP_RTL): $(METAL_SRC)/patched ;
 
-# SYNTHESIS
-# The frozen top's script and settings, on the patched top RTL. The partition
-# is read for its ports alone, as for the frozen top.
-$(STAMPS)/metal-synth-top: FLOW_ENV =
-$(STAMPS)/metal-synth-top: $(METAL_TOP_RTL) rtl/psc_engine.sv constraints/psc.sdc tools/synth.tcl tools/tools.mk $(SRAM_LIBS) FORCE
-	$(stamp)
-
-$(METAL_TOP)/synth.v: private THREADS = $(ECO_THREADS)
-$(METAL_TOP)/synth.v: $(STAMPS)/metal-synth-top
-	$(call synthesize,psc,$(METAL_TOP_RTL) rtl/psc_engine.sv,psc_engine,constraints/psc.sdc,$@,$(METAL_TOP)/reports)
-	@$(call count_cells,$@) > $(METAL_TOP)/reports/synth_count.txt
-	@cat $(METAL_TOP)/reports/synth_count.txt
-
-metal-synth-top: $(METAL_TOP)/synth.v
-
 # BENCH
 # Verilator, as in sign-off's bench check, builds the copy's own file list,
 # which binds the partition watch and the late synchronizer. The bench's main

@@ -1,7 +1,7 @@
 # PICTURES
-# The routed top with its spare clusters marked, its cells by role, and the
-# area of the metal-only change with its cells and nets. The DEFs, LEFs and log are read
-# as they are and never rebuilt from here; a missing one stops the rule.
+# The routed top with its spare clusters marked, and its cells by role. The
+# DEFs and LEFs are read as they are and never rebuilt from here; a missing
+# one stops the rule.
 PICTURES := $(BUILD)/pictures
 PICTURE_STAMPS := $(PICTURES)/stamps
 
@@ -24,27 +24,6 @@ $(PICTURES)/psc_spares.png: $(PICTURE_STAMPS)/spares
 	$(call draw_layout,flow/top/spares_picture.tcl,$(PICTURES)/logs/spares.log)
 	@test -s $@ || { echo 'no picture in $@'; exit 1; }
 	@grep '^spares picture:' $(PICTURES)/logs/spares.log
-
-# METAL-ONLY CHANGE
-# The touched nets are those whose pins differ from the top before the
-# change, which must match the count in the change's log.
-METAL_LOG := $(METAL_TOP)/logs/metal_eco.log
-METAL_NETS := $(PICTURES)/metal_nets.txt
-
-$(PICTURE_STAMPS)/metal-nets: FLOW_ENV =
-$(PICTURE_STAMPS)/metal-nets: flow/top/metal_nets.py FORCE
-	$(call picture_stamp,$(ECO_TOP)/final.def $(METAL_TOP)/final.def)
-$(METAL_NETS): $(PICTURE_STAMPS)/metal-nets
-	python3 flow/top/metal_nets.py $(ECO_TOP)/final.def $(METAL_TOP)/final.def -o $@
-
-$(PICTURES)/psc_metal_change.png: FLOW_ENV = $(PICTURE_ENV) MACRO_LEFS='$(SRAM_LEFS) $(ECO_ENGINE_LEF)' \
-  DEF_IN=$(METAL_TOP)/final.def METAL_LOG=$(METAL_LOG) METAL_NETS=$(METAL_NETS) IMAGE=$@
-$(PICTURE_STAMPS)/metal: flow/top/metal_picture.tcl flow/top/picture_dark.tcl $(METAL_NETS) FORCE
-	$(call picture_stamp,$(METAL_TOP)/final.def $(METAL_LOG) $(SRAM_LEFS) $(ECO_ENGINE_LEF))
-$(PICTURES)/psc_metal_change.png: $(PICTURE_STAMPS)/metal
-	$(call draw_layout,flow/top/metal_picture.tcl,$(PICTURES)/logs/metal.log)
-	@test -s $@ || { echo 'no picture in $@'; exit 1; }
-	@grep '^metal picture:' $(PICTURES)/logs/metal.log
 
 # CELLS BY ROLE
 # The routed top's cells by role and unit, and a picture of them. The table
@@ -85,12 +64,10 @@ roles-power: $(PICTURES)/psc_roles_power.rst
 # COMMITTED COPIES
 runs/psc_spares.png: $(PICTURES)/psc_spares.png
 	cp $< $@
-runs/psc_metal_change.png: $(PICTURES)/psc_metal_change.png
-	cp $< $@
 runs/psc_roles.png: $(PICTURES)/psc_roles.png
 	cp $< $@
 
-pictures: $(PICTURES)/psc_spares.png $(PICTURES)/psc_metal_change.png $(PICTURES)/psc_roles.png
-pictures-runs: runs/psc_spares.png runs/psc_metal_change.png runs/psc_roles.png
+pictures: $(PICTURES)/psc_spares.png $(PICTURES)/psc_roles.png
+pictures-runs: runs/psc_spares.png runs/psc_roles.png
 
 .PHONY: pictures pictures-runs roles roles-power

@@ -2,28 +2,30 @@
 # The synthesized netlists of a release's sign-off configurations must stay as
 # they were while later work is added. Each is built by its own rule and
 # compared by sha256 with the list taken from the release run. Release 1.2 has
-# five; release 2.0 adds the 90 MHz grade's two, and its list is written by
-# make release-netlist-record from its release run (see below). Until then
-# RELEASE stays 1.2, and make release-netlist-check RELEASE=2.0 builds all
-# seven and fails for want of a list.
-RELEASE := 2.0
+# five; releases 2.0 and 2.1 add the 90 MHz grade's two. A list is written by
+# make release-netlist-record from its release run (see below). The lists of
+# earlier releases hold at their own commits, not at this one.
+RELEASE := 2.1
 RELEASE_NETLIST_LIST := tests/cases/release_$(subst .,_,$(RELEASE))_netlists.sha256
 RELEASE_1.2_NETLIST_FILES := $(ENGINE)/synth.v $(TOP)/synth.v $(ECO_ENGINE)/synth.v $(ECO_TOP)/synth.v $(METAL_TOP)/synth.v
 RELEASE_2.0_NETLIST_FILES := $(RELEASE_1.2_NETLIST_FILES) $(GRADE_ENGINE)/synth.v $(GRADE_TOP)/synth.v
+RELEASE_2.1_NETLIST_FILES := $(RELEASE_2.0_NETLIST_FILES)
 RELEASE_NETLIST_FILES := $(RELEASE_$(RELEASE)_NETLIST_FILES)
 RELEASE_NETLISTS := $(patsubst $(BUILD)/%,%,$(RELEASE_NETLIST_FILES))
 RELEASE_CHECK := $(BUILD)/release
 
 # The ECO top's netlist is a copy of the frozen top's, which eco.mk reads as
 # it stands and never builds. The frozen top is therefore synthesized in a
-# make call of its own before the copy is made. The grade's netlists come
-# from the grade's make, on its own sources and constraints.
+# make call of its own before the copy is made. The release top's netlist
+# comes from its own make (metal.mk), and the grade's from the grade's make,
+# each on its own sources and constraints.
 RELEASE_GRADE_FILES := $(filter $(GRADE_ENGINE)/synth.v $(GRADE_TOP)/synth.v,$(RELEASE_NETLIST_FILES))
 
 release-netlists:
 	@test -n '$(RELEASE_NETLIST_FILES)' || { echo "$@: release.mk names no netlists of release $(RELEASE)"; exit 1; }
-	$(MAKE) --no-print-directory $(filter-out $(ECO_TOP)/synth.v $(RELEASE_GRADE_FILES),$(RELEASE_NETLIST_FILES))
+	$(MAKE) --no-print-directory $(filter-out $(ECO_TOP)/synth.v $(METAL_TOP)/synth.v $(RELEASE_GRADE_FILES),$(RELEASE_NETLIST_FILES))
 	$(MAKE) --no-print-directory $(ECO_TOP)/synth.v
+	$(if $(filter $(METAL_TOP)/synth.v,$(RELEASE_NETLIST_FILES)),$(MAKE) --no-print-directory metal-synth-top)
 	$(if $(RELEASE_GRADE_FILES),$(MAKE) --no-print-directory grade-src)
 	$(if $(RELEASE_GRADE_FILES),$(GRADE_MAKE) $(RELEASE_GRADE_FILES))
 

@@ -135,29 +135,3 @@ from = ["u_ahb_regs.held_copy"]
 to = ["u_ahb_regs.cfg_alarm_level", "u_ahb_regs.cfg_decay_step", "u_ahb_regs.cfg_fb_base", "u_ahb_regs.cfg_pass_spokes", "u_ahb_regs.cfg_threshold"]
 reason = "the held copy changes only while request and acknowledge are low, and the core captures it on the rise of its synchronized request"
 
-# METAL-ONLY CHANGE
-# The CFG interrupt is made on the routed top after the guard-zone change by
-# reconnecting spare cells, tie cells and existing nets, so every cell, its
-# place and the fill stand as they were, and only metal and vias change.
-# The synthesized netlist is the patched RTL's, against which equiv and rtl
-# prove the final netlist.
-[frozen]
-start = "build/psc_eco/final.def"
-keep = ["ports", "pins", "outline", "placement", "base_layers"]
-reason = "a metal-only change: spare cells and existing nets are reconnected and no cell is added, removed, resized or moved"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
