@@ -115,33 +115,53 @@ visit-check-ci:
 	@$(MAKE) --no-print-directory -j $(VISIT_JOBS) $(VISIT_CI_LOGS)
 	$(call visit_summary,$(VISIT_CI_LOGS))
 
-# PLANTED FAULT
-# Stage 2's closes take the close queue ahead of the background register, as
-# lines 639 to 641 of rtl/psc_binner.sv read before the visit-order fix. The
-# expressions are written against that text and must be updated once the fix
-# is in. They rewrite the three assignments whatever they hold, which plants
-# the fault again only where the fix keeps these names and changes nothing
-# else that it needs. The five-round run must fail on it.
-VISIT_FAULT := $(VISIT)/faults/port_order
-VISIT_FAULT_SED := -e 's/^  assign port0 = .*;$$/  assign port0 = need_close0 \& queue_space;/' \
+# PLANTED FAULTS
+# Each puts back one of the four faults that the runs were written for, in a
+# copy of rtl/, and the run named must fail on it:
+# - port_order: stage 2's closes take the close queue ahead of the background
+#   register (visit_order);
+# - probe_off: the walk never sees a bin of its tile (walk_open_bin);
+# - elapsed_older: a bin's elapsed count of 128 or more is taken as 0
+#   (scan128);
+# - hold_off: scan starts never wait for the walk (fast_scans).
+VISIT_FAULTS := $(VISIT)/faults
+VISIT_FAULT_port_order := psc_binner.sv visit_order \
+  -e 's/^  assign port0 = .*;$$/  assign port0 = need_close0 \& queue_space;/' \
   -e 's/^  assign port1 = .*;$$/  assign port1 = need_close1 \& queue_space \& ~need_close0;/' \
   -e 's/^  assign port_background = .*;$$/  assign port_background = background_valid \& queue_space \& ~need_close0 \& ~need_close1;/'
-VISIT_FAULT_PLANTED := assign port_background = background_valid & queue_space & ~need_close0 & ~need_close1;
+VISIT_PLANTED_port_order := ^  assign port_background = background_valid & queue_space & ~need_close0 & ~need_close1;$$
+VISIT_FAULT_probe_off := psc_binner.sv walk_open_bin \
+  -e 's/^      probe_hit <= .*;$$/      probe_hit <= 1'"'"'b0;/'
+VISIT_PLANTED_probe_off := ^      probe_hit <= 1.b0;$$
+VISIT_FAULT_elapsed_older := psc_scheduler_dispatch.sv scan128 \
+  -e 's/^      decide_full = elapsed_raw != 8'"'"'d0;$$/      decide_full = !elapsed_raw[7] \& (elapsed_raw != 8'"'"'d0);/' \
+  -e '0,/^      decide_elapsed = elapsed_raw;$$/s//      decide_elapsed = elapsed_raw[7] ? 8'"'"'d0 : elapsed_raw;/'
+VISIT_PLANTED_elapsed_older := ^      decide_elapsed = elapsed_raw.7. ? 8.d0 : elapsed_raw;$$
+VISIT_FAULT_hold_off := psc_scheduler_dispatch.sv fast_scans \
+  -e 's/^      scan_hold <= .*;$$/      scan_hold <= 1'"'"'b0;/'
+VISIT_PLANTED_hold_off := ^      scan_hold <= 1.b0;$$
+VISIT_FAULT_NAMES := port_order probe_off elapsed_older hold_off
 
-visit-check-fault: $(VISIT_SRAMS)
-	@rm -rf $(VISIT_FAULT)
-	@mkdir -p $(VISIT_FAULT)/tb
-	cp -r rtl $(VISIT_FAULT)/
-	cp -r tb/files.f tb/cells $(addprefix tb/,$(notdir $(VISIT_LOCKED_FILES))) $(VISIT_FAULT)/tb/
-	sed -i $(VISIT_FAULT_SED) $(VISIT_FAULT)/rtl/psc_binner.sv
-	@test $$(grep -c -e '^  assign port0 = need_close0 & queue_space;$$' -e '^  assign port1 = need_close1 & queue_space & ~need_close0;$$' \
-	  -e '^  $(VISIT_FAULT_PLANTED)$$' $(VISIT_FAULT)/rtl/psc_binner.sv) -eq 3 || { echo "$@: the fault was not planted"; exit 1; }
-	$(call visit_bench_build,$(VISIT_FAULT),$(VISIT_FAULT)/obj,48)
-	@$(call visit_run,$(VISIT_FAULT)/obj/Vpsc_visit_tb,visit_order,$(VISIT_FAULT)/runs,12.500,port_order 48)
-	@cat $(VISIT_FAULT)/runs/visit_order.log.line
-	$(call refuted,$(VISIT_FAULT)/runs/visit_order.log,visit_order: [0-9]* tiles match no walk of the reference)
+# visit_fault: name; file, run and sed expressions come from VISIT_FAULT_<name>
+define visit_fault
+visit-check-fault-$(1): $$(VISIT_SRAMS)
+	@rm -rf $$(VISIT_FAULTS)/$(1)
+	@mkdir -p $$(VISIT_FAULTS)/$(1)/tb
+	cp -r rtl $$(VISIT_FAULTS)/$(1)/
+	cp -r tb/files.f tb/cells $$(addprefix tb/,$$(notdir $$(VISIT_LOCKED_FILES))) $$(VISIT_FAULTS)/$(1)/tb/
+	sed -i $$(wordlist 3,1000,$$(VISIT_FAULT_$(1))) $$(VISIT_FAULTS)/$(1)/rtl/$$(word 1,$$(VISIT_FAULT_$(1)))
+	@grep -q '$$(VISIT_PLANTED_$(1))' $$(VISIT_FAULTS)/$(1)/rtl/$$(word 1,$$(VISIT_FAULT_$(1))) \
+	  || { echo "$$@: the fault was not planted"; exit 1; }
+	$$(call visit_bench_build,$$(VISIT_FAULTS)/$(1),$$(VISIT_FAULTS)/$(1)/obj,48)
+	@$$(call visit_run,$$(VISIT_FAULTS)/$(1)/obj/Vpsc_visit_tb,$$(word 2,$$(VISIT_FAULT_$(1))),$$(VISIT_FAULTS)/$(1)/runs,12.500,$(1) 48)
+	@cat $$(VISIT_FAULTS)/$(1)/runs/$$(word 2,$$(VISIT_FAULT_$(1))).log.line
+	$$(call refuted,$$(VISIT_FAULTS)/$(1)/runs/$$(word 2,$$(VISIT_FAULT_$(1))).log,: [0-9]* tiles match no walk of the reference)
+endef
+$(foreach fault,$(VISIT_FAULT_NAMES),$(eval $(call visit_fault,$(fault))))
+
+visit-check-fault: $(addprefix visit-check-fault-,$(VISIT_FAULT_NAMES))
 
 clean-visit:
 	rm -rf $(VISIT)
 
-.PHONY: visit-check visit-check-ci visit-check-fault clean-visit
+.PHONY: visit-check visit-check-ci visit-check-fault $(addprefix visit-check-fault-,$(VISIT_FAULT_NAMES)) clean-visit
