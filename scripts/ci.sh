@@ -52,15 +52,21 @@ check top-early signoff run signoff/psc.toml --early build/psc/synth.v \
 # outside CI.
 check engine-floorplan make floorplan-check-engine ENGINE_PLACED=build/psc_engine/4_place_global.odb
 
-# SPARE CELLS AND THE METAL-ONLY CHANGE
+# SPARE CELLS AND THE CFG INTERRUPT
 # The grid check on its own cases, since the layouts it reads are built
 # outside CI, and the patched testbench's runs of the CFG interrupt.
 check spare-cases make spare-check-cases
 check metal-bench make metal-bench-bit
 
-# RELEASE 1.2 NETLISTS
-# The frozen levels are synthesized above, so only the two patched netlists
-# are new here (about a minute).
+# VISIT ORDER AND THE WALK
+# The visit runs on rtl/ at 48 bins and the two short ones on the grade at 32
+# bins, and each of the four planted faults (about six minutes together).
+check visit make visit-check-ci
+check visit-fault make visit-check-fault
+
+# RELEASE NETLISTS
+# The frozen levels are synthesized above; the release top's and the grade's
+# netlists are synthesized here.
 check release-netlists make release-netlist-check
 check release-netlists-fault make release-netlist-check-fault
 
