@@ -74,7 +74,7 @@ module psc_binner_chunks (
     end
   end
 
-  assign low = held > 6'd28;
+  assign low = held > 6'd24;
 
   // LINK TABLE
 
