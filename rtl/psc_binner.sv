@@ -122,34 +122,6 @@ module psc_binner #(
   assign pos_ready = ~skid_valid;
   assign stage1_load = ~stage1_valid | stage1_finish;
 
-  // STEERING
-  // A beat with one entry swaps its samples when the entry's bin SRAM is short
-  // of free chunks and the other SRAM has more, so that the entry goes to the
-  // other half of its bin. The order of two samples in a beat is free.
-
-  beat_t      next_beat;
-  beat_t      swapped;
-  logic       steer;
-  logic [5:0] free_count0;
-  logic [5:0] free_count1;
-
-  assign next_beat = skid_valid ? skid : incoming;
-  assign steer = ~next_beat.header &
-                 (((next_beat.entry == 2'b01) & (free_count0 <= 6'd3) & (free_count1 > free_count0)) |
-                  ((next_beat.entry == 2'b10) & (free_count1 <= 6'd3) & (free_count0 > free_count1)));
-
-  always_comb begin
-    swapped = next_beat;
-    swapped.touch = {next_beat.touch[0], next_beat.touch[1]};
-    swapped.entry = {next_beat.entry[0], next_beat.entry[1]};
-    swapped.tile0 = next_beat.tile1;
-    swapped.tile1 = next_beat.tile0;
-    swapped.offset0 = next_beat.offset1;
-    swapped.offset1 = next_beat.offset0;
-    swapped.value0 = next_beat.value1;
-    swapped.value1 = next_beat.value0;
-  end
-
   always_ff @(posedge clk or negedge rst_eff_n) begin
     if (!rst_eff_n) begin
       skid_valid <= 1'b0;
@@ -172,7 +144,7 @@ module psc_binner #(
       skid <= incoming;
     end
     if (stage1_load) begin
-      stage1 <= steer ? swapped : next_beat;
+      stage1 <= skid_valid ? skid : incoming;
     end
   end
 
@@ -953,7 +925,6 @@ module psc_binner #(
     .link_next     (link_next0),
     .available     (chunk_available0),
     .chunk         (chunk_candidate0),
-    .free_count    (free_count0),
     .low           (low0)
   );
 
@@ -971,7 +942,6 @@ module psc_binner #(
     .link_next     (link_next1),
     .available     (chunk_available1),
     .chunk         (chunk_candidate1),
-    .free_count    (free_count1),
     .low           (low1)
   );
 

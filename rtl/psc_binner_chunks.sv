@@ -15,7 +15,6 @@ module psc_binner_chunks (
 
   output logic       available,
   output logic [4:0] chunk,
-  output logic [5:0] free_count,
   output logic       low
 );
 
@@ -52,12 +51,10 @@ module psc_binner_chunks (
   always_ff @(posedge clk or negedge rst_eff_n) begin
     if (!rst_eff_n) begin
       free_map <= '1;
-      free_count <= 6'd32;
       available <= 1'b1;
       chunk <= '0;
     end else begin
       free_map <= (free_map & ~taken_bit) | returned_bit;
-      free_count <= free_count - {5'd0, take} + {5'd0, free_valid};
       if (take | ~available) begin
         available <= search_found;
         chunk <= search_chunk;
@@ -77,7 +74,7 @@ module psc_binner_chunks (
     end
   end
 
-  assign low = held > 6'd24;
+  assign low = held > 6'd28;
 
   // LINK TABLE
 
