@@ -207,18 +207,18 @@ module psc #(
   logic [9:0]  close_tile;
   logic [7:0]  close_scan;
   logic [15:0] close_mask;
-  logic [5:0]  close_head0;
+  logic [4:0]  close_head0;
   logic [7:0]  close_count0;
-  logic [5:0]  close_head1;
+  logic [4:0]  close_head1;
   logic [7:0]  close_count1;
-  logic [5:0]  link_chunk0;
-  logic [5:0]  link_next0;
-  logic [5:0]  link_chunk1;
-  logic [5:0]  link_next1;
+  logic [4:0]  link_chunk0;
+  logic [4:0]  link_next0;
+  logic [4:0]  link_chunk1;
+  logic [4:0]  link_next1;
   logic        free0_valid;
-  logic [5:0]  free0_chunk;
+  logic [4:0]  free0_chunk;
   logic        free1_valid;
-  logic [5:0]  free1_chunk;
+  logic [4:0]  free1_chunk;
 
   psc_binner #(
     .NUM_BINS (NUM_BINS)

@@ -38,20 +38,20 @@ module psc_binner #(
   output logic [9:0]  close_tile,
   output logic [7:0]  close_scan,
   output logic [15:0] close_mask,
-  output logic [5:0]  close_head0,
+  output logic [4:0]  close_head0,
   output logic [7:0]  close_count0,
-  output logic [5:0]  close_head1,
+  output logic [4:0]  close_head1,
   output logic [7:0]  close_count1,
 
-  input  logic [5:0]  link_chunk0,
-  output logic [5:0]  link_next0,
-  input  logic [5:0]  link_chunk1,
-  output logic [5:0]  link_next1,
+  input  logic [4:0]  link_chunk0,
+  output logic [4:0]  link_next0,
+  input  logic [4:0]  link_chunk1,
+  output logic [4:0]  link_next1,
 
   input  logic        free0_valid,
-  input  logic [5:0]  free0_chunk,
+  input  logic [4:0]  free0_chunk,
   input  logic        free1_valid,
-  input  logic [5:0]  free1_chunk
+  input  logic [4:0]  free1_chunk
 );
 
   localparam logic [1:0] MODE_LRU = 2'd0;
@@ -87,10 +87,10 @@ module psc_binner #(
   logic [NUM_BINS-1:0][7:0] slot_spokes;      // headers since the last touch
   logic [7:0]               slot_count0 [NUM_BINS];
   logic [7:0]               slot_count1 [NUM_BINS];
-  logic [5:0]               slot_head0 [NUM_BINS];
-  logic [5:0]               slot_head1 [NUM_BINS];
-  logic [5:0]               slot_tail0 [NUM_BINS];
-  logic [5:0]               slot_tail1 [NUM_BINS];
+  logic [4:0]               slot_head0 [NUM_BINS];
+  logic [4:0]               slot_head1 [NUM_BINS];
+  logic [4:0]               slot_tail0 [NUM_BINS];
+  logic [4:0]               slot_tail1 [NUM_BINS];
   logic [15:0]              slot_mask [NUM_BINS];
 
   // INPUT SKID
@@ -586,8 +586,8 @@ module psc_binner #(
 
   logic [7:0] old_count0;
   logic [7:0] old_count1;
-  logic [5:0] old_tail0;
-  logic [5:0] old_tail1;
+  logic [4:0] old_tail0;
+  logic [4:0] old_tail1;
 
   always_comb begin
     old_count0 = '0;
@@ -624,10 +624,10 @@ module psc_binner #(
   logic need_chunk1;
   logic chunk_available0;
   logic chunk_available1;
-  logic [5:0] chunk_candidate0;
-  logic [5:0] chunk_candidate1;
-  logic [5:0] chunk0;
-  logic [5:0] chunk1;
+  logic [4:0] chunk_candidate0;
+  logic [4:0] chunk_candidate1;
+  logic [4:0] chunk0;
+  logic [4:0] chunk1;
   logic write0;
   logic write1;
 
@@ -648,8 +648,8 @@ module psc_binner #(
   assign fresh_now1 = stage2_fresh[1] | (stage2_same ? need_close0 : need_close1);
   assign count0 = fresh_now0 ? 8'd0 : old_count0;
   assign count1 = fresh_now1 ? 8'd0 : old_count1;
-  assign need_chunk0 = stage2_entry[0] & (count0[2:0] == 3'd0);
-  assign need_chunk1 = stage2_entry[1] & (count1[2:0] == 3'd0);
+  assign need_chunk0 = stage2_entry[0] & (count0[3:0] == 4'd0);
+  assign need_chunk1 = stage2_entry[1] & (count1[3:0] == 4'd0);
   assign chunk0 = need_chunk0 ? chunk_candidate0 : old_tail0;
   assign chunk1 = need_chunk1 ? chunk_candidate1 : old_tail1;
 
@@ -745,10 +745,10 @@ module psc_binner #(
 
     logic [7:0]  count0_q;
     logic [7:0]  count1_q;
-    logic [5:0]  head0_q;
-    logic [5:0]  head1_q;
-    logic [5:0]  tail0_q;
-    logic [5:0]  tail1_q;
+    logic [4:0]  head0_q;
+    logic [4:0]  head1_q;
+    logic [4:0]  tail0_q;
+    logic [4:0]  tail1_q;
     logic [15:0] mask_q;
 
     always_ff @(posedge count0_clk) begin
@@ -827,12 +827,12 @@ module psc_binner #(
   logic [9:0]  snapshot_tile;
   logic [7:0]  snapshot_scan;
   logic [15:0] snapshot_mask;
-  logic [5:0]  snapshot_head0;
+  logic [4:0]  snapshot_head0;
   logic [7:0]  snapshot_count0;
-  logic [5:0]  snapshot_head1;
+  logic [4:0]  snapshot_head1;
   logic [7:0]  snapshot_count1;
-  logic [4:0]  release0;
-  logic [4:0]  release1;
+  logic [3:0]  release0;
+  logic [3:0]  release1;
 
   for (genvar i = 0; i < NUM_BINS; i++) begin : gen_background
     assign background_onehot[i] = background_index == i[5:0];
@@ -871,12 +871,12 @@ module psc_binner #(
     end
   end
 
-  assign release0 = snapshot_push ? (snapshot_count0[7:3] + {4'd0, |snapshot_count0[2:0]}) : 5'd0;
-  assign release1 = snapshot_push ? (snapshot_count1[7:3] + {4'd0, |snapshot_count1[2:0]}) : 5'd0;
+  assign release0 = snapshot_push ? (snapshot_count0[7:4] + {3'd0, |snapshot_count0[3:0]}) : 4'd0;
+  assign release1 = snapshot_push ? (snapshot_count1[7:4] + {3'd0, |snapshot_count1[3:0]}) : 4'd0;
 
   // CLOSE QUEUE
 
-  localparam int CLOSE_BITS = 62;
+  localparam int CLOSE_BITS = 60;
 
   logic [CLOSE_BITS-1:0] queue_entry [2];
   logic [CLOSE_BITS-1:0] queue_in;
@@ -964,11 +964,11 @@ module psc_binner #(
 
   always_ff @(posedge clk) begin
     if (write0) begin
-      bin0_addr0 <= {chunk0, count0[2:0]};
+      bin0_addr0 <= {chunk0, count0[3:0]};
       bin0_din0 <= {12'd0, stage2_span, stage2_value0, stage2_offset0};
     end
     if (write1) begin
-      bin1_addr0 <= {chunk1, count1[2:0]};
+      bin1_addr0 <= {chunk1, count1[3:0]};
       bin1_din0 <= {12'd0, stage2_span, stage2_value1, stage2_offset1};
     end
   end

@@ -14,18 +14,18 @@ module psc_scheduler (
   input  logic [9:0]            close_tile,
   input  logic [7:0]            close_scan,
   input  logic [15:0]           close_mask,
-  input  logic [5:0]            close_head0,
+  input  logic [4:0]            close_head0,
   input  logic [7:0]            close_count0,
-  input  logic [5:0]            close_head1,
+  input  logic [4:0]            close_head1,
   input  logic [7:0]            close_count1,
-  output logic [5:0]            link_chunk0,
-  input  logic [5:0]            link_next0,
-  output logic [5:0]            link_chunk1,
-  input  logic [5:0]            link_next1,
+  output logic [4:0]            link_chunk0,
+  input  logic [4:0]            link_next0,
+  output logic [4:0]            link_chunk1,
+  input  logic [4:0]            link_next1,
   output logic                  free0_valid,
-  output logic [5:0]            free0_chunk,
+  output logic [4:0]            free0_chunk,
   output logic                  free1_valid,
-  output logic [5:0]            free1_chunk,
+  output logic [4:0]            free1_chunk,
 
   output logic                  age_csb0,
   output logic                  age_web0,
@@ -118,9 +118,9 @@ module psc_scheduler (
 
   logic [1:0]       bin_csb1;
   logic [1:0][8:0]  bin_addr1;
-  logic [1:0][5:0]  link_chunk;
+  logic [1:0][4:0]  link_chunk;
   logic [1:0]       free_valid;
-  logic [1:0][5:0]  free_chunk;
+  logic [1:0][4:0]  free_chunk;
 
   psc_scheduler_stream u_stream (
     .clk           (clk),

@@ -8,16 +8,16 @@ module psc_scheduler_stream (
   input  logic [1:0]            record_engine,
   input  logic                  record_buffer,
   input  logic [3:0]            next_buffer,
-  input  logic [1:0][5:0]       close_head,      // by half
+  input  logic [1:0][4:0]       close_head,      // by half
   input  logic [1:0][7:0]       close_count,
 
   output logic [1:0]            bin_csb1,
   output logic [1:0][8:0]       bin_addr1,
   input  logic [1:0][31:0]      bin_dout1,
-  output logic [1:0][5:0]       link_chunk,
-  input  logic [1:0][5:0]       link_next,
+  output logic [1:0][4:0]       link_chunk,
+  input  logic [1:0][4:0]       link_next,
   output logic [1:0]            free_valid,
-  output logic [1:0][5:0]       free_chunk,
+  output logic [1:0][4:0]       free_chunk,
 
   output logic [3:0]            entry_valid,
   output logic [3:0][31:0]      entry_data,
@@ -30,7 +30,7 @@ module psc_scheduler_stream (
 
   // VISIT RECORDS
 
-  logic [3:0][1:0][1:0][5:0] record_head;     // engine, buffer, half
+  logic [3:0][1:0][1:0][4:0] record_head;     // engine, buffer, half
   logic [3:0][1:0][1:0][7:0] record_count;
 
   always_ff @(posedge clk) begin
@@ -80,8 +80,8 @@ module psc_scheduler_stream (
   // While an engine is not live its cursors follow the record that its next
   // rise will start, so that the rise needs no wider fan-out than before.
   logic [3:0]           live;
-  logic [3:0][1:0][5:0] cursor_chunk;        // engine, half
-  logic [3:0][1:0][2:0] cursor_index;
+  logic [3:0][1:0][4:0] cursor_chunk;        // engine, half
+  logic [3:0][1:0][3:0] cursor_index;
   logic [3:0][1:0][7:0] cursor_left;
   logic [3:0][8:0]      engine_left;         // entries of both halves not yet read
 
@@ -232,12 +232,12 @@ module psc_scheduler_stream (
       for (int h = 0; h < 2; h++) begin
         if (!live[e]) begin
           cursor_chunk[e][h] <= record_head[e][rise_buffer[e]][h];
-          cursor_index[e][h] <= 3'd0;
+          cursor_index[e][h] <= 4'd0;
           cursor_left[e][h] <= record_count[e][rise_buffer[e]][h];
         end else if (take[e][h]) begin
-          cursor_index[e][h] <= cursor_index[e][h] + 3'd1;
+          cursor_index[e][h] <= cursor_index[e][h] + 4'd1;
           cursor_left[e][h] <= cursor_left[e][h] - 8'd1;
-          if (cursor_index[e][h] == 3'd7) begin
+          if (cursor_index[e][h] == 4'd15) begin
             cursor_chunk[e][h] <= link_next[h];
           end
         end
@@ -247,8 +247,8 @@ module psc_scheduler_stream (
 
   // READ PORTS
 
-  logic [1:0][5:0] port_chunk;
-  logic [1:0][2:0] port_index;
+  logic [1:0][4:0] port_chunk;
+  logic [1:0][3:0] port_index;
   logic [1:0]      port_last;
 
   always_comb begin
@@ -268,7 +268,7 @@ module psc_scheduler_stream (
       free_valid <= '0;
     end else begin
       for (int p = 0; p < 2; p++) begin
-        free_valid[p] <= port_read[p] & ((port_index[p] == 3'd7) | port_last[p]);
+        free_valid[p] <= port_read[p] & ((port_index[p] == 4'd15) | port_last[p]);
       end
     end
   end

@@ -1,6 +1,6 @@
 // Binds the sample-rate counters into the top, for our own workload runs.
 bind psc binner_rate_watch #(
-  .CHUNK_ENTRIES (8)
+  .CHUNK_ENTRIES (16)
 ) u_rate_watch (
   .clk              (clk),
   .rst_n            (rst_n),
