@@ -66,7 +66,8 @@ Attempts
   where the port runs near one beat a cycle. Both were taken back (commit 7fc8d7b).
 * W3, chunks of 8 entries, 64 in each bin SRAM, mark of more than 48 (commit d44acc3).
   The open bins' room fills to 79%, bins grow and closed bins keep 16 chunks of room.
-  No sample beat stalls at seeds 1 to 8.
+  No sample beat stalls at seeds 1 to 8. The change is taken back at the tip of the
+  branch (commit 46c6fa5) until the grade's link-rotation patch is redone for it.
 
 We also tried a lower mark only while the scheduler held at most a few closed chunks
 (a scratch copy, not kept). Idle marks of 20 to 24 gave 1.91 to 1.996 at seeds 1 and
