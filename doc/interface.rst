@@ -71,6 +71,10 @@ specification", section "Spokes and scans".
 * Afterwards ``spoke_ready`` falls when the input buffer fills, for example while
   a bin SRAM has no free chunk or a header waits for its step vector (16 cycles,
   hidden behind a previous spoke of at least 16 sample beats).
+* A header that starts a scan also waits while the background walk's round has
+  spanned 16 scan starts. A round takes at least 4,096 cycles, so this holds back
+  only scans shorter than about 256 cycles on average, such as runs of headers
+  without samples.
 
 A bin closes only by the rules of "Nikawiy-PSC specification", section "Entries and
 bins", so entries of the last spokes stay in open bins when the stream stops. To

@@ -1239,15 +1239,18 @@ since its layout is unchanged. At the top the largest distance on ``clk`` is 83.
 51.4 um (``u_ahb_regs.error_second$_DFF_PP0_`` to ``spare_c122_ff_hclk``), and eight
 ``hclk`` spare flops lie within 100 um of the AHB block's registers.
 
-Metal-only change
------------------
-
-Release 1.1 adds a configuration interrupt, so that software learns without polling
-``STATUS`` when the core has taken the registers' values. It is made as a metal-only
-change on the routed top after the guard-zone change, and is configuration
-``psc_metal_eco``.
-
 CFG interrupt
+-------------
+
+A configuration interrupt tells software, without polling ``STATUS``, when the core
+has taken the registers' values. Its RTL change (``eco/metal_rtl.patch``) applies on
+top of the guard-zone change, and the release's top, configuration ``psc_metal_eco``,
+is laid out from that RTL with the partition of the guard-zone change. Releases 1.1
+to 2.0 made it as a metal-only change from spare cells on their routed top
+(``flow/top/metal_patch.tcl``), which names that layout's gates and runs at release
+2.0.
+
+Register bits
 ~~~~~~~~~~~~~
 
 ==============  ===  ======  =================================================
@@ -1285,20 +1288,8 @@ wait for the CFG bit. Both resets must be asserted for at least four ``hclk``
 cycles with both clocks running, since ``held_copy`` and ``valid_sync`` have no
 reset and ``CFG_SYNCED`` is unknown until ``valid_sync`` has settled.
 
-As a metal-only change it adds no cell. Its four flops (the CFG bits of
-``IRQ_STATUS`` and ``IRQ_ENABLE`` and the two history registers) are ``hclk`` spare
-flops near the AHB block, and its gates are spare gates. The patch
-(``flow/top/metal_patch.tcl``) names every net that it reads by the pin it sits on.
-No net of the frozen netlist equals ``CFG_SYNCED``, because synthesis merged it with
-the ``STATUS`` select in the AND tree that holds it. The patch moves the select out of
-that tree, by reconnecting one input of the tree's gate to the net of another of its
-inputs, so that the tree's output carries ``~CFG_SYNCED``, and a spare ``mux2`` puts
-the select back in front of the ``STATUS`` read. The patch gives the spare that each of
-its cells takes, chosen so that every pin stays within its slew limit at the slow
-corner; the stage fails if its own extraction finds a pin over a slew, load or fanout
-limit, or if a spare flop that it takes lies more than the spares' reach (100 um) from
-its logic, and it logs which spare stands for which register. A fabric reset sets no CFG bit, whether
-it cuts a transfer or falls inside its handshake ("CFG_SYNCED after a cut transfer").
+A fabric reset sets no CFG bit, whether it cuts a transfer or falls inside its
+handshake ("CFG_SYNCED after a cut transfer").
 
 90 MHz grade
 ------------
