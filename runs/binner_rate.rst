@@ -4,7 +4,8 @@ Binner sample rate on the full-range workload
 The locked testbench's workload run is a full-range scene: 192 spokes of 724 cells,
 2,048 spokes a turn, crossing north at spoke 64, with sea clutter that puts 19.65% of
 the samples in the image at or above the threshold. The goal ``bench_samples_per_cycle``
-of at least 2.0 is read from it. On the RTL of release 2.0 it reads 1.864 at seed 1.
+of at least 2.0 is read from it. On the RTL of release 2.0 it reads 1.864 at seed 1,
+and so it does with the binner and scheduler of release 2.1.
 
 We measured the run with counters of our own bound into the top beside the locked
 testbench (``tests/binner_rate_watch.sv`` and ``tests/binner_rate_bind.sv``)::
@@ -66,8 +67,8 @@ Attempts
   where the port runs near one beat a cycle. Both were taken back (commit 7fc8d7b).
 * W3, chunks of 8 entries, 64 in each bin SRAM, mark of more than 48 (commit d44acc3).
   The open bins' room fills to 79%, bins grow and closed bins keep 16 chunks of room.
-  No sample beat stalls at seeds 1 to 8. The change is taken back at the tip of the
-  branch (commit 46c6fa5) until the grade's link-rotation patch is redone for it.
+  No sample beat stalls at seeds 1 to 8. It was taken back (commit 46c6fa5) and laid
+  out as X1 below.
 
 We also tried a lower mark only while the scheduler held at most a few closed chunks
 (a scratch copy, not kept). Idle marks of 20 to 24 gave 1.91 to 1.996 at seeds 1 and
@@ -131,7 +132,28 @@ over 384 spokes, within the testbench's sustained bound, reads 1.903 and 2.000. 
 scenes outside the bound read 1.756 and 2.000 at 600 cells, 1.423 and 1.771 at an
 azimuth step of 4, and 1.531 and 1.823 over 384 spokes.
 
-Not checked: sign-off, the top's layout and its placed congestion in the binner, which
-already misses the project's aim. The 90 MHz grade was not run. Its link-rotation
-patch and unit testbench are written for 32 chunks of 16 entries, and the patch no
-longer applies to the stream.
+W3 at layout (X1)
+-----------------
+
+W3 was applied on top of release 2.1's binner and scheduler and the top was placed
+with the release's flow and settings at 12.5 ns (``make top-place``, 6 threads), beside
+run X0, the frozen top of release 2.1's RTL alone placed the same way.
+
+=====================================  ==================  ==================
+figure                                 X0, release 2.1     X1, with W3
+=====================================  ==================  ==================
+top synthesized (cells)                34,822              37,040
+placed setup at ss (ns)                +0.619              -0.318 (TNS -6.165)
+placed congestion (tracks, edges)      540, 476            2,182, 1,817
+=====================================  ==================  ==================
+
+The added link-table and free-map registers sit in the binner block, where the placed
+congestion already lay, and the chunk search over 64 chunks lengthens stage 2 of the
+binner. Closing this would take a new floorplan of the binner block at 80 MHz and the
+grade's link rotation redone for 64 chunks of 8 entries (its patch, link check and
+unit testbench), with the grade at 11.111 ns on top. That did not fit this release,
+so W3 was not adopted. The goal stays a miss at 1.864 (``signoff/pending``), W3 is the
+candidate for it, and what limits it is the layout of the larger binner.
+
+Not checked: sign-off and the grade with W3. The other plusargs above were read on W0
+and W3 alone.
