@@ -72,8 +72,8 @@ specification", section "Spokes and scans".
   a bin SRAM has no free chunk or a header waits for its step vector (16 cycles,
   hidden behind a previous spoke of at least 16 sample beats).
 * A header that starts a scan also waits while the background walk's round has
-  spanned 16 scan starts. A round takes at least 4,096 cycles, so this holds back
-  only scans shorter than about 256 cycles on average, such as runs of headers
+  spanned 32 scan starts. A round takes at least 4,096 cycles, so this holds back
+  only scans shorter than about 128 cycles on average, such as runs of headers
   without samples.
 
 A bin closes only by the rules of "Nikawiy-PSC specification", section "Entries and
@@ -318,7 +318,7 @@ the background walk and a bin of one tile           the walk leaves the tile alo
                                                     never decayed twice and none is missed
 scan starts faster than the background walk         a header that starts a scan waits in the
                                                     spoke FIFO while the walk's round has
-                                                    spanned 16 scan starts, until the round
+                                                    spanned 32 scan starts, until the round
                                                     ends; ``spoke_ready`` falls once the FIFO
                                                     is full
 AHB write during a configuration transfer           the register takes the new value at once

@@ -205,18 +205,22 @@ when the walk looks, a tile with ``w - last >= 128`` gets a decay-only full visi
 belongs to scan ``w`` or a later one, so no bin is older than the age that the walk
 leaves.
 
-Ages never wrap, because a round of the walk may span at most 16 scan starts. A
+Ages never wrap, because a round of the walk may span at most 32 scan starts. A
 header that would start a later scan waits at the head of the spoke FIFO until the
-round ends, and ``spoke_ready`` falls once the FIFO is full. The bound follows from
-three figures:
+round ends, and ``spoke_ready`` falls once the FIFO is full. A round takes at least
+4,096 cycles (four a tile), so only scans shorter than about 128 cycles on average
+wait. The bound follows from three figures:
 
-* A tile that the walk looks at is looked at again within 32 scan starts, so its age
-  is at most 127 + 32 scans behind while it has no bin.
+* A tile that the walk looks at is looked at again within 64 scan starts, so its age
+  is at most 127 + 64 scans behind while it has no bin.
 * A bin is open for at most 128 scan starts after its own scan (see "Entries and
-  bins"), and waits at most 16 more until its visit, because the walk stops while it
-  waits.
+  bins"), and waits at most 32 more until its visit, because the walk stops while it
+  waits. After the visit its tile is looked at within 64 scan starts.
 * So a bin's ``elapsed`` and the age that the walk reads are at most
-  128 + 16 + 32 = 176 scans, under 256.
+  128 + 32 + 64 = 224 scans, under 256.
+
+A round of 16 scan starts would leave more margin, but the late change's testbench
+run ``floor`` (128 scans of three headers each) then overruns its watchdog.
 
 Age lookups and updates are made one at a time, in order, and a lookup of a tile
 whose update is still in flight sees the new age. A walk visit and a bin's visit of

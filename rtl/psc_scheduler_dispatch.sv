@@ -147,7 +147,7 @@ module psc_scheduler_dispatch (
   assign handshake = (state == OFFER) & desc_ready[engine_select];
 
   // WALK ROUNDS
-  // Ages hold 8 bits. A round of the walk may span at most 16 scan starts,
+  // Ages hold 8 bits. A round of the walk may span at most 32 scan starts,
   // and the walk runs only while no closed bin waits, so that no age read by
   // a bin or by the walk can be 256 scans old (specification, "Visits"). A
   // scan start waits at the spoke FIFO until the round ends.
@@ -182,7 +182,7 @@ module psc_scheduler_dispatch (
       if (walk_advance & (walk_tile == 10'd1023)) begin
         round_scan <= scan;
       end
-      scan_hold <= (scan - round_scan) >= 8'd16;
+      scan_hold <= (scan - round_scan) >= 8'd32;
 
       case (state)
         CLEAR: begin
