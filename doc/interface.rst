@@ -74,14 +74,17 @@ specification", section "Spokes and scans".
 * A header that starts a scan also waits while the background walk's round has
   spanned 32 scan starts. A round takes at least 4,096 cycles, so this holds back
   only scans shorter than about 128 cycles on average, such as runs of headers
-  without samples.
+  without samples. The port then takes at most two more headers (the azimuth
+  queue's depth) or fills its FIFO.
 
 A bin closes only by the rules of "Nikawiy-PSC specification", section "Entries and
 bins", so entries of the last spokes stay in open bins when the stream stops. To
 bring the image up to date, the source sends ``PASS_SPOKES`` headers without samples
 (``spoke_first`` and ``spoke_last`` both 1) at the last azimuth. Every open bin then
 closes as passed and is visited, and the port goes quiet once the visits are
-written back.
+written back. After scans shorter than about 128 cycles, a scan start can still wait
+for the walk's round with beats behind it in the FIFO, and the port can stay quiet for
+up to one round (4,096 cycles and the round's walk visits) before they move.
 
 Frame-buffer port
 -----------------
@@ -319,8 +322,9 @@ the background walk and a bin of one tile           the walk leaves the tile alo
 scan starts faster than the background walk         a header that starts a scan waits in the
                                                     spoke FIFO while the walk's round has
                                                     spanned 32 scan starts, until the round
-                                                    ends; ``spoke_ready`` falls once the FIFO
-                                                    is full
+                                                    ends. The port takes at most two more
+                                                    headers, or fills the FIFO, whichever
+                                                    comes first
 AHB write during a configuration transfer           the register takes the new value at once
                                                     and reads return it. The core gets it in
                                                     the next transfer, and ``CFG_SYNCED`` stays

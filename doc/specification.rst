@@ -196,10 +196,10 @@ elapsed = 0, no entries    no visit; the bin's chunks (none) and slot are freed
 =========================  ===========================================================
 
 A background walk looks at every tile's age in turn, while no closed bin waits in
-the queue. It leaves a tile alone, and comes back to it on its next round, while the
-tile is busy in an engine or has a bin anywhere between the binner's first stage and
-the scheduler (open, in the background register, closing in the second stage or in
-the queue). Otherwise, with ``w`` the scan of the spokes in the binner's first stage
+the queue. It waits while the tile is busy in an engine. It leaves a tile alone, and
+comes back to it on its next round, while the tile has a bin anywhere between the
+binner's first stage and the scheduler (open, in the background register, closing in
+the second stage or in the queue), since that bin's visit sets the age. Otherwise, with ``w`` the scan of the spokes in the binner's first stage
 when the walk looks, a tile with ``w - last >= 128`` gets a decay-only full visit with
 ``elapsed = w - last``, and its age becomes ``w``. A bin that opens after the look
 belongs to scan ``w`` or a later one, so no bin is older than the age that the walk
@@ -211,13 +211,15 @@ round ends, and ``spoke_ready`` falls once the FIFO is full. A round takes at le
 4,096 cycles (four a tile), so only scans shorter than about 128 cycles on average
 wait. The bound follows from three figures:
 
-* A tile that the walk looks at is looked at again within 64 scan starts, so its age
-  is at most 127 + 64 scans behind while it has no bin.
+* A tile without a bin is looked at again within 64 scan starts of its last look, so
+  its age is at most 127 + 64 = 191 scans behind at a look.
 * A bin is open for at most 128 scan starts after its own scan (see "Entries and
-  bins"), and waits at most 32 more until its visit, because the walk stops while it
-  waits. After the visit its tile is looked at within 64 scan starts.
+  bins") and closes within one more. It then waits at most 32 more until its visit,
+  because the walk stops while a closed bin waits. The walk cannot pass its tile while
+  the visit is in an engine, so the tile is looked at within 64 scan starts of the
+  dispatch.
 * So a bin's ``elapsed`` and the age that the walk reads are at most
-  128 + 32 + 64 = 224 scans, under 256.
+  129 + 32 + 64 = 225 scans, under 256.
 
 A round of 16 scan starts would leave more margin, but the late change's testbench
 run ``floor`` (128 scans of three headers each) then overruns its watchdog.

@@ -147,15 +147,17 @@ module psc_scheduler_dispatch (
   assign handshake = (state == OFFER) & desc_ready[engine_select];
 
   // WALK ROUNDS
-  // Ages hold 8 bits. A round of the walk may span at most 32 scan starts,
-  // and the walk runs only while no closed bin waits, so that no age read by
-  // a bin or by the walk can be 256 scans old (specification, "Visits"). A
-  // scan start waits at the spoke FIFO until the round ends.
+  // Ages hold 8 bits. A round of the walk may span at most 32 scan starts, a
+  // scan start waits at the spoke FIFO until the round ends, and the walk runs
+  // only while no closed bin waits. The walk waits on a tile that is busy in
+  // an engine rather than pass it, so the tile's next look cannot slip a
+  // whole round. A tile with a bin on its way is passed, since that bin's
+  // visit sets its age.
 
   logic walk_skip;
   logic walk_advance;
 
-  assign walk_skip = (state == CAPTURE) & !candidate_bin & (tile_busy | probe_hit);
+  assign walk_skip = (state == CAPTURE) & !candidate_bin & !tile_busy & probe_hit;
   assign walk_advance = walk_skip | ((state == DECIDE) & !candidate_bin);
 
   // STATE MACHINE
