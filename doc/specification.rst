@@ -604,6 +604,18 @@ The testbench's workload run is a stated scene within this bound, long enough to
 cycle the bin storage many times. It prints ``FIGURE samples_per_cycle``, the samples
 accepted per cycle in which a sample beat was offered.
 
+The bin storage binds before the port does. On the workload's full-range scene
+(2,048 spokes a turn of 724 cells, 19.65% of the samples in the image at or above the
+threshold) the design accepts 1.864 samples a cycle at 12.5 ns and 1.861 at
+11.111 ns, against the requirement's two, while the port carries 0.59 beats a cycle.
+About 20 bins are open at a time and they close at 48.5 to 50.0 entries on average
+(both halves). Each open half keeps a part-filled last chunk, so the open bins fill
+only 60% of the 26 to 28 chunks that they hold in each bin SRAM, and a closed bin
+keeps its chunks until its engine has loaded the tile and read them. Every stalled
+beat is a wait for a free chunk (``runs/binner_rate.rst``, run W0). Chunks of 8
+entries reach two samples a cycle on this scene but have not been laid out to timing
+(run X1 there).
+
 The merge rate is taken at the pins of the four partitions and counts bin SRAM
 reads. An engine states that a visit's tile is fully loaded by raising
 ``entry_ready``, and an entry that it takes (``entry_valid`` with ``entry_ready``) was
