@@ -910,3 +910,72 @@ grade closure" carries the runs.
      - The aim counts from release 1.2's 34,013 synthesized cells and names both
        shares. With the rotation the grade's top synthesizes to 34,532 (+519).
      - the cell-role table of the release run against R13 and G5
+
+Review of the release 2.1 change (visit order and the walk)
+-----------------------------------------------------------
+
+The change puts the background register ahead of the binner's second stage at the
+close queue, takes a bin's elapsed count as it is, lets the walk pass no tile with a
+bin on its way (a probe of the bin table, the background register, the second stage
+and the queue), runs the walk only while no closed bin waits, and holds scan starts
+while a walk round has spanned its limit. Its review worked every hand-over of a bin
+cycle by cycle, ran 24 random runs of 300 scans at 48 and 32 bins with memory stalls
+of up to 4,000 cycles, core resets and ``PASS_SPOKES`` writes while a scan start was
+held, and found no wrong image or hang. It kept four minor findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 29 20
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - run
+   * - 31
+     - The bound on ages left out a tile that the walk passed as busy in every
+       round while the memory held its visit. With 16 scan starts a round, a bin
+       in scan 44 of tile 528, the rest of the image walked at scan 128 and
+       ``fb_req_ready`` held low from the bin's dispatch gave a walk visit with
+       elapsed 244 against the stated 176.
+     - minor
+     - The walk waits on a tile that is busy in an engine, so the round cannot end
+       past it and the hold applies. A round spans 32 scan starts, which the late
+       change's ``floor`` run needs, and the specification derives 225.
+     - ``make visit-check``; the patched benches' ``floor`` and ``decay128`` runs;
+       the review bench's random runs at seeds 1 to 4 on the change (200 scans
+       each, true elapsed at most 160 for the walk and 132 for a bin)
+   * - 32
+     - While a scan start waits for the walk, beats can stand in the spoke FIFO and
+       the frame-buffer port can be quiet for about one round (3,247 cycles with
+       seven beats waiting, after a flush), against the interface's "the port goes
+       quiet once the visits are written back" and the testbench's 600 quiet
+       cycles.
+     - minor
+     - The interface states the quiet of up to one round after scans shorter than
+       about 128 cycles. The locked runs end on no held scan start, and the visit
+       runs wait 12,000 quiet cycles.
+     - the visit runs; the locked runs
+   * - 33
+     - With a scan start held and one beat in the FIFO, ten more headers were
+       offered and two taken: ``spoke_ready`` falls when the azimuth queue of two
+       fills, not when the FIFO does.
+     - minor
+     - The interface says that the port takes at most two more headers or fills
+       its FIFO.
+     - the review's directed case
+   * - 34
+     - The testbench notes' run times predate the hold: ``decay128`` took 13,879
+       cycles and took 33,499 with the hold at 16 scan starts.
+     - minor
+     - The notes give the runs' cycles as they are now.
+     - the locked runs at seed 1
+
+The review also found sound: every path of two bins of one tile to the scheduler
+(the background register now first, the two samples of the second stage, evictions
+and reopens behind a frozen first stage, full closes, the queue, a busy head bin
+retried in place), the probe at each hand-over edge, the walk's scan taken with the
+probe, the release of a held scan start with a full FIFO and open bins, and the
+locked runs and workload rate before and after. A probe blind to the second stage's
+close was not caught in 300 random scans, because its window is a few cycles; that
+hand-over rests on the cycle-by-cycle argument.
