@@ -137,10 +137,11 @@ W3 at layout (X1)
 
 W3 was applied on top of release 2.1's binner and scheduler and the top was placed
 with the release's flow and settings at 12.5 ns (``make top-place``, 6 threads), beside
-run X0, the frozen top of release 2.1's RTL alone placed the same way.
+run X0, the frozen top of the mend's first version (commit b9546d7) placed the same
+way.
 
 =====================================  ==================  ==================
-figure                                 X0, release 2.1     X1, with W3
+figure                                 X0, the mend        X1, with W3
 =====================================  ==================  ==================
 top synthesized (cells)                34,822              37,040
 placed setup at ss (ns)                +0.619              -0.318 (TNS -6.165)
