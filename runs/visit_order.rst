@@ -44,16 +44,15 @@ scans without wrapping and accepts every walk that the rules allow. It runs on
 Before the mend (V1, at commit 86428a2, all 30 runs fail in the same way on all
 three copies and both bin counts) and after it (V2, at commit cf78cc7, all 30 pass):
 
-==================  =====================  ==================  ==================
-run                 named pixel            V1                  V2
-==================  =====================  ==================  ==================
-``visit_order``     (512, 503), right 185  191                 185
-``background_wait`` (512, 526), right 228  239                 228
-``scan128``         (377, 19), right 197   127, 23 tiles wrong 197
-``walk_open_bin``   (520, 520), right 155  127                 155
-``fast_scans``      (520, 520), right 0    213, 963 tiles      0
-                                           wrong
-==================  =====================  ==================  ==================
+=====================  ======================  =======================  ======
+run                    named pixel             V1                       V2
+=====================  ======================  =======================  ======
+``visit_order``        (512, 503), right 185   191                      185
+``background_wait``    (512, 526), right 228   239                      228
+``scan128``            (377, 19), right 197    127, 23 tiles wrong      197
+``walk_open_bin``      (520, 520), right 155   127                      155
+``fast_scans``         (520, 520), right 0     213, 963 tiles wrong     0
+=====================  ======================  =======================  ======
 
 In V1 a trace of closed bins showed tile 496 visited for scans 0, 1, 3, 2, 4 in
 ``visit_order``, and the bin of scan 4 visited last, after scan 82, in
