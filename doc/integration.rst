@@ -275,7 +275,7 @@ Hand-off views
 
 ``make handoff-frozen`` writes the views of both levels of the frozen design,
 ``make handoff-eco`` those of the design after the late change, ``make handoff-metal``
-those of the top after the metal-only change, and ``make grade-handoff`` those of
+those of the release's top, and ``make grade-handoff`` those of
 the 90 MHz grade, each into its own folder. ``make handoff`` makes them all. The
 views are made from each level's final database as the build left it, and a view is
 made again only when its inputs change. Each level's views are checked against its
@@ -289,7 +289,7 @@ folder                              level
 ``build/handoff/psc_engine``        partition, frozen
 ``build/handoff/psc_eco``           block after the late change
 ``build/handoff/psc_engine_eco``    partition after the late change
-``build/handoff/psc_metal_eco``     block after the metal-only change
+``build/handoff/psc_metal_eco``     block of the release, 80 MHz
 ``build/handoff/psc_90mhz``         block, 90 MHz grade
 ``build/handoff/psc_engine_90mhz``  partition, 90 MHz grade
 ==================================  ================================
@@ -403,8 +403,8 @@ no ``HBURST``, ``HPROT`` or ``HMASTLOCK`` inputs. ``irq`` is an active-high leve
 on ``hclk`` and goes to the chip's interrupt controller without further
 synchronization when that runs on ``hclk``.
 
-The CFG bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` (bit 1) exists only in the block
-after the metal-only change, configuration ``psc_metal_eco`` of release 1.1. In
+The CFG bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` (bit 1) exists only in the release's
+block, configuration ``psc_metal_eco``, and in the 90 MHz grade. In
 ``psc`` and ``psc_eco`` bit 1 of both registers reads 0 and is not writable, as in
 releases 1.0 and 1.0.1 ("Nikawiy-PSC interface", "Interrupts", gives both versions).
 Software that must run on both reads bit 1 of ``IRQ_ENABLE`` back after writing 1 to
