@@ -33,7 +33,11 @@ metal-top: $(METAL_SRC)/patched metal-engine-links
 
 metal: metal-synth-top metal-top
 
-.PHONY: metal metal-synth-top metal-top metal-engine-links
+# The README's picture is the release top's.
+metal-pictures-runs:
+	$(METAL_MAKE) runs/psc_layout.png
+
+.PHONY: metal metal-synth-top metal-top metal-engine-links metal-pictures-runs
 
 # SCAN OF THE RELEASE TOP
 # The routed release top with the partition of the late change, with the
