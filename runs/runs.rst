@@ -573,3 +573,53 @@ cell area after repair.
      - 0 (sign-off)
      - as R13 and G8
      - :doc:`release`
+   * - W0 to W3
+     - psc (RTL)
+     - 8a5a6d2, 5115f40, 0afacfc, d44acc3
+     - the locked testbench's workload at seeds 1 to 4 with the sample-rate counters:
+       release 2.0's binner (W0), chunk mark 24 (W1), with steering (W2), chunks of
+       8 entries (W3)
+     - ``samples_per_cycle`` 1.854 to 1.864 (W0), 1.962 to 1.978 (W1), 1.968 to 1.981
+       (W2), 2.000 (W3)
+     - not run
+     - not run
+     - not run
+     - not run
+     - synthesized top 34,013 (W0), 33,997 (W2), 36,606 (W3) cells
+     - :doc:`binner_rate`
+   * - X0, X1
+     - psc
+     - b9546d7 (X0), not committed (X1, W3 on X0)
+     - top to detailed placement at 6 threads
+     - +0.619 (X0), -0.318 (X1) placed
+     - 0, -6.165
+     - not recorded
+     - 540 and 2,182 tracks at placement
+     - not run
+     - synthesized 34,822 and 37,040 cells
+     - :doc:`binner_rate`
+   * - V1 to V4
+     - psc, psc_metal_eco, psc_90mhz (RTL)
+     - 86428a2 (V1), cf78cc7 (V2), 020ca27 (V3), not committed (V4)
+     - the visit runs before (V1) and after (V2) the mend; the late change's
+       ``floor`` run with 16 (V3) and 32 (V4) scan starts a walk round
+     - V1 30 of 30 runs fail, V2 30 of 30 pass; ``floor`` over its 40,000-cycle
+       watchdog (V3), 25,770 cycles (V4)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`visit_order`
+   * - B21
+     - psc (RTL)
+     - cf78cc7
+     - the locked testbench's eleven runs at seed 1, with and without the partition
+       watch, for the testbench notes
+     - ``samples_per_cycle`` 1.861; 309,843 and 330,285 cycles in all
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``tb/README.rst``
