@@ -606,8 +606,8 @@ accepted per cycle in which a sample beat was offered.
 
 The bin storage binds before the port does. On the workload's full-range scene
 (2,048 spokes a turn of 724 cells, 19.65% of the samples in the image at or above the
-threshold) the design accepts 1.864 samples a cycle at 12.5 ns and 1.861 at
-11.111 ns, against the requirement's two, while the port carries 0.59 beats a cycle.
+threshold) the design accepts 1.861 samples a cycle in both grades (run R21),
+against the requirement's two, while the port carries 0.59 beats a cycle.
 About 20 bins are open at a time and they close at 48.5 to 50.0 entries on average
 (both halves). Each open half keeps a part-filled last chunk, so the open bins fill
 only 60% of the 26 to 28 chunks that they hold in each bin SRAM, and a closed bin

@@ -5,7 +5,8 @@ The locked testbench's workload run is a full-range scene: 192 spokes of 724 cel
 2,048 spokes a turn, crossing north at spoke 64, with sea clutter that puts 19.65% of
 the samples in the image at or above the threshold. The goal ``bench_samples_per_cycle``
 of at least 2.0 is read from it. On the RTL of release 2.0 it reads 1.864 at seed 1,
-and so it does with the binner and scheduler of release 2.1.
+and 1.861 with the binner and scheduler of release 2.1 (run R21), whose walk waits on
+a tile busy in an engine.
 
 We measured the run with counters of our own bound into the top beside the locked
 testbench (``tests/binner_rate_watch.sv`` and ``tests/binner_rate_bind.sv``)::
@@ -153,7 +154,7 @@ congestion already lay, and the chunk search over 64 chunks lengthens stage 2 of
 binner. Closing this would take a new floorplan of the binner block at 80 MHz and the
 grade's link rotation redone for 64 chunks of 8 entries (its patch, link check and
 unit testbench), with the grade at 11.111 ns on top. That did not fit this release,
-so W3 was not adopted. The goal stays a miss at 1.864 (``signoff/pending``), W3 is the
+so W3 was not adopted. The goal stays a miss at 1.861 (``signoff/pending``), W3 is the
 candidate for it, and what limits it is the layout of the larger binner.
 
 Not checked: sign-off and the grade with W3. The other plusargs above were read on W0
