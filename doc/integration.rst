@@ -270,6 +270,30 @@ of release 1.2 takes 27 spare cells of four clusters near the AHB block, gives 4
 nets other pins (23 of them new; sign-off counts 49 nets rerouted), and alters the
 same masks as in R12: ``li1``, met1 to met4, ``mcon`` and ``via`` to ``via3``.
 
+Release 2.1
+-----------
+
+Release 2.1 lays every top out again with the visit-order mend of the binner and
+scheduler, and the release's top (``psc_metal_eco``) from its own sources, so its
+clock tree, latency and cells are new while its pins, partitions and floorplan stay.
+The chip's tree must allow for the latency that the hand-off views give. A scan start
+can now wait at the spoke port while the background walk finishes a round, which
+only scans shorter than about 128 cycles on average can meet ("Nikawiy-PSC
+interface", "Spoke stream").
+
+=====================================  ==========================  ==========================
+figure (run R21, sign-off)             ``psc_metal_eco``           ``psc_90mhz``
+=====================================  ==========================  ==========================
+``clk`` arrival, ss / tt / ff          5.05 / 2.81 / 1.87 ns       4.47 / 2.50 / 1.66 ns
+``hclk`` arrival, ss / tt / ff         1.01 / 0.58 / 0.40 ns       0.83 / 0.47 / 0.31 ns
+top clock-pin slew at tt               114.7 ps                    119.7 ps
+top setup / hold                       +0.077 / +0.100 ns          +0.194 / +0.090 ns
+flat setup / hold, ``func`` (own)      +0.011 / +0.106 ns          +0.158 / +0.095 ns
+SRAM read hold at ff (own, estimate)   +0.324 ns                   +0.090 ns
+power of the block (estimate)          114.4 mW                    126.0 mW
+top static drop, worst rail            0.066%                      0.070%
+=====================================  ==========================  ==========================
+
 Hand-off views
 --------------
 

@@ -1,6 +1,59 @@
 Release runs
 ============
 
+Release 2.1
+-----------
+
+Release 2.1 rests on run R21, ``make signoff SIGNOFF_FLAGS=--record`` on commit e118963
+at ``THREADS=8``, in a clean clone beside the project's other checkouts with an empty
+build folder. It built the seven configurations and ran the own checks of each in
+35 minutes: the partitions as in release 2.0, the frozen top and the grade's top
+again from the mended RTL, the late change as an ECO of both frozen levels, and the
+release's top laid out from its own sources. Every own check passed. make then ran
+the sign-off command two configurations at a time. The frozen top's run took 78
+minutes beside CI, its DRC the longest part, so after its verdict make was stopped
+and the release top's run was started by hand with the same command (``signoff run
+signoff/psc_metal_eco.toml -j 6 --record``) beside the two runs still going, which
+went on to their ends. The last run ended 3 hours 18 minutes after the start. make's own summary therefore
+lists four verdicts; the other three are the last lines of their logs::
+
+    SIGNOFF PASS psc_engine: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+    SIGNOFF PASS psc_engine_90mhz: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+    SIGNOFF PASS psc_engine_eco: 29 passed; not applicable: macros, rebuilt, levels, faults, record
+    SIGNOFF FAIL psc (not signed off): 28 passed; failed: antenna; open: goals; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF OPEN psc_90mhz (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF FAIL psc_eco (not signed off): 29 passed; failed: antenna; open: goals; not applicable: rebuilt, faults, record
+    SIGNOFF OPEN psc_metal_eco (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, faults, record
+
+The partitions' layouts are release 2.0's. ``make release-netlist-record
+RELEASE_RUN=R21`` in the same clone wrote ``tests/cases/release_2_1_netlists.sha256``,
+and CI passed on it (24 passed, 0 failed, in 35 minutes beside two sign-off runs, in a
+fresh clone of 5af3b93 with an empty HOME). ``make handoff`` in the same clone built
+and checked the views of all seven (32 of 32 checks for each).
+
+Figures of the tops (sign-off's; SRAM paths, power and IR drop are estimates):
+
+==============================  ============  ============  ==================  ============
+figure                          ``psc``       ``psc_eco``   ``psc_metal_eco``   ``psc_90mhz``
+==============================  ============  ============  ==================  ============
+setup at ss (ns)                +0.285        +0.285        +0.077              +0.194
+hold at ff (ns)                 +0.089        +0.089        +0.100              +0.090
+clock-pin slew at tt (ps)       119.8         119.8         114.7               119.7
+port skew at ss (ns)            0.202         0.202         0.249               0.137
+static drop, worst rail         0.066%        0.066%        0.066%              0.070%
+power (mW)                      115.0         116.1         114.4               126.0
+synthesized cells               35,101        35,101        35,400              35,592
+cells placed                    63,323        63,323        60,986              61,751
+cell area (um2)                 599,335       599,335       595,681             595,814
+samples per cycle               1.861         1.861         1.861               1.861
+mutants caught, all / control   93% / 90%     93% / 85%     93% / 85%           93% / 85%
+DRC, router violations          0, 0          0, 0          0, 0                0, 0
+==============================  ============  ============  ==================  ============
+
+What stays open is listed in ``signoff/pending`` and the README: the sample rate at
+every top, one antenna net in the frozen top (and so in the top after the late change,
+which is its ECO), and the placed congestion of the three laid-out tops.
+
 Release 2.0
 -----------
 

@@ -623,3 +623,18 @@ cell area after repair.
      - not run
      - not run
      - ``tb/README.rst``
+   * - R21
+     - all seven configurations
+     - e118963
+     - release 2.1: ``make signoff SIGNOFF_FLAGS=--record`` from an empty build
+       folder (the release top's sign-off started by hand beside make's runs), then
+       ``make handoff`` and ``make release-netlist-record``
+     - tops +0.285 (``psc``, ``psc_eco``), +0.077 (``psc_metal_eco``), +0.194
+       (``psc_90mhz``); partitions +0.152, +0.162, +0.731 (sign-off)
+     - 0
+     - tops +0.089, +0.100, +0.090 (ff); partitions +0.090, +0.052, +0.109
+     - 1,427 (``psc``), 824 (``psc_metal_eco``), 1,597 (``psc_90mhz``) tracks at
+       placement
+     - 0 (router, sign-off)
+     - tops 599,335, 595,681, 595,814 um2 (sign-off)
+     - :doc:`release`, :doc:`visit_order`

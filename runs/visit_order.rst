@@ -85,8 +85,26 @@ Cost
 
 The probe compares the walk's tile with the 48 slots, the background register, the
 second stage's close and both queue entries. The top synthesizes to 34,822 cells
-against 34,013 in release 1.2 (+809, at commit b9546d7, the mend's first version). The
-layouts are in run R21 below.
+against 34,013 in release 1.2 (+809, at commit b9546d7, the mend's first version).
+
+Layouts (R21)
+-------------
+
+Every top was laid out again with the mend in run R21 (``runs/release.rst``,
+"Release 2.1"). Sign-off's figures and the project's own placed congestion:
+
+=====================  ===========  ==========  ===================  ==================
+top                    synthesized  setup (ns)  placed congestion    release 2.0
+=====================  ===========  ==========  ===================  ==================
+``psc``                35,101       +0.285      1,427 tracks         34,013; 489 tracks
+``psc_metal_eco``      35,400       +0.077      824 tracks           34,078; 489 tracks
+``psc_90mhz``          35,592       +0.194      1,597 tracks         34,532; 151 tracks
+=====================  ===========  ==========  ===================  ==================
+
+The congestion lies mostly in the binner block (979, 147 and 883 tracks by
+``scripts/congestion_regions.py``), where the probe's compares read every slot's tile.
+Routing is clean at every top. The frozen top, and so the top after the late change,
+has one net over the met4 antenna rule (``signoff/pending``).
 
 Not checked
 -----------
