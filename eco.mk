@@ -30,18 +30,12 @@ $(STAMPS)/eco-src: FLOW_ENV =
 $(STAMPS)/eco-src: $(ECO_SOURCES) $(ECO_PATCHES) FORCE
 	$(stamp)
 
-# The copy serves the build, so the bench patch's hunks on the testbench
-# notes (tb/README.rst, a document) are left out. They were written against
-# the notes of the harbour scene and no longer apply to the notes of the
-# full-range workload.
-code_patch = awk '/^diff / { skip = ($$NF ~ /README\.rst$$/) } !skip' $(1)
-
 $(ECO_SRC)/patched: $(STAMPS)/eco-src
 	@rm -rf $(ECO_SRC)
 	@mkdir -p $(ECO_SRC)
 	cp -r rtl tb tests $(ECO_SRC)/
 	@for patch in $(ECO_PATCHES); do \
-	  echo "applying $$patch"; $(call code_patch,$$patch) | patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) || exit 1; done
+	  echo "applying $$patch"; patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
 	@! find $(ECO_SRC) -name '*.rej' | grep .
 	@printf '%s\n' $(ECO_PATCHES) > $@
 

@@ -1,246 +1,3 @@
-diff -ruN pt0/tb/README.rst pt/tb/README.rst
---- a/tb/README.rst
-+++ b/tb/README.rst
-@@ -36,7 +36,8 @@
-        every accepted request and pending response when ``rst_n`` is asserted
-    * - ``psc_model.sv``
-      - reference model: scan counting with the rise flag, the CORDIC, positions, spans,
--       threshold, decay at the first touch in a scan, max-merge and the walk
-+       threshold, decay with the alarm-level floor at the first touch in a scan,
-+       max-merge and the walk
-    * - ``psc_engine_watch.sv``
-      - watch on the pins of one tile engine partition, and a package through which the
-        four watches report to ``psc_tb``
-@@ -103,7 +104,8 @@
-    * - ``workload``
-      - the harbour scene below, back to back, then a burst of four dense tiles
-      - image; the scene's port load within the sustained bound; one scan start;
--       ``samples_per_cycle``, ``entries_per_cycle``, ``cycles``, lost merge cycles
-+       ``samples_per_cycle``, ``entries_per_cycle``, ``cycles``, lost merge cycles; with
-+       ``+alarm_level`` above 0, at least one pixel held at the level
-    * - ``density``
-      - 20 spokes of 512 cells, every sample above the threshold, across north
-      - image; ``density_samples_per_cycle``, ``density_entries_per_cycle``
-@@ -154,7 +156,15 @@
-      - a pixel of 240 in every tile, ``DECAY_STEP`` 2, ``ALARM_LEVEL`` 200, 128 scans of
-        five headers each
-      - every beat is either as loaded or as walked; at least four tiles walked;
--       ``decay128_pixel`` (0 in the frozen design)
-+       ``decay128_pixel`` (0 in the frozen design, 200 with the floor)
-+   * - ``floor``
-+     - a ramp of every pixel value in every tile; six scans that each give a fresh tile
-+       its first visit, at levels 90, 165, 255, 0, 128 and 1 with decays of 3, 40, 150,
-+       28, 300 and 0; a partial visit at level 240 and ``DECAY_STEP`` 200; a walk at
-+       level 100 and elapsed 128
-+     - pixels below, at and above the level, with decays that reach the level and that
-+       stop short of it, against stated values; image; unpainted pixels of the partial
-+       visit unchanged; walked tiles as in ``decay128``
-    * - ``widening``
-      - spans 0, 1 and 2 (x = 7 paints 6 and 7, x = 4 paints 4 and 5), beats after the
-        last beat of a spoke, and a spoke of 2,200 cells
-@@ -184,7 +194,8 @@
- ``+test`` names the run (default ``workload``), ``+seed`` sets the random source
- (default 1), ``+period_ns`` sets the ``clk`` period (default 12.5), and ``+spokes`` sets
- the length of the workload (default 1,024). ``+cells`` and ``+azimuth_step`` set the
--workload's spoke length and azimuth step (defaults 128 and 2). ``hclk`` runs at 20.014 ns from an offset of
-+workload's spoke length and azimuth step (defaults 128 and 2), and ``+alarm_level`` its
-+``ALARM_LEVEL`` (default 0). ``hclk`` runs at 20.014 ns from an offset of
- 3.3 ns, so its phase against ``clk`` drifts through every value. The four-state
- simulator takes the same file list; its command is in ``tools/``.
- 
-@@ -621,3 +632,192 @@
-      - 2,365
-      - 0.3
-      - 0.3
-+
-+Alarm-level floor
-+-----------------
-+
-+The late change floors the engine's decay at ``ALARM_LEVEL``: a pixel at or above the
-+level decays to no less than the level. The model applies the same floor at every
-+decay, at a tile's first touch in a scan and in the walk, with the level of the last
-+configuration. For a fixed level the floored decay still composes, so bin boundaries
-+still leave the image unchanged. Only ``decay128`` (level 200) and ``fabric_reset``
-+(level 0x11) program a level above 0 among the earlier runs. ``fabric_reset`` gives each
-+probe candidate its own level, because a configuration written after a fabric reset
-+carries the level's reset value of 0.
-+
-+The ``floor`` run starts from a ramp, so that every tile holds each pixel value four
-+times (value v at column v % 32 of rows v / 32 + 8 k). Each of its first six scans
-+visits a tile that still holds the ramp, so the written pixels follow from the level and
-+the decay alone, and the run checks them against these values as well as the model:
-+
-+.. list-table::
-+   :header-rows: 1
-+
-+   * - level
-+     - decay
-+     - pixels loaded
-+     - pixels written
-+   * - 90
-+     - 3
-+     - 2, 89, 90, 92, 93, 94, 255
-+     - 0, 86, 90, 90, 90, 91, 252
-+   * - 165
-+     - 40
-+     - 40, 164, 165, 176, 205, 206, 255
-+     - 0, 124, 165, 165, 165, 166, 215
-+   * - 255
-+     - 150
-+     - 149, 151, 254, 255
-+     - 0, 1, 104, 255
-+   * - 0
-+     - 28
-+     - 0, 27, 29, 128, 255
-+     - 0, 0, 1, 100, 227
-+   * - 128
-+     - 300 (taken as 256)
-+     - 0, 127, 128, 255
-+     - 0, 0, 128, 128
-+   * - 1
-+     - 0
-+     - 0, 1, 128, 255
-+     - unchanged
-+   * - 240, partial visit
-+     - none (elapsed 0)
-+     - 3, 216, 231, 248, 255
-+     - unchanged, beside two painted pixels
-+   * - 100, walk
-+     - 128 (elapsed 128, step 1)
-+     - 0, 99, 100, 200, 228, 229, 255
-+     - 0, 0, 100, 100, 100, 101, 127
-+
-+Levels 90 (0x5A) and 165 (0xA5) set each bit of the level once to 1 and once to 0. Every
-+scan of the run brings a new level, so a level kept for the wrong tile buffer shows.
-+
-+ECO configuration
-+~~~~~~~~~~~~~~~~~
-+
-+The ECO's design description names these runs:
-+
-+.. code-block:: text
-+
-+    +test=workload +alarm_level=96
-+    +test=density
-+    +test=merge
-+    +test=loadstall
-+    +test=core_reset
-+    +test=jitter
-+    +test=quiet_sea
-+    +test=decay128
-+    +test=widening
-+    +test=registers
-+    +test=floor
-+
-+Sign-off allows 40 s for all runs together, and the eleven earlier runs alone take
-+about 38 s in Verilator (see below), so two of them are left out:
-+
-+* ``fabric_reset`` (7 to 8 s) exercises the AHB slave's reset and the configuration
-+  crossing, which the change does not touch. The level still crosses to the core in
-+  every run that programs one.
-+* The workload at level 0. The workload runs at level 96 instead, with the same scene,
-+  traffic and figures at both levels. Level 0 is checked by the floor run's
-+  fourth scan and by every other run.
-+
-+Both left-out runs still pass on the patched design. The workload at level 96 holds 229
-+pixels at the level.
-+
-+Results on the patched design
-+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-+
-+We ran every run, the two left-out ones included, in Verilator and in the four-state
-+simulator, on the RTL patch and on the frozen RTL, both with this bench. The two
-+simulators agree on every verdict.
-+
-+.. list-table::
-+   :header-rows: 1
-+
-+   * - run
-+     - RTL patch
-+     - frozen RTL
-+   * - ``floor``
-+     - pass, 22,499 cycles
-+     - fail, 10 errors (scans at levels 90, 165, 255 and 128, image, walk)
-+   * - ``workload +alarm_level=96``
-+     - pass
-+     - fail, 212 beats of the image
-+   * - ``decay128``
-+     - pass, ``decay128_pixel`` 200
-+     - fail, ``decay128_pixel`` 0
-+   * - ``fabric_reset``
-+     - pass
-+     - fail, no probe candidate matches
-+   * - the other eight, level 0
-+     - pass
-+     - pass
-+
-+Run one at a time in Verilator on a shared machine (load average about 4), the eleven
-+runs of the ECO configuration took 31.2 s together and the eleven frozen runs 38.0 s
-+right after them. Sign-off's bench check, which runs four at a time, reported 56 s for
-+the ECO configuration and 61 s for the frozen one on the same machine, both over its
-+40 s note.
-+
-+Sign-off's bench, coverage and mutant checks on the patched design (ECO configuration
-+with the runs above) passed:
-+
-+* bench: all 11 runs pass;
-+* coverage: lines 100% (284 of 284) and branches 100% (123 of 123) of the partition;
-+* mutants: 26 of 30 and 16 of 20 in control, the same scores and the same eight
-+  survivors, in unchanged logic, as the frozen partition's draw. Two mutants fall in
-+  the floor logic and both are caught, a bit of the level in level + amount by
-+  ``floor`` and a bit of the pixel in its compare with the level by ``decay128``.
-+
-+To see each new check fail, we also changed the decay unit by hand and ran the three
-+runs that program a level above 0 in the simulator:
-+
-+.. list-table::
-+   :header-rows: 1
-+
-+   * - change to the decay unit
-+     - ``floor``
-+     - ``workload +alarm_level=96``
-+     - ``decay128``
-+   * - no floor (the frozen RTL)
-+     - fail
-+     - fail
-+     - fail
-+   * - floor only for pixels above the level (``>`` for ``>=``)
-+     - fail
-+     - fail
-+     - fail
-+   * - floor also below the level
-+     - fail
-+     - fail
-+     - fail
-+   * - level + amount kept to 8 bits
-+     - fail
-+     - pass
-+     - fail
-+   * - bit 8 of the amount left out of level + amount
-+     - fail
-+     - pass
-+     - fail
-+   * - level written into the other tile buffer's register
-+     - fail
-+     - fail
-+     - fail
-+   * - bit 0 of the level held at 0
-+     - fail
-+     - pass
-+     - pass
-+   * - floor where the pixel is at most level + amount
-+     - pass
-+     - pass
-+     - pass
-+
-+The last change gives the same pixels, since a pixel of exactly level + amount decays to
-+the level either way.
-+
-+The bench never changes ``ALARM_LEVEL`` while visits are in flight, because the
-+reference result holds only for a fixed level. A decay unit that took the level of the
-+newest descriptor instead of its own tile buffer's passes the ``floor``, workload and
-+``decay128`` runs, which we checked by hand. The workload at level 96 with a decay step of 2 reaches only pixels within two of
-+the level, so the value checks of the floor rest on the ``floor`` run.
 diff -ruN pt0/tb/psc_model.sv pt/tb/psc_model.sv
 --- a/tb/psc_model.sv
 +++ b/tb/psc_model.sv
