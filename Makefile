@@ -34,6 +34,13 @@ $(KIT)/%.lib: $(SRAM_DIR)/lib/%.lib
 
 kit: $(SRAM_LIBS)
 
+# ANTENNA CHECK
+# The routed stages judge antennas by sign-off's check, in the open tool
+# (flow/common/antennas.tcl).
+ANTENNA_JUDGE := openroad -no_splash -no_init -threads 1 -exit
+ANTENNA_ENV = ANTENNA_JUDGE='$(ANTENNA_JUDGE)'
+ANTENNA_SCRIPTS := flow/common/antennas.tcl flow/common/antenna_judge.tcl
+
 # STAMPS
 # A stamp holds the sha256 of a stage's inputs, tool versions and settings,
 # and is rewritten only when that changes, so make reruns the stage on content
@@ -138,7 +145,8 @@ $(eval $(call engine_stage,5_repair,4_place_global))
 $(eval $(call engine_stage,6_place_detail,5_repair))
 $(eval $(call engine_stage,7_cts,6_place_detail,$$(ENGINE_TWO_CORNERS)))
 $(eval $(call engine_stage,8_route_global,7_cts,$$(ENGINE_TREE)))
-$(eval $(call engine_stage,9_route_detail,8_route_global,$$(ENGINE_TREE)))
+$(eval $(call engine_stage,9_route_detail,8_route_global,$$(ENGINE_TREE) $$(ANTENNA_ENV)))
+$(STAMPS)/engine-9_route_detail: $(ANTENNA_SCRIPTS)
 $(eval $(call engine_stage,final,9_route_detail,$$(ENGINE_TREE) NETLIST_OUT=$(ENGINE)/final.v))
 
 $(ENGINE)/%.odb: $(STAMPS)/engine-%
@@ -286,8 +294,9 @@ $(eval $(call top_routed_stage,8_route_global,7_cts,$$(TOP_TREE)))
 $(eval $(call top_routed_stage,9_route_detail,8_route_global,$$(TOP_TREE)))
 # The ECO stage works on the routed wires, extracted at the slow corner
 # where the transition limit binds.
-TOP_ECO = CLOCK_TREE_BUILT=1 REPORT_DIR=$(TOP)/reports RC_RULES=$(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre
+TOP_ECO = CLOCK_TREE_BUILT=1 REPORT_DIR=$(TOP)/reports RC_RULES=$(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre $(ANTENNA_ENV)
 $(eval $(call top_routed_stage,10_eco,9_route_detail,$$(TOP_ECO)))
+$(STAMPS)/top-10_eco: $(ANTENNA_SCRIPTS)
 $(eval $(call top_routed_stage,final,10_eco,$$(TOP_TREE) NETLIST_OUT=$(TOP)/final.v))
 
 $(TOP)/%.odb: $(STAMPS)/top-%

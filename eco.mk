@@ -72,9 +72,9 @@ $(ECO_ENGINE)/10_eco.odb: FLOW_ENV = $(ENGINE_ENV) LIBS='$(LIB_SLOW)' $(ENGINE_T
   RC_RULES=$(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre \
   PATCHED_NETLIST=$(ECO_ENGINE)/synth.v DB_IN=$(ENGINE)/final.odb FROZEN_OUT=$(ECO_ENGINE)/frozen.toml \
   FROZEN_START=$(ENGINE)/final.def FROZEN_KEEP='pins pin_order outline placement' \
-  DB_OUT=$(ECO_ENGINE)/10_eco.odb DEF_OUT=$(ECO_ENGINE)/10_eco.def REPORT_DIR=$(ECO_ENGINE)/reports
+  DB_OUT=$(ECO_ENGINE)/10_eco.odb DEF_OUT=$(ECO_ENGINE)/10_eco.def REPORT_DIR=$(ECO_ENGINE)/reports $(ANTENNA_ENV)
 $(STAMPS)/eco-engine-10_eco: $(ECO_ENGINE)/synth.v flow/engine/10_eco.tcl flow/engine/eco_netlist.tcl \
-  flow/common/scan.tcl flow/engine/eco_config $(ECO_ENGINE_COMMON) FORCE
+  flow/common/scan.tcl flow/engine/eco_config $(ECO_ENGINE_COMMON) $(ANTENNA_SCRIPTS) FORCE
 	$(call eco_stamp,$(ENGINE)/final.odb)
 
 $(ECO_ENGINE)/final.odb: FLOW_ENV = $(ENGINE_ENV) LIBS='$(LIB_SLOW)' $(ENGINE_TREE) \
@@ -321,10 +321,19 @@ decay-lag-check-eco-fault: $(ECO_SRC)/patched
 	$(call decay_lag_run,$(DECAY_LAG_FAULT)/rtl,$(DECAY_LAG_FAULT),floor)
 	$(call refuted,$(DECAY_LAG_FAULT)/floor.log,$(call sim_assertion_failed,psc_engine_load.sv))
 
-checks-eco: scan-check-engine-eco scan-check-top-eco merge-rate-check-eco decay-lag-check-eco
+# ANTENNA CHECK
+# The partition after the ECO, and the top with the ECO's partition.
+antenna-check-eco: $(SRAM_LEFS)
+	$(call require,$(ECO_ENGINE)/final.def $(ECO_TOP)/final.def $(ECO_ENGINE_LEF))
+	$(call antenna_run,$(ECO_ENGINE)/final.def,,$(CHECKS)/antenna/engine_eco)
+	$(call passed,$(CHECKS)/antenna/engine_eco/antenna.log,^antenna check: .* passes)
+	$(call antenna_run,$(ECO_TOP)/final.def,$(SRAM_LEFS) $(ECO_ENGINE_LEF),$(CHECKS)/antenna/top_eco)
+	$(call passed,$(CHECKS)/antenna/top_eco/antenna.log,^antenna check: .* passes)
+
+checks-eco: scan-check-engine-eco scan-check-top-eco merge-rate-check-eco decay-lag-check-eco antenna-check-eco
 checks-fault: scan-check-engine-eco-fault decay-lag-check-eco-fault merge-rate-check-eco-fault
 
-.PHONY: scan-check-engine-eco scan-check-top-eco scan-check-engine-eco-fault merge-rate-check-eco checks-eco \
+.PHONY: antenna-check-eco scan-check-engine-eco scan-check-top-eco scan-check-engine-eco-fault merge-rate-check-eco checks-eco \
   decay-lag-check-eco decay-lag-check-eco-fault merge-rate-check-eco-fault
 
 # TARGETS

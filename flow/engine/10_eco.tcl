@@ -1,4 +1,5 @@
 source flow/common/open.tcl
+source flow/common/antennas.tcl
 source flow/engine/eco_config
 source flow/engine/eco_netlist.tcl
 source flow/common/scan.tcl
@@ -673,6 +674,9 @@ for {set round 1} {$round <= $eco_setup_rounds && ($slack < $eco_setup_aim || [l
         sized up, [llength $slow] clock leaves over the slew limit"
 }
 frozen_released $port_nets
+
+# ANTENNAS BY SIGN-OFF'S RULE
+repair_judged_antennas eco $antenna_judged_rounds
 if {$slack < 0.0} {
     error "eco: setup missed on the extracted wires by [format %.3f [expr {-$slack}]] ns after $eco_setup_rounds rounds"
 }

@@ -1,4 +1,5 @@
 source flow/common/open.tcl
+source flow/common/antennas.tcl
 
 # ECO ON THE ROUTED DATABASE
 # The flow's repairs judge slew and load on global routes. On the routed
@@ -264,6 +265,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         break
     }
 }
+
+# ANTENNAS BY SIGN-OFF'S RULE
+repair_judged_antennas eco $antenna_judged_rounds
+
 check_placement -verbose
 report_tns -digits 3
 if {[tcl::mathop::+ {*}$left] > 0 || $slack < 0.0} {
