@@ -213,11 +213,57 @@ merge-rate-check-fault:
 	$(call merge_rate_run,$(addprefix $(FAULTS)/merge_rate/rtl/,$(notdir $(RTL_SIM))),$(FAULTS)/merge_rate)
 	$(call refuted,$(FAULTS)/merge_rate/sim.log,^merge rate: .* FAILS)
 
-# TARGETS
-checks: scan-check-engine scan-check-top reset-check latency-check floorplan-check merge-rate-check
-checks-fault: scan-check-engine-fault scan-check-top-fault reset-check-fault latency-check-fault floorplan-check-fault \
-  merge-rate-check-fault
+# ANTENNA CHECK
+# Each routed level's final DEF by sign-off's antenna check, which the flow's
+# own stages judge by too (flow/common/antennas.tcl). A level passes only on
+# a count of 0 nets in violation.
+# antenna_run: DEF, macro LEFs, folder
+define antenna_run
+	@mkdir -p $(3)
+	@rm -f $(3)/antenna.rpt $(3)/antenna.rpt.count
+	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS='$(2)' ANTENNA_DEF=$(1) ANTENNA_REPORT=$(3)/antenna.rpt \
+	  $(ANTENNA_JUDGE) flow/common/antenna_judge.tcl > $(3)/antenna.log 2>&1; echo $$? > $(3)/antenna.log.status
+	@count=$$(cat $(3)/antenna.rpt.count 2>/dev/null); \
+	  if [ "$$(cat $(3)/antenna.log.status)" = 0 ] && [ "$$count" = 0 ]; then \
+	    echo "antenna check: $(1), 0 nets in violation, passes"; \
+	  else echo "antenna check: $(1), $${count:-no count of} nets in violation, FAILS"; echo 1 > $(3)/antenna.log.status; \
+	    grep -B1 -A0 '^  Pin:' $(3)/antenna.rpt 2>/dev/null | head -20; fi | tee -a $(3)/antenna.log
+endef
 
+antenna-check-engine:
+	$(call require,$(ENGINE)/final.def)
+	$(call antenna_run,$(ENGINE)/final.def,,$(CHECKS)/antenna/engine)
+	$(call passed,$(CHECKS)/antenna/engine/antenna.log,^antenna check: .* passes)
+
+antenna-check-top: $(SRAM_LEFS)
+	$(call require,$(TOP)/final.def $(ENGINE_LEF))
+	$(call antenna_run,$(TOP)/final.def,$(SRAM_LEFS) $(ENGINE_LEF),$(CHECKS)/antenna/top)
+	$(call passed,$(CHECKS)/antenna/top/antenna.log,^antenna check: .* passes)
+
+antenna-check: antenna-check-engine antenna-check-top
+
+# Two cuts of one net of the frozen top, made by scripts/antenna_case.py: as
+# run R21 routed it, over the met4 side-area rule, and as the flow's antenna
+# stage repaired it on R21's database (run A1).
+ANTENNA_CASES := $(CHECKS)/antenna/cases
+antenna-check-case: $(SRAM_LEFS)
+	$(call antenna_run,tests/cases/antenna_net1300_mended.def,$(SRAM_LEFS),$(ANTENNA_CASES)/mended)
+	$(call passed,$(ANTENNA_CASES)/mended/antenna.log,^antenna check: .* passes)
+
+antenna-check-fault: $(SRAM_LEFS)
+	$(call antenna_run,tests/cases/antenna_net1300_r21.def,$(SRAM_LEFS),$(FAULTS)/antenna)
+	@grep -q '^  Pin:   u_pix_sram2.u_macro/din0\[10\]' $(FAULTS)/antenna/antenna.rpt \
+	  || { echo "$@: the report does not name the pin"; exit 1; }
+	$(call refuted,$(FAULTS)/antenna/antenna.log,^antenna check: .* 1 nets in violation, FAILS)
+
+antenna-check-cases: antenna-check-case antenna-check-fault
+
+# TARGETS
+checks: scan-check-engine scan-check-top reset-check latency-check floorplan-check merge-rate-check antenna-check
+checks-fault: scan-check-engine-fault scan-check-top-fault reset-check-fault latency-check-fault floorplan-check-fault \
+  merge-rate-check-fault antenna-check-fault
+
+.PHONY: antenna-check antenna-check-engine antenna-check-top antenna-check-case antenna-check-fault antenna-check-cases
 .PHONY: checks checks-fault merge-rate-check merge-rate-check-fault scan-check-engine scan-check-top reset-check latency-check floorplan-check \
   floorplan-check-engine floorplan-check-top scan-check-engine-fault scan-check-top-fault reset-check-fault \
   latency-check-fault floorplan-check-fault

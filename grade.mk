@@ -157,7 +157,7 @@ define grade_signoff_build
 endef
 
 define grade_signoff_checks
-	$(call signoff_check,own checks on the grade's layouts,$(GRADE_MAKE) scan-check-engine scan-check-top floorplan-check)
+	$(call signoff_check,own checks on the grade's layouts,$(GRADE_MAKE) scan-check-engine scan-check-top floorplan-check antenna-check)
 	$(call signoff_check,own checks on the grade's RTL,$(MAKE) grade-rtl-checks)
 	$(call signoff_check,the grade's bench with its link checks,$(MAKE) grade-bench)
 	$(call signoff_check,load rate of the grade,$(MAKE) grade-load-rate-check)

@@ -71,6 +71,9 @@ floorplan-check-top-metal:
 spare-check-top-metal:
 	$(METAL_MAKE) spare-check-top
 
+antenna-check-top-metal:
+	$(METAL_MAKE) antenna-check-top
+
 # RESET, LATENCY AND MERGE RATE
 # The RTL checks of checks.mk on the patched RTL, and the merge run on the
 # patched RTL and bench.
@@ -93,6 +96,6 @@ merge-rate-check-metal: $(METAL_SRC)/patched
 	$(call passed,$(CHECKS)/metal_merge_rate/sim.log,^merge rate: .* passes)
 
 checks-metal: scan-check-top-metal floorplan-check-top-metal spare-check-top-metal reset-check-metal latency-check-metal \
-  merge-rate-check-metal
+  merge-rate-check-metal antenna-check-top-metal
 
-.PHONY: scan-check-top-metal floorplan-check-top-metal spare-check-top-metal reset-check-metal latency-check-metal merge-rate-check-metal checks-metal
+.PHONY: antenna-check-top-metal scan-check-top-metal floorplan-check-top-metal spare-check-top-metal reset-check-metal latency-check-metal merge-rate-check-metal checks-metal

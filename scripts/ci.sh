@@ -53,9 +53,10 @@ check top-early signoff run signoff/psc.toml --early build/psc/synth.v \
 check engine-floorplan make floorplan-check-engine ENGINE_PLACED=build/psc_engine/4_place_global.odb
 
 # SPARE CELLS AND THE CFG INTERRUPT
-# The grid check on its own cases, since the layouts it reads are built
-# outside CI, and the patched testbench's runs of the CFG interrupt.
+# The grid check and the antenna check on their own cases, since the layouts
+# they read are built outside CI, and the patched testbench's runs of the CFG interrupt.
 check spare-cases make spare-check-cases
+check antenna-cases make antenna-check-cases
 check metal-bench make metal-bench-bit
 
 # VISIT ORDER AND THE WALK
