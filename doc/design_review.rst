@@ -952,8 +952,8 @@ held, and found no wrong image or hang. It kept four minor findings.
        quiet once the visits are written back" and the testbench's 600 quiet
        cycles.
      - minor
-     - The interface states the quiet of up to one round after scans shorter than
-       about 128 cycles. The locked runs end on no held scan start, and the visit
+     - The interface states the quiet of up to one round after scans that wait for
+       the walk's round. The locked runs end on no held scan start, and the visit
        runs wait 12,000 quiet cycles.
      - the visit runs; the locked runs
    * - 33

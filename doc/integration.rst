@@ -277,9 +277,11 @@ Release 2.1 lays every top out again with the visit-order mend of the binner and
 scheduler, and the release's top (``psc_metal_eco``) from its own sources, so its
 clock tree, latency and cells are new while its pins, partitions and floorplan stay.
 The chip's tree must allow for the latency that the hand-off views give. A scan start
-can now wait at the spoke port while the background walk finishes a round, which
-only scans shorter than about 128 cycles on average can meet ("Nikawiy-PSC
-interface", "Spoke stream").
+can now wait at the spoke port while the background walk finishes a round. A round
+takes 4,096 cycles and about 256 more for each tile that it visits, so scans wait
+while 32 of them take less than a round: scans shorter than about 128 cycles on
+average, and up to about 8,300 cycles while every tile is 128 scans old
+("Nikawiy-PSC interface", "Spoke stream").
 
 =====================================  ==========================  ==========================
 figure (run R21, sign-off)             ``psc_metal_eco``           ``psc_90mhz``

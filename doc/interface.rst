@@ -72,19 +72,20 @@ specification", section "Spokes and scans".
   a bin SRAM has no free chunk or a header waits for its step vector (16 cycles,
   hidden behind a previous spoke of at least 16 sample beats).
 * A header that starts a scan also waits while the background walk's round has
-  spanned 32 scan starts. A round takes at least 4,096 cycles, so this holds back
-  only scans shorter than about 128 cycles on average, such as runs of headers
-  without samples. The port then takes at most two more headers (the azimuth
-  queue's depth) or fills its FIFO.
+  spanned 32 scan starts. A round takes 4,096 cycles (four a tile) and about 256
+  more for each tile that it visits, so scans wait while 32 of them take less than a
+  round: scans shorter than about 128 cycles on average, and up to about 8,300
+  cycles while every tile is 128 scans old. The port then takes at most two more
+  headers (the azimuth queue's depth) or fills its FIFO.
 
 A bin closes only by the rules of "Nikawiy-PSC specification", section "Entries and
 bins", so entries of the last spokes stay in open bins when the stream stops. To
 bring the image up to date, the source sends ``PASS_SPOKES`` headers without samples
 (``spoke_first`` and ``spoke_last`` both 1) at the last azimuth. Every open bin then
 closes as passed and is visited, and the port goes quiet once the visits are
-written back. After scans shorter than about 128 cycles, a scan start can still wait
-for the walk's round with beats behind it in the FIFO, and the port can stay quiet for
-up to one round (4,096 cycles and the round's walk visits) before they move.
+written back. After scans that wait (above), a scan start can still wait for the
+walk's round with beats behind it in the FIFO, and the port can stay quiet for up to
+one round (4,096 cycles and about 256 for each tile that it visits) before they move.
 
 Frame-buffer port
 -----------------

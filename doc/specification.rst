@@ -207,9 +207,11 @@ leaves.
 
 Ages never wrap, because a round of the walk may span at most 32 scan starts. A
 header that would start a later scan waits at the head of the spoke FIFO until the
-round ends, and ``spoke_ready`` falls once the FIFO is full. A round takes at least
-4,096 cycles (four a tile), so only scans shorter than about 128 cycles on average
-wait. The bound follows from three figures:
+round ends, and ``spoke_ready`` falls once the FIFO is full. A round takes 4,096
+cycles (four a tile) and about 256 more for each tile that it visits, so scans wait
+while 32 of them take less than a round: scans shorter than about 128 cycles on
+average, and up to about 8,300 cycles while every tile is 128 scans old. The bound
+follows from three figures:
 
 * A tile without a bin is looked at again within 64 scan starts of its last look, so
   its age is at most 127 + 64 = 191 scans behind at a look.
@@ -520,11 +522,12 @@ Throughput
 ----------
 
 The spoke port takes one beat (two samples) in every cycle while both bin SRAMs
-have a free chunk. The engines together retire up to two entries a cycle, one from
-each bin SRAM read port, while at least three of them hold loaded tiles with unread
-entries, except in the cases listed at the end of this section. The frame-buffer port carries one request beat a cycle, reads and writes
-together. The sustained rate is bounded by the bin storage and the frame-buffer
-port together, as follows.
+have a free chunk and no scan start waits for the walk's round. The engines together
+retire up to two entries a cycle, one from each bin SRAM read port, while at least
+three of them hold loaded tiles with unread entries, except in the cases listed at
+the end of this section. The frame-buffer port carries one request beat a cycle,
+reads and writes together. The sustained rate is bounded by the bin storage and the
+frame-buffer port together, as follows.
 
 * A spoke that reaches the image edge touches 16 tiles along an axis and up to 32
   near a diagonal, 23 on average over a turn, and 575 of its samples lie in the
