@@ -429,3 +429,4 @@ include grade_src.mk
 include grade.mk
 include release.mk
 include visit.mk
+include rate.mk

@@ -7,6 +7,7 @@ bind psc binner_rate_watch #(
   .spoke_valid      (spoke_valid),
   .spoke_ready      (spoke_ready),
   .spoke_first      (spoke_first),
+  .spoke_data       (spoke_data),
   .fb_req_valid     (fb_req_valid),
   .fb_req_ready     (fb_req_ready),
   .fb_req_write     (fb_req_write),

@@ -14,6 +14,7 @@ module binner_rate_watch #(
   input logic                                spoke_valid,
   input logic                                spoke_ready,
   input logic                                spoke_first,
+  input logic [15:0]                         spoke_data,
   input logic                                fb_req_valid,
   input logic                                fb_req_ready,
   input logic                                fb_req_write,
@@ -74,8 +75,8 @@ module binner_rate_watch #(
   input logic [3:0][1:0][7:0]                cursor_left
 );
 
-  localparam int MAX_BINS = 16384;
-  localparam int GROUP = 16;             // spokes in a group of the time profile
+  localparam int MAX_BINS = 65536;
+  localparam int MAX_GROUPS = 1024;
 
   // Reasons for a close
   localparam int CLOSE_LATER_SCAN = 0;   // stage 2: a later scan or an eviction
@@ -98,8 +99,12 @@ module binner_rate_watch #(
   longint cycles;
   longint window_cycles;
   bit     trace;
+  int     group = 16;                    // spokes in a group of the time profile
 
-  initial trace = $test$plusargs("rate_trace");
+  initial begin
+    trace = $test$plusargs("rate_trace");
+    if ($value$plusargs("rate_group=%d", group)) assert (group > 0);
+  end
 
   // SPOKE PORT
   longint port_offered;
@@ -130,11 +135,17 @@ module binner_rate_watch #(
   longint queue_histogram [3];
 
   // TIME PROFILE
+  // Beats count in the group of the last accepted header, closes in the group in
+  // which they happen.
   int     spoke;
-  longint group_stalls [64];
-  longint group_full [64];
-  longint group_beats [64];
-  longint group_cycles [64];
+  int     current;
+  longint group_offered [MAX_GROUPS];
+  longint group_stalls [MAX_GROUPS];
+  longint group_full [MAX_GROUPS];
+  longint group_beats [MAX_GROUPS];
+  longint group_cycles [MAX_GROUPS];
+  int     group_first_azimuth [MAX_GROUPS];
+  int     group_last_azimuth [MAX_GROUPS];
   int     trace_beats;
   int     trace_stalls;
 
@@ -150,6 +161,7 @@ module binner_rate_watch #(
   bit         bin_full [MAX_BINS];
   bit         bin_visit [MAX_BINS];
   bit         bin_in_window [MAX_BINS];
+  int         bin_group [MAX_BINS];
   longint     bin_push [MAX_BINS];
   longint     bin_pop [MAX_BINS];
   longint     bin_rise [MAX_BINS];
@@ -206,6 +218,7 @@ module binner_rate_watch #(
           bin_blocks[closes] = $countones(snapshot_mask);
           bin_push[closes] = cycles;
           bin_in_window[closes] = measuring;
+          bin_group[closes] = current;
           bin_visit[closes] = 1'b0;
         end
         closes++;
@@ -233,23 +246,29 @@ module binner_rate_watch #(
         window_cycles++;
 
         // Port and stage 1
-        if (spoke_valid & spoke_first & (spoke_ready === 1'b1)) spoke++;
-        group_cycles[spoke / GROUP]++;
+        if (spoke_valid & spoke_first & (spoke_ready === 1'b1)) begin
+          current = spoke / group < MAX_GROUPS ? spoke / group : MAX_GROUPS - 1;
+          if (spoke % group == 0) group_first_azimuth[current] = int'(spoke_data[11:0]);
+          group_last_azimuth[current] = int'(spoke_data[11:0]);
+          spoke++;
+        end
+        group_cycles[current]++;
         if (spoke_valid & ~spoke_first) begin
           port_offered++;
+          group_offered[current]++;
           if (spoke_ready !== 1'b1) begin
             port_stalled++;
             stall_by[hold_now]++;
-            group_stalls[spoke / GROUP]++;
+            group_stalls[current]++;
             trace_stalls++;
           end
         end
-        if (handshake & visit_full) group_full[spoke / GROUP]++;
+        if (handshake & visit_full) group_full[current]++;
         if (beat_valid & beat_header & pos_ready & ~beat_ready) header_waits++;
         if (stage1_valid & ~stage1_finish) hold_by[hold_now]++;
         if (pos_valid & ~pos_ready) input_stalls++;
         if (fb_req_valid & fb_req_ready) begin
-          group_beats[spoke / GROUP]++;
+          group_beats[current]++;
           trace_beats++;
           if (fb_req_write) fb_writes++;
           else fb_reads++;
@@ -346,15 +365,23 @@ module binner_rate_watch #(
     longint partial_entries;
     int     total;
     int     chunks;
+    int     group_bins [MAX_GROUPS];
+    longint group_entries [MAX_GROUPS];
+    int     group_partial [MAX_GROUPS];
+    longint group_partial_beats [MAX_GROUPS];
+    longint group_partial_entries [MAX_GROUPS];
+    int     last_spoke;
+    longint model_entries;
+    longint model_samples;
 
     $display("RATE chunks of %0d entries, %0d in each bin SRAM", CHUNK_ENTRIES, CHUNKS);
     $display("RATE window %0d cycles, %0d sample beats offered, %0d stalled (%0.3f samples a cycle)",
              window_cycles, port_offered, port_stalled, 2.0 * share(port_offered - port_stalled, port_offered));
     for (int i = 0; i < 7; i++)
       $display("RATE stall %-18s %7d offered beats, stage 1 held %7d cycles", holds[i], stall_by[i], hold_by[i]);
-    for (int g = 0; g * GROUP <= spoke; g++)
-      $display("RATE spokes %3d to %3d: %5d stalled beats, %3d full visits taken, port %0.3f beats a cycle",
-               GROUP * g, GROUP * g + GROUP - 1, group_stalls[g], group_full[g], share(group_beats[g], group_cycles[g]));
+    for (int g = 0; g * group < spoke && g < MAX_GROUPS; g++)
+      $display("RATE spokes %4d to %4d: %5d stalled beats, %3d full visits taken, port %0.3f beats a cycle",
+               group * g, group * g + group - 1, group_stalls[g], group_full[g], share(group_beats[g], group_cycles[g]));
     $display("RATE binner input stalls %0d, headers waiting for the step vector %0d", input_stalls, header_waits);
     for (int h = 0; h < 2; h++) begin
       $display("RATE SRAM %0d chunks mean: free %0.2f open %0.2f queued %0.2f waiting %0.2f reading %0.2f other %0.2f",
@@ -406,6 +433,13 @@ module binner_rate_watch #(
       halves[bin_reason[b]][1] += bin_count1[b];
       blocks[bin_reason[b]] += bin_blocks[b];
       histogram[total >= 256 ? 8 : total / 32]++;
+      group_bins[bin_group[b]]++;
+      group_entries[bin_group[b]] += total;
+      if (bin_visit[b] && b < popped && !bin_full[b]) begin
+        group_partial[bin_group[b]]++;
+        group_partial_beats[bin_group[b]] += 16 * bin_blocks[b];
+        group_partial_entries[bin_group[b]] += total;
+      end
       if (bin_visit[b] && b < popped) begin
         visits++;
         chunks = chunks_of(bin_count0[b]) + chunks_of(bin_count1[b]);
@@ -436,6 +470,21 @@ module binner_rate_watch #(
              chunk_cycles[0] / window_cycles, chunk_cycles[1] / window_cycles, chunk_cycles[2] / window_cycles);
     $display("RATE partial visits %0d, %0.2f beats an entry (%0d beats, %0d entries)", partial,
              share(partial_beats, partial_entries), partial_beats, partial_entries);
+
+    // Profile by group of spokes. The entry share is the model's, taken at the headers.
+    for (int g = 0; g * group < spoke && g < MAX_GROUPS; g++) begin
+      last_spoke = group * g + group < psc_tb.spoke_entries.size() - 1 ? group * g + group
+                                                                        : psc_tb.spoke_entries.size() - 1;
+      model_entries = psc_tb.spoke_entries[last_spoke] - psc_tb.spoke_entries[group * g];
+      model_samples = psc_tb.spoke_samples[last_spoke] - psc_tb.spoke_samples[group * g];
+      $display("RATE group %4d azimuth %4d to %4d: %0.3f samples a cycle, port %0.3f beats a cycle, %5.1f%% entries, %3d full visits, bins %4d of %5.1f entries, partial %4d of %5.1f entries at %0.2f beats an entry",
+               g, group_first_azimuth[g], group_last_azimuth[g],
+               2.0 * share(group_offered[g] - group_stalls[g], group_offered[g]), share(group_beats[g], group_cycles[g]),
+               100.0 * share(model_entries, model_samples), group_full[g],
+               group_bins[g], share(group_entries[g], group_bins[g]),
+               group_partial[g], share(group_partial_entries[g], group_partial[g]),
+               share(group_partial_beats[g], group_partial_entries[g]));
+    end
   end
 
 endmodule
