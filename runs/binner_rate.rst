@@ -159,3 +159,226 @@ candidate for it, and what limits it is the layout of the larger binner.
 
 Not checked: sign-off and the grade with W3. The other plusargs above were read on W0
 and W3 alone.
+
+Rate over a turn and across the diagonal
+----------------------------------------
+
+The workload run's 192 spokes run from azimuth 3,968 across north to 254, where a
+full-range spoke crosses the fewest tiles (16 along an axis, up to 32 near a
+diagonal). The specification's bound averages 23 tiles a spoke and 4.7 blocks a
+partial visit over a turn, so the run says little about the diagonals. We ran the
+same scene further, and a scene of partial visits across the first diagonal, on the
+release's sources (``psc_metal_eco``, ``build/metal/src``) and on the grade's
+(``psc_90mhz``, ``build/grade/src``, at 11.111 ns), at commit fc17ad8::
+
+    make rate-workload      # D1 to D6
+    make rate-partial       # D7 to D9
+
+The counters now print a line for each group of spokes (16, or 64 with
+``+rate_group=64``) with its azimuths, samples a cycle over the beats offered, the
+frame-buffer port's beats a cycle, the model's entry share, the full visits and the
+closed bins' mean size. The partial-visit scene is ``tests/partial_visit_tb.sv``: one
+scan of 409 spokes of 724 samples from azimuth 100 to 916 in steps of 2, 20% of the
+samples drawn from 0x80 to 0xFF and the rest from 0 to 0x7F, THRESHOLD 0x80,
+DECAY_STEP 1, PASS_SPOKES 8, a memory that completes requests in order 8 to 16 cycles
+after taking them, ``fb_req_ready`` high and a beat offered every cycle. Every visit is
+partial, and the bench checks the image against the reference model.
+
+Workload
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - scene
+     - ``samples_per_cycle``
+     - the run's port load check, worst window of 64 spokes
+     - frame-buffer port (beats a cycle)
+     - bins at close (mean entries)
+     - partial visits (beats an entry)
+   * - D1, D4
+     - 192 spokes, to azimuth 254 (the locked run)
+     - 1.861
+     - 0.88 (spoke 63, 19.6%), pass
+     - 0.591
+     - 50.0
+     - 1.88
+   * - D2, D5
+     - 384 spokes, to azimuth 638
+     - 1.538
+     - 1.24 (spoke 274, 21.1%), BENCH FAIL
+     - 0.779
+     - 34.2
+     - 2.62
+   * - D3, D6
+     - 2,048 spokes, a whole turn to azimuth 3,966
+     - 1.571
+     - 1.35 (spoke 773, 24.2%), BENCH FAIL
+     - 0.796
+     - 35.7
+     - 2.54
+
+D1 to D3 are the release, D4 to D6 the grade, and each pair reads the same figures to
+the last digit, with scenes 8 cycles shorter in the grade. The failures are the
+run's own check of the sustained bound. The image matches the model in every run,
+after the scene and after the closing burst. From the offered and waiting beats of D1
+(74,700 and 5,197) and D2 (180,743 and 41,736), spokes 192 to 383 alone take 1.31
+samples a cycle and the port carries about 0.91 beats a cycle there.
+
+Over the turn in windows of 64 spokes (D3, profiled with ``+rate_group=64``; D6 reads
+the same in every window to within 0.001)::
+
+    RATE group    1 azimuth    0 to  126: 1.831 samples a cycle, port 0.612 beats a cycle,  19.6% entries,  30 full visits, bins  119 of  54.2 entries, partial   89 of  51.8 entries at 1.71 beats an entry
+    RATE group    4 azimuth  384 to  510: 1.210 samples a cycle, port 0.949 beats a cycle,  20.3% entries,  46 full visits, bins  336 of  26.1 entries, partial  290 of  26.0 entries at 3.27 beats an entry
+    RATE group    5 azimuth  512 to  638: 1.189 samples a cycle, port 0.955 beats a cycle,  19.8% entries,  42 full visits, bins  354 of  23.7 entries, partial  307 of  24.1 entries at 3.61 beats an entry
+    RATE group    9 azimuth 1024 to 1150: 1.843 samples a cycle, port 0.599 beats a cycle,  19.8% entries,  28 full visits, bins  112 of  56.8 entries, partial   84 of  55.5 entries at 1.69 beats an entry
+    RATE group   21 azimuth 2560 to 2686: 1.191 samples a cycle, port 0.960 beats a cycle,  18.6% entries,  40 full visits, bins  359 of  21.8 entries, partial  317 of  21.7 entries at 3.91 beats an entry
+
+.. list-table::
+   :header-rows: 1
+
+   * - windows of 64 spokes
+     - samples a cycle
+     - port (beats a cycle)
+     - bins at close (entries)
+     - partial visits (beats an entry)
+     - full visits
+   * - near the axes: after north, and either side of 1,024, 2,048, 3,072 (7)
+     - 1.831 to 1.931
+     - 0.583 to 0.634
+     - 50.1 to 58.9
+     - 1.63 to 1.75
+     - 23 to 30
+   * - near the diagonals: either side of 512, 1,536, 2,560, 3,584, without the
+       rain cell's window (7)
+     - 1.189 to 1.259
+     - 0.946 to 0.963
+     - 21.8 to 26.1
+     - 3.27 to 3.91
+     - 40 to 46
+   * - the rain cell, azimuth 1,408 to 1,534 (25.0%)
+     - 1.142
+     - 0.937
+     - 30.3
+     - 2.86
+     - 44
+   * - the window before north (scan 0, no full visits)
+     - 1.942
+     - 0.438
+     - 52.0
+     - 1.84
+     - 0
+
+The diagonal windows hold 18.6% to 20.3% entries and the axis windows 19.6% to 20.0%.
+In groups of 16 spokes (D3 as ``make rate-workload`` runs it) the lowest read 0.920 at
+azimuth 512 to 542 (21.9%, in the coast sector), 0.941 at 2,560, 1.036 at 3,552 and
+1.062 at 1,536.
+
+Every stalled beat still waits for a free chunk, as on the 192 spokes::
+
+    RATE window 946847 cycles, 943664 sample beats offered, 202289 stalled (1.571 samples a cycle)
+    RATE stall chunk, SRAM 0      112533  offered beats, stage 1 held 117015  cycles
+    RATE stall chunk, SRAM 1      79539   offered beats, stage 1 held 82616   cycles
+    RATE stall chunk, both        2729    offered beats, stage 1 held 2819    cycles
+    RATE stall stage 1 moving     7488    offered beats, stage 1 held 0       cycles
+    RATE visits with entries 6584: mean cycles in queue 15.0, dispatch to entry_ready 230.7, reading 36.0
+
+Near a diagonal more tiles lie under the last few spokes, so more open bins share the
+32 chunks of each bin SRAM (25.1 open on average over the turn, 20.4 in D1), each
+with a part-filled chunk in each half, and the chunk mark closes bins at about 22 to
+26 entries. A partial visit still moves about six blocks (5.9 to 6.2 for the bins
+that the mark closed over the turn, 6.4 to 6.6 in D1), so an entry costs 3.3 to 3.9
+beats, and 40 to 46 full visits fall in 64 spokes against 23 to 30 near an axis. The port then runs at 0.95 to 0.96 beats a cycle, loads take
+231 cycles from dispatch to ``entry_ready`` against 172 in D1, and closed bins keep
+their chunks the longer. So near the diagonals the frame-buffer port is the bound,
+and the chunk waits are how it reaches the spoke port.
+
+Partial-visit scene
+~~~~~~~~~~~~~~~~~~~
+
+Windows of 25 spokes at seeds 1 to 6 (D7 the release, D8 the grade, which reads the
+same to within 0.001 in every window):
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - over the scene
+     - azimuth 150 to 198 (samples a cycle, port, bins)
+     - azimuth 500 to 548, the worst window at every seed
+   * - 1
+     - 1.701
+     - 1.939, 0.552, 48.8
+     - 1.247, 0.960, 21.4
+   * - 2
+     - 1.711
+     - 1.909, 0.566, 47.4
+     - 1.237, 0.958, 21.2
+   * - 3
+     - 1.707
+     - 1.955, 0.564, 47.1
+     - 1.281, 0.960, 22.5
+   * - 4
+     - 1.718
+     - 1.944, 0.602, 45.9
+     - 1.296, 0.977, 21.1
+   * - 5
+     - 1.725
+     - 1.955, 0.604, 45.5
+     - 1.249, 0.972, 20.9
+   * - 6
+     - 1.699
+     - 1.917, 0.578, 46.1
+     - 1.232, 0.970, 19.4
+
+At seed 1 by window::
+
+    window  0 azimuth 100 to 148: 1.908 samples a cycle, port 0.376 beats a cycle, 19.9% entries,  43 bins closed of  49.4 entries
+    window  4 azimuth 300 to 348: 1.766 samples a cycle, port 0.747 beats a cycle, 20.2% entries,  85 bins closed of  35.7 entries
+    window  6 azimuth 400 to 448: 1.611 samples a cycle, port 0.892 beats a cycle, 20.0% entries, 113 bins closed of  29.1 entries
+    window  7 azimuth 450 to 498: 1.335 samples a cycle, port 0.976 beats a cycle, 19.8% entries, 165 bins closed of  20.9 entries
+    window  8 azimuth 500 to 548: 1.247 samples a cycle, port 0.960 beats a cycle, 19.9% entries, 169 bins closed of  21.4 entries
+    window  9 azimuth 550 to 598: 1.446 samples a cycle, port 0.948 beats a cycle, 20.3% entries, 150 bins closed of  21.6 entries
+    window 10 azimuth 600 to 648: 1.659 samples a cycle, port 0.876 beats a cycle, 19.8% entries, 110 bins closed of  28.3 entries
+    window 15 azimuth 850 to 898: 1.957 samples a cycle, port 0.570 beats a cycle, 19.8% entries,  58 bins closed of  43.6 entries
+
+D9 takes seed 1 at other shares of samples from 0x80 (``+high_percent``), in both
+copies, which read the same to within 0.001:
+
+=========  ===============  ==========================================
+share      over the scene   azimuth 500 to 548 (samples a cycle, port,
+                            bins at close)
+=========  ===============  ==========================================
+1%         2.000            2.000, 0.284, 10.0
+2%         2.000            2.000, 0.343, 9.7
+5%         1.978            1.734, 0.586, 12.4
+10%        1.921            1.584, 0.929, 13.2
+15%        1.847            1.465, 0.939, 19.3
+20% (D7)   1.701            1.247, 0.960, 21.4
+100%       0.677            0.481, 0.865, 47.0
+=========  ===============  ==========================================
+
+At 5% the port is not yet the bound (0.586) and the rate falls all the same: with up
+to 32 tiles under a spoke the open bins take nearly every chunk, and bins close at
+about 12 entries. At full density the window at azimuth 150 to 198 reads 0.845.
+
+Against the derivation
+~~~~~~~~~~~~~~~~~~~~~~
+
+The specification's 42% and 29% (4,096 spokes a scan), 33% and 23% (2,048), and 0.6
+to 0.9 samples a cycle at full density are the port's bound averaged over a turn,
+with bins of 45 to 64 entries at 1.25 to 1.78 beats an entry. The design reaches
+bins of 50 to 59 entries at 1.6 to 1.9 beats an entry near the axes only. Over a turn
+it closes them at 35.7 entries at 2.54 beats an entry, and near the diagonals at 22
+to 26 entries at 3.3 to 3.9 (D3). The testbench's own load formula, which takes 1.78
+beats an entry, passes 1.0 as soon as the scene reaches the diagonal (D2). So a scene
+with 20% of its samples at or above the threshold, inside the averaged bound, takes
+1.19 to 1.26 samples a cycle near the diagonals, and on partial visits alone two
+samples a cycle hold there only up to a few percent (D9).
+
+Not checked: the four-state simulator (every run here is Verilator's, with the
+design at -O1), seeds other than 1 for the workload, the workload on ``rtl/`` and on
+the late change's copy (their binner and scheduler are the release's), chunks of 8
+entries (W3) or any other binner over a turn, and full visits in the partial-visit
+scene. The design was not changed.

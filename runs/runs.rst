@@ -638,3 +638,30 @@ cell area after repair.
      - 0 (router, sign-off)
      - tops 599,335, 595,681, 595,814 um2 (sign-off)
      - :doc:`release`, :doc:`visit_order`
+   * - D1 to D6
+     - psc_metal_eco (D1 to D3), psc_90mhz (D4 to D6) (RTL)
+     - fc17ad8
+     - the locked testbench's workload at seed 1 with the sample-rate counters, over
+       192 spokes, 384 spokes and a whole turn (2,048); ``make rate-workload``
+     - ``samples_per_cycle`` 1.861, 1.538, 1.571; over the turn 1.19 to 1.26 in
+       windows of 64 spokes near the diagonals, 1.83 to 1.93 near the axes
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`binner_rate`
+   * - D7 to D9
+     - psc_metal_eco, psc_90mhz (RTL)
+     - fc17ad8
+     - the partial-visit scene (``tests/partial_visit_tb.sv``): 20% at seeds 1 to 6
+       in the release (D7) and the grade (D8), 1% to 100% at seed 1 in both (D9);
+       ``make rate-partial``
+     - worst window of 25 spokes (azimuth 500 to 548) 1.232 to 1.296 at 20%; 2.000
+       at 2%, 1.734 at 5%, 0.481 at full density
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`binner_rate`
