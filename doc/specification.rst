@@ -565,11 +565,14 @@ and the share falls to 33% (64-entry bins) and 23% (45-entry bins). Full density
 then sustains 0.86 and 0.63 samples a cycle. Had every visit been full, full
 density would sustain only 64 / 256 = 0.25 entries a cycle.
 
-So two samples a cycle hold at full range while a quarter to two fifths of the
-samples in the image are at or above the threshold, depending on the bin size and
-the spokes per scan, and full density sustains 0.6 to 0.9 samples a cycle. A scene
-with at most 20% of its samples in the image at or above the threshold is within the
-bound in every case above.
+These figures are the port's bound averaged over a turn: 23 tiles a spoke, 4.7
+blocks a partial visit and bins of 45 to 64 entries. By that bound two samples a
+cycle hold at full range while a quarter to two fifths of the samples in the image
+are at or above the threshold, depending on the bin size and the spokes per scan,
+and full density sustains 0.6 to 0.9 samples a cycle. A scene with at most 20% of
+its samples in the image at or above the threshold is within the averaged bound in
+every case above. The design falls short of it on the workload's scene, a little
+near the axes and far near the diagonals (see the end of this section).
 
 Two entries a cycle need two engines that can each take an entry from a different
 half. An engine takes one entry a cycle and each half lies in its own bin SRAM, so
@@ -605,19 +608,56 @@ to 9% of the samples at or above the threshold.
 
 The testbench's workload run is a stated scene within this bound, long enough to
 cycle the bin storage many times. It prints ``FIGURE samples_per_cycle``, the samples
-accepted per cycle in which a sample beat was offered.
+accepted per cycle in which a sample beat was offered. Its 192 spokes run from
+azimuth 3,968 across north to 254, where a spoke crosses the fewest tiles.
 
-The bin storage binds before the port does. On the workload's full-range scene
-(2,048 spokes a turn of 724 cells, 19.65% of the samples in the image at or above the
-threshold) the design accepts 1.861 samples a cycle in both grades (run R21),
-against the requirement's two, while the port carries 0.59 beats a cycle.
+There the bin storage binds before the port does. On these 192 spokes (2,048 spokes
+a turn of 724 cells, 19.65% of the samples in the image at or above the threshold)
+the design accepts 1.861 samples a cycle in both grades (run R21), against the
+requirement's two, while the port carries 0.59 beats a cycle.
 About 20 bins are open at a time and they close at 48.5 to 50.0 entries on average
 (both halves). Each open half keeps a part-filled last chunk, so the open bins fill
 only 60% of the 26 to 28 chunks that they hold in each bin SRAM, and a closed bin
 keeps its chunks until its engine has loaded the tile and read them. Every stalled
 beat is a wait for a free chunk (``runs/binner_rate.rst``, run W0). Chunks of 8
-entries reach two samples a cycle on this scene but have not been laid out to timing
-(run X1 there).
+entries reach two samples a cycle on these spokes but have not been laid out to
+timing (run X1 there), nor run over a turn.
+
+Near the diagonals a full-range spoke crosses up to 32 tiles. More open bins then
+share the bin storage, so bins close smaller, and each entry costs more port beats.
+The port becomes the bound and the rate falls far below the averaged bound. The
+same scene over a whole turn reads as follows in windows of 64 spokes, in both
+grades (runs D3 and D6, 18.6% to 20.3% of the samples at or above the threshold in
+the windows given):
+
+==============================================  ============  ==============  ==========
+figure                                          near the      near the        whole turn
+                                                axes          diagonals
+==============================================  ============  ==============  ==========
+samples accepted per cycle offered              1.83 to 1.93  1.19 to 1.26    1.571
+frame-buffer port (beats a cycle)               0.58 to 0.63  0.95 to 0.96    0.80
+bin size at close (mean entries, both halves)   50 to 59      22 to 26        35.7
+partial visits (port beats an entry)            1.63 to 1.75  3.3 to 3.9      2.54
+full visits in 64 spokes                        23 to 30      40 to 46        1,007 a turn
+==============================================  ============  ==============  ==========
+
+Near the axes are the window after north and the two on either side of azimuth
+1,024, 2,048 and 3,072, near the diagonals the two on either side of 512, 1,536,
+2,560 and 3,584, except the one at 1,408, which holds the rain cell (25.0%) and reads
+1.14. The lowest group of 16 spokes reads 0.92 (azimuth 512, 21.9%). Every stalled
+beat still waits for a free chunk, because closed bins keep their chunks while their
+loads queue at the port.
+
+A scene of partial visits alone (one scan, 724 samples a spoke, azimuth 100 to 916)
+shows the same in windows of 25 spokes (runs D7 to D9). With 20% of the samples at or
+above the threshold it reads 1.91 to 1.96 at azimuth 150 to 198 and 1.23 to 1.30 at
+500 to 548, where the port carries 0.96 to 0.98 beats a cycle and bins close at 19 to
+23 entries against 45 to 49. At azimuth 500 to 548 two samples a cycle still hold
+with 2% of the samples at or above the threshold, while 5% reads 1.73, 10% 1.58, 15%
+1.47 and full density 0.48. So near the diagonals the design holds two samples a cycle at full
+range only for scenes of a few percent, and a scene with 20% of its samples at or
+above the threshold, within the averaged bound above, takes about 1.2 samples a cycle
+there.
 
 The merge rate is taken at the pins of the four partitions and counts bin SRAM
 reads. An engine states that a visit's tile is fully loaded by raising
