@@ -377,8 +377,14 @@ with 20% of its samples at or above the threshold, inside the averaged bound, ta
 1.19 to 1.26 samples a cycle near the diagonals, and on partial visits alone two
 samples a cycle hold there only up to a few percent (D9).
 
-Not checked: the four-state simulator (every run here is Verilator's, with the
-design at -O1), seeds other than 1 for the workload, the workload on ``rtl/`` and on
+Run D10 repeats D3 (profiled by 64) and D7 and D8 at seed 1 in the four-state
+simulator, single-threaded, from the file lists that the two targets write
+(``build/rate/<copy>/workload/files.f`` and ``partial/files.f``) and the command of the
+own checks in the tool include. Every window reads as in Verilator. The turn offers
+one sample beat more (943,665) and ends one cycle later (951,913 cycles), and the
+partial scene ends on the same cycle (179,503 and 179,504).
+
+Not checked: seeds other than 1 for the workload, the workload on ``rtl/`` and on
 the late change's copy (their binner and scheduler are the release's), chunks of 8
 entries (W3) or any other binner over a turn, and full visits in the partial-visit
 scene. The design was not changed.

@@ -665,3 +665,15 @@ cell area after repair.
      - not run
      - not run
      - :doc:`binner_rate`
+   * - D10
+     - psc_metal_eco, psc_90mhz (RTL)
+     - fc17ad8
+     - D3 (profiled by 64 spokes) on the release's copy and D7, D8 at seed 1 in the
+       four-state simulator
+     - every window as in Verilator; the turn 1.571, one beat and one cycle more
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`binner_rate`
