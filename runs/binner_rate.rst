@@ -359,9 +359,10 @@ share      over the scene   azimuth 500 to 548 (samples a cycle, port,
 100%       0.677            0.481, 0.865, 47.0
 =========  ===============  ==========================================
 
-At 5% the port is not yet the bound (0.586) and the rate falls all the same: with up
-to 32 tiles under a spoke the open bins take nearly every chunk, and bins close at
-about 12 entries. At full density the window at azimuth 150 to 198 reads 0.845.
+At 5% the port is not yet the bound (0.586 beats a cycle) and the rate falls all the
+same, with bins closing at about 12 entries. This bench does not count chunks, so the
+cause there is inferred: with up to 32 tiles under a spoke, the open bins'
+part-filled chunks leave few free. At full density the window at azimuth 150 to 198 reads 0.845.
 
 Against the derivation
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -382,7 +383,8 @@ simulator, single-threaded, from the file lists that the two targets write
 (``build/rate/<copy>/workload/files.f`` and ``partial/files.f``) and the command of the
 own checks in the tool include. Every window reads as in Verilator. The turn offers
 one sample beat more (943,665) and ends one cycle later (951,913 cycles), and the
-partial scene ends on the same cycle (179,503 and 179,504).
+partial scene ends on the same cycle in both simulators (179,503 in the release,
+179,504 in the grade).
 
 Not checked: seeds other than 1 for the workload, the workload on ``rtl/`` and on
 the late change's copy (their binner and scheduler are the release's), chunks of 8
