@@ -656,8 +656,8 @@ above the threshold it reads 1.91 to 1.96 at azimuth 150 to 198 and 1.23 to 1.30
 with 2% of the samples at or above the threshold, while 5% reads 1.73, 10% 1.58, 15%
 1.47 and full density 0.48. So near the diagonals the design holds two samples a cycle at full
 range only for scenes of a few percent, and a scene with 20% of its samples at or
-above the threshold, within the averaged bound above, takes about 1.2 samples a cycle
-there.
+above the threshold, within the averaged bound above, takes 1.2 to 1.3 samples a
+cycle there.
 
 The merge rate is taken at the pins of the four partitions and counts bin SRAM
 reads. An engine states that a visit's tile is fully loaded by raising
