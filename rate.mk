@@ -111,4 +111,21 @@ rate-partial:
 	@$(MAKE) --no-print-directory -j $(RATE_JOBS) $(RATE_PARTIAL_LOGS)
 	@cat $(addsuffix .line,$(RATE_PARTIAL_LOGS))
 
-.PHONY: rate-workload rate-partial
+# PLANTED FAULT
+# The partial-visit bench on a copy of the release's sources whose merge keeps
+# the smaller intensity must fail its image comparison.
+RATE_FAULT := $(RATE)/faults/merge_min
+rate-partial-fault: $(METAL_SRC)/patched $(VISIT_SRAMS)
+	@rm -rf $(RATE_FAULT)
+	@mkdir -p $(RATE_FAULT)
+	cp -r $(METAL_SRC)/rtl $(METAL_SRC)/tb $(RATE_FAULT)/
+	sed -i 's/(merge_intensity > old_data\[8\*i +: 8\])/(merge_intensity < old_data[8*i +: 8])/' $(RATE_FAULT)/rtl/psc_engine_merge.sv
+	@grep -q '(merge_intensity < old_data\[8\*i +: 8\])' $(RATE_FAULT)/rtl/psc_engine_merge.sv \
+	  || { echo "$@: the fault was not planted"; exit 1; }
+	$(call rate_bench_build,rate_partial_files,$(RATE_FAULT),$(RATE_FAULT)/obj,partial_visit_tb,+define+PSC_ALARM_LEVEL)
+	@$(call rate_run,$(RATE_FAULT)/obj/Vpartial_visit_tb +seed=1 +period_ns=12.500,$(RATE_FAULT)/partial_seed1.log); \
+	  grep -q '^BENCH PASS' $(RATE_FAULT)/partial_seed1.log; echo $$? > $(RATE_FAULT)/partial_seed1.log.status
+	@cat $(RATE_FAULT)/partial_seed1.log.line
+	$(call refuted,$(RATE_FAULT)/partial_seed1.log,image beats differ from the model)
+
+.PHONY: rate-workload rate-partial rate-partial-fault
