@@ -296,6 +296,15 @@ power of the block (estimate)          114.4 mW                    126.0 mW
 top static drop, worst rail            0.066%                      0.070%
 =====================================  ==========================  ==========================
 
+Release 2.2
+-----------
+
+Release 2.2 adds two antenna diodes to one net of the frozen top (``psc``, and so
+``psc_eco``), beside input ``din0[10]`` of pixel SRAM 2. The layout flow now judges
+antennas by sign-off's rule in every routed stage. It found nothing to repair in the
+release's block (``psc_metal_eco``) or the grade's (``psc_90mhz``), whose DEFs in run
+R22 are byte for byte those of release 2.1, so the figures above hold for them.
+
 Hand-off views
 --------------
 

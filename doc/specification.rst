@@ -1121,7 +1121,8 @@ The ECO is made as follows (``make eco``, record in ``runs/engine_eco.rst``):
   the typical corner.
 * Slew and load are repaired on the nets that reach new cells, setup and hold on
   placement estimates, with the frozen nets held for hold.
-* Nets whose pins changed are routed again incrementally, with antenna repair.
+* Nets whose pins changed are routed again incrementally, with antenna repair
+  judged by sign-off's antenna check.
   Setup is then judged on the extracted wires and repaired up to +0.15 ns, with
   only the changed cells re-placed and their nets routed again. The partition is
   filled, streamed and given new views as in the frozen flow.

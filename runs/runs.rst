@@ -677,3 +677,16 @@ cell area after repair.
      - not run
      - not run
      - :doc:`binner_rate`
+   * - A1
+     - psc
+     - 8e2ac63
+     - the antenna stage by hand on R21's ECO database of the frozen top, judged by
+       sign-off's check, at four threads
+     - not run
+     - not run
+     - not run
+     - not run
+     - net1300 cleared in two rounds of one diode each (met4 side area 434.53, then
+       1,105.47, then 115.87 against 400)
+     - not run
+     - :doc:`antenna`
