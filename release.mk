@@ -2,14 +2,15 @@
 # The synthesized netlists of a release's sign-off configurations must stay as
 # they were while later work is added. Each is built by its own rule and
 # compared by sha256 with the list taken from the release run. Release 1.2 has
-# five; releases 2.0 and 2.1 add the 90 MHz grade's two. A list is written by
+# five; releases 2.0, 2.1 and 2.2 add the 90 MHz grade's two. A list is written by
 # make release-netlist-record from its release run (see below). The lists of
 # earlier releases hold at their own commits, not at this one.
-RELEASE := 2.1
+RELEASE := 2.2
 RELEASE_NETLIST_LIST := tests/cases/release_$(subst .,_,$(RELEASE))_netlists.sha256
 RELEASE_1.2_NETLIST_FILES := $(ENGINE)/synth.v $(TOP)/synth.v $(ECO_ENGINE)/synth.v $(ECO_TOP)/synth.v $(METAL_TOP)/synth.v
 RELEASE_2.0_NETLIST_FILES := $(RELEASE_1.2_NETLIST_FILES) $(GRADE_ENGINE)/synth.v $(GRADE_TOP)/synth.v
 RELEASE_2.1_NETLIST_FILES := $(RELEASE_2.0_NETLIST_FILES)
+RELEASE_2.2_NETLIST_FILES := $(RELEASE_2.0_NETLIST_FILES)
 RELEASE_NETLIST_FILES := $(RELEASE_$(RELEASE)_NETLIST_FILES)
 RELEASE_NETLISTS := $(patsubst $(BUILD)/%,%,$(RELEASE_NETLIST_FILES))
 RELEASE_CHECK := $(BUILD)/release

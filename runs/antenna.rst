@@ -82,3 +82,14 @@ The frozen top's ECO stage found the same net and cleared it in two rounds, as i
 
 The partitions, the partition ECO, the release top and the grade's levels had
 nothing to repair (round 0 found no pin).
+
+Sign-off's antenna check of R22 read, on the frozen top:
+
+.. code-block:: text
+
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO ANT-0001] Found 0 pin violations.
+
+and the same on every other level, where R21 had read one net on ``psc`` and
+``psc_eco``. ``psc`` ends SIGNOFF OPEN with 29 checks passed (28 in R21) and ``psc_eco``
+with 30 (29), open on the sample rate alone.

@@ -1,6 +1,65 @@
 Release runs
 ============
 
+Release 2.2
+-----------
+
+Release 2.2 rests on run R22, ``make signoff SIGNOFF_FLAGS=--record`` on commit a87b46b
+at ``THREADS=8``, in a clean clone beside the project's other checkouts with an empty
+build folder. It built the seven configurations and ran the own checks of each in
+about 50 minutes, then the sign-off command on each, two at a time, and ended 3 hours
+16 minutes after the start::
+
+    signoff: verdicts
+      SIGNOFF PASS psc_engine: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+      SIGNOFF PASS psc_engine_90mhz: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+      SIGNOFF PASS psc_engine_eco: 29 passed; not applicable: macros, rebuilt, levels, faults, record
+      SIGNOFF OPEN psc (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, faults, record
+      SIGNOFF OPEN psc_90mhz (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, faults, record
+      SIGNOFF OPEN psc_eco (not signed off): 30 passed; open: goals; not applicable: rebuilt, faults, record
+      SIGNOFF OPEN psc_metal_eco (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, faults, record
+
+Every routed stage judged its wires by sign-off's antenna check. The frozen top's ECO
+stage found net1300 into ``u_pix_sram2.u_macro/din0[10]`` and cleared it with two
+diodes in two rounds (``runs/antenna.rst``); no other stage found a pin. The
+partitions, the partition ECO, the release's top and both grade levels are byte for
+byte R21's DEFs, and the frozen top differs from R21's by the two diodes and the
+net's wires. Sign-off's antenna check read 0 violations on every level. The own
+antenna check (``make antenna-check``, ``antenna-check-eco``, the release top's and the
+grade's) passed on every level. ``make handoff`` in the same clone built and checked
+the views of all seven (32 of 32 checks for each), and ``make release-netlist-record
+RELEASE_RUN=R22`` wrote ``tests/cases/release_2_2_netlists.sha256``, whose sums are
+release 2.1's.
+
+Figures of the tops (sign-off's; SRAM paths, power and IR drop are estimates):
+
+==============================  ============  ============  ==================  ============
+figure                          ``psc``       ``psc_eco``   ``psc_metal_eco``   ``psc_90mhz``
+==============================  ============  ============  ==================  ============
+setup at ss (ns)                +0.285        +0.285        +0.077              +0.194
+hold at ff (ns)                 +0.089        +0.089        +0.100              +0.090
+clock-pin slew at tt (ps)       119.8         119.8         114.7               119.7
+port skew at ss (ns)            0.202         0.202         0.249               0.137
+static drop, worst rail         0.066%        0.066%        0.066%              0.070%
+power (mW)                      115.0         116.1         114.4               126.0
+synthesized cells               35,101        35,101        35,400              35,592
+cells placed                    63,325        63,325        60,986              61,751
+cell area (um2)                 599,340       599,340       595,681             595,814
+samples per cycle               1.861         1.861         1.861               1.861
+mutants caught, all / control   93% / 90%     93% / 85%     93% / 85%           93% / 85%
+antenna violations              0             0             0                   0
+==============================  ============  ============  ==================  ============
+
+Against R21 the frozen top and its ECO have two more cells placed (the diodes), 5 um2
+more cell area and 10 um more wire (4,397,470 um), and the frozen top's power reads
+115.036 against 115.035 mW. Every other figure that ``--record`` writes to
+``runs/signoff.csv`` is R21's, in every configuration. The partitions read as in R21 (setup +0.152, +0.162 and
++0.731 ns, hold +0.090, +0.052 and +0.109 ns). The locked bench's runs took 53 to 68 s
+against the 40 s budget that sign-off notes.
+
+What stays open is listed in ``signoff/pending`` and the README: the sample rate at
+every top and the placed congestion of the three laid-out tops.
+
 Release 2.1
 -----------
 

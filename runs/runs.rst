@@ -690,3 +690,17 @@ cell area after repair.
        1,105.47, then 115.87 against 400)
      - not run
      - :doc:`antenna`
+   * - R22
+     - all seven configurations
+     - a87b46b
+     - release 2.2: ``make signoff SIGNOFF_FLAGS=--record`` from an empty build
+       folder, then ``make handoff`` and ``make release-netlist-record``
+     - tops +0.285 (``psc``, ``psc_eco``), +0.077 (``psc_metal_eco``), +0.194
+       (``psc_90mhz``); partitions +0.152, +0.162, +0.731 (sign-off)
+     - 0
+     - tops +0.089, +0.100, +0.090 (ff); partitions +0.090, +0.052, +0.109
+     - 1,427 (``psc``), 824 (``psc_metal_eco``), 1,597 (``psc_90mhz``) tracks at
+       placement
+     - 0 (router, sign-off); antenna 0 on every level
+     - tops 599,340, 595,681, 595,814 um2 (sign-off)
+     - :doc:`release`, :doc:`antenna`

@@ -4,7 +4,7 @@ psc,bench_decay128_pixel,0
 psc,bench_density_samples_per_cycle,0.542
 psc,bench_entry_percent,19.65
 psc,bench_samples_per_cycle,1.861
-psc,cell_area_um2,599335
+psc,cell_area_um2,599340
 psc,core_area_um2,9.54205e+06
 psc,die_area_um2,9.68e+06
 psc,excepted_endpoints,198
@@ -12,11 +12,11 @@ psc,exceptions,11
 psc,hold_slack_ns,0.088929
 psc,max_delays_ns,17.5
 psc,period_ns,12.5
-psc,power_mw,115.035
+psc,power_mw,115.036
 psc,setup_slack_ns,0.285047
 psc,synth_cells,35101
 psc,timed_endpoints,36538
-psc,wire_length_um,4.39746e+06
+psc,wire_length_um,4.39747e+06
 psc_90mhz,bench_cycles,78995
 psc_90mhz,bench_decay128_pixel,200
 psc_90mhz,bench_density_samples_per_cycle,0.542
@@ -40,7 +40,7 @@ psc_eco,bench_decay128_pixel,200
 psc_eco,bench_density_samples_per_cycle,0.542
 psc_eco,bench_entry_percent,19.65
 psc_eco,bench_samples_per_cycle,1.861
-psc_eco,cell_area_um2,599335
+psc_eco,cell_area_um2,599340
 psc_eco,core_area_um2,9.54205e+06
 psc_eco,die_area_um2,9.68e+06
 psc_eco,excepted_endpoints,198
@@ -52,7 +52,7 @@ psc_eco,power_mw,116.051
 psc_eco,setup_slack_ns,0.285047
 psc_eco,synth_cells,35101
 psc_eco,timed_endpoints,36602
-psc_eco,wire_length_um,4.39746e+06
+psc_eco,wire_length_um,4.39747e+06
 psc_engine,bench_cycles,79003
 psc_engine,bench_decay128_pixel,0
 psc_engine,bench_density_samples_per_cycle,0.542
