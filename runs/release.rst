@@ -29,7 +29,9 @@ antenna check (``make antenna-check``, ``antenna-check-eco``, the release top's 
 grade's) passed on every level. ``make handoff`` in the same clone built and checked
 the views of all seven (32 of 32 checks for each), and ``make release-netlist-record
 RELEASE_RUN=R22`` wrote ``tests/cases/release_2_2_netlists.sha256``, whose sums are
-release 2.1's.
+release 2.1's. CI passed in fresh clones with an empty HOME at 7b16da6 (25 passed, 0
+failed, in 40 minutes beside two sign-off runs) and at 734bab6 (25 passed, 0 failed,
+in 26 minutes alone).
 
 Figures of the tops (sign-off's; SRAM paths, power and IR drop are estimates):
 
