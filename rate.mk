@@ -7,6 +7,9 @@
 # tests/ and the SRAM models without their access reports (visit.mk).
 # The runs measure, and fail only where a bench fails: the workload over more
 # than 192 spokes leaves the testbench's sustained bound and ends BENCH FAIL.
+# rate-partial ends with each window's range over the seeds, for the windows
+# from spoke 0 and moved on by RATE_PARTIAL_OFFSET spokes
+# (scripts/rate_partial_summary.py, which fails on a log it cannot read).
 RATE := $(BUILD)/rate
 RATE_COPIES := psc_metal_eco psc_90mhz
 RATE_WATCH_FILES := tests/binner_rate_watch.sv tests/binner_rate_bind.sv
@@ -25,7 +28,9 @@ RATE_ARGS_workload_192 := +test=workload +seed=1
 RATE_ARGS_workload_384 := +test=workload +seed=1 +spokes=384
 RATE_ARGS_workload_turn := +test=workload +seed=1 +spokes=2048
 RATE_ARGS_workload_turn_64 := +test=workload +seed=1 +spokes=2048 +rate_group=64
-RATE_PARTIAL_SEEDS := 1 2 3 4 5 6
+RATE_PARTIAL_SEEDS := $(shell seq 1 30)
+# The same seeds with the windows moved on by 8 spokes (16 azimuth units).
+RATE_PARTIAL_OFFSET := 8
 RATE_PARTIAL_PERCENTS := 1 2 5 10 15 100
 RATE_RUN_SECONDS := 1800
 
@@ -88,6 +93,9 @@ $(foreach run,$(RATE_WORKLOAD_RUNS),$(RATE)/$(1)/runs/$(run).log): $(RATE)/$(1)/
 $(RATE)/$(1)/runs/partial_seed%.log: $(RATE)/$(1)/partial/Vpartial_visit_tb FORCE
 	@$$(call rate_run,$$< +seed=$$* +period_ns=$(RATE_PERIOD_$(1)),$$@)
 
+$(RATE)/$(1)/runs/partial_offset$(RATE_PARTIAL_OFFSET)_seed%.log: $(RATE)/$(1)/partial/Vpartial_visit_tb FORCE
+	@$$(call rate_run,$$< +seed=$$* +window_offset=$(RATE_PARTIAL_OFFSET) +period_ns=$(RATE_PERIOD_$(1)),$$@)
+
 $(RATE)/$(1)/runs/partial_percent%.log: $(RATE)/$(1)/partial/Vpartial_visit_tb FORCE
 	@$$(call rate_run,$$< +seed=1 +high_percent=$$* +period_ns=$(RATE_PERIOD_$(1)),$$@)
 endef
@@ -98,7 +106,7 @@ $(foreach copy,$(RATE_COPIES),$(eval $(call rate_copy,$(copy))))
 RATE_JOBS := 3
 RATE_WORKLOAD_LOGS := $(foreach copy,$(RATE_COPIES),$(foreach run,$(RATE_WORKLOAD_RUNS),$(RATE)/$(copy)/runs/$(run).log))
 RATE_PARTIAL_LOGS := $(foreach copy,$(RATE_COPIES),$(foreach seed,$(RATE_PARTIAL_SEEDS),\
-  $(RATE)/$(copy)/runs/partial_seed$(seed).log) \
+  $(RATE)/$(copy)/runs/partial_seed$(seed).log $(RATE)/$(copy)/runs/partial_offset$(RATE_PARTIAL_OFFSET)_seed$(seed).log) \
   $(foreach percent,$(RATE_PARTIAL_PERCENTS),$(RATE)/$(copy)/runs/partial_percent$(percent).log))
 
 rate-workload:
@@ -110,6 +118,7 @@ rate-partial:
 	@$(MAKE) --no-print-directory -j 1 $(foreach copy,$(RATE_COPIES),$(RATE)/$(copy)/partial/Vpartial_visit_tb)
 	@$(MAKE) --no-print-directory -j $(RATE_JOBS) $(RATE_PARTIAL_LOGS)
 	@cat $(addsuffix .line,$(RATE_PARTIAL_LOGS))
+	python3 scripts/rate_partial_summary.py $(RATE) $(RATE_COPIES) | tee $(RATE)/partial_summary.txt
 
 # PLANTED FAULT
 # The partial-visit bench on a copy of the release's sources whose merge keeps

@@ -17,7 +17,7 @@ module partial_visit_tb;
   localparam int LATENCY_LOW = 8;
   localparam int LATENCY_HIGH = 16;
   localparam int SPOKES = (LAST_AZIMUTH - FIRST_AZIMUTH) / AZIMUTH_STEP + 1;
-  localparam int WINDOWS = (SPOKES + WINDOW - 1) / WINDOW;
+  localparam int WINDOWS = (SPOKES + WINDOW - 1) / WINDOW + 1;  // with a short first window
   localparam longint WATCHDOG = 3000000;
 
   // CLOCKS AND RESETS
@@ -103,6 +103,7 @@ module partial_visit_tb;
   // RUN STATE
   int        seed;
   int        high_percent;               // samples drawn from 0x80 to 0xFF
+  int        window_offset = 0;          // spokes before the second window's first, 0 to WINDOW - 1
   int        errors = 0;
   psc_random random;
   psc_model  model;
@@ -240,12 +241,31 @@ module partial_visit_tb;
 
   int presented = 0;                     // spoke of the beat on the port
 
+  // Windows of WINDOW spokes from spoke 0, or, with +window_offset=K, a first
+  // window of spokes 0 to K - 1 and then windows of WINDOW spokes from spoke K.
+  function automatic int window_first(input int w);
+    if (window_offset == 0) return w * WINDOW;
+    return w == 0 ? 0 : window_offset + (w - 1) * WINDOW;
+  endfunction
+
+  function automatic int window_of(input int spoke);
+    int w;
+    if (spoke >= SPOKES) spoke = SPOKES - 1;
+    if (window_offset == 0) w = spoke / WINDOW;
+    else w = spoke < window_offset ? 0 : (spoke - window_offset) / WINDOW + 1;
+    return w;
+  endfunction
+
+  function automatic int window_end(input int w);
+    return window_first(w + 1) < SPOKES ? window_first(w + 1) : SPOKES;
+  endfunction
+
   always @(posedge clk) begin
     int window;
 
     if (rst_n) begin
       if (measuring) begin
-        window = presented / WINDOW < WINDOWS ? presented / WINDOW : WINDOWS - 1;
+        window = window_of(presented);
         window_cycles[window]++;
         if (spoke_valid && !spoke_first) begin
           offered[window]++;
@@ -295,6 +315,12 @@ module partial_visit_tb;
 
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("high_percent=%d", high_percent)) high_percent = 20;
+    if (!$value$plusargs("window_offset=%d", window_offset)) window_offset = 0;
+    if (window_offset < 0 || window_offset >= WINDOW) begin
+      $display("partial_visit: +window_offset=%0d is outside 0 to %0d", window_offset, WINDOW - 1);
+      $display("BENCH FAIL");
+      $finish;
+    end
     random = new(64'(seed));
     latency_random = new(64'(seed) * 31 + 5);
     model = new();
@@ -309,6 +335,8 @@ module partial_visit_tb;
 `endif
     $display("run partial_visit, seed %0d, %0d%% of samples from 0x80, clk period %0.3f ns", seed, high_percent,
              clk_period_ns);
+    if (window_offset != 0) $display("partial_visit: windows of %0d spokes from spoke %0d (azimuth %0d)", WINDOW,
+                                     window_offset, FIRST_AZIMUTH + AZIMUTH_STEP * window_offset);
 
     for (int k = 0; k < SPOKES; k++) queue_spoke(12'(FIRST_AZIMUTH + AZIMUTH_STEP * k), k, CELLS);
     for (int k = 0; k <= PASS_SPOKES; k++) queue_spoke(12'(LAST_AZIMUTH), SPOKES, 0);
@@ -342,8 +370,8 @@ module partial_visit_tb;
     all_accepted = 0;
     worst_rate = 2.0;
     worst_window = 0;
-    for (int w = 0; w < WINDOWS; w++) begin
-      last_spoke = (w + 1) * WINDOW < SPOKES ? (w + 1) * WINDOW : SPOKES;
+    for (int w = 0; w <= window_of(SPOKES - 1); w++) begin
+      last_spoke = window_end(w);
       rate = 2.0 * share(accepted[w], offered[w]);
       all_offered += offered[w];
       all_accepted += accepted[w];
@@ -352,16 +380,17 @@ module partial_visit_tb;
         worst_window = w;
       end
       $display("window %2d azimuth %3d to %3d: %0.3f samples a cycle, port %0.3f beats a cycle, %4.1f%% entries, %3d bins closed of %5.1f entries",
-               w, FIRST_AZIMUTH + AZIMUTH_STEP * w * WINDOW, FIRST_AZIMUTH + AZIMUTH_STEP * (last_spoke - 1), rate,
+               w, FIRST_AZIMUTH + AZIMUTH_STEP * window_first(w), FIRST_AZIMUTH + AZIMUTH_STEP * (last_spoke - 1), rate,
                share(fb_beats[w], window_cycles[w]),
-               100.0 * share(entries_at[last_spoke] - entries_at[w * WINDOW], samples_at[last_spoke] - samples_at[w * WINDOW]),
+               100.0 * share(entries_at[last_spoke] - entries_at[window_first(w)],
+                             samples_at[last_spoke] - samples_at[window_first(w)]),
                closed_bins[w], share(bin_entries[w], closed_bins[w]));
     end
     $display("partial_visit: %0d spokes, %0d samples in the image, %0d entries, %0d scans started, %0d full visits",
              SPOKES, model.samples_in_image, model.entries, model.scan_starts, model.full_visits);
     $display("partial_visit: worst window %0d (azimuth %0d to %0d) at %0.3f samples a cycle", worst_window,
-             FIRST_AZIMUTH + AZIMUTH_STEP * worst_window * WINDOW,
-             FIRST_AZIMUTH + AZIMUTH_STEP * (((worst_window + 1) * WINDOW < SPOKES ? (worst_window + 1) * WINDOW : SPOKES) - 1),
+             FIRST_AZIMUTH + AZIMUTH_STEP * window_first(worst_window),
+             FIRST_AZIMUTH + AZIMUTH_STEP * (window_end(worst_window) - 1),
              worst_rate);
     $display("FIGURE partial_samples_per_cycle %0.3f", 2.0 * share(all_accepted, all_offered));
     if (model.full_visits != 0) miss("a visit of the scene was full");
