@@ -649,15 +649,18 @@ beat still waits for a free chunk, because closed bins keep their chunks while t
 loads queue at the port.
 
 A scene of partial visits alone (one scan, 724 samples a spoke, azimuth 100 to 916)
-shows the same in windows of 25 spokes (runs D7 to D9). With 20% of the samples at or
-above the threshold it reads 1.91 to 1.96 at azimuth 150 to 198 and 1.23 to 1.30 at
-500 to 548, where the port carries 0.96 to 0.98 beats a cycle and bins close at 19 to
-23 entries against 45 to 49. At azimuth 500 to 548 two samples a cycle still hold
-with 2% of the samples at or above the threshold, while 5% reads 1.73, 10% 1.58, 15%
-1.47 and full density 0.48. So near the diagonals the design holds two samples a cycle at full
-range only for scenes of a few percent, and a scene with 20% of its samples at or
-above the threshold, within the averaged bound above, takes 1.2 to 1.3 samples a
-cycle there.
+shows the same in windows of 25 spokes (runs D9 and D11). With 20% of the samples at
+or above the threshold it reads 1.86 to 1.97 at azimuth 150 to 198 and 1.17 to 1.36
+at 500 to 548 over 30 seeds, where the port carries 0.94 to 0.98 beats a cycle and
+bins close at 18 to 24 entries against 44 to 49. With the windows moved on by 16
+azimuth units, azimuth 516 to 564 reads 1.14 to 1.36 over the same seeds. At seed 1,
+at azimuth 500 to 548, two samples a cycle still hold with 2% of the samples at or
+above the threshold, while 5% reads 1.73, 10% 1.58, 15% 1.47 and full density 0.48;
+other seeds were not run at these densities. So near the diagonals the design holds
+two samples a cycle at full range only for scenes of a few percent, and a scene with
+20% of its samples at or above the threshold, within the averaged bound above, takes
+about 1.1 to 1.4 samples a cycle there, by seed and by where a window of 25 spokes
+falls.
 
 The merge rate is taken at the pins of the four partitions and counts bin SRAM
 reads. An engine states that a visit's tile is fully loaded by raising

@@ -172,7 +172,7 @@ release's sources (``psc_metal_eco``, ``build/metal/src``) and on the grade's
 (``psc_90mhz``, ``build/grade/src``, at 11.111 ns), at commit fc17ad8::
 
     make rate-workload      # D1 to D6
-    make rate-partial       # D7 to D9
+    make rate-partial       # D7 to D9; at f558dfd, D11
 
 The counters now print a line for each group of spokes (16, or 64 with
 ``+rate_group=64``) with its azimuths, samples a cycle over the beats offered, the
@@ -298,7 +298,8 @@ Partial-visit scene
 ~~~~~~~~~~~~~~~~~~~
 
 Windows of 25 spokes at seeds 1 to 6 (D7 the release, D8 the grade, which reads the
-same to within 0.001 in every window):
+same to within 0.001 in every window). Six seeds of one window understate the spread:
+D11 below gives the ranges over 30 seeds and two placements of the windows.
 
 .. list-table::
    :header-rows: 1
@@ -363,6 +364,50 @@ At 5% the port is not yet the bound (0.586 beats a cycle) and the rate falls all
 same, with bins closing at about 12 entries. This bench does not count chunks, so the
 cause there is inferred: with up to 32 tiles under a spoke, the open bins'
 part-filled chunks leave few free. At full density the window at azimuth 150 to 198 reads 0.845.
+These densities were run at seed 1 only.
+
+Partial-visit scene over 30 seeds (D11)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run D11 is ``make rate-partial RATE_JOBS=12`` at commit f558dfd, on both copies: the
+scene at 20% for seeds 1 to 30, with windows from spoke 0 (azimuth 100, as D7) and
+moved on by 8 spokes with ``+window_offset=8`` (windows from azimuth 116, after a
+first window of 8 spokes), and D9's six densities at seed 1 again. All 132 runs end
+BENCH PASS with the image equal to the model's, in 3 min 5 s. D9's densities and
+D7's seeds 1 to 6 read as before. The release and the grade read alike in every
+window of every run (largest difference 0.000), and the scene reads 1.686 to 1.733
+over the seeds. From ``build/rate/partial_summary.txt``, which the target writes
+(``scripts/rate_partial_summary.py``), the windows near the diagonal::
+
+    psc_metal_eco, windows moved on by 0 spokes, seeds 1 to 30 (30 runs)
+      azimuth 150 to 198: 1.859 (seed 23) to 1.973 (seed 17), port 0.537 to 0.604, bins 44.4 to 48.8 entries
+      azimuth 400 to 448: 1.482 (seed 8) to 1.680 (seed 12), port 0.825 to 0.930, bins 25.0 to 30.1 entries
+      azimuth 450 to 498: 1.280 (seed 10) to 1.459 (seed 20), port 0.929 to 0.980, bins 19.7 to 24.2 entries
+      azimuth 500 to 548: 1.170 (seed 11) to 1.364 (seed 22), port 0.938 to 0.981, bins 17.9 to 24.4 entries
+      azimuth 550 to 598: 1.390 (seed 10) to 1.591 (seed 30), port 0.907 to 0.970, bins 20.0 to 25.4 entries
+      worst window of each run: 1.170 to 1.346; lowest five: 1.170 at seed 11 (azimuth 500 to 548), 1.174 at seed 13 (azimuth 500 to 548), 1.184 at seed 27 (azimuth 500 to 548), 1.186 at seed 21 (azimuth 500 to 548), 1.187 at seed 28 (azimuth 500 to 548)
+      runs with a window under 1.2: 6 (seeds 8, 11, 13, 21, 27, 28)
+      runs with a window under 1.23: 10 (seeds 8, 11, 12, 13, 19, 21, 23, 26, 27, 28)
+    psc_metal_eco, windows moved on by 8 spokes, seeds 1 to 30 (30 runs)
+      azimuth 416 to 464: 1.390 (seed 6) to 1.634 (seed 21), port 0.864 to 0.948, bins 22.8 to 29.1 entries
+      azimuth 466 to 514: 1.238 (seed 21) to 1.383 (seed 8), port 0.947 to 0.979, bins 20.1 to 23.3 entries
+      azimuth 516 to 564: 1.143 (seed 8) to 1.363 (seed 30), port 0.943 to 0.983, bins 17.1 to 22.5 entries
+      azimuth 566 to 614: 1.471 (seed 11) to 1.640 (seed 15), port 0.880 to 0.968, bins 21.1 to 26.1 entries
+      worst window of each run: 1.143 to 1.344; lowest five: 1.143 at seed 8 (azimuth 516 to 564), 1.186 at seed 13 (azimuth 516 to 564), 1.186 at seed 27 (azimuth 516 to 564), 1.192 at seed 10 (azimuth 516 to 564), 1.229 at seed 11 (azimuth 516 to 564)
+      runs with a window under 1.2: 4 (seeds 8, 10, 13, 27)
+      runs with a window under 1.23: 5 (seeds 8, 10, 11, 13, 27)
+    largest difference between psc_metal_eco and psc_90mhz in any window: 0.000
+
+So at 20% a window of 25 spokes near the diagonal reads about 1.1 to 1.4 samples a
+cycle, by seed and by where it falls: from seed to seed one window moves by about
+±0.1, and the worst window of a run lies anywhere from 1.14 to 1.35. The port carries
+0.94 to 0.98 beats a cycle there, against 0.54 to 0.60 at azimuth 150 to 198, which
+reads 1.86 to 1.97. The summary script fails on a log without a verdict or with a
+window line it cannot read; both were tried on a copy of a seed-1 log.
+
+Not run in D11: other placements of the windows than these two, seeds other than 1 at
+the other densities, and the four-state simulator (D10 ran the bench before
+``+window_offset`` was added).
 
 Against the derivation
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -677,6 +677,21 @@ cell area after repair.
      - not run
      - not run
      - :doc:`binner_rate`
+   * - D11
+     - psc_metal_eco, psc_90mhz (RTL)
+     - f558dfd
+     - the partial-visit scene at 20% at seeds 1 to 30 with windows from azimuth 100
+       and from 116 (``+window_offset=8``), and D9's densities at seed 1, in both;
+       ``make rate-partial``
+     - azimuth 500 to 548 1.170 to 1.364 and 150 to 198 1.859 to 1.973 over 30
+       seeds; 516 to 564 1.143 to 1.363; worst window of a run 1.143 to 1.346; the
+       release and the grade alike
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`binner_rate`
    * - A1
      - psc
      - 8e2ac63
