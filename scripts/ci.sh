@@ -4,35 +4,46 @@ cd "$(dirname "$0")/.."
 
 # The thread count is pinned in the tool include; make ci passes it down.
 jobs=${THREADS:?run this through make ci}
+# Bench runs that one make call starts side by side (single-threaded each).
+run_jobs=3
 logs=build/ci
+rm -rf "$logs"
 mkdir -p "$logs"
 
-passed=0
-failed=0
-failures=()
-
+# check: name, command. Runs the command with its output in build/ci/NAME.log,
+# writes its exit code to NAME.status and prints its result in one piece, so
+# that the two lanes below can print side by side.
 check() {
   local name=$1
   shift
   local log=$logs/$name.log
   local start=$SECONDS
-  echo "== $name: $*"
-  if "$@" < /dev/null > "$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "   passed in $((SECONDS - start)) s"
+  local status=0
+  "$@" < /dev/null > "$log" 2>&1 || status=$?
+  echo "$status" > "$logs/$name.status"
+  local result
+  if [ "$status" -eq 0 ]; then
+    result=$(printf '== %s: %s\n   passed in %d s' "$name" "$*" $((SECONDS - start)))
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "   FAILED in $((SECONDS - start)) s, the end of $log:"
-    tail -25 "$log" | sed 's/^/   | /'
+    result=$(printf '== %s: %s\n   FAILED in %d s (exit %d), the end of %s:\n%s' "$name" "$*" $((SECONDS - start)) \
+      "$status" "$log" "$(tail -25 "$log" | sed 's/^/   | /')")
   fi
+  cat <<< "$result"
 }
 
 # FUNCTION
-check engine-function signoff run signoff/psc_engine.toml --only lock,design,bench \
-  --out build/signoff/ci-engine-function -j "$jobs"
-check top-function signoff run signoff/psc.toml --only lock,design,bench,mutants,coverage \
-  --out build/signoff/ci-top-function -j "$jobs"
+# Sign-off's function checks read only committed files (the RTL, the testbench,
+# the design file and the limits) and write only their own --out folders, so
+# they run in a lane of their own beside the make steps below, which write
+# only build/ outside build/signoff.
+function_lane() {
+  check engine-function signoff run signoff/psc_engine.toml --only lock,design,bench \
+    --out build/signoff/ci-engine-function -j "$jobs"
+  check top-function signoff run signoff/psc.toml --only lock,design,bench,mutants,coverage \
+    --out build/signoff/ci-top-function -j "$jobs"
+}
+function_lane &
+function_pid=$!
 
 # PARTITION THROUGH GLOBAL PLACEMENT
 check engine-placed make engine-ci
@@ -57,13 +68,13 @@ check engine-floorplan make floorplan-check-engine ENGINE_PLACED=build/psc_engin
 # they read are built outside CI, and the patched testbench's runs of the CFG interrupt.
 check spare-cases make spare-check-cases
 check antenna-cases make antenna-check-cases
-check metal-bench make metal-bench-bit
+check metal-bench make -j "$run_jobs" metal-bench-bit
 
 # VISIT ORDER AND THE WALK
 # The visit runs on rtl/ at 48 bins and the two short ones on the grade at 32
 # bins, and each of the four planted faults (about six minutes together).
 check visit make visit-check-ci
-check visit-fault make visit-check-fault
+check visit-fault make -j "$run_jobs" visit-check-fault
 
 # RELEASE NETLISTS
 # The frozen levels are synthesized above; the release top's and the grade's
@@ -77,7 +88,7 @@ check release-netlists-fault make release-netlist-check-fault
 # at the stated memory latency bound, of one engine and of all four at once,
 # and of release 1.2 at 12.5 ns. Its layouts and sign-off run outside CI
 # (make grade-signoff).
-check grade-bench make grade-bench
+check grade-bench make -j "$run_jobs" grade-bench
 check grade-bench-fault-link make grade-bench-fault-link
 check grade-link-rotation make grade-link-rotation-check
 check grade-link-rotation-fault make grade-link-rotation-check-fault
@@ -88,9 +99,31 @@ check grade-load-share-fault make grade-load-share-check-fault
 check metal-load-rate make metal-load-rate-check
 check metal-load-rate-fault make metal-load-rate-check-fault
 
+wait "$function_pid"
+
+# VERDICT
+# Every step must have left its exit code; a missing one counts as a failure.
+steps=(engine-function top-function engine-placed engine-equivalence engine-early top-synthesis top-early
+  engine-floorplan spare-cases antenna-cases metal-bench visit visit-fault release-netlists release-netlists-fault
+  grade-bench grade-bench-fault-link grade-link-rotation grade-link-rotation-fault grade-load-rate
+  grade-load-rate-fault grade-load-share grade-load-share-fault metal-load-rate metal-load-rate-fault)
+passed=0
+failed=0
 echo
-for name in "${failures[@]}"; do
-  echo "failed: $name"
+for name in "${steps[@]}"; do
+  if [ "$(cat "$logs/$name.status" 2> /dev/null)" = 0 ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    echo "failed: $name"
+  fi
+done
+for file in "$logs"/*.status; do
+  name=$(basename "$file" .status)
+  if [[ " ${steps[*]} " != *" $name "* ]]; then
+    failed=$((failed + 1))
+    echo "failed: $name ran but is not in the verdict's list of steps"
+  fi
 done
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0
