@@ -405,9 +405,16 @@ cycle, by seed and by where it falls: from seed to seed one window moves by abou
 reads 1.86 to 1.97. The summary script fails on a log without a verdict or with a
 window line it cannot read; both were tried on a copy of a seed-1 log.
 
-Not run in D11: other placements of the windows than these two, seeds other than 1 at
-the other densities, and the four-state simulator (D10 ran the bench before
-``+window_offset`` was added).
+Run D12 repeats the four lowest runs of D11 in the four-state simulator, on both
+copies, from the file lists that the target writes
+(``build/rate/<copy>/partial/files.f``) and the command of the own checks in the tool
+include, with ``PSC_ALARM_LEVEL`` defined: seeds 11 and 13 with windows from azimuth
+100, and seeds 8 and 10 from 116. Every window line, the scene's figure, the verdict
+and the last cycle read as in Verilator in all eight runs (1.143 at seed 8, azimuth
+516 to 564, ending after 179,001 cycles), about 6 s a run.
+
+Not run: other placements of the windows than these two, seeds other than 1 at the
+other densities, and the other 52 runs of D11 in the four-state simulator.
 
 Against the derivation
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -692,6 +692,18 @@ cell area after repair.
      - not run
      - not run
      - :doc:`binner_rate`
+   * - D12
+     - psc_metal_eco, psc_90mhz (RTL)
+     - f558dfd
+     - D11's seeds 11 and 13 (windows from azimuth 100) and 8 and 10 (from 116) in
+       the four-state simulator
+     - every window, figure, verdict and last cycle as in Verilator
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`binner_rate`
    * - A1
      - psc
      - 8e2ac63
