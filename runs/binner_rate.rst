@@ -408,7 +408,8 @@ window line it cannot read; both were tried on a copy of a seed-1 log.
 Run D12 repeats the four lowest runs of D11 in the four-state simulator, on both
 copies, from the file lists that the target writes
 (``build/rate/<copy>/partial/files.f``) and the command of the own checks in the tool
-include, with ``PSC_ALARM_LEVEL`` defined: seeds 11 and 13 with windows from azimuth
+include, with ``PSC_ALARM_LEVEL`` defined and a default time scale of 1 ns / 1 ps, as
+the Verilator bench builds: seeds 11 and 13 with windows from azimuth
 100, and seeds 8 and 10 from 116. Every window line, the scene's figure, the verdict
 and the last cycle read as in Verilator in all eight runs (1.143 at seed 8, azimuth
 516 to 564, ending after 179,001 cycles), about 6 s a run.
