@@ -45,36 +45,41 @@ function_lane() {
 function_lane &
 function_pid=$!
 
-# PARTITION THROUGH GLOBAL PLACEMENT
-check engine-placed make engine-ci
-check engine-equivalence make engine-equivalence
+# PARTITION THROUGH GLOBAL PLACEMENT, EARLY SIGN-OFF, FLOORPLAN AND CASES
+# These write the kit's copies, the partition's and the top's build folders,
+# their stamps and build/checks, and none of the source copies that the lane
+# below writes, so the two lanes run side by side. CI places the partition
+# only through global placement, so its floorplan check reads that database;
+# the top's needs the routed partition and runs outside CI. The grid check and
+# the antenna check run on their own cases, since the layouts that they read
+# are built outside CI. The early sign-off judges the partition on its placed
+# DEF and the top on its netlist.
+build_lane() {
+  check engine-placed make engine-ci
+  check engine-equivalence make engine-equivalence
+  check engine-early signoff run signoff/psc_engine.toml --early build/psc_engine/4_place_global.def \
+    --out build/signoff/ci-engine-early -j "$jobs"
+  check top-synthesis make synth-top
+  check top-early signoff run signoff/psc.toml --early build/psc/synth.v \
+    --out build/signoff/ci-top-early -j "$jobs"
+  check engine-floorplan make floorplan-check-engine ENGINE_PLACED=build/psc_engine/4_place_global.odb
+  check spare-cases make spare-check-cases
+  check antenna-cases make antenna-check-cases
+}
+build_lane &
+build_pid=$!
 
-# EARLY SIGN-OFF
-# The partition is judged on its placed DEF, the top on its netlist.
-check engine-early signoff run signoff/psc_engine.toml --early build/psc_engine/4_place_global.def \
-  --out build/signoff/ci-engine-early -j "$jobs"
-check top-synthesis make synth-top
-check top-early signoff run signoff/psc.toml --early build/psc/synth.v \
-  --out build/signoff/ci-top-early -j "$jobs"
-
-# FLOORPLAN AND SCAN TARGETS
-# CI places the partition only through global placement, so its floorplan
-# check reads that database. The top's needs the routed partition and runs
-# outside CI.
-check engine-floorplan make floorplan-check-engine ENGINE_PLACED=build/psc_engine/4_place_global.odb
-
-# SPARE CELLS AND THE CFG INTERRUPT
-# The grid check and the antenna check on their own cases, since the layouts
-# they read are built outside CI, and the patched testbench's runs of the CFG interrupt.
-check spare-cases make spare-check-cases
-check antenna-cases make antenna-check-cases
+# SOURCE COPIES: THE CFG INTERRUPT, VISIT ORDER AND THE WALK
+# The patched testbench's runs of the CFG interrupt on the release's copy, the
+# visit runs on rtl/ at 48 bins and the two short ones on the grade at 32
+# bins, and each of the four planted faults.
 check metal-bench make -j "$run_jobs" metal-bench-bit
-
-# VISIT ORDER AND THE WALK
-# The visit runs on rtl/ at 48 bins and the two short ones on the grade at 32
-# bins, and each of the four planted faults (about six minutes together).
 check visit make visit-check-ci
 check visit-fault make -j "$run_jobs" visit-check-fault
+
+# The steps below build the frozen levels' netlists again and copy the sources
+# again, so they start once both lanes above have ended.
+wait "$build_pid"
 
 # RELEASE NETLISTS
 # The frozen levels are synthesized above; the release top's and the grade's
