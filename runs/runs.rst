@@ -731,3 +731,16 @@ cell area after repair.
      - 0 (router, sign-off); antenna 0 on every level
      - tops 599,340, 595,681, 595,814 um2 (sign-off)
      - :doc:`release`, :doc:`antenna`
+   * - R23
+     - all seven configurations
+     - 2554e3b
+     - ``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder, with the
+       partial-visit bench's window offset and the CI lanes; 2 h 59 min
+     - as R22
+     - 0
+     - as R22
+     - as R22
+     - 0 (router, sign-off); antenna 0 on every level
+     - as R22: every final DEF and the frozen levels' netlists byte for byte R22's,
+       and ``runs/signoff.csv`` written unchanged
+     - :doc:`release`
